@@ -1,0 +1,409 @@
+ROE specification
+=================
+
+The record readout engine (ROE) reads captured records back from the
+acquisition DDR and delivers them, channel by channel and aligned to the
+trigger, as a 256-bit stream to the display pipeline. It is one flat block in
+IHP SG13G2, clocked at 137.5 MHz, with 12 SRAM macros. The top module is
+``roe``. Ports and registers are listed in the interface description (see
+*ROE interface*); this document gives the behaviour, the micro-architecture,
+the clocks and resets, the floorplan and the budgets.
+
+Data model
+----------
+
+Every sample is 16 bits. A beat is one 256-bit AXI data word at a 32-byte
+aligned address and holds 16 samples, sample *i* in bits ``16i+15:16i``.
+
+Each segment owns a circular buffer of ``L`` beats (``Ls = 16 L`` samples) in
+DDR. The buffer of segment *s* starts at byte address ``BASE + 32 L s``
+(modulo 2\ :sup:`32`). ``L`` is a multiple of 64 beats, so a buffer always holds
+a whole number of 1,024-sample blocks.
+
+With ``N`` interleaved channels (1, 2 or 4), memory sample *m* of a buffer
+belongs to channel ``m mod N`` and to time point ``m / N``.
+
+The trigger block writes one entry per segment into the segment table: the
+trigger write pointer, which is the sample index of the trigger within the
+segment's buffer (``0 <= pointer < Ls``), and a 32-bit timestamp, which the
+engine stores but does not use.
+
+Records
+-------
+
+A readout reads ``COUNT`` records, one per segment, from segment ``FIRST`` on.
+Record *k* belongs to segment ``(FIRST + k) mod 1024``.
+
+The record of a segment starts ``PRETRIG`` samples before its trigger, modulo
+the buffer:
+
+1. ``s0 = pointer - PRETRIG``, plus ``Ls`` where the subtraction borrows.
+2. The low ``log2 N`` bits of ``s0`` are cleared, so that the record begins on
+   channel 0 of a time point.
+3. The start beat is ``sb = s0 / 16`` and the sub-word offset is
+   ``o = s0 mod 16`` (0 to 15 samples, a multiple of ``N``).
+
+The record's read sequence is the beats ``(sb + j) mod L`` for
+``j = 0 .. L - 1 + e``, where ``e`` is 1 if ``o`` is not 0 and 0 otherwise.
+The extra beat is the start beat read again, because the last samples of the
+record lie in its lower lanes. A record wraps when ``sb`` or ``o`` is not 0;
+its reads are then split at the end of the buffer.
+
+Channel *c* of a record holds ``Ls / N`` samples and ``W = L / N`` output
+words. Lane *i* of word *w* of channel *c* is channel sample ``k = 16 w + i``,
+which is memory sample ``(s0 + N k + c) mod Ls`` of the buffer.
+
+Words leave in the order ``w = 0 .. W - 1`` and, within each *w*, channels
+``0 .. N - 1``. ``out_first`` marks word 0 and ``out_last`` word ``W - 1`` of
+each channel, and ``out_channel`` gives *c*. Records follow one another in
+order, with no gap but the one that alignment needs.
+
+Out-of-range values
+~~~~~~~~~~~~~~~~~~~
+
+* ``LENGTH = 0`` or ``COUNT = 0``: the readout ends at once with no output,
+  and ``DONE`` is set.
+* ``PRETRIG >= Ls``: the readout ends at once with no output, and ``DONE`` and
+  ``RANGE_ERR`` are set.
+* A segment whose pointer is ``Ls`` or more: its record is read with
+  ``s0 = 0`` (start of its buffer, no offset), and ``RANGE_ERR`` is set.
+* ``FIRST + COUNT`` beyond 1,024: the segment index wraps to 0, and so does the
+  buffer address (segment 0's buffer is at ``BASE``).
+
+Readout control
+---------------
+
+Writing ``START`` while ``BUSY`` reads 0 copies every configuration field into
+the core and starts a readout. ``BUSY`` reads 1 from the write that starts a
+readout until its last word has been taken at the output. A ``START`` written
+while ``BUSY`` is 1 is ignored, so a new readout always begins with an empty
+pipeline and the channel mode never changes within the pipeline.
+
+Writing ``STOP`` while ``BUSY`` is 1 ends the readout at the next record
+boundary: the records whose first read has been issued complete on the output,
+no later record begins, and ``BUSY`` then falls and ``DONE`` is set. ``STOP``
+while ``BUSY`` is 0 has no effect.
+
+``DONE`` is set when a readout ends and cleared when the next one starts.
+The error flags (``RESP_ERR``, ``ID_ERR``, ``RANGE_ERR``) are cleared when a
+readout starts and are sticky until the next start or a core reset.
+
+Units
+-----
+
+============  ===================  ===========================================
+Unit          Module               Function
+============  ===================  ===========================================
+Segment table ``roe_segtab``        capture register, 1,024 x 64-bit table in
+                                    4 single-port 256x64 SRAMs (bank = index
+                                    bits 9:8), bank arbitration
+Walker        ``roe_walker``        record start, read sequence, cut into
+                                    bursts, record descriptors
+Reader        ``roe_reader``        AXI4 AR master, ID and slot allocation,
+                                    outstanding-beat tracker
+Reorder buffer ``roe_rob``          R input register, beat-valid table, 8
+                                    two-port 256x32 SRAMs, head check, bypass,
+                                    drain
+Crossbar      ``roe_xbar``          16 x 16 lanes for 1, 2 or 4 channels
+Aligners      ``roe_aligner`` (x4)  funnel shifter per channel
+Output select ``roe_outsel``        one completed word per cycle in channel
+                                    order, output register
+Registers     ``roe_regs``          APB slave in ``pclk``, configuration,
+                                    status, table window, crossings
+============  ===================  ===========================================
+
+The wrappers ``roe_sram_sp256x64``, ``roe_sram_tp256x32``, ``roe_clock_gate``,
+``roe_sync`` and ``roe_reset_sync`` are the only modules that instantiate kit
+cells and macros.
+
+Reads and the reorder buffer
+----------------------------
+
+The engine numbers the beats of a readout in read order, across records, from
+0. This is the global sequence. Beats are grouped into slots of 16
+consecutive beats; beat *g* belongs to slot ``(g / 16) mod IDS`` at position
+``g mod 16``. Slot *i* occupies ROB addresses ``16 i`` to ``16 i + 15``, and the
+bursts that fill it use AXI ID *i*. ``IDS`` is the number of outstanding IDs
+(a parameter, 16 by default, 8 to 16 allowed). ID ``i`` is used only while
+``i < IDS``.
+
+Bursts are cut from the read sequence where it must break: at a slot
+boundary, at a 4 KB address boundary, at the end of the buffer (the wrap) and
+at the end of a record. A burst is therefore 1 to 16 beats of consecutive
+addresses (``arsize`` = 5, ``arburst`` = INCR). The pieces of one slot are
+issued in order on its ID, and AXI returns one ID's bursts in order, so the
+write position of a returning beat is simply the count of beats received on
+that ID, modulo 16.
+
+Credit
+~~~~~~
+
+A burst that covers global beats ``g0 .. g1`` is issued only when
+``g1 < D + 16 IDS``, where ``D`` is the number of beats that the drain has
+read. A burst is thus issued as soon as the ROB beats that it will overwrite
+have been read, independently for each piece of a slot. The round trip is
+counted from the AR handshake to the handshake of the burst's last beat. Beat
+*g* is needed ``16 IDS`` beats after its credit arrives, and the path from
+credit to head check (credit compare, AR handshake, R capture, write, head
+check) takes about 5 cycles, so the drain never waits when
+
+    round trip <= 16 IDS - 6 cycles,
+
+which leaves ``IDS - 5`` cycles of slack at the planned round trip of
+``15 IDS - 1`` cycles (11 at 16 IDs, 3 at 8).
+
+Outstanding-beat tracker
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each ID the reader counts the beats requested and not yet received. A beat
+whose ID has a count of zero is dropped and sets ``ID_ERR``. A beat with
+``rresp`` SLVERR or DECERR is stored and used as returned, and sets
+``RESP_ERR``. ``rlast`` is not used to place beats.
+
+Core pipeline
+-------------
+
+Edges are counted from the edge that accepts an R beat, which is edge 1.
+
+====  =====================  ===========================================
+Edge  Stage                  Register
+====  =====================  ===========================================
+1     R capture              R input register beside the west pins
+2     ROB write, head check  write port A of all 8 SRAMs; read-data
+                             register loaded by the bypass, or read port B
+                             started
+3     crossbar               crossbar register
+4     aligner                assembly register and completed-word register
+                             of each channel
+5     output                 output register beside the output pins
+====  =====================  ===========================================
+
+The head check looks in one cycle at the beat-valid table and at the R input
+register. If the head's beat is in the R input register it goes straight into
+the read-data register at edge 2 (the in-order bypass). Otherwise, once the
+beat is valid in the table, read port B is started and the data reaches the
+read-data register one edge later. Each SRAM output drives only the bypass
+multiplexer and the read-data flop beside it.
+
+An SRAM read and a bypass can deliver in the same edge: the head is beat
+``h``, an SRAM read of ``h`` is in flight, and beat ``h + 1`` is in the R input
+register. The beat ``h + 1`` then goes into a one-beat hold register, and
+later in-order beats follow it through the hold register until the stream
+pauses. Both beats pass in order and without an idle cycle, and a beat that
+goes through the hold register takes one edge more.
+
+Latency
+~~~~~~~
+
+When the drain waits for a beat (every earlier beat of the read sequence has
+been accepted and every word that they complete has left), the words that the
+beat completes are driven on ``out_*`` from edge ``5 + c`` on, where *c* is the
+word's position in channel order (0 to ``N - 1``). The last of them therefore
+leaves by edge 8. A beat that arrives early waits in the ROB and is not on this
+path.
+
+Stage enables
+~~~~~~~~~~~~~
+
+Every stage carries a valid bit with its data. A stage loads when ``out_ready``
+is high or when it or a later stage holds a bubble. The bubble term is formed
+from registered valid bits, so ``out_ready`` passes one gate before the
+clock-gate enables of the drain, the crossbar, the aligners and the output
+select. ``out_valid`` never depends on ``out_ready``, a bubble is filled while
+``out_ready`` is low, and ``out_valid`` and the word hold until taken.
+
+An aligner keeps a completed word until the output select takes it, while its
+assembly register goes on filling. The output select takes completed words in
+channel order. Because the channel mode is fixed for a readout, every
+``N`` beats bring one word of each channel and a completed-word register is
+always empty again before the next word of its channel completes.
+
+Throughput
+~~~~~~~~~~
+
+With ``out_ready`` high and the memory returning every burst within the round
+trip, the output carries one word in every cycle from a record's first word to
+its last, in every mode. Between records the only idle cycle is the extra beat
+``e`` of a record with a sub-word offset. A wrapped record therefore costs at
+most 1 idle cycle, within the 2 that the plan allows.
+
+The bench's throughput figure is ``100 W / (C - A)``, where *W* is the number
+of output words, *C* the cycles from the first output word to the last
+inclusive, and *A* the sum of ``e`` over the records, taken at the worst of
+the three modes.
+
+Segment table
+-------------
+
+A capture (``seg_valid`` high at a clock edge) loads the capture register,
+whose clock is gated by ``seg_valid``. The entry is written at the next edge
+into bank ``index[9:8]``. A capture write always wins its bank; walker and
+window accesses of that bank wait. Between the walker and the window, the
+walker goes first. A window write and a capture of the same entry in the same
+cycle leave the window's value, because the window write waits.
+
+The walker reads the entry of its next record while the current record is
+being requested, so entry reads never delay the read sequence.
+
+Registers and crossings
+-----------------------
+
+``roe_regs`` runs on ``pclk``. Its clock is gated by ``apb_psel``. The
+configuration registers cross to ``clk`` as held data, qualified by a start
+request that crosses through a synchronizer. The start is a four-phase
+request and acknowledge. The core copies every field into its own registers at
+the edge that takes the start and runs from the copies, so a ``presetn`` alone
+lets a running readout finish.
+
+A ``presetn`` that arrives while a start is crossing clears the configuration
+under the copy. The core therefore keeps a ``pclk``-reset indicator (``presetn``
+through a reset synchronizer in the ``clk`` domain, asserted at once) and
+acts on a copied start or window request one cycle after taking it, only if
+the indicator was not asserted in that cycle. A request hit by ``presetn``
+is dropped.
+
+Status returns through two-flop synchronizers, one per flag. The segment-table
+window uses a four-phase request and acknowledge, with the address, data and
+direction held in ``pclk`` registers during the request and the read data
+held in ``clk`` registers during the acknowledge.
+
+Clocks, resets and modes
+------------------------
+
+========  ========  ===================  ==================================
+Clock     Port      Period               Domain
+========  ========  ===================  ==================================
+``clk``   ``clk``   7.27 ns (137.5 MHz)  everything except the APB slave
+``pclk``  ``pclk``  20 ns (50 MHz)       ``roe_regs``, asynchronous to clk
+========  ========  ===================  ==================================
+
+In the shift mode both clocks run at 40 ns (25 MHz) from the tester.
+
+==========  ==========  ====================================
+Mode        SDC         Case analysis
+==========  ==========  ====================================
+``func``    functional  ``scan_mode`` = 0, ``scan_en`` = 0
+``shift``   scan shift  ``scan_mode`` = 1, ``scan_en`` = 1
+==========  ==========  ====================================
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``presetn`` the APB slave. Each is asserted
+asynchronously and released through a two-flop reset synchronizer in its own
+domain, so the domain leaves reset at the second edge of its clock after the
+reset pin rises. While ``scan_mode`` is 1 the synchronizers are bypassed.
+
+Each reset must be held low for at least 60 ns (three ``pclk`` periods, eight
+``clk`` periods). That length resets every flop, and the other domain sees
+the reset through an indicator that is asserted at once and released two of
+its own edges after the reset pin rises, so it cannot miss a short one.
+
+========================  ============================================
+Reset                     Effect
+========================  ============================================
+``rst_n`` alone           The core goes idle: outstanding reads are
+                          abandoned, the pipeline and status are cleared
+                          and ``axi_arvalid``, ``axi_rready`` and
+                          ``out_valid`` are low. A window access that is
+                          waiting, or one made while the core is in
+                          reset, ends with ``apb_pslverr``, and a
+                          ``START`` written then also ends with
+                          ``apb_pslverr`` and has no effect. The
+                          configuration registers keep their values.
+``presetn`` alone         The APB registers return to their reset
+                          values and ``apb_pready`` is low. A running
+                          readout finishes from its copies. A start or
+                          window request that is crossing is dropped.
+both                      Everything returns to its reset state.
+========================  ============================================
+
+The memory controller is reset with ``rst_n``, so no beat from before a core
+reset arrives after it. Captures while the core is in reset are dropped. The
+first capture that is stored is one sampled at the third ``clk`` edge after
+``rst_n`` rises.
+
+Scan
+~~~~
+
+Full scan uses 8 chains of ``sg13g2_sdfrbpq_1`` flops balanced within 5%.
+Chain 7 starts with the ``pclk`` flops and continues into ``clk`` flops
+through a lockup latch. No chain ends on a synchronizer's first stage. Every
+clock gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. SRAM BIST
+pins are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Clock gating
+------------
+
+Each readout unit (walker, reader, ROB, crossbar, aligners, output select) has
+a gate near the clock root that is enabled only while a readout runs, so the
+idle block clocks only the segment table, the registers, the synchronizers and
+a few control flops. Within the datapath, each stage register is gated by its
+load enable. The capture register is gated by ``seg_valid``, the segment-table
+SRAM clock by an access and ``roe_regs`` by ``apb_psel``.
+
+Floorplan
+---------
+
+The core is a rectangle 1.6 times as wide as it is tall, at 52% utilization
+(standard cells and macros over the core area). With about 0.8 mm\ :sup:`2` of
+cells and 1.143 mm\ :sup:`2` of macros (8 x 702.83 x 136.97 um plus 4 x
+784.48 x 118.78 um) the core is about 3.74 mm\ :sup:`2`, or 2,445 x 1,528 um.
+The outline is fixed at RTL freeze from the measured cell area.
+
+Data moves from west to east. The ROB SRAMs stand in two columns of two facing
+pairs in the north-west; in each pair the lower SRAM is mirrored so that both
+pin edges face one horizontal channel of 100 um, open at both ends. The R input
+register sits beside the AXI pins at the west mouths, and the crossbar stands
+at the east mouths. The segment table stands as two facing pairs along the
+south edge in its centre and east, with 100 um channels. Capture and APB pins
+are in the west half of the south edge. The crossbar, aligners and output
+select fill the east part north of the segment table, with the output register
+along the east edge. The north-east corner holds no macro, so that the north
+pins of the output-pin revision lie directly above the output register.
+
+Sides of a macro without pins get a 10 um halo, and soft blockages keep logic
+out of the channel mouths until placement has settled. The power grid has
+Metal1 rails, horizontal Metal5 straps (which also cross the SRAMs' Metal4
+supply pins) and vertical TopMetal1 straps. The supply pins are on TopMetal1,
+signals stay on Metal1 to Metal5, and TopMetal2 is left to the top level.
+
+Budgets
+-------
+
+==============================  =========  ===================================
+Item                            Budget     Derivation
+==============================  =========  ===================================
+SRAM read to capture flop       7.27 ns    5.6 ns derated clock-to-output,
+                                           0.22 ns uncertainty and the flop's
+                                           setup leave about 1.3 ns of wire
+``out_ready`` to farthest       2.6 ns     7.27 - 4.00 - 0.22, less the gate's
+clock-gate enable                          setup and its early clock
+Output register to ``out_*``    3.0 ns     7.27 - 4.00 - 0.22
+ROB refill turnaround           ``IDS``    ``16 (IDS - 1) - (15 IDS - 1 - 15)``
+                                cycles
+Idle standard-cell power        15%        readout gates near the clock root
+                                of load
+Flops behind clock gates        95%        only synchronizers, reset
+                                           synchronizers and a few control
+                                           flops run free
+Static IR drop                  3%         per rail, one level
+==============================  =========  ===================================
+
+Planned cells
+~~~~~~~~~~~~~
+
+=================  ======
+Unit               Cells
+=================  ======
+ROB                3,500
+crossbar           3,000
+aligners           14,000
+output select      1,500
+reader             1,500
+walker             1,500
+segment table      1,000
+registers          2,000
+buffers            4,000
+total              32,000
+=================  ======
