@@ -260,38 +260,227 @@ module roe #(
     .axi_arready   (axi_arready)
   );
 
-  // reorder buffer and output datapath
-  roe_datapath #(
+  // reorder buffer
+  logic         xbar_bubble;
+  logic         xbar_ready;
+  logic         xbar_idle;
+  logic         read_valid;
+  logic [255:0] read_data;
+  logic         read_first;
+  logic         read_last;
+  logic [3:0]   read_offset;
+  logic [1:0]   read_phase;
+
+  roe_rob #(
     .IDS (IDS)
-  ) u_datapath (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .start         (start),
-    .active        (active),
-    .cfg_mode      (cfg_mode),
-    .cfg_length    (cfg_length),
-    .desc_valid    (desc_valid),
-    .desc_ready    (desc_ready),
-    .desc_offset   (desc_offset),
-    .axi_rdata     (axi_rdata),
-    .axi_rid       (axi_rid),
-    .axi_rresp     (axi_rresp),
-    .axi_rvalid    (axi_rvalid),
-    .axi_rready    (axi_rready),
-    .id_open       (id_open),
-    .beat_taken    (beat_taken),
-    .beat_id       (beat_id),
-    .drain_count   (drain_count),
-    .beat_resp_err (beat_resp_err),
-    .beat_id_err   (beat_id_err),
-    .drained_all   (drained_all),
-    .out_valid     (out_valid),
-    .out_ready     (out_ready),
-    .out_data      (out_data),
-    .out_channel   (out_channel),
-    .out_first     (out_first),
-    .out_last      (out_last)
+  ) u_rob (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .start           (start),
+    .active          (active),
+    .cfg_length      (cfg_length),
+    .desc_valid      (desc_valid),
+    .desc_ready      (desc_ready),
+    .desc_offset     (desc_offset),
+    .axi_rdata       (axi_rdata),
+    .axi_rid         (axi_rid),
+    .axi_rresp_error (axi_rresp[1]),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .id_open         (id_open),
+    .beat_taken      (beat_taken),
+    .beat_id         (beat_id),
+    .beat_resp_err   (beat_resp_err),
+    .beat_id_err     (beat_id_err),
+    .drain_count     (drain_count),
+    .drained_all     (drained_all),
+    .out_ready       (out_ready),
+    .xbar_bubble     (xbar_bubble),
+    .xbar_ready      (xbar_ready),
+    .xbar_idle       (xbar_idle),
+    .read_valid      (read_valid),
+    .read_data       (read_data),
+    .read_first      (read_first),
+    .read_last       (read_last),
+    .read_offset     (read_offset),
+    .read_phase      (read_phase)
+  );
+
+  // crossbar
+  logic         word_bubble;
+  logic         word_ready;
+  logic         word_idle;
+  logic         chunk_valid;
+  logic [255:0] chunk_data;
+  logic [3:0]   chunk_rotate;
+  logic [15:0]  chunk_window;
+  logic [15:0]  chunk_split;
+  logic         chunk_complete;
+  logic         chunk_first;
+  logic         chunk_last;
+
+  roe_xbar u_xbar (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .active         (active),
+    .cfg_mode       (cfg_mode),
+    .out_ready      (out_ready),
+    .word_bubble    (word_bubble),
+    .word_ready     (word_ready),
+    .word_idle      (word_idle),
+    .xbar_bubble    (xbar_bubble),
+    .xbar_ready     (xbar_ready),
+    .xbar_idle      (xbar_idle),
+    .read_valid     (read_valid),
+    .read_data      (read_data),
+    .read_first     (read_first),
+    .read_last      (read_last),
+    .read_offset    (read_offset),
+    .read_phase     (read_phase),
+    .chunk_valid    (chunk_valid),
+    .chunk_data     (chunk_data),
+    .chunk_rotate   (chunk_rotate),
+    .chunk_window   (chunk_window),
+    .chunk_split    (chunk_split),
+    .chunk_complete (chunk_complete),
+    .chunk_first    (chunk_first),
+    .chunk_last     (chunk_last)
+  );
+
+  // aligners, channel c takes its lanes from the crossbar register
+  logic [3:0]         take;
+  logic [3:0]         word_valid;
+  logic [3:0][255:0]  word_data;
+  logic [3:0]         word_first;
+  logic [3:0]         word_last;
+
+  roe_aligner #(
+    .CHANNEL (0)
+  ) u_aligner0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .active         (active),
+    .cfg_mode       (cfg_mode),
+    .out_ready      (out_ready),
+    .word_bubble    (word_bubble),
+    .word_ready     (word_ready),
+    .chunk_valid    (chunk_valid),
+    .chunk_data     (chunk_data[255:0]),
+    .chunk_rotate   (chunk_rotate),
+    .chunk_window   (chunk_window),
+    .chunk_split    (chunk_split),
+    .chunk_complete (chunk_complete),
+    .chunk_first    (chunk_first),
+    .chunk_last     (chunk_last),
+    .take           (take[0]),
+    .word_valid     (word_valid[0]),
+    .word_data      (word_data[0]),
+    .word_first     (word_first[0]),
+    .word_last      (word_last[0])
+  );
+
+  roe_aligner #(
+    .CHANNEL (1)
+  ) u_aligner1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .active         (active),
+    .cfg_mode       (cfg_mode),
+    .out_ready      (out_ready),
+    .word_bubble    (word_bubble),
+    .word_ready     (word_ready),
+    .chunk_valid    (chunk_valid),
+    .chunk_data     (chunk_data[255:128]),
+    .chunk_rotate   (chunk_rotate),
+    .chunk_window   (chunk_window),
+    .chunk_split    (chunk_split),
+    .chunk_complete (chunk_complete),
+    .chunk_first    (chunk_first),
+    .chunk_last     (chunk_last),
+    .take           (take[1]),
+    .word_valid     (word_valid[1]),
+    .word_data      (word_data[1]),
+    .word_first     (word_first[1]),
+    .word_last      (word_last[1])
+  );
+
+  roe_aligner #(
+    .CHANNEL (2)
+  ) u_aligner2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .active         (active),
+    .cfg_mode       (cfg_mode),
+    .out_ready      (out_ready),
+    .word_bubble    (word_bubble),
+    .word_ready     (word_ready),
+    .chunk_valid    (chunk_valid),
+    .chunk_data     (chunk_data[127:64]),
+    .chunk_rotate   (chunk_rotate),
+    .chunk_window   (chunk_window),
+    .chunk_split    (chunk_split),
+    .chunk_complete (chunk_complete),
+    .chunk_first    (chunk_first),
+    .chunk_last     (chunk_last),
+    .take           (take[2]),
+    .word_valid     (word_valid[2]),
+    .word_data      (word_data[2]),
+    .word_first     (word_first[2]),
+    .word_last      (word_last[2])
+  );
+
+  roe_aligner #(
+    .CHANNEL (3)
+  ) u_aligner3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .active         (active),
+    .cfg_mode       (cfg_mode),
+    .out_ready      (out_ready),
+    .word_bubble    (word_bubble),
+    .word_ready     (word_ready),
+    .chunk_valid    (chunk_valid),
+    .chunk_data     (chunk_data[255:192]),
+    .chunk_rotate   (chunk_rotate),
+    .chunk_window   (chunk_window),
+    .chunk_split    (chunk_split),
+    .chunk_complete (chunk_complete),
+    .chunk_first    (chunk_first),
+    .chunk_last     (chunk_last),
+    .take           (take[3]),
+    .word_valid     (word_valid[3]),
+    .word_data      (word_data[3]),
+    .word_first     (word_first[3]),
+    .word_last      (word_last[3])
+  );
+
+  // output select
+  roe_outsel u_outsel (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .active      (active),
+    .cfg_mode    (cfg_mode),
+    .word_valid  (word_valid),
+    .word_data   (word_data),
+    .word_first  (word_first),
+    .word_last   (word_last),
+    .take        (take),
+    .word_bubble (word_bubble),
+    .word_ready  (word_ready),
+    .word_idle   (word_idle),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .out_channel (out_channel),
+    .out_first   (out_first),
+    .out_last    (out_last)
   );
 
   // chains are stitched after placement; the outputs stand in until then

@@ -1,0 +1,475 @@
+module roe_rob #(
+  parameter int IDS = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic         active,
+  input  logic [23:6]  cfg_length,
+
+  input  logic         desc_valid,
+  output logic         desc_ready,
+  input  logic [3:0]   desc_offset,
+
+  input  logic [255:0] axi_rdata,
+  input  logic [3:0]   axi_rid,
+  input  logic         axi_rresp_error,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+
+  input  logic [15:0]  id_open,
+  output logic         beat_taken,
+  output logic [3:0]   beat_id,
+  output logic         beat_resp_err,
+  output logic         beat_id_err,
+  output logic [9:0]   drain_count,
+  output logic         drained_all,
+
+  input  logic         out_ready,
+  input  logic         xbar_bubble,
+  input  logic         xbar_ready,
+  input  logic         xbar_idle,
+  output logic         read_valid,
+  output logic [255:0] read_data,
+  output logic         read_first,
+  output logic         read_last,
+  output logic [3:0]   read_offset,
+  output logic [1:0]   read_phase
+);
+
+  // unit clock
+  logic rob_clk;
+
+  roe_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (active | start),
+    .test_enable (scan_en),
+    .gated_clk   (rob_clk)
+  );
+
+  // r input register
+  logic         rin_clk;
+  logic         rin_valid;
+  logic [3:0]   rin_id;
+  logic         rin_error;
+  logic [255:0] rin_data;
+
+  assign axi_rready = rst_n;
+
+  // the valid bit runs free so that a stray beat is reported while idle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rin_valid <= 1'b0;
+    end else begin
+      rin_valid <= axi_rvalid;
+    end
+  end
+
+  roe_clock_gate u_rin_gate (
+    .clk         (clk),
+    .enable      (axi_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (rin_clk)
+  );
+
+  always_ff @(posedge rin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rin_id <= 4'd0;
+      rin_error <= 1'b0;
+      rin_data <= '0;
+    end else begin
+      rin_id <= axi_rid;
+      rin_error <= axi_rresp_error;
+      rin_data <= axi_rdata;
+    end
+  end
+
+  // id check
+  logic rin_open;
+
+  assign rin_open = rin_valid & id_open[rin_id];
+  assign beat_taken = rin_open;
+  assign beat_id = rin_id;
+  assign beat_resp_err = rin_open & rin_error;
+  assign beat_id_err = rin_valid & ~id_open[rin_id];
+
+  // write position per id
+  logic [3:0] write_count [IDS];
+  logic [3:0] write_position;
+
+  for (genvar i = 0; i < IDS; i++) begin : g_count
+    always_ff @(posedge rob_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_count[i] <= 4'd0;
+      end else if (start) begin
+        write_count[i] <= 4'd0;
+      end else if (rin_open && rin_id == 4'(i)) begin
+        write_count[i] <= write_count[i] + 4'd1;
+      end
+    end
+  end
+
+  assign write_position = write_count[rin_id];
+
+  // descriptor queue
+  logic       fifo_clk;
+  logic [3:0] fifo_entry [8];
+  logic [3:0] fifo_write;
+  logic [3:0] fifo_read;
+  logic       fifo_push;
+  logic       fifo_empty;
+  logic [3:0] fifo_head;
+
+  assign fifo_empty = fifo_write == fifo_read;
+  assign desc_ready = (fifo_write ^ fifo_read) != 4'b1000;
+  assign fifo_push = desc_valid & desc_ready;
+  assign fifo_head = fifo_entry[fifo_read[2:0]];
+
+  roe_clock_gate u_fifo_gate (
+    .clk         (rob_clk),
+    .enable      (fifo_push | start),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_fifo
+    always_ff @(posedge fifo_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_entry[i] <= 4'd0;
+      end else if (!start && fifo_write[2:0] == 3'(i)) begin
+        fifo_entry[i] <= desc_offset;
+      end
+    end
+  end
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= 4'd0;
+    end else if (start) begin
+      fifo_write <= 4'd0;
+    end else begin
+      fifo_write <= fifo_write + 4'd1;
+    end
+  end
+
+  // head of the read sequence, one-hot for the table look-up
+  logic [IDS-1:0] head_slot_hot;
+  logic [15:0]    head_position_hot;
+  logic [3:0]     head_slot;
+  logic [3:0]     head_position;
+  logic           in_record;
+  logic [3:0]     record_offset;
+  logic [23:0]    record_left;
+  logic [1:0]     record_phase;
+
+  // beat-valid table, one gated row per slot
+  logic [15:0]    table_lap [IDS];
+  logic [IDS-1:0] write_lap;
+  logic [IDS-1:0] read_lap;
+  logic [9:0]     write_total;
+  logic           head_in_table;
+  logic           head_in_rin;
+  logic           record_ready;
+  logic           take_rin;
+  logic           take_table;
+  logic           consume;
+  logic           read_issue;
+
+  // the position compare runs for every id at once and the beat's id picks one result
+  logic [IDS-1:0] count_at_head;
+
+  for (genvar i = 0; i < IDS; i++) begin : g_match
+    assign count_at_head[i] = head_position_hot[write_count[i]];
+  end
+
+  always_comb begin
+    head_slot = 4'd0;
+    for (int i = 0; i < IDS; i++) begin
+      head_slot = head_slot | (head_slot_hot[i] ? 4'(i) : 4'd0);
+    end
+  end
+
+  always_comb begin
+    head_position = 4'd0;
+    for (int p = 0; p < 16; p++) begin
+      head_position = head_position | (head_position_hot[p] ? 4'(p) : 4'd0);
+    end
+  end
+
+  always_comb begin
+    head_in_table = 1'b0;
+    for (int i = 0; i < IDS; i++) begin
+      head_in_table = head_in_table | (head_slot_hot[i] & ((|(table_lap[i] & head_position_hot)) == read_lap[i]));
+    end
+  end
+
+  assign head_in_rin = rin_open && rin_id == head_slot && count_at_head[rin_id];
+  assign record_ready = in_record || !fifo_empty;
+  assign take_rin = head_in_rin & record_ready;
+  assign take_table = head_in_table & record_ready;
+
+  // a table bit holds the lap parity of its slot's last write, so reads never clear it
+  for (genvar i = 0; i < IDS; i++) begin : g_table
+    logic row_clk;
+    logic row_set;
+    logic [15:0] row_bits;
+
+    assign row_set = rin_open && rin_id == 4'(i);
+
+    roe_clock_gate u_row_gate (
+      .clk         (rob_clk),
+      .enable      (row_set | start),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_bits <= 16'd0;
+        write_lap[i] <= 1'b1;
+      end else if (start) begin
+        row_bits <= 16'd0;
+        write_lap[i] <= 1'b1;
+      end else begin
+        row_bits[write_position] <= write_lap[i];
+        if (write_position == 4'd15) begin
+          write_lap[i] <= !write_lap[i];
+        end
+      end
+    end
+
+    assign table_lap[i] = row_bits;
+  end
+
+  always_ff @(posedge rob_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_total <= 10'd0;
+    end else if (start) begin
+      write_total <= 10'd0;
+    end else if (rin_open) begin
+      write_total <= write_total + 10'd1;
+    end
+  end
+
+  // stage enable of the read-data register
+  logic read_bubble;
+  logic drain_load;
+  logic hold_valid;
+  logic pend_valid;
+
+  assign read_bubble = !read_valid | xbar_bubble;
+  assign drain_load = read_bubble | (out_ready & xbar_ready);
+  assign read_issue = take_table & (drain_load | (!pend_valid & !hold_valid));
+  assign consume = read_issue | (drain_load & take_rin);
+
+  // tags of the head beat
+  logic        head_first;
+  logic        head_last;
+  logic [3:0]  head_offset;
+  logic [1:0]  head_phase;
+  logic        head_extra;
+  logic [23:0] record_beats;
+
+  assign head_first = !in_record;
+  assign head_last = in_record && record_left == 24'd1;
+  assign head_offset = in_record ? record_offset : fifo_head;
+  assign head_phase = in_record ? record_phase : 2'd0;
+  assign head_extra = head_offset != 4'd0;
+  assign record_beats = head_extra ? {cfg_length, 6'd0} : {cfg_length - 18'd1, 6'h3f};
+
+  // drain state, clocked when a beat leaves the head
+  logic drain_clk;
+
+  roe_clock_gate u_drain_gate (
+    .clk         (rob_clk),
+    .enable      (consume | start),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_slot_hot <= IDS'(1);
+      head_position_hot <= 16'd1;
+      read_lap <= '1;
+      fifo_read <= 4'd0;
+      drain_count <= 10'd0;
+      in_record <= 1'b0;
+      record_offset <= 4'd0;
+      record_left <= 24'd0;
+      record_phase <= 2'd0;
+    end else if (start) begin
+      head_slot_hot <= IDS'(1);
+      head_position_hot <= 16'd1;
+      read_lap <= '1;
+      fifo_read <= 4'd0;
+      drain_count <= 10'd0;
+      in_record <= 1'b0;
+    end else begin
+      head_position_hot <= {head_position_hot[14:0], head_position_hot[15]};
+      if (head_position_hot[15]) begin
+        head_slot_hot <= {head_slot_hot[IDS-2:0], head_slot_hot[IDS-1]};
+        read_lap <= read_lap ^ head_slot_hot;
+      end
+      drain_count <= drain_count + 10'd1;
+      record_phase <= head_phase + 2'd1;
+      if (head_first) begin
+        fifo_read <= fifo_read + 4'd1;
+        in_record <= 1'b1;
+        record_offset <= fifo_head;
+        record_left <= record_beats;
+      end else begin
+        in_record <= !head_last;
+        record_left <= record_left - 24'd1;
+      end
+    end
+  end
+
+  // srams, port a writes every accepted beat, port b reads the head
+  logic [255:0] sram_data;
+
+  for (genvar k = 0; k < 8; k++) begin : g_sram
+    roe_sram_tp256x32 u_sram (
+      .clk           (rob_clk),
+      .write_enable  (rin_open),
+      .write_address ({rin_id, write_position}),
+      .write_data    (rin_data[32*k +: 32]),
+      .read_enable   (read_issue),
+      .read_address  ({head_slot, head_position}),
+      .read_data     (sram_data[32*k +: 32])
+    );
+  end
+
+  // read in flight, its data stays on the sram outputs until the next read
+  logic       pend_first;
+  logic       pend_last;
+  logic [3:0] pend_offset;
+  logic [1:0] pend_phase;
+
+  // a stalled drain still starts one read, so that no bubble follows the stall
+  always_ff @(posedge rob_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+    end else if (drain_load || read_issue) begin
+      pend_valid <= read_issue;
+    end
+  end
+
+  always_ff @(posedge rob_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_first <= 1'b0;
+      pend_last <= 1'b0;
+      pend_offset <= 4'd0;
+      pend_phase <= 2'd0;
+    end else if (read_issue) begin
+      pend_first <= head_first;
+      pend_last <= head_last;
+      pend_offset <= head_offset;
+      pend_phase <= head_phase;
+    end
+  end
+
+  // hold register, used while an sram read and a bypass meet
+  logic         hold_clk;
+  logic         hold_load;
+  logic [255:0] hold_data;
+  logic         hold_first;
+  logic         hold_last;
+  logic [3:0]   hold_offset;
+  logic [1:0]   hold_phase;
+
+  assign hold_load = drain_load & take_rin & (hold_valid | pend_valid);
+
+  always_ff @(posedge rob_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (drain_load) begin
+      hold_valid <= take_rin & (hold_valid | pend_valid);
+    end
+  end
+
+  roe_clock_gate u_hold_gate (
+    .clk         (rob_clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_data <= '0;
+      hold_first <= 1'b0;
+      hold_last <= 1'b0;
+      hold_offset <= 4'd0;
+      hold_phase <= 2'd0;
+    end else begin
+      hold_data <= rin_data;
+      hold_first <= head_first;
+      hold_last <= head_last;
+      hold_offset <= head_offset;
+      hold_phase <= head_phase;
+    end
+  end
+
+  // read-data register, oldest source first: hold, sram, bypass
+  logic read_clk;
+  logic read_load;
+  logic from_sram;
+
+  assign read_load = drain_load & (hold_valid | pend_valid | take_rin);
+  assign from_sram = pend_valid & !hold_valid;
+
+  always_ff @(posedge rob_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (drain_load) begin
+      read_valid <= hold_valid | pend_valid | take_rin;
+    end
+  end
+
+  roe_clock_gate u_read_gate (
+    .clk         (rob_clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // each sram output drives only this multiplexer and the flop behind it
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+      read_first <= 1'b0;
+      read_last <= 1'b0;
+      read_offset <= 4'd0;
+      read_phase <= 2'd0;
+    end else if (from_sram) begin
+      read_data <= sram_data;
+      read_first <= pend_first;
+      read_last <= pend_last;
+      read_offset <= pend_offset;
+      read_phase <= pend_phase;
+    end else if (hold_valid) begin
+      read_data <= hold_data;
+      read_first <= hold_first;
+      read_last <= hold_last;
+      read_offset <= hold_offset;
+      read_phase <= hold_phase;
+    end else begin
+      read_data <= rin_data;
+      read_first <= head_first;
+      read_last <= head_last;
+      read_offset <= head_offset;
+      read_phase <= head_phase;
+    end
+  end
+
+  assign drained_all = !rin_valid && write_total == drain_count && !hold_valid && !pend_valid && !read_valid
+                       && fifo_empty && xbar_idle;
+
+  // checks
+  hold_and_read : assert property (@(posedge clk) !(hold_valid && pend_valid));
+
+  table_and_rin : assert property (@(posedge clk) !(head_in_table && head_in_rin));
+
+endmodule
