@@ -84,8 +84,12 @@ Port              Dir   Width  Description
 ``apb_pslverr``   out   1      with ``apb_pready``, see below
 ================  ====  =====  ============================================
 
-Register accesses complete in the access phase's first cycle. Window accesses
-wait for the core and take about 10 ``pclk`` cycles.
+Register accesses complete in the access phase's first cycle, with two
+exceptions. Window accesses wait for the core and take about 10 ``pclk``
+cycles. A write to ``MODE`` to ``COUNT`` while a start is crossing waits until
+the core has copied the configuration (about 3 ``pclk`` cycles), so the copy
+is never torn. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come
+straight from flops.
 
 Output stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,7 +145,9 @@ Bit  Name            Meaning
 ===  ==============  ======================================================
 
 Bits 1 to 4 come from the core through synchronizers and are 0 while the core
-is in reset. They are cleared when a readout starts.
+is in reset. They are cleared when a readout starts, and read 0 while a start
+is crossing. A beat on an ID with no outstanding beat sets ``ID_ERR`` also
+while no readout runs.
 
 Window accesses
 ~~~~~~~~~~~~~~~
@@ -177,6 +183,8 @@ Window access waiting when ``rst_n``         ends with ``apb_pslverr``; a write
 falls                                        may or may not have been done
 ``presetn`` while a start or window          the request is dropped; the core
 request is crossing                          acts on none of it
+``presetn`` after the core has acted on a    the access completes in the core
+window request                               from its own copies
 AXI ``rresp`` SLVERR or DECERR               the beat is used as returned;
                                              ``RESP_ERR`` set
 A beat for an ID with no outstanding beat    dropped; ``ID_ERR`` set

@@ -70,6 +70,9 @@ Out-of-range values
 * ``FIRST + COUNT`` beyond 1,024: the segment index wraps to 0, and so does the
   buffer address (segment 0's buffer is at ``BASE``).
 
+* ``COUNT`` above 1,024 (up to 2,047) reads that many records, the segment
+  index wrapping at 1,024.
+
 Readout control
 ---------------
 
@@ -84,6 +87,10 @@ boundary: the records whose first read has been issued complete on the output,
 no later record begins, and ``BUSY`` then falls and ``DONE`` is set. ``STOP``
 while ``BUSY`` is 0 has no effect.
 
+A ``START`` that reaches the core while a readout still runs (possible only
+just after a ``presetn``, while ``BUSY`` is being synchronized again) is
+acknowledged and ignored, and the running readout keeps its copies.
+
 ``DONE`` is set when a readout ends and cleared when the next one starts.
 The error flags (``RESP_ERR``, ``ID_ERR``, ``RANGE_ERR``) are cleared when a
 readout starts and are sticky until the next start or a core reset.
@@ -91,26 +98,26 @@ readout starts and are sticky until the next start or a core reset.
 Units
 -----
 
-============  ===================  ===========================================
-Unit          Module               Function
-============  ===================  ===========================================
-Segment table ``roe_segtab``        capture register, 1,024 x 64-bit table in
-                                    4 single-port 256x64 SRAMs (bank = index
-                                    bits 9:8), bank arbitration
-Walker        ``roe_walker``        record start, read sequence, cut into
-                                    bursts, record descriptors
-Reader        ``roe_reader``        AXI4 AR master, ID and slot allocation,
-                                    outstanding-beat tracker
-Reorder buffer ``roe_rob``          R input register, beat-valid table, 8
-                                    two-port 256x32 SRAMs, head check, bypass,
-                                    drain
-Crossbar      ``roe_xbar``          16 x 16 lanes for 1, 2 or 4 channels
-Aligners      ``roe_aligner`` (x4)  funnel shifter per channel
-Output select ``roe_outsel``        one completed word per cycle in channel
-                                    order, output register
-Registers     ``roe_regs``          APB slave in ``pclk``, configuration,
-                                    status, table window, crossings
-============  ===================  ===========================================
+==============  ======================  ========================================
+Unit            Module                  Function
+==============  ======================  ========================================
+Segment table   ``roe_segtab``          capture register, 1,024 x 64-bit table
+                                        in 4 single-port 256x64 SRAMs (bank =
+                                        index bits 9:8), bank arbitration
+Walker          ``roe_walker``          record start, read sequence, cut into
+                                        bursts, record descriptors
+Reader          ``roe_reader``          AXI4 AR master, ID and slot
+                                        allocation, outstanding-beat tracker
+Reorder buffer  ``roe_rob``             R input register, beat-valid table, 8
+                                        two-port 256x32 SRAMs, head check,
+                                        bypass, drain
+Crossbar        ``roe_xbar``            16 x 16 lanes for 1, 2 or 4 channels
+Aligners        ``roe_aligner`` (x4)    funnel shifter per channel
+Output select   ``roe_outsel``          one completed word per cycle in channel
+                                        order, output register
+Registers       ``roe_regs``            APB slave in ``pclk``, configuration,
+                                        status, table window, crossings
+==============  ======================  ========================================
 
 The wrappers ``roe_sram_sp256x64``, ``roe_sram_tp256x32``, ``roe_clock_gate``,
 ``roe_sync`` and ``roe_reset_sync`` are the only modules that instantiate kit
@@ -191,6 +198,26 @@ register. The beat ``h + 1`` then goes into a one-beat hold register, and
 later in-order beats follow it through the hold register until the stream
 pauses. Both beats pass in order and without an idle cycle, and a beat that
 goes through the hold register takes one edge more.
+
+The beat-valid table keeps one lap bit per position instead of a bit that the
+drain clears, so ``out_ready`` stays out of the table's logic. A beat taken by
+the bypass or the hold register is still written to the SRAM, but its
+position is not marked valid for the current lap. ``start`` clears the per-ID
+write counters, the head, the lap bits and the descriptor queue, because a
+readout whose length is not a multiple of 16 beats leaves its last slot part
+filled. A record's first beat waits until its descriptor is in the queue.
+
+While the stage ahead is stalled the drain still starts one SRAM read of the
+head's beat, and the read port keeps that word on its output until the next
+read, as the macro's model does. ``drain_count`` counts the beat when its read
+starts. A new beat for that address can arrive no earlier than three cycles
+later (credit, AR handshake, R capture) and is written through port A while
+the old word waits on port B's output, which the macro's output latch holds.
+
+When the drain waited for a beat that then came through the bypass, and the
+next beat is already in the table, the table read starts one cycle later and
+one idle cycle follows. This happens only after the drain has waited, so it
+does not reduce the sustained rate.
 
 Latency
 ~~~~~~~

@@ -1,0 +1,82 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later from the plan alone. Each row gives the failing case, its
+severity, the change made or the reason for none, and the bench run or flow
+run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+=====  ========  ==========================  ===========================  ==========================
+Item   Severity  Failing case                Change                       Covered by
+=====  ========  ==========================  ===========================  ==========================
+DR-1   high      Short bursts each held a    Round trip counted to the    ``workload`` at a round
+                 slot through the round      last beat; a slot holds 16   trip of 15 x ``IDS`` - 1
+                 trip; a wrapped 64-beat     consecutive beats filled by  with random starts and
+                 record lost about 9 cycles  same-ID pieces; descriptor   interleaved returns;
+                                             queue for record bounds      Murphi message model
+DR-2   high      "Ready or empty" enables    A stage loads on ready or a  ``ready``: random
+                 sent a word twice; the ROB  bubble at or after it, from  ``out_ready``, hold
+                 read waited for ready, so   registered valid bits;       assertion on
+                 an empty pipeline never     valid travels with data      ``out_valid`` and word
+                 filled
+DR-3   high      In four-channel mode three  In-order bypass from the R   ``latency``: every word
+                 of four words missed the    input register; each         at edge 5 + c with the
+                 8-edge limit or were        aligner keeps a completed    drain waiting
+                 overwritten                 word until taken
+DR-4   high      Idle gates stopped          Readout gates cover only     ``capture``: captures
+                 capture and APB             readout units; capture,      and window reads with no
+                                             table and registers have     readout; gated-flop
+                                             their own enables            count in the flow
+DR-5   high      Macros did not fit the      Core 2,445 x 1,528 um,       Floorplan check in CI
+                 core; utilization defined   utilization counts cells     on the placed design
+                 unlike the sign-off         and macros
+DR-6   medium    ``presetn`` alone changed   Core copies the              ``resets``
+                 the configuration under a   configuration at the start
+                 running readout
+DR-7   medium    The locked output budget    Output-pin revision has its  Sign-off ``sdc`` check of
+                 also bound the output-pin   own limits file ahead of     the revision (not run
+                 revision                    the locked one               yet)
+DR-8   medium    The throughput figure       Allowance per record only,   ``workload``
+                 pooled allowances and ran   asserted per record, memory
+                 at a short round trip       model at the longest round
+                                             trip
+DR-9   low       A capture at reset release  Captures during reset are    ``capture``
+                 was lost without a trace    dropped by specification;
+                                             integration notes give the
+                                             first accepted edge
+DR-10  medium    A cell ceiling of 64,000    None: the ceiling allows     Cell count per unit in
+                 lets 96,000 cells pass      for synthesis settings; the  the README and the runs
+                                             planned and measured counts  table
+                                             are stated
+=====  ========  ==========================  ===========================  ==========================
+
+Second review
+-------------
+
+=====  ========  ==========================  ===========================  ==========================
+Item   Severity  Failing case                Change                       Covered by
+=====  ========  ==========================  ===========================  ==========================
+DR-11  high      A 1-channel record right    None needed: the channel     ``control``: back-to-back
+                 after a 4-channel record    mode is fixed for a          readouts in different
+                 overwrote a completed word  readout and a readout        modes
+                 still waiting               starts only on an empty
+                                             pipeline
+DR-12  high      An SRAM read and a bypass   One-beat hold register       ``collide``; Murphi
+                 delivered in the same edge  behind which later in-order  pipeline model
+                 and one beat was lost       beats follow
+DR-13  high      A 1-beat first piece of a   Each piece is issued as      ``control`` (short first
+                 slot came back too late     soon as the beats it         piece over 4 KB);
+                 for the refill budget       overwrites are drained       ``workload``
+                                             (credit per beat)
+DR-14  medium    ``presetn`` just after      The core acts on a start or  ``resets``
+                 ``START`` ran a readout     window request one cycle
+                 with cleared or mixed       after taking it, only if
+                 configuration               no ``presetn`` was seen
+DR-15  medium    An offset record needs one  The gap between records is   ``workload``
+                 more beat than it has       exactly the extra beat of
+                 words, so 100% was out of   an offset record; the
+                 reach                       figure subtracts only that
+=====  ========  ==========================  ===========================  ==========================
