@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+TOP := roe
+BUILD := build
+
+include flow/flow.mk
+include model/murphi/model.mk
+
+SIGNOFF := signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+PLATFORM_LEF := $(FLOW_PLATFORM)/lef
+SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
+
+.PHONY: ci bench-signoff early floorplan-check floorplan-check-fails sim signoff clean
+
+# the checks that run on every landing
+ci: bench-signoff place equiv early floorplan-check floorplan-check-fails
+
+bench-signoff:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci
+
+early: $(FLOW_DIR)/place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early
+
+FLOORPLAN_CHECK_ENV = \
+  TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef \
+  CELL_LEF=$(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  MACRO_LEFS="$(foreach m,$(FLOW_MEMORIES),$(SRAM_LEF)/$(m).lef)" \
+  FLOW_DIR=flow
+
+floorplan-check: $(FLOW_DIR)/place.def
+	$(FLOORPLAN_CHECK_ENV) DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# the floorplan check must fail on a layout whose pins are off their edges
+floorplan-check-fails: $(FLOW_DIR)/place.def
+	python3 scripts/misplace_pins.py $< $(FLOW_DIR)/bad_pins.def
+	! $(FLOORPLAN_CHECK_ENV) DEF=$(FLOW_DIR)/bad_pins.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/bad_pins.log 2>&1
+	grep -q "FAIL pin_sides" $(FLOW_DIR)/bad_pins.log
+
+clean:
+	rm -rf $(BUILD)/*

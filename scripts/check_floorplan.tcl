@@ -1,0 +1,396 @@
+# Holds a placed layout to the floorplan and scan targets of the specification.
+# Run in openroad: env DEF, TECH_LEF, CELL_LEF, MACRO_LEFS, FLOW_DIR; optional STAGE (placed or routed).
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures 0
+
+proc result {name ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $text"
+  } else {
+    puts "FAIL $name: $text"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_w [um [$core dx]]
+set core_h [um [$core dy]]
+set ratio [expr {$core_w / $core_h}]
+result aspect [expr {abs($ratio - 1.6) <= 0.016}] [format "core %.1f x %.1f um, ratio %.3f (1.6 within 1%%)" $core_w $core_h $ratio]
+
+# utilization: cells and macros over the core, without fill and decap
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match "*fill*" [$master getName]] && ![string match "*decap*" [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "routed"} {
+  set low 50.0
+  set high 54.0
+} else {
+  set low 40.0
+  set high 54.0
+}
+result utilization [expr {$utilization >= $low && $utilization <= $high}] [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s to %s%% at this stage)" $utilization $cell_area $macro_area $low $high]
+
+# macros: count, orientation and facing pairs with 100 um channels
+set rob {}
+set table {}
+foreach inst $macros {
+  set name [[$inst getMaster] getName]
+  if {[string match "RM_IHPSG13_2P_256x32*" $name]} {
+    lappend rob $inst
+  } elseif {[string match "RM_IHPSG13_1P_256x64*" $name]} {
+    lappend table $inst
+  }
+}
+result macro_count [expr {[llength $rob] == 8 && [llength $table] == 4}] "[llength $rob] ROB and [llength $table] segment-table SRAMs (8 and 4)"
+
+proc check_pairs {label insts} {
+  set pairs 0
+  set problems {}
+  foreach inst $insts {
+    set orient [$inst getOrient]
+    if {$orient ne "MX"} {
+      continue
+    }
+    set lower [$inst getBBox]
+    set partner ""
+    foreach other $insts {
+      set upper [$other getBBox]
+      if {[$other getOrient] eq "R0" && [$upper xMin] == [$lower xMin] && [$upper yMin] > [$lower yMax]} {
+        set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
+        if {$gap >= 100.0 && $gap <= 104.0} {
+          set partner $other
+        }
+      }
+    }
+    if {$partner eq ""} {
+      lappend problems "[$inst getName] has no R0 partner 100 um above"
+    } else {
+      incr pairs
+    }
+  }
+  set expected [expr {[llength $insts] / 2}]
+  result ${label}_pairs [expr {$pairs == $expected && [llength $problems] == 0}] "$pairs facing pairs of $expected [join $problems {; }]"
+}
+check_pairs rob $rob
+check_pairs table $table
+
+# macro groups: ROB in the north-west, segment table along the south edge
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+set misplaced {}
+foreach inst $rob {
+  set box [$inst getBBox]
+  if {[um [$box xMax]] > 0.65 * $die_w || [um [$box yMin]] < 0.4 * $die_h} {
+    lappend misplaced [$inst getName]
+  }
+}
+foreach inst $table {
+  set box [$inst getBBox]
+  if {[um [$box yMax]] > 0.35 * $die_h || [um [$box xMin]] < 0.3 * $die_w} {
+    lappend misplaced [$inst getName]
+  }
+}
+result macro_groups [expr {[llength $misplaced] == 0}] "ROB north-west, segment table south centre and east [join $misplaced {, }]"
+
+# keep-outs: no standard cell within 10 um of a macro
+set intruders 0
+set halo [expr {int(10.0 * $dbu) - 1}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    set cell [$other getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      incr intruders
+    }
+  }
+}
+result halos [expr {$intruders == 0}] "$intruders standard cells inside the 10 um halos"
+
+# pin sides by interface
+proc side_of {bterm} {
+  global block
+  set die [$block getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distances [list \
+        west [expr {$x - [$die xMin]}] \
+        east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] \
+        north [expr {[$die yMax] - $y}]]
+      set best ""
+      set least ""
+      foreach {side distance} $distances {
+        if {$least eq "" || $distance < $least} {
+          set least $distance
+          set best $side
+        }
+      }
+      return $best
+    }
+  }
+  return none
+}
+
+set wanted {
+  axi_* west clk west rst_n west
+  seg_* south apb_* south pclk south presetn south scan_* south
+  out_* east
+}
+if {[info exists ::env(OUT_SIDE)]} {
+  set wanted [string map [list "out_* east" "out_* $::env(OUT_SIDE)"] $wanted]
+}
+set wrong {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side [side_of $bterm]
+  if {$side eq "none"} {
+    incr unplaced
+    continue
+  }
+  foreach {pattern expected} $wanted {
+    if {[string match $pattern $name]} {
+      if {$side ne $expected} {
+        lappend wrong "$name on $side"
+      }
+      break
+    }
+  }
+}
+result pin_sides [expr {[llength $wrong] == 0 && $unplaced == 0}] "[llength $wrong] pins off their edge, $unplaced unplaced [lrange $wrong 0 5]"
+
+# scan chains: trace each from scan_in to scan_out
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return none
+}
+
+# the next link of a chain: a scan input, a lockup latch or the chain's port,
+# looking through the buffers that repair put on the net
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 20 && [llength $nets] > 0} {incr depth} {
+    set further {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" && [string match "sg13g2_sdf*" $master]} {
+          lappend found $iterm
+        } elseif {$pin eq "D" && [string match "sg13g2_dll*" $master]} {
+          lappend found $iterm
+        } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
+          lappend further [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return $found
+}
+
+set lengths {}
+set chain_problems {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    lappend chain_problems "no scan_in\[$chain\]"
+    continue
+  }
+  set net [$port getNet]
+  set flops 0
+  set latches 0
+  set clocks {}
+  set last ""
+  set ended 0
+  for {set step 0} {$step < 20000 && $net ne "NULL"} {incr step} {
+    set next "NULL"
+    if {$ended} {
+      break
+    }
+    foreach iterm [chain_loads $net] {
+      if {[lindex $iterm 0] eq "port"} {
+        if {[lindex $iterm 1] eq "scan_out\[$chain\]"} {
+          set ended 1
+        }
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        incr flops
+        lappend clocks [clock_source [$inst findITerm CLK]]
+        set last [$inst getName]
+        set next [[$inst findITerm Q] getNet]
+        break
+      }
+      if {$pin eq "D"} {
+        incr latches
+        lappend clocks latch
+        set next [[$inst findITerm Q] getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  if {!$ended} {
+    lappend chain_problems "chain $chain does not reach scan_out"
+  }
+  if {[string match "*first_stage*" $last]} {
+    lappend chain_problems "chain $chain ends on $last"
+  }
+  set changes 0
+  set previous ""
+  foreach source $clocks {
+    if {$source eq "latch"} {
+      continue
+    }
+    if {$previous ne "" && $source ne $previous} {
+      incr changes
+    }
+    set previous $source
+  }
+  if {$chain == 7} {
+    if {[lindex $clocks 0] ne "pclk" || $latches != 1 || $changes != 1} {
+      lappend chain_problems "chain 7 must start on pclk and change once to clk through one lockup latch"
+    }
+  } elseif {$changes != 0 || $latches != 0} {
+    lappend chain_problems "chain $chain mixes clocks"
+  }
+  lappend lengths $flops
+}
+set total [tcl::mathop::+ 0 {*}$lengths]
+set sorted [lsort -integer [linsert $lengths 0 0]]
+set longest [lindex $sorted end]
+set shortest [lindex $sorted 1]
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match "sg13g2_sdf*" $master]} {
+    incr scan_flops
+  } elseif {[string match "sg13g2_df*" $master]} {
+    incr plain_flops
+  }
+}
+set balanced [expr {$longest > 0 && ($longest - $shortest) <= 0.05 * $longest}]
+result scan_chains [expr {[llength $chain_problems] == 0 && $balanced && $total == $scan_flops && $plain_flops == 0}] \
+  "lengths $lengths, $total of $scan_flops scan flops on chains, $plain_flops flops without scan [join $chain_problems {; }]"
+
+# routing layers of the flow and of the layout
+set layer_problems {}
+set settings [glob -nocomplain $::env(FLOW_DIR)/*.tcl]
+set found 0
+foreach file $settings {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {[regexp {set_routing_layers[^\n]*-signal\s+Metal[12]-Metal5} $text]} {
+    set found 1
+  }
+  if {[regexp {set_routing_layers[^\n]*-signal\s+Metal1-(TopMetal|Metal[67])} $text]} {
+    lappend layer_problems "$file routes signals above Metal5"
+  }
+}
+if {!$found} {
+  lappend layer_problems "no flow script limits signals to Metal1-Metal5"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+        lappend layer_problems "[$net getName] on TopMetal2"
+        break
+      }
+    }
+  }
+}
+result routing_layers [expr {[llength $layer_problems] == 0}] "flow routes signals on Metal1 to Metal5, no supply on TopMetal2 [lrange $layer_problems 0 4]"
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
+exit 0
