@@ -63,8 +63,10 @@ module roe_segtab (
   logic       entry_blocked;
   logic       window_blocked;
   logic       entry_pending;
+  logic       entry_selected;
   logic       entry_waiting;
   logic       window_pending;
+  logic       window_selected;
   logic       window_waiting;
   logic       entry_go;
   logic       window_go;
@@ -79,16 +81,16 @@ module roe_segtab (
   assign window_blocked = |(capture_bank & window_bank);
 
   // the walker and the window share one read-data register, so the window waits for any walker read
-  assign entry_go = entry_req && !entry_pending && !entry_waiting && !entry_blocked;
-  assign window_go = win_req && !window_pending && !window_waiting && !window_blocked && !entry_go;
+  assign entry_go = entry_req && !entry_pending && !entry_selected && !entry_waiting && !entry_blocked;
+  assign window_go = win_req && !window_pending && !window_selected && !window_waiting && !window_blocked && !entry_go;
 
-  // access pipeline: sram edge, read-data edge, then the acknowledge
+  // access pipeline: sram edge, bank register edge, read-data edge, then the acknowledge
   logic       pipeline_clk;
   logic [3:0] read_low;
   logic [3:0] read_high;
   logic       pipeline_enable;
 
-  assign pipeline_enable = entry_go || window_go || entry_pending || window_pending || entry_waiting || window_waiting;
+  assign pipeline_enable = entry_go || window_go || entry_pending || window_pending || entry_selected || window_selected || entry_waiting || window_waiting;
 
   roe_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -101,6 +103,8 @@ module roe_segtab (
     if (!rst_n) begin
       entry_pending <= 1'b0;
       window_pending <= 1'b0;
+      entry_selected <= 1'b0;
+      window_selected <= 1'b0;
       entry_waiting <= 1'b0;
       window_waiting <= 1'b0;
       read_low <= '0;
@@ -108,8 +112,10 @@ module roe_segtab (
     end else begin
       entry_pending <= entry_go;
       window_pending <= window_go;
-      entry_waiting <= entry_pending;
-      window_waiting <= window_pending;
+      entry_selected <= entry_pending;
+      window_selected <= window_pending;
+      entry_waiting <= entry_selected;
+      window_waiting <= window_selected;
       if (entry_go) begin
         read_low <= entry_bank;
         read_high <= '0;
@@ -179,14 +185,49 @@ module roe_segtab (
     );
   end
 
-  // read-data register beside the banks
+  // the macros' outputs reach only a register beside each bank, and the
+  // bank select runs in the next cycle, because the macro takes most of a period
+  logic [31:0] bank_read [4];
+  logic [3:0]  read_pick;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_read
+    logic        bank_read_clk;
+    logic [31:0] bank_value;
+
+    roe_clock_gate u_bank_read_gate (
+      .clk         (clk),
+      .enable      (read_low[b] | read_high[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_read_clk)
+    );
+
+    always_ff @(posedge bank_read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_value <= '0;
+      end else begin
+        bank_value <= read_high[b] ? bank_data[b][63:32] : bank_data[b][31:0];
+      end
+    end
+
+    assign bank_read[b] = bank_value;
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pick <= '0;
+    end else begin
+      read_pick <= read_low | read_high;
+    end
+  end
+
+  // read-data register
   logic        read_clk;
   logic [31:0] read_data;
   logic [31:0] read_select;
 
   roe_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (|{read_low, read_high}),
+    .enable      (|read_pick),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -194,7 +235,7 @@ module roe_segtab (
   always_comb begin
     read_select = '0;
     for (int b = 0; b < 4; b++) begin
-      read_select = read_select | ({32{read_low[b]}} & bank_data[b][31:0]) | ({32{read_high[b]}} & bank_data[b][63:32]);
+      read_select = read_select | ({32{read_pick[b]}} & bank_read[b]);
     end
   end
 
