@@ -9,3 +9,8 @@ SIMULATE = poppy sim
 
 # equivalence
 PROVE = eqcheck --config
+
+# the tree builder's own bound on skew, given to the clock tree step
+PLACE_ROUTE_CTS_ARGS = -max_skew 0.1
+
+include tools/equiv.mk
