@@ -1,5 +1,3 @@
-include tools/tools.mk
-
 FLOW_DIR ?= build/flow
 FLOW_DESIGN ?= roe
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -7,6 +5,8 @@ FLOW_SDC ?= constraints/roe_func.sdc
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_MEMORIES ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+include tools/tools.mk
 
 FLOW_ENV = \
   DESIGN_NAME=$(FLOW_DESIGN) \
@@ -61,3 +61,44 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.odb ;
 $(FLOW_DIR)/pdn.def: $(FLOW_DIR)/pdn.odb ;
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb ;
+$(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
+
+# clock tree, routing and the final layout, timed at both corners
+FLOW_CORNER_ENV = \
+  SLOW_LIB_FILES="$(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
+  FAST_LIB_FILES="$(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)" \
+  CTS_EXTRA_ARGS="$(PLACE_ROUTE_CTS_ARGS)"
+
+.PHONY: cts route final
+cts: $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/place.odb $(FLOW_SDC) flow/cts.tcl flow/report.tcl tools/tools.mk
+	$(flow_stamp)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
+	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; false)
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.odb ;
+route: $(FLOW_DIR)/route.odb
+
+$(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.odb $(FLOW_SDC) flow/route.tcl flow/report.tcl
+	$(flow_stamp)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha256
+	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; false)
+$(FLOW_DIR)/route.def: $(FLOW_DIR)/route.odb ;
+final: $(FLOW_DIR)/final/$(FLOW_DESIGN).gds $(FLOW_DIR)/reports/final.png
+
+$(FLOW_DIR)/final.sha256: flow-force $(FLOW_DIR)/route.odb $(FLOW_SDC) flow/final.tcl flow/report.tcl
+	$(flow_stamp)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256
+	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; false)
+$(FLOW_DIR)/final/$(FLOW_DESIGN).def $(FLOW_DIR)/final/$(FLOW_DESIGN).v: $(FLOW_DIR)/final.odb ;
+
+# the layout merged with the kit's cells and memories
+FLOW_GDS = $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/gds/$(m).gds)
+$(FLOW_DIR)/final/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_PLATFORM)/sg13g2.lyt -rd map_file=$(FLOW_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lef/$(m).lef)" \
+	  -rd gds_files="$(FLOW_GDS)" > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; false)
+
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final/$(FLOW_DESIGN).def flow/image.tcl
+	$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || (tail -20 $(FLOW_DIR)/image.log; false)

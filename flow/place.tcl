@@ -1,17 +1,67 @@
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/pdn.odb
-read_sdc $::env(SDC_FILE)
+
+# constraints must read cleanly, because a name that matches nothing only warns
+with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
+puts -nonewline $sdc_messages
+if {[regexp -line {^\[WARNING .*$} $sdc_messages warning]} {
+  error "constraints: $::env(SDC_FILE) reads with warnings, first: $warning"
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# macros: inside the core, apart, on the grid, R0 or MX
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set halo [expr {round(10.0 * $dbu)}]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set macro_faults {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} { lappend macro_faults "$name is not placed" }
+  if {[$inst getOrient] ni {R0 MX}} { lappend macro_faults "$name is [$inst getOrient]" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend macro_faults "$name leaves the core"
+  }
+  foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    if {$edge % $grid} {
+      lappend macro_faults "$name has an edge at [expr {double($edge) / $dbu}] um, off the grid"
+      break
+    }
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set next [$other getBBox]
+    set gap_x [expr {max([$next xMin] - [$box xMax], [$box xMin] - [$next xMax])}]
+    set gap_y [expr {max([$next yMin] - [$box yMax], [$box yMin] - [$next yMax])}]
+    # macros closer than a site abut: no row fits between them
+    if {$gap_x < 0 && $gap_y < 0} {
+      lappend macro_faults "$name overlaps [$other getName]"
+    } elseif {max($gap_x, $gap_y) >= $site && max($gap_x, $gap_y) < $halo} {
+      lappend macro_faults "$name lies in the halo of [$other getName]"
+    }
+  }
+}
+if {[llength $macro_faults]} {
+  error "macros: [llength $macro_faults] faults, [join [lrange $macro_faults 0 9] {; }]"
+}
+puts "macros: [llength $macros] in the core, apart, on the [expr {double($grid) / $dbu}] um grid, R0 or MX"
+
 # global placement
 global_placement -timing_driven -density 0.55
 
 # mouths open again for repair and legalization
-set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
@@ -20,12 +70,85 @@ foreach blockage [$block getBlockages] {
 source [file dirname [info script]]/scan.tcl
 scan_stitch_chains
 
+# the buffers that drove the scan outputs low now drive nothing
+eliminate_dead_logic
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design
+
+# repair gives every constant pin of the memories a tie cell of its own; neighbouring
+# pins of one memory share one again, up to the library's default fanout of eight
+set tie_fanout 8
+set tie_groups [dict create]
+set tie_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+  incr tie_count
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {![[[$load getInst] getMaster] isBlock]} continue
+  lassign [$load getAvgXY] found x y
+  dict lappend tie_groups "[[$load getInst] getName] $master" [list $x $y $load $inst]
+}
+set tie_kept [expr {$tie_count - [llength [concat {*}[dict values $tie_groups]]]}]
+dict for {key members} $tie_groups {
+  set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+  for {set first 0} {$first < [llength $members]} {incr first $tie_fanout} {
+    set chunk [lrange $members $first [expr {$first + $tie_fanout - 1}]]
+    set keeper [lindex $chunk [expr {[llength $chunk] / 2}] 3]
+    set shared [[lindex $chunk [expr {[llength $chunk] / 2}] 2] getNet]
+    foreach member $chunk {
+      lassign $member x y load inst
+      if {$inst eq $keeper} continue
+      set old [$load getNet]
+      $load disconnect
+      $load connect $shared
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+    }
+    incr tie_kept
+  }
+}
+puts "ties: $tie_count tie cells before sharing, $tie_kept after"
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# supplies of the cells that placement added
+global_connect
+set supply_faults {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      lappend supply_faults "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $supply_faults]} {
+  error "supplies: [llength $supply_faults] pins off VDD and VSS, [join [lrange $supply_faults 0 9] {, }]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# every endpoint timed in this mode
+if {![check_setup -verbose]} {
+  error "constraints: check_setup found gaps in $::env(SDC_FILE)"
+}
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def
