@@ -31,8 +31,6 @@ module roe_aligner #(
   logic used;
   logic accept;
 
-  assign used = CHANNEL == 0 || (CHANNEL == 1 && cfg_mode != 2'd0) || cfg_mode[1];
-
   assign accept = (!chunk_complete | word_bubble | (out_ready & word_ready)) & chunk_valid & used;
 
   // funnel shifter, log rotator over 16 lanes
@@ -53,6 +51,15 @@ module roe_aligner #(
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
+
+  // the mode is static for a readout, so a copy stands beside its users, far from the registers
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= 1'b0;
+    end else begin
+      used <= CHANNEL == 0 || (CHANNEL == 1 && cfg_mode != 2'd0) || cfg_mode[1];
+    end
+  end
 
   // assembly register, each lane gated by the window
   logic [255:0] assembly;

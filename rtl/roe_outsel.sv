@@ -29,7 +29,6 @@ module roe_outsel (
   logic       no_word;
   logic       last_word;
 
-  assign last_channel = cfg_mode[1] ? 2'd3 : {1'b0, cfg_mode[0]};
   assign out_load = out_ready | !out_valid;
   assign selected = word_valid[select];
   assign no_word = !(|word_valid);
@@ -53,6 +52,15 @@ module roe_outsel (
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
+
+  // the mode is static for a readout, so a copy stands beside its users, far from the registers
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_channel <= 2'd0;
+    end else begin
+      last_channel <= cfg_mode[1] ? 2'd3 : {1'b0, cfg_mode[0]};
+    end
+  end
 
   // channel order
   always_ff @(posedge unit_clk or negedge rst_n) begin

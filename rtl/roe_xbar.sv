@@ -42,8 +42,6 @@ module roe_xbar (
   logic four;
   logic two;
 
-  assign four = cfg_mode[1];
-  assign two = !cfg_mode[1] & cfg_mode[0];
 
   // lane permutation
   logic [255:0] lanes;
@@ -114,6 +112,17 @@ module roe_xbar (
     .test_enable (scan_en),
     .gated_clk   (xbar_clk)
   );
+
+  // the mode is static for a readout, so a copy stands beside its users, far from the registers
+  always_ff @(posedge xbar_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      four <= 1'b0;
+      two <= 1'b0;
+    end else begin
+      four <= cfg_mode[1];
+      two <= !cfg_mode[1] & cfg_mode[0];
+    end
+  end
 
   always_ff @(posedge xbar_clk or negedge rst_n) begin
     if (!rst_n) begin
