@@ -28,10 +28,23 @@ module roe_aligner #(
   output logic               word_last
 );
 
+  // chunk accept, out_ready in the last gate of each enable only
   logic used;
-  logic accept;
+  logic accept_if_ready;
+  logic accept_if_stalled;
 
-  assign accept = (!chunk_complete | word_bubble | (out_ready & word_ready)) & chunk_valid & used;
+  (* keep *) logic [15:0] lane_if_ready;
+  (* keep *) logic [15:0] lane_if_stalled;
+  (* keep *) logic word_if_ready;
+  (* keep *) logic word_if_stalled;
+
+  assign accept_if_ready = (!chunk_complete | word_bubble | word_ready) & chunk_valid & used;
+  assign accept_if_stalled = (!chunk_complete | word_bubble) & chunk_valid & used;
+
+  assign lane_if_ready = {16{accept_if_ready}} & chunk_window;
+  assign lane_if_stalled = {16{accept_if_stalled}} & chunk_window;
+  assign word_if_ready = accept_if_ready & chunk_complete;
+  assign word_if_stalled = accept_if_stalled & chunk_complete;
 
   // funnel shifter, log rotator over 16 lanes
   logic [255:0] stage [5];
@@ -69,7 +82,7 @@ module roe_aligner #(
 
     roe_clock_gate u_lane_gate (
       .clk         (unit_clk),
-      .enable      (accept & chunk_window[i]),
+      .enable      ((lane_if_ready[i] & out_ready) | lane_if_stalled[i]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -88,7 +101,7 @@ module roe_aligner #(
   logic word_load;
   logic [255:0] merged;
 
-  assign word_load = accept & chunk_complete;
+  assign word_load = (word_if_ready & out_ready) | word_if_stalled;
 
   for (genvar i = 0; i < 16; i++) begin : g_merge
     assign merged[16*i +: 16] = chunk_split[i] ? stage[4][16*i +: 16] : assembly[16*i +: 16];

@@ -75,10 +75,19 @@ module roe_outsel (
     end
   end
 
-  // output register
+  // output register, out_ready in the last gate only
+  logic data_load;
+
+  (* keep *) logic data_if_ready;
+  (* keep *) logic data_if_stalled;
+
+  assign data_if_ready = selected;
+  assign data_if_stalled = selected & !out_valid;
+  assign data_load = (data_if_ready & out_ready) | data_if_stalled;
+
   roe_clock_gate u_data_gate (
     .clk         (unit_clk),
-    .enable      (out_load & selected),
+    .enable      (data_load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -173,8 +173,7 @@ module roe_rob #(
   logic           record_ready;
   logic           take_rin;
   logic           take_table;
-  logic           consume;
-  logic           read_issue;
+  logic           drain_enable;
 
   // the position compare runs for every id at once and the beat's id picks one result
   logic [IDS-1:0] count_at_head;
@@ -252,16 +251,36 @@ module roe_rob #(
     end
   end
 
-  // stage enable of the read-data register
+  // stage enables
+  // out_ready arrives late, so it enters only the last gate of each enable, and the
+  // kept terms beside it, one for out_ready high and one for low, come from registers alone
   logic read_bubble;
+  logic load_if_ready;
   logic drain_load;
   logic hold_valid;
   logic pend_valid;
+  logic read_idle;
+
+  (* keep *) logic issue_if_ready;
+  (* keep *) logic issue_if_stalled;
+  (* keep *) logic drain_if_ready;
+  (* keep *) logic drain_if_stalled;
+
+  // the flops' copy of the sram read enable, kept apart from the macros' own
+  (* dont_touch *) logic read_issue;
 
   assign read_bubble = !read_valid | xbar_bubble;
-  assign drain_load = read_bubble | (out_ready & xbar_ready);
-  assign read_issue = take_table & (drain_load | (!pend_valid & !hold_valid));
-  assign consume = read_issue | (drain_load & take_rin);
+  assign load_if_ready = read_bubble | xbar_ready;
+  assign drain_load = (load_if_ready & out_ready) | read_bubble;
+  assign read_idle = !pend_valid & !hold_valid;
+
+  assign issue_if_ready = take_table & (load_if_ready | read_idle);
+  assign issue_if_stalled = take_table & (read_bubble | read_idle);
+  assign read_issue = (issue_if_ready & out_ready) | issue_if_stalled;
+
+  assign drain_if_ready = issue_if_ready | (load_if_ready & take_rin) | start;
+  assign drain_if_stalled = issue_if_stalled | (read_bubble & take_rin) | start;
+  assign drain_enable = (drain_if_ready & out_ready) | drain_if_stalled;
 
   // tags of the head beat
   logic        head_first;
@@ -283,7 +302,7 @@ module roe_rob #(
 
   roe_clock_gate u_drain_gate (
     .clk         (rob_clk),
-    .enable      (consume | start),
+    .enable      (drain_enable),
     .test_enable (scan_en),
     .gated_clk   (drain_clk)
   );
@@ -330,12 +349,18 @@ module roe_rob #(
   logic [255:0] sram_data;
 
   for (genvar k = 0; k < 8; k++) begin : g_sram
+    // each macro has its own out_ready gate, so that the gate can sit beside the macro;
+    // dont_touch keeps synthesis from merging the copies
+    (* dont_touch *) logic read_enable;
+
+    assign read_enable = (issue_if_ready & out_ready) | issue_if_stalled;
+
     roe_sram_tp256x32 u_sram (
       .clk           (rob_clk),
       .write_enable  (rin_open),
       .write_address ({rin_id, write_position}),
       .write_data    (rin_data[32*k +: 32]),
-      .read_enable   (read_issue),
+      .read_enable   (read_enable),
       .read_address  ({head_slot, head_position}),
       .read_data     (sram_data[32*k +: 32])
     );
@@ -379,7 +404,12 @@ module roe_rob #(
   logic [3:0]   hold_offset;
   logic [1:0]   hold_phase;
 
-  assign hold_load = drain_load & take_rin & (hold_valid | pend_valid);
+  (* keep *) logic hold_if_ready;
+  (* keep *) logic hold_if_stalled;
+
+  assign hold_if_ready = load_if_ready & take_rin & !read_idle;
+  assign hold_if_stalled = read_bubble & take_rin & !read_idle;
+  assign hold_load = (hold_if_ready & out_ready) | hold_if_stalled;
 
   always_ff @(posedge rob_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -417,7 +447,12 @@ module roe_rob #(
   logic read_load;
   logic from_sram;
 
-  assign read_load = drain_load & (hold_valid | pend_valid | take_rin);
+  (* keep *) logic read_if_ready;
+  (* keep *) logic read_if_stalled;
+
+  assign read_if_ready = load_if_ready & (!read_idle | take_rin);
+  assign read_if_stalled = read_bubble & (!read_idle | take_rin);
+  assign read_load = (read_if_ready & out_ready) | read_if_stalled;
   assign from_sram = pend_valid & !hold_valid;
 
   always_ff @(posedge rob_clk or negedge rst_n) begin

@@ -96,15 +96,23 @@ module roe_xbar (
 
   assign split = 16'hffff << rotate;
 
-  // stage enable
+  // stage enable, out_ready in the last gate only
   logic xbar_load;
   logic xbar_clk;
   logic data_clk;
+  logic data_load;
+
+  (* keep *) logic data_if_ready;
+  (* keep *) logic data_if_stalled;
 
   assign xbar_bubble = !chunk_valid | !chunk_complete | word_bubble;
   assign xbar_ready = word_ready;
-  assign xbar_load = xbar_bubble | (out_ready & xbar_ready);
+  assign xbar_load = (xbar_ready & out_ready) | xbar_bubble;
   assign xbar_idle = !chunk_valid & word_idle;
+
+  assign data_if_ready = read_valid & (xbar_bubble | xbar_ready);
+  assign data_if_stalled = read_valid & xbar_bubble;
+  assign data_load = (data_if_ready & out_ready) | data_if_stalled;
 
   roe_clock_gate u_unit_gate (
     .clk         (clk),
@@ -138,7 +146,7 @@ module roe_xbar (
 
   roe_clock_gate u_data_gate (
     .clk         (xbar_clk),
-    .enable      (xbar_load & read_valid),
+    .enable      (data_load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
