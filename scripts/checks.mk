@@ -1,0 +1,113 @@
+CHECK_DIR ?= build/checks
+CHECK_DEF ?= build/flow/final/roe.def
+CHECK_NETLIST ?= build/flow/final/roe.v
+CHECK_GDS ?= build/flow/final/roe.gds
+CHECK_SPEF ?= $(dir $(CHECK_DEF))roe.spef
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MEMORIES ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/checks.mk
+
+.PHONY: own-checks own-checks-fail scan-shift x-after-reset clock-gating clock-report no-topmetal2 \
+  check-inputs-present
+
+own-checks: scan-shift x-after-reset clock-gating clock-report no-topmetal2
+
+# a missing layout fails the check instead of starting a flow stage
+check-inputs-present:
+	@for file in $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS); do \
+	  test -f $$file || { echo "own checks: FAIL missing $$file"; exit 1; }; \
+	done
+
+# cell models and the memories' functional models
+CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach memory,$(CHECK_MEMORIES),$(CHECK_KIT)/sg13g2_sram/verilog/$(memory).v)
+
+# scan shift through every chain, against the lengths traced in the netlist
+define check_scan_shift
+	@mkdir -p $(CHECK_DIR)/$(2)
+	python3 scripts/scan_chains.py $(1) $(CHECK_DIR)/$(2)/lengths.f | tee $(CHECK_DIR)/$(2)/chains.log
+	printf '%s\n' $(CHECK_MODELS) $(1) scripts/scan_shift_tb.sv > $(CHECK_DIR)/$(2)/files.f
+	cat $(CHECK_DIR)/$(2)/lengths.f >> $(CHECK_DIR)/$(2)/files.f
+	$(call check_simulate_netlist,$(CHECK_DIR)/$(2)/files.f,roe_scan_shift_tb,$(CHECK_DIR)/$(2)/sim.log) \
+	  || { tail -12 $(CHECK_DIR)/$(2)/sim.log; false; }
+	cat $(CHECK_DIR)/$(2)/sim.log
+	grep -q "^SCAN SHIFT PASS" $(CHECK_DIR)/$(2)/sim.log
+endef
+
+scan-shift: check-inputs-present
+	$(call check_scan_shift,$(CHECK_NETLIST),scan)
+
+# no unknown control output after both resets, on the RTL and the netlist
+define check_x_after_reset
+	@mkdir -p $(CHECK_DIR)/x
+	printf '%s\n' $(CHECK_MODELS) $(2) scripts/x_after_reset_tb.sv > $(CHECK_DIR)/x/$(1).f
+	$(call check_simulate_$(3),$(CHECK_DIR)/x/$(1).f,roe_x_after_reset_tb,$(CHECK_DIR)/x/$(1).log) \
+	  || { tail -12 $(CHECK_DIR)/x/$(1).log; false; }
+	grep "^X AFTER RESET PASS" $(CHECK_DIR)/x/$(1).log | sed 's/^/$(1): /'
+endef
+
+x-after-reset: check-inputs-present
+	$(call check_x_after_reset,rtl,$(CHECK_RTL),rtl)
+	$(call check_x_after_reset,netlist,$(CHECK_NETLIST),netlist)
+
+clock-gating: check-inputs-present
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/clock_gating.py $(CHECK_NETLIST) > $(CHECK_DIR)/clock_gating.txt \
+	  || { tail -3 $(CHECK_DIR)/clock_gating.txt; false; }
+	tail -1 $(CHECK_DIR)/clock_gating.txt
+
+# utilization, skew and insertion delay at each corner and mode
+CHECK_CORNER_slow = slow_1p08V_125C
+CHECK_CORNER_fast = fast_1p32V_m40C
+CHECK_SRAM_CORNER_slow = slow_1p08V_125C
+CHECK_SRAM_CORNER_fast = fast_1p32V_m55C
+
+define check_clock_report
+	@mkdir -p $(CHECK_DIR)/clock
+	DEF=$(1) SPEF=$(CHECK_SPEF) MODE=$(2) CORNER=$(3) SDC=constraints/roe_$(2).sdc \
+	  TECH_LEF=$(CHECK_PLATFORM)/lef/sg13g2_tech.lef CELL_LEF=$(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  MACRO_LEFS="$(foreach memory,$(CHECK_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef)" \
+	  LIBS="$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CHECK_CORNER_$(3)).lib \
+	    $(foreach memory,$(CHECK_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lib/$(memory)_$(CHECK_SRAM_CORNER_$(3)).lib)" \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) OUT=$(CHECK_DIR)/clock/$(2)_$(3).txt \
+	  openroad -no_splash -exit -threads 4 scripts/clock_report.tcl > $(CHECK_DIR)/clock/$(2)_$(3).log 2>&1 \
+	  || { tail -3 $(CHECK_DIR)/clock/$(2)_$(3).log; false; }
+	grep "^clock_report: PASS" $(CHECK_DIR)/clock/$(2)_$(3).log
+endef
+
+clock-report: check-inputs-present
+	$(call check_clock_report,$(CHECK_DEF),func,slow)
+	$(call check_clock_report,$(CHECK_DEF),func,fast)
+	$(call check_clock_report,$(CHECK_DEF),shift,slow)
+	$(call check_clock_report,$(CHECK_DEF),shift,fast)
+	@echo "clock_report: PASS utilization, skew and latency written to $(CHECK_DIR)/clock"
+
+no-topmetal2: check-inputs-present
+	GDS=$(CHECK_GDS) LAYER_MAP=$(CHECK_PLATFORM)/sg13g2.map python3 scripts/no_topmetal2.py
+
+# each check must fail on a broken copy of the layout
+CHECK_BAD = $(CHECK_DIR)/bad
+
+own-checks-fail: check-inputs-present
+	python3 scripts/bad_inputs.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_BAD)
+	! $(MAKE) -f scripts/checks.mk --no-print-directory scan-shift CHECK_NETLIST=$(CHECK_BAD)/scan_enable_cut.v \
+	  CHECK_DIR=$(CHECK_BAD) > $(CHECK_BAD)/scan_shift.log 2>&1
+	grep "SCAN SHIFT FAIL" $(CHECK_BAD)/scan_shift.log
+	! $(MAKE) -f scripts/checks.mk --no-print-directory x-after-reset CHECK_NETLIST=$(CHECK_BAD)/out_valid_cut.v \
+	  CHECK_DIR=$(CHECK_BAD) > $(CHECK_BAD)/x_after_reset.log 2>&1
+	grep "X AFTER RESET FAIL" $(CHECK_BAD)/x_after_reset.log
+	! python3 scripts/clock_gating.py $(CHECK_BAD)/ungated.v > $(CHECK_BAD)/clock_gating.log
+	grep "clock_gating: FAIL" $(CHECK_BAD)/clock_gating.log
+	! $(MAKE) -f scripts/checks.mk --no-print-directory clock-report CHECK_DEF=$(CHECK_BAD)/dense.def \
+	  CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(CHECK_BAD) > $(CHECK_BAD)/clock_report.log 2>&1
+	grep "clock_report: FAIL .* utilization" $(CHECK_BAD)/clock/func_slow.log
+	! GDS=$(CHECK_BAD)/topmetal2.gds LAYER_MAP=$(CHECK_PLATFORM)/sg13g2.map \
+	  python3 scripts/no_topmetal2.py > $(CHECK_BAD)/no_topmetal2.log
+	grep "no_topmetal2: FAIL" $(CHECK_BAD)/no_topmetal2.log
+	@echo "own checks: every check failed on its broken input"

@@ -1,0 +1,91 @@
+import re
+import sys
+
+from netlist import INVERTER, PASS_THROUGH, Netlist, NetlistError
+
+CHAINS = 8
+SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+LOCKUP = re.compile(r"sg13g2_dll\w+")
+
+
+def fail(message):
+    print(f"scan_chains: FAIL {message}")
+    sys.exit(1)
+
+
+# a scan net through buffers to the next flop, lockup latch or port
+def next_stage(netlist, net):
+    found = []
+    pending = [(netlist.resolve(net), False)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in netlist.ports["output"] and net.startswith("scan_out["):
+            found.append(("port", net, inverted))
+        for name, pin in netlist.fanout(net):
+            cell, pins = netlist.instances[name]
+            if SCAN_FLOP.fullmatch(cell) and pin == "SCD":
+                found.append(("flop", name, inverted))
+            elif LOCKUP.fullmatch(cell) and pin == "D":
+                found.append(("lockup", name, inverted))
+            elif PASS_THROUGH.fullmatch(cell) and pin == "A":
+                pending.append((netlist.resolve(pins.get("X", "")), inverted))
+            elif INVERTER.fullmatch(cell) and pin == "A":
+                pending.append((netlist.resolve(pins.get("Y", "")), not inverted))
+    return found
+
+
+def trace(netlist, chain):
+    net = f"scan_in[{chain}]"
+    if net not in netlist.ports["input"]:
+        fail(f"no port {net}")
+    flops = []
+    lockups = []
+    inverted = False
+    while True:
+        found = next_stage(netlist, net)
+        if len(found) != 1:
+            where = flops[-1] if flops else net
+            fail(f"chain {chain} forks or stops after {where}: {found[:4]}")
+        kind, name, flip = found[0]
+        inverted ^= flip
+        if kind == "port":
+            if name != f"scan_out[{chain}]":
+                fail(f"chain {chain} ends on {name}")
+            return flops, lockups, inverted
+        if name in flops or name in lockups:
+            fail(f"chain {chain} loops at {name}")
+        if kind == "flop":
+            flops.append(name)
+        else:
+            lockups.append(name)
+        net = netlist.instances[name][1].get("Q", "")
+
+
+try:
+    netlist = Netlist(sys.argv[1] if len(sys.argv) > 1 else "")
+except NetlistError as error:
+    fail(error)
+output = sys.argv[2] if len(sys.argv) > 2 else None
+
+plusargs = []
+members = set()
+for chain in range(CHAINS):
+    flops, lockups, inverted = trace(netlist, chain)
+    members.update(flops)
+    print(f"chain {chain}: {len(flops)} flops, {len(lockups)} lockup latches, "
+          f"{'inverted' if inverted else 'true'}, {flops[0]} to {flops[-1]}")
+    plusargs += [f"+length{chain}={len(flops)}", f"+inverted{chain}={int(inverted)}"]
+
+# every scan flop must sit on exactly one chain
+scan_flops = {name for name, (cell, pins) in netlist.instances.items() if SCAN_FLOP.fullmatch(cell)}
+missing = scan_flops - members
+if missing:
+    fail(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+if output:
+    with open(output, "w") as handle:
+        handle.write("\n".join(plusargs) + "\n")
+print(f"scan_chains: PASS {len(members)} flops on {CHAINS} chains")
