@@ -189,8 +189,12 @@ The head check looks in one cycle at the beat-valid table and at the R input
 register. If the head's beat is in the R input register it goes straight into
 the read-data register at edge 2 (the in-order bypass). Otherwise, once the
 beat is valid in the table, read port B is started and the data reaches the
-read-data register one edge later. Each SRAM output drives only the bypass
-multiplexer and the read-data flop beside it.
+read-data register one edge later. When the bypass takes the head beat while
+no SRAM read or held beat is waiting, the head check also starts the SRAM read
+of the next beat if that beat is valid in the table, and pops its descriptor
+if it begins a record, so that it follows one edge later without an idle
+cycle. Each SRAM output drives only the bypass multiplexer and the read-data
+flop beside it.
 
 An SRAM read and a bypass can deliver in the same edge: the head is beat
 ``h``, an SRAM read of ``h`` is in flight, and beat ``h + 1`` is in the R input
@@ -213,11 +217,6 @@ read, as the macro's model does. ``drain_count`` counts the beat when its read
 starts. A new beat for that address can arrive no earlier than three cycles
 later (credit, AR handshake, R capture) and is written through port A while
 the old word waits on port B's output, which the macro's output latch holds.
-
-When the drain waited for a beat that then came through the bypass, and the
-next beat is already in the table, the table read starts one cycle later and
-one idle cycle follows. This happens only after the drain has waited, so it
-does not reduce the sustained rate.
 
 Latency
 ~~~~~~~

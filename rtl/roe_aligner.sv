@@ -137,6 +137,6 @@ module roe_aligner #(
   end
 
   // the mode is fixed for a readout, so a completed word is always taken before the next one
-  word_free : assert property (@(posedge clk) word_load |-> !word_valid || take);
+  word_free : assert property (@(posedge clk) disable iff (!rst_n) word_load |-> !word_valid || take);
 
 endmodule

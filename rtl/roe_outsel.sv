@@ -107,6 +107,6 @@ module roe_outsel (
   end
 
   // words complete together and leave from the select pointer on
-  in_order : assert property (@(posedge clk) |word_valid |-> selected);
+  in_order : assert property (@(posedge clk) disable iff (!rst_n) |word_valid |-> selected);
 
 endmodule

@@ -153,14 +153,21 @@ module roe_rob #(
     end
   end
 
-  // head of the read sequence, one-hot for the table look-up
+  // head of the read sequence and the beat after it, one-hot for the table look-ups
   logic [IDS-1:0] head_slot_hot;
   logic [15:0]    head_position_hot;
   logic [3:0]     head_slot;
   logic [3:0]     head_position;
+  logic [IDS-1:0] next_slot_hot;
+  logic [15:0]    next_position_hot;
+  logic [3:0]     next_slot;
+  logic [3:0]     next_position;
   logic           in_record;
   logic [3:0]     record_offset;
   logic [23:0]    record_left;
+  // record_left at 1 and at 2, registered to keep its compare out of the head check
+  logic           left_one;
+  logic           left_two;
   logic [1:0]     record_phase;
 
   // beat-valid table, one gated row per slot
@@ -170,6 +177,7 @@ module roe_rob #(
   logic [9:0]     write_total;
   logic           head_in_table;
   logic           head_in_rin;
+  logic           next_in_table;
   logic           record_ready;
   logic           take_rin;
   logic           take_table;
@@ -197,9 +205,26 @@ module roe_rob #(
   end
 
   always_comb begin
+    next_slot = 4'd0;
+    for (int i = 0; i < IDS; i++) begin
+      next_slot = next_slot | (next_slot_hot[i] ? 4'(i) : 4'd0);
+    end
+  end
+
+  always_comb begin
+    next_position = 4'd0;
+    for (int p = 0; p < 16; p++) begin
+      next_position = next_position | (next_position_hot[p] ? 4'(p) : 4'd0);
+    end
+  end
+
+  // the second look-up has its own pointer copy, so that it runs beside the first
+  always_comb begin
     head_in_table = 1'b0;
+    next_in_table = 1'b0;
     for (int i = 0; i < IDS; i++) begin
       head_in_table = head_in_table | (head_slot_hot[i] & ((|(table_lap[i] & head_position_hot)) == read_lap[i]));
+      next_in_table = next_in_table | (next_slot_hot[i] & ((|(table_lap[i] & next_position_hot)) == read_lap[i]));
     end
   end
 
@@ -251,6 +276,41 @@ module roe_rob #(
     end
   end
 
+  // tags of the head beat and of the beat after it
+  logic        head_first;
+  logic        head_last;
+  logic [3:0]  head_offset;
+  logic [1:0]  head_phase;
+  logic        next_first;
+  logic        next_last;
+  logic [3:0]  next_offset;
+  logic [1:0]  next_phase;
+  logic        next_ready;
+  logic [17:0] length_less;
+  logic [23:0] left_after_first;
+  logic [23:0] left_after_second;
+  logic [23:0] left_less_one;
+  logic [23:0] left_less_two;
+
+  assign head_first = !in_record;
+  assign head_last = in_record && left_one;
+  assign head_offset = in_record ? record_offset : fifo_head;
+  assign head_phase = in_record ? record_phase : 2'd0;
+
+  // a record has 64 beats or more, so h + 1 opens a record only when h closes one
+  assign next_first = head_last;
+  assign next_last = in_record && left_two;
+  assign next_offset = (head_first || head_last) ? fifo_head : record_offset;
+  assign next_phase = head_last ? 2'd0 : head_phase + 2'd1;
+  assign next_ready = !head_last || !fifo_empty;
+
+  // beats left after a record's first beat and after its second, with no carry behind the queue read
+  assign length_less = cfg_length - 18'd1;
+  assign left_after_first = (fifo_head != 4'd0) ? {cfg_length, 6'd0} : {length_less, 6'h3f};
+  assign left_after_second = (fifo_head != 4'd0) ? {length_less, 6'h3f} : {length_less, 6'h3e};
+  assign left_less_one = record_left - 24'd1;
+  assign left_less_two = record_left - 24'd2;
+
   // stage enables
   // out_ready arrives late, so it enters only the last gate of each enable, and the
   // kept terms beside it, one for out_ready high and one for low, come from registers alone
@@ -260,45 +320,73 @@ module roe_rob #(
   logic hold_valid;
   logic pend_valid;
   logic read_idle;
+  logic [15:0] head_slot_wide;
+  logic rin_at_slot;
+  logic next_read;
+  logic look_ahead;
+  logic table_if_ready;
+  logic table_if_stalled;
 
   (* keep *) logic issue_if_ready;
   (* keep *) logic issue_if_stalled;
+  (* keep *) logic fill_if_ready;
+  (* keep *) logic fill_if_stalled;
   (* keep *) logic drain_if_ready;
   (* keep *) logic drain_if_stalled;
 
-  // the flops' copy of the sram read enable, kept apart from the macros' own
+  // the flops' copies of the sram read enable and of the used read, kept apart from the macros' own
   (* dont_touch *) logic read_issue;
+  (* dont_touch *) logic read_fill;
 
   assign read_bubble = !read_valid | xbar_bubble;
   assign load_if_ready = read_bubble | xbar_ready;
   assign drain_load = (load_if_ready & out_ready) | read_bubble;
   assign read_idle = !pend_valid & !hold_valid;
 
-  assign issue_if_ready = take_table & (load_if_ready | read_idle);
-  assign issue_if_stalled = take_table & (read_bubble | read_idle);
+  // when the bypass takes the head into an idle read-data register, the read of h + 1
+  // starts at the same edge, otherwise an idle cycle would follow the waited-for beat
+  assign head_slot_wide = 16'(head_slot_hot);
+  assign rin_at_slot = rin_valid & head_slot_wide[rin_id];
+  assign next_read = rin_at_slot & read_idle & next_in_table & next_ready;
+  assign look_ahead = next_read & take_rin;
+
+  // the macros' enables only see that the r input register holds a beat of the head's slot, as the
+  // full check of that beat is too slow for them, and a read of h + 1 that the bypass does not
+  // confirm is dropped unseen, because nothing waits on the read port while the read side is idle
+  assign table_if_ready = take_table & (load_if_ready | read_idle);
+  assign table_if_stalled = take_table & (read_bubble | read_idle);
+
+  assign issue_if_ready = table_if_ready | (next_read & load_if_ready);
+  assign issue_if_stalled = table_if_stalled | (next_read & read_bubble);
   assign read_issue = (issue_if_ready & out_ready) | issue_if_stalled;
 
-  assign drain_if_ready = issue_if_ready | (load_if_ready & take_rin) | start;
-  assign drain_if_stalled = issue_if_stalled | (read_bubble & take_rin) | start;
+  assign fill_if_ready = table_if_ready | (look_ahead & load_if_ready);
+  assign fill_if_stalled = table_if_stalled | (look_ahead & read_bubble);
+  assign read_fill = (fill_if_ready & out_ready) | fill_if_stalled;
+
+  assign drain_if_ready = table_if_ready | (load_if_ready & take_rin) | start;
+  assign drain_if_stalled = table_if_stalled | (read_bubble & take_rin) | start;
   assign drain_enable = (drain_if_ready & out_ready) | drain_if_stalled;
 
-  // tags of the head beat
-  logic        head_first;
-  logic        head_last;
-  logic [3:0]  head_offset;
-  logic [1:0]  head_phase;
-  logic        head_extra;
-  logic [23:0] record_beats;
+  // one beat on in the read sequence
+  function automatic logic [IDS+15:0] step(logic [IDS+15:0] pointer);
+    logic [IDS-1:0] slot_hot;
+    logic [15:0]    position_hot;
 
-  assign head_first = !in_record;
-  assign head_last = in_record && record_left == 24'd1;
-  assign head_offset = in_record ? record_offset : fifo_head;
-  assign head_phase = in_record ? record_phase : 2'd0;
-  assign head_extra = head_offset != 4'd0;
-  assign record_beats = head_extra ? {cfg_length, 6'd0} : {cfg_length - 18'd1, 6'h3f};
+    {slot_hot, position_hot} = pointer;
+    if (position_hot[15]) begin
+      slot_hot = {slot_hot[IDS-2:0], slot_hot[IDS-1]};
+    end
+    return {slot_hot, position_hot[14:0], position_hot[15]};
+  endfunction
 
-  // drain state, clocked when a beat leaves the head
-  logic drain_clk;
+  // drain state, clocked when a beat leaves the head, or two beats with the look-ahead
+  logic             drain_clk;
+  logic [IDS+15:0]  pointer_two;
+  logic [IDS+15:0]  pointer_three;
+
+  assign pointer_two = step({next_slot_hot, next_position_hot});
+  assign pointer_three = step(pointer_two);
 
   roe_clock_gate u_drain_gate (
     .clk         (rob_clk),
@@ -311,24 +399,52 @@ module roe_rob #(
     if (!rst_n) begin
       head_slot_hot <= IDS'(1);
       head_position_hot <= 16'd1;
+      next_slot_hot <= IDS'(1);
+      next_position_hot <= 16'd2;
       read_lap <= '1;
       fifo_read <= 4'd0;
       drain_count <= 10'd0;
       in_record <= 1'b0;
       record_offset <= 4'd0;
       record_left <= 24'd0;
+      left_one <= 1'b0;
+      left_two <= 1'b0;
       record_phase <= 2'd0;
     end else if (start) begin
       head_slot_hot <= IDS'(1);
       head_position_hot <= 16'd1;
+      next_slot_hot <= IDS'(1);
+      next_position_hot <= 16'd2;
       read_lap <= '1;
       fifo_read <= 4'd0;
       drain_count <= 10'd0;
       in_record <= 1'b0;
+    end else if (look_ahead) begin
+      {head_slot_hot, head_position_hot} <= pointer_two;
+      {next_slot_hot, next_position_hot} <= pointer_three;
+      if (head_position_hot[15] || head_position_hot[14]) begin
+        read_lap <= read_lap ^ head_slot_hot;
+      end
+      drain_count <= drain_count + 10'd2;
+      if (head_first || head_last) begin
+        fifo_read <= fifo_read + 4'd1;
+        in_record <= 1'b1;
+        record_offset <= fifo_head;
+        record_left <= head_first ? left_after_second : left_after_first;
+        left_one <= 1'b0;
+        left_two <= 1'b0;
+        record_phase <= head_first ? 2'd2 : 2'd1;
+      end else begin
+        in_record <= !next_last;
+        record_left <= left_less_two;
+        left_one <= record_left == 24'd3;
+        left_two <= record_left == 24'd4;
+        record_phase <= head_phase + 2'd2;
+      end
     end else begin
-      head_position_hot <= {head_position_hot[14:0], head_position_hot[15]};
+      {head_slot_hot, head_position_hot} <= {next_slot_hot, next_position_hot};
+      {next_slot_hot, next_position_hot} <= pointer_two;
       if (head_position_hot[15]) begin
-        head_slot_hot <= {head_slot_hot[IDS-2:0], head_slot_hot[IDS-1]};
         read_lap <= read_lap ^ head_slot_hot;
       end
       drain_count <= drain_count + 10'd1;
@@ -337,16 +453,24 @@ module roe_rob #(
         fifo_read <= fifo_read + 4'd1;
         in_record <= 1'b1;
         record_offset <= fifo_head;
-        record_left <= record_beats;
+        record_left <= left_after_first;
+        left_one <= 1'b0;
+        left_two <= 1'b0;
       end else begin
         in_record <= !head_last;
-        record_left <= record_left - 24'd1;
+        record_left <= left_less_one;
+        left_one <= record_left == 24'd2;
+        left_two <= record_left == 24'd3;
       end
     end
   end
 
-  // srams, port a writes every accepted beat, port b reads the head
+  // srams, port a writes every accepted beat, port b reads the head, or h + 1 while the head
+  // is in the r input register, where the head is never also in the table
   logic [255:0] sram_data;
+  logic [7:0]   read_address;
+
+  assign read_address = head_in_rin ? {next_slot, next_position} : {head_slot, head_position};
 
   for (genvar k = 0; k < 8; k++) begin : g_sram
     // each macro has its own out_ready gate, so that the gate can sit beside the macro;
@@ -361,7 +485,7 @@ module roe_rob #(
       .write_address ({rin_id, write_position}),
       .write_data    (rin_data[32*k +: 32]),
       .read_enable   (read_enable),
-      .read_address  ({head_slot, head_position}),
+      .read_address  (read_address),
       .read_data     (sram_data[32*k +: 32])
     );
   end
@@ -376,8 +500,8 @@ module roe_rob #(
   always_ff @(posedge rob_clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
-    end else if (drain_load || read_issue) begin
-      pend_valid <= read_issue;
+    end else if (drain_load || read_fill) begin
+      pend_valid <= read_fill;
     end
   end
 
@@ -388,10 +512,10 @@ module roe_rob #(
       pend_offset <= 4'd0;
       pend_phase <= 2'd0;
     end else if (read_issue) begin
-      pend_first <= head_first;
-      pend_last <= head_last;
-      pend_offset <= head_offset;
-      pend_phase <= head_phase;
+      pend_first <= head_in_rin ? next_first : head_first;
+      pend_last <= head_in_rin ? next_last : head_last;
+      pend_offset <= head_in_rin ? next_offset : head_offset;
+      pend_phase <= head_in_rin ? next_phase : head_phase;
     end
   end
 
@@ -503,8 +627,10 @@ module roe_rob #(
                        && fifo_empty && xbar_idle;
 
   // checks
-  hold_and_read : assert property (@(posedge clk) !(hold_valid && pend_valid));
+  hold_and_read : assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid && pend_valid));
 
-  table_and_rin : assert property (@(posedge clk) !(head_in_table && head_in_rin));
+  table_and_rin : assert property (@(posedge clk) disable iff (!rst_n) !(head_in_table && head_in_rin));
+
+  dropped_read_idle : assert property (@(posedge clk) disable iff (!rst_n) read_issue && !read_fill |-> read_idle);
 
 endmodule
