@@ -18,25 +18,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.27, "target_ns": 7.27},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "roe_tb",
-    "files": ["model/roe_ref_pkg.sv", "tb/roe_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/roe_ref_pkg.sv",
+      "tb/roe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ready",
+      "+test=ready +seed=2",
+      "+test=latency",
+      "+test=collision",
+      "+test=errors",
+      "+test=control",
+      "+test=control +seed=2",
+      "+test=capture",
+      "+test=resets"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/roe_ref_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/roe_func.sdc"]},
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/roe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
