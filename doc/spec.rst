@@ -249,14 +249,19 @@ Throughput
 
 With ``out_ready`` high and the memory returning every burst within the round
 trip, the output carries one word in every cycle from a record's first word to
-its last, in every mode. Between records the only idle cycle is the extra beat
-``e`` of a record with a sub-word offset. A wrapped record therefore costs at
-most 1 idle cycle, within the 2 that the plan allows.
+its last, in every mode. A record with a sub-word offset needs its extra beat
+``e`` before its first word is complete, so the only idle cycle between two
+records falls just before the first word of a record with an offset. A wrapped
+record therefore costs at most 1 idle cycle, within the 2 that the plan allows.
+
+At the start of a readout the drain waits for the memory. The sustained rate
+holds once the memory has returned the first slot, because every later burst
+is requested ``16 IDS`` beats ahead of the drain, which covers the round trip.
 
 The bench's throughput figure is ``100 W / (C - A)``, where *W* is the number
 of output words, *C* the cycles from the first output word to the last
-inclusive, and *A* the sum of ``e`` over the records, taken at the worst of
-the three modes.
+inclusive, and *A* the sum of ``e`` over every record but the first, taken at
+the worst of the three modes.
 
 Segment table
 -------------
@@ -416,20 +421,29 @@ Flops behind clock gates        95%        only synchronizers, reset
 Static IR drop                  3%         per rail, one level
 ==============================  =========  ===================================
 
-Planned cells
-~~~~~~~~~~~~~
+Cells
+~~~~~
 
-=================  ======
-Unit               Cells
-=================  ======
-ROB                3,500
-crossbar           3,000
-aligners           14,000
-output select      1,500
-reader             1,500
-walker             1,500
-segment table      1,000
-registers          2,000
-buffers            4,000
-total              32,000
-=================  ======
+The plan gave about 32,000 cells. The first full synthesis gave 22,939 at
+``IDS`` = 16, the largest number of IDs allowed, so ``IDS`` stays at 16 and the
+planned size is corrected to the measured one, with the function neither cut
+nor padded. The ROB is larger than planned because its R input, hold and
+read-data registers are full-width, and the aligners and crossbar are smaller
+because the crossbar computes the shift, window and completion once for all
+four channels. Buffers, ties and the clock tree come after synthesis.
+
+==============  =======  ==================================
+Unit            Plan     At synthesis (commit ``38606fd``)
+==============  =======  ==================================
+ROB             3,500    5,614
+crossbar        3,000    1,139
+aligners        14,000   10,315
+output select   1,500    1,244
+reader          1,500    1,228
+walker          1,500    2,190
+segment table   1,000    1,390
+registers       2,000    934
+top level       --       134
+buffers         4,000    after synthesis
+total           32,000   24,188
+==============  =======  ==================================
