@@ -77,6 +77,7 @@ $(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/place.odb $(FLOW_SDC) flow/cts.tc
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; false)
 $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.odb ;
+
 route: $(FLOW_DIR)/route.odb
 
 $(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.odb $(FLOW_SDC) flow/route.tcl flow/report.tcl
@@ -84,6 +85,7 @@ $(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.odb $(FLOW_SDC) flow/route.
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha256
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; false)
 $(FLOW_DIR)/route.def: $(FLOW_DIR)/route.odb ;
+
 final: $(FLOW_DIR)/final/$(FLOW_DESIGN).gds $(FLOW_DIR)/reports/final.png
 
 $(FLOW_DIR)/final.sha256: flow-force $(FLOW_DIR)/route.odb $(FLOW_SDC) flow/final.tcl flow/report.tcl

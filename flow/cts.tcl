@@ -1,0 +1,124 @@
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(RESULTS_DIR)/place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+source [file dirname [info script]]/report.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a buffer on every port, and a tree under scan_en; the functional mode holds
+# both scan ports by case analysis, which port buffering and electrical repair
+# skip, so it is lifted until the constraints are read again after the tree
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# unit gates at the root of the tree, just inside the clk pin, so that each
+# gate stops its unit's whole branch
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [expr {[$pin_box xMax] + 20 * $dbu}]
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set unit_gates {}
+foreach unit {u_walker.u_gate u_reader.u_gate u_rob.u_unit_gate u_xbar.u_unit_gate
+              u_aligner0.u_unit_gate u_aligner1.u_unit_gate u_aligner2.u_unit_gate
+              u_aligner3.u_unit_gate u_outsel.u_unit_gate} {
+  set inst [$block findInst $unit.u_cell]
+  if {$inst eq "NULL"} { error "no clock gate $unit.u_cell" }
+  $inst setLocation $root_x $root_y
+  lappend unit_gates $inst
+}
+detailed_placement
+
+# the tree builder moves gates that are left free
+foreach inst $unit_gates {
+  $inst setPlacementStatus LOCKED
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+# tree: clusters of eight at most, as the cells' fanout limit asks
+set tree_options {}
+if {[info exists ::env(CTS_EXTRA_ARGS)]} { set tree_options $::env(CTS_EXTRA_ARGS) }
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 {*}$tree_options
+
+# the builder leaves a gated clock of ten sinks or fewer on its gate
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { continue }
+  set sinks 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    incr sinks
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {!$buffered && $sinks <= 10} {
+    set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name clkbuf_small_$name -net_name clknet_small_$name
+    puts "small clock [$net getName]: $sinks sinks, buffer added"
+  }
+}
+
+# unit gates next to the root, memory clock pins on the leaves of their unit's tree
+foreach inst $unit_gates {
+  lassign [$inst getLocation] x y
+  lassign [clock_depth [$inst findITerm CLK]] levels root
+  puts [format "unit gate %s at %.0f %.0f: %d buffers below %s" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $levels $root]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { continue }
+    set registers 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && ![[[$load getInst] getMaster] isBlock]} { incr registers }
+    }
+    lassign [clock_depth $iterm] levels root
+    puts "memory clock [$inst getName]/$pin: $levels buffers below $root, $registers registers on its net"
+  }
+}
+
+# port budgets follow the tree; wires are estimated first, since the
+# register nearest the mean arrival is picked as the constraints are read
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# hold margin of 0.05 ns, and of 0.1 ns into the memories, which need it at
+# sign-off; their extra 0.05 ns is hold uncertainty on their clock pins, held
+# in this session only
+set memory_clocks [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "is_clock"]
+set_clock_uncertainty -hold 0.1 $memory_clocks
+
+report_clock_skew -corner slow -digits 3 > $reports/cts_skew.rpt
+report_clock_latency -corner slow -digits 3 >> $reports/cts_skew.rpt
+report_clock_skew -corner fast -digits 3 >> $reports/cts_skew.rpt
+report_clock_latency -corner fast -digits 3 >> $reports/cts_skew.rpt
+
+report_corners cts_tree
+
+# setup and hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corners cts
+
+# tree shapes: every level within the fanout limit of eight
+foreach port {clk pclk scan_en} {
+  lassign [tree_shape [[$block findBTerm $port] getNet]] levels loads widest
+  puts "$port tree: $levels levels, $loads loads, widest net $widest pins"
+}
+
+write_db $::env(RESULTS_DIR)/cts.odb
+write_def $::env(RESULTS_DIR)/cts.def

@@ -1,0 +1,35 @@
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(RESULTS_DIR)/route.odb
+set reports $::env(REPORTS_DIR)
+source [file dirname [info script]]/report.tcl
+set final $::env(RESULTS_DIR)/final
+file mkdir $final
+
+# supplies of the fill and the cells added since the grid
+global_connect
+
+# written ahead of extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $final/$::env(DESIGN_NAME).def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/$::env(DESIGN_NAME).v
+
+# timing on extracted wires at both corners, the constraints read last as in sign-off
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final/$::env(DESIGN_NAME).spef
+read_spef -corner slow $final/$::env(DESIGN_NAME).spef
+read_spef -corner fast $final/$::env(DESIGN_NAME).spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+report_corners final
+report_clock_skew -corner slow -digits 3 > $reports/final_skew.rpt
+report_clock_skew -corner fast -digits 3 >> $reports/final_skew.rpt
+
+# tree shapes after the repairs of routing
+set block [ord::get_db_block]
+foreach port {clk pclk scan_en} {
+  lassign [tree_shape [[$block findBTerm $port] getNet]] levels loads widest
+  puts "$port tree: $levels levels, $loads loads, widest net $widest pins"
+}
