@@ -56,20 +56,24 @@ set_output_delay {*}$apb -max 10.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # resets
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$apb 0.0 [get_ports presetn]
+# the asynchronous ports are timed from the ideal edge, since their bounds
+# below leave the clock tree out
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 # the resets are asynchronous: assertion is bounded to half a core period and
 # release is taken by the reset synchronizers, so there is no hold relation
 set_max_delay 3.6 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan
-set_input_delay {*}$core 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0.0 [get_ports {scan_out[*]}]
 # the chains carry no data in this mode and have no budget here, so a plain
-# bound of half a core period keeps their wires short
-set_max_delay 3.6 -from [get_ports {scan_in[*]}]
-set_max_delay 3.6 -to [get_ports {scan_out[*]}]
+# bound of half a core period from the pin to the flop keeps their wires short
+set_input_delay -clock clk 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk 0.0 [get_ports {scan_out[*]}]
+set_max_delay 3.6 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 3.6 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # crossings
 # configuration and window requests cross as held data behind a synchronized

@@ -60,7 +60,11 @@ set halo 10.0
 # lower memory of a pair is mirrored so that both pin edges face the channel
 set rob_west 60.0
 set rob_x0 [snap [expr {$core_x0 + $rob_west}] $core_x0 $site_width up]
-set rob_x1 [snap [expr {$rob_x0 + $rob_width}] $core_x0 $site_width up]
+# the gap between the columns is a north-south routing channel: abutted, the
+# macros' edge shapes broke the deck's spacing rules, and gaps of 10 and 20 um
+# overflowed in global routing
+set column_gap 40.0
+set rob_x1 [snap [expr {$rob_x0 + $rob_width + $column_gap}] $core_x0 $site_width up]
 set rob_channels {}
 set top $core_y1
 set index 0
