@@ -4,19 +4,29 @@ BUILD := build
 
 include flow/flow.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 PLATFORM_LEF := $(FLOW_PLATFORM)/lef
 SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
-.PHONY: ci bench-signoff early floorplan-check floorplan-check-fails sim signoff clean
+.PHONY: ci bench-signoff early floorplan-check floorplan-check-fails signoff docs-check clean
 
 # the checks that run on every landing
-ci: bench-signoff place equiv early floorplan-check floorplan-check-fails
+ci: docs-check bench-signoff place equiv early floorplan-check floorplan-check-fails
+
+# the whole sign-off from a clean build: every check of the command, then the
+# project's own checks on the same layout
+signoff: final
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+	$(MAKE) own-checks
+
+docs-check:
+	for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=2 $$file /dev/null || exit 1; done
 
 bench-signoff:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early
