@@ -7,11 +7,13 @@ link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# outline: core 1.6 times as wide as tall, whole sites and rows
+# outline, fixed at RTL freeze: 584,509 um2 of cells after routing and
+# 1,142,855 um2 of macros at 52% make a core of 3.32 mm2, 1.6 times as wide as
+# tall, in whole sites and rows
 set site_width 0.48
 set row_height 3.78
-set core_rows 380
-set core_sites 4790
+set core_rows 381
+set core_sites 4801
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set core_x0 [expr {21 * $site_width}]

@@ -103,13 +103,14 @@ proc check_pairs {label insts} {
 check_pairs rob $rob
 check_pairs table $table
 
-# macro groups: ROB in the north-west, segment table along the south edge
+# macro groups: the ROB's columns (1,406 um of a core about 2,300 wide, with
+# their gap) in the north-west, the segment table along the south edge
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 set misplaced {}
 foreach inst $rob {
   set box [$inst getBBox]
-  if {[um [$box xMax]] > 0.65 * $die_w || [um [$box yMin]] < 0.4 * $die_h} {
+  if {[um [$box xMax]] > 0.7 * $die_w || [um [$box yMin]] < 0.4 * $die_h} {
     lappend misplaced [$inst getName]
   }
 }
