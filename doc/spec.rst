@@ -377,27 +377,45 @@ Floorplan
 ---------
 
 The core is a rectangle 1.6 times as wide as it is tall, at 52% utilization
-(standard cells and macros over the core area). With about 0.8 mm\ :sup:`2` of
-cells and 1.143 mm\ :sup:`2` of macros (8 x 702.83 x 136.97 um plus 4 x
-784.48 x 118.78 um) the core is about 3.74 mm\ :sup:`2`, or 2,445 x 1,528 um.
-The outline is fixed at RTL freeze from the measured cell area.
+(standard cells and macros over the core area). The outline was fixed at RTL
+freeze from the routed cell area: 584,509 um\ :sup:`2` of cells and
+1,142,855 um\ :sup:`2` of macros (8 x 702.83 x 136.97 um plus 4 x 784.48 x
+118.78 um) make a core of 381 rows by 4,801 sites, 2,304.5 x 1,440.2 um
+(3.32 mm\ :sup:`2`), inside a die of 2,324.6 x 1,462.9 um. The plan's estimate
+of 0.8 mm\ :sup:`2` of cells gave a core of 2,445 x 1,528 um; the design has
+fewer cells than planned (see Cells).
 
 Data moves from west to east. The ROB SRAMs stand in two columns of two facing
 pairs in the north-west; in each pair the lower SRAM is mirrored so that both
-pin edges face one horizontal channel of 100 um, open at both ends. The R input
-register sits beside the AXI pins at the west mouths, and the crossbar stands
-at the east mouths. The segment table stands as two facing pairs along the
-south edge in its centre and east, with 100 um channels. Capture and APB pins
-are in the west half of the south edge. The crossbar, aligners and output
-select fill the east part north of the segment table, with the output register
-along the east edge. The north-east corner holds no macro, so that the north
-pins of the output-pin revision lie directly above the output register.
+pin edges face one horizontal channel of 100 um, open at both ends. The two
+columns stand 40 um apart, because that gap is the only north-south route
+between the pairs: abutted macros broke the deck's spacing rules at their
+edges, and a gap of 20 um overflowed in global routing. The R input register
+sits beside the AXI pins at the west mouths, and the crossbar stands at the
+east mouths. The segment table stands as two facing pairs along the south
+edge in its centre and east, with 100 um channels. Capture and APB pins are in
+the west half of the south edge, west of the table. The crossbar, aligners and
+output select fill the east part north of the segment table, with the output
+register along the east edge. The north-east corner holds no macro, so that
+the north pins of the output-pin revision lie directly above the output
+register.
 
 Sides of a macro without pins get a 10 um halo, and soft blockages keep logic
-out of the channel mouths until placement has settled. The power grid has
-Metal1 rails, horizontal Metal5 straps (which also cross the SRAMs' Metal4
-supply pins) and vertical TopMetal1 straps. The supply pins are on TopMetal1,
-signals stay on Metal1 to Metal5, and TopMetal2 is left to the top level.
+out of the channel mouths until global placement has settled. The power grid
+has Metal1 rails, horizontal Metal5 straps, Metal5 straps every 25.2 um across
+the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps; the rails run
+parallel to Metal5, so they join the grid at TopMetal1. The supply pins are on
+TopMetal1, signals stay on Metal2 to Metal5, and TopMetal2 is left to the top
+level.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``38606fd``, after the runs recorded in the runs
+table had called for the last changes (the segment-table read register, the
+local mode copies, the one-gate ``out_ready`` enables and the ROB's
+look-ahead read). From then on an RTL change needs a reason from a report, a
+review or a failing test.
 
 Budgets
 -------

@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow on the full design, at the slow corner in
 ``func`` with 5% derates and 0.22 ns setup uncertainty. Setup figures at
 placement use ideal clocks and placement parasitics; hold is not judged there.
-Area is the standard-cell area without fill, decap or taps; utilization counts
+From R1 on the figures are sign-off's, at the worst mode and corner, with
+extracted parasitics and propagated clocks; hold is the worst at either
+corner. Area is the standard-cell area without fill, decap or taps; utilization counts
 cells and macros over the core. A record of each run that decided something
 stands beside this table.
 
@@ -14,6 +16,10 @@ Run   Commit      Stage     WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area
 P1    a9f5d6d     placed    -0.59      -3.77     --        0 [#]_    --     508,079     50.0%  ``placement-01.rst``
 P2    6a6a411     placed    -0.50      -1.20     --        --        --     --          --     ``placement-01.rst``
 P3    5457c6a     placed    -0.09      -0.43     --        --        --     --          50.6%  ``placement-02.rst``
+P4    08e66d2     placed    0.00       0.00      --        --        --     --          --     ``placement-02.rst``
+R1    c2a789b     sign-off  -0.33      -1.77     +0.042    0         40     614,579     53.2%  ``routed-01.rst``
+R2    5359b8f     global    --         --        --        1         --     --          --     ``routed-01.rst``
+R3    5359b8f     sign-off  +0.30      0.00      +0.003    0         0      584,509     52.3%  ``routed-01.rst``
 ====  ==========  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
