@@ -11,7 +11,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 PLATFORM_LEF := $(FLOW_PLATFORM)/lef
 SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
-.PHONY: ci bench-signoff early floorplan-check floorplan-check-fails signoff docs-check clean
+.PHONY: layout-picture ci bench-signoff early floorplan-check floorplan-check-fails signoff docs-check clean
 
 # the checks that run on every landing
 ci: docs-check bench-signoff place equiv early floorplan-check floorplan-check-fails
@@ -21,6 +21,10 @@ ci: docs-check bench-signoff place equiv early floorplan-check floorplan-check-f
 signoff: final
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) own-checks
+
+# the README's picture, made from the routed layout's picture
+layout-picture: $(FLOW_DIR)/reports/final.png
+	convert $< -resize 720x -colors 64 -strip doc/layout.png
 
 docs-check:
 	for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=2 $$file /dev/null || exit 1; done

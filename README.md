@@ -7,13 +7,35 @@ sub-word trigger offset and sends the result as a 256-bit valid/ready stream
 with a channel tag and record start and end. It is one flat block in IHP SG13G2
 at 137.5 MHz with 12 SRAM macros, configured over APB.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-STATUS
+The base revision is routed and its layout passes every layout, timing and
+deck check of the sign-off command. It is not signed off yet: the whole run
+on the frozen outline and the recorded figures are still open, and so is the
+output-pin revision (the north-pin ECO). The RTL was frozen at commit
+`38606fd`. Open items stand in `signoff/pending` and in the section below.
 
 ## Targets and results
 
-RESULTS
+Figures are from the sign-off command unless the source says otherwise.
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +0.30 ns | run R3, commit `5359b8f` |
+| Hold, fast corner | >= 0 | +0.003 ns | run R3 |
+| Shift mode at 25 MHz, setup and hold | >= 0 | +10.26 ns, +0.003 ns | run R3 |
+| AXI, capture, APB and output port budgets | 2.91 / 3.27 / 10 / 2.91 ns | met (sdc and slack checks) | run R3 |
+| Throughput, worst interleave mode | 100% | 100.00% | bench workload, run R3 |
+| Idle cycles of a wrapped record | <= 2 | <= 1 (offset records only) | bench workload |
+| Utilization, cells and macros over the core | 52% | 52.3% (R3); outline re-fixed at freeze | run R3 |
+| Outline | 1.6:1 rectangle | 2,304.5 x 1,440.2 um core (1.600) | floorplan check |
+| Static IR drop per rail | <= 3% | 0.12% | run R3 |
+| Flops behind clock gates | >= 95% | 99.2% | own check, routed run R1 |
+| Idle standard-cell power | <= 15% of full load | not measured yet | open |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | run R3, own check |
+| DRC, LVS | clean | 0 markers, LVS pass | run R3 |
+| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,176 at synthesis | run R3 |
+| Scan | 8 chains within 5% | 618 or 619 flops per chain | floorplan check |
 
 ## Layout of the repository
 
@@ -31,14 +53,15 @@ RESULTS
 
 ## Building and testing
 
-The tools needed are the four named in `tools/README.rst`, OpenROAD and the
-`signoff` command, all installed on the build machine, with the IHP SG13G2 kit
-in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
+The tools needed are the four named in `tools/README.rst`, OpenROAD, KLayout,
+Verilator and the `signoff` command, all installed on the build machine, with
+the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off on the placed DEF; the floorplan check, and that check failing on a layout with misplaced pins |
+| `make ci` | the test command: the documents, sign-off of lock, design, bench, mutants and coverage; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off on the placed DEF; the floorplan check, and that check failing on a layout with misplaced pins |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make final` | clock tree, routing and GDS |
-| `make signoff` | the full sign-off run and the project's own checks |
+| `make final` | clock tree, routing, the final DEF, netlist, SPEF and GDS |
+| `make signoff` | the whole sign-off run on the final layout, then `make own-checks` |
+| `make own-checks` | scan shift through every chain, no unknown control output after reset, share of gated flops, clock report, no TopMetal2 shape |
