@@ -104,3 +104,48 @@ $(FLOW_DIR)/final/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).def flow/
 
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final/$(FLOW_DESIGN).def flow/image.tcl
 	$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || (tail -20 $(FLOW_DIR)/image.log; false)
+$(FLOW_DIR)/final/$(FLOW_DESIGN).spef: $(FLOW_DIR)/final.odb ;
+
+# hand-off views of the final layout, one timing model a corner
+VIEWS_SOURCE ?= $(FLOW_DIR)
+VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# the memories' fast views are characterized at -55 C
+VIEWS_MEMORY_slow_1p08V_125C = slow_1p08V_125C
+VIEWS_MEMORY_typ_1p20V_25C = typ_1p20V_25C
+VIEWS_MEMORY_fast_1p32V_m40C = fast_1p32V_m55C
+views_libs = $(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_$(VIEWS_MEMORY_$(1)).lib)
+VIEWS_ENV = DESIGN_NAME=$(FLOW_DESIGN) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOGS=$(VIEWS_LOGS)
+VIEWS = $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.lef .sdc .v .spef .gds $(foreach c,$(VIEWS_CORNERS),_$(c).lib))
+
+.PHONY: views
+views: $(VIEWS_LOGS)/check.log
+
+$(VIEWS_LOGS)/check.log: $(VIEWS) flow/views.tcl
+	$(VIEWS_ENV) VIEWS_STEP=check VIEWS_CORNERS="$(VIEWS_CORNERS)" sta -no_splash -exit flow/views.tcl > $@.new 2>&1 \
+	  || (tail -20 $@.new; false)
+	mv $@.new $@
+	grep "^views:" $(VIEWS_LOGS)/abstract.log $@
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(VIEWS_SOURCE)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) VIEWS_STEP=abstract $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_LOGS)/abstract.log; rm -f $@; false)
+
+# write_timing_model would count the driving cell into every arc, so the
+# block's constraints leave it to the top level
+$(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).spef \
+  $(VIEWS_DIR)/$(FLOW_DESIGN).sdc flow/views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* LIB_FILES="$(call views_libs,$*)" \
+	  $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 || (tail -20 $(VIEWS_LOGS)/model_$*.log; false)
+
+$(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.v .spef .gds): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/final/%
+	@mkdir -p $(@D)
+	cp $< $@

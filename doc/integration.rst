@@ -1,0 +1,252 @@
+ROE integration
+===============
+
+The record readout engine is handed to the chip's top level as one hardened
+block, ``roe``, in IHP SG13G2. The block is flat. Its standard cells and its 12
+SRAM macros are placed in one level, with no hardened block inside it, so flat
+timing across a hierarchy does not apply within it. Ports, registers and
+behaviour are given in *ROE interface* and *ROE specification*. The top level
+sees the block only through the views below.
+
+Views
+-----
+
+``make views`` writes the views of the final layout to ``build/flow/views/``,
+with its logs in ``build/flow/views/logs/``. The views are build products and
+are not committed. ``VIEWS_SOURCE`` names the folder that holds ``final.odb``
+and ``final/`` (by default ``build/flow``) and ``VIEWS_DIR`` the output folder.
+
+============================  ==================================================
+File                          Content
+============================  ==================================================
+``roe.lef``                   abstract with the outline, the pins and their
+                              antenna figures, and the obstructions
+``roe_slow_1p08V_125C.lib``   timing model at the slow corner
+``roe_typ_1p20V_25C.lib``     timing model at the typical corner
+``roe_fast_1p32V_m40C.lib``   timing model at the fast corner
+``roe.v``                     final netlist, without fill cells
+``roe.spef``                  parasitics extracted from the routed layout
+``roe.gds``                   layout merged with the kit's cell and SRAM layouts
+``roe.sdc``                   the block's constraints
+============================  ==================================================
+
+Each timing model is written from the final database in a session of its own,
+with only that corner's standard-cell and SRAM Liberty loaded, the parasitics
+read from ``roe.spef`` and the clocks propagated through the built tree. With
+several corners loaded, every model would get the slow corner's
+clock-to-output. The SRAMs have no fast view at -40 C, so the fast model uses
+their ``fast_1p32V_m55C`` view.
+
+``roe.sdc`` is generated from ``constraints/roe_func.sdc`` by dropping the
+``set_driving_cell`` line, because the model writer would otherwise count the
+driver into every arc. It keeps the 10 fF port load. It sources the sign-off
+command's helper ``/opt/signoff/sdc.tcl`` for the port budgets, so a tool that
+reads it needs that file at the same path.
+
+The setup, hold and minimum-period figures of the models include the block's
+derates (0.95 early, 1.05 late). The clock-to-output and clock-latency arcs
+do not, and are left to the top level's own cell-delay derate. Exceptions with
+``-to`` (the bounds on ``scan_out``) are left out of the models, so
+``scan_out`` appears there as an ordinary ``clk`` output. Each output arc is
+given twice, the early figures in the timing group that carries an
+``sdf_cond``.
+
+The models of the layout built from the frozen RTL give the following figures.
+Latencies are the models' clock-tree-path arcs at a sharp clock edge, and
+clock-to-output is that of ``out_valid`` with no load.
+
+==================  =========  ==============  =========  ==============  ==============
+Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
+                    minimum    latency (ns)    minimum    latency (ns)    ``out_valid``
+                    period                     period                     (ns)
+                    (ns)                       (ns)
+==================  =========  ==============  =========  ==============  ==============
+slow_1p08V_125C     6.744      1.687 to 2.181  4.685      0.682 to 0.732  2.872 to 2.987
+typ_1p20V_25C       4.310      1.097 to 1.380  3.027      0.433 to 0.474  1.828 to 1.911
+fast_1p32V_m40C     2.945      0.756 to 0.920  2.048      0.293 to 0.325  1.234 to 1.294
+==================  =========  ==============  =========  ==============  ==============
+
+Outline and pins
+----------------
+
+The outline is read from the final DEF. The origin is the die's lower left
+corner.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Die                             2,324.64 x 1,462.86 um
+Core                            (10.08, 11.34) to (2,314.56, 1,451.52) um
+Rows                            381 of 3.78 um, 4,801 sites of 0.48 um
+Signal pins                     0.2 um wide, 0.72 um deep at the die edge
+Obstructions                    Metal1 to TopMetal1 over the whole outline
+==============================  ==============================================
+
+The top level therefore routes across the block on TopMetal2 only. Pins are
+grouped by interface, and their positions run along the edge from the lower
+or left end.
+
+==============================  =====  =======  ===========================
+Ports                           Edge   Layer    Position (um)
+==============================  =====  =======  ===========================
+``rst_n``                       west   Metal3   48.48
+``clk``                         west   Metal3   230.88
+``axi_*``                       west   Metal3   2.40 to 1,292.64
+``apb_*``                       south  Metal2   2.10 to 690.06
+``scan_*``                      south  Metal2   3.78 to 724.50
+``presetn``                     south  Metal2   623.70
+``pclk``                        south  Metal2   630.42
+``seg_*``                       south  Metal2   642.18 to 723.66
+``out_*``                       east   Metal3   551.52 to 1,083.36
+==============================  =====  =======  ===========================
+
+The south pins stop west of the segment table, whose SRAMs begin at
+x = 734.94 um. In this revision the output stream leaves on the east edge,
+beside the output register.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on TopMetal1, as vertical straps 2.2 um wide at a
+pitch of 75.6 um, running from y = 11.12 to 1,452.15 um. ``VDD`` has 30 such
+straps from x = 60.38 um and ``VSS`` 31 from x = 22.58 um, with four short
+``VDD`` pieces and two short ``VSS`` pieces beside the reorder-buffer SRAMs.
+The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to ``VDD`` and
+``VSS`` inside the block.
+
+TopMetal2 is left to the top level, and the block has no shape on it. The top
+level joins the block's TopMetal1 pins from its own TopMetal2 straps, for
+example with a macro grid over the block that only connects TopMetal2 to
+TopMetal1. The block's static drop is held to 3% on each rail, measured with
+the block alone, so the top level's own drop comes on top.
+
+Clocks and port budgets
+-----------------------
+
+========  =================  =====================================
+Clock     Period             Use
+========  =================  =====================================
+``clk``   7.27 ns (137.5     core, and the memory controller's AXI
+          MHz)               port, segment capture and output stream
+``pclk``  20 ns (50 MHz)     APB, asynchronous to ``clk``
+both      40 ns (25 MHz)     scan shift, from the tester
+========  =================  =====================================
+
+The clock uncertainty is 0.22 ns for setup and 0.05 ns for hold. Every port
+is budgeted with an ``sg13g2_buf_4`` driver and a 10 fF load.
+
+The budgets below are the time that the top level takes outside the block, as
+input and output delays against the port's clock. Each minimum is 0 ns, so
+an input may change at the clock edge, and the top level needs no hold time
+from an output.
+
+==========================  ========  ==============  ===============
+Ports                       Clock     Input (ns)      Output (ns)
+==========================  ========  ==============  ===============
+``axi_*``                   ``clk``   2.91            2.91
+``seg_*``                   ``clk``   3.27            --
+``out_*``                   ``clk``   2.91            2.91
+``apb_*``                   ``pclk``  10.0            10.0
+``scan_*`` (shift)          both      20.0            20.0
+==========================  ========  ==============  ===============
+
+The block's SDC counts these budgets from the mean arrival of the clock at the
+block's registers, not from the clock pin. They hold at the top level when the
+registers that talk to the block are clocked about as late as the block's
+own, and the models give that latency. Inside the block, the paths from
+``rst_n``, ``presetn`` and ``scan_in`` and those to ``scan_out`` are bounded
+to 3.6 ns in the functional mode.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB slave. Each is asserted
+asynchronously and released through a two-flop reset synchronizer, so the
+domain leaves reset at the second edge of its clock after the pin rises. Both
+resets must be held low for at least 60 ns, and both neighbours of the core
+are reset with ``rst_n``.
+
+==================  =========  ===============================================
+Neighbour           Reset      Rule
+==================  =========  ===============================================
+memory controller   ``rst_n``  reset together with the core, so that no beat
+                               from before a core reset arrives after it
+trigger block       ``rst_n``  must not write before the core's reset
+                               synchronizer has released. The first capture
+                               that is stored is one sampled at the third
+                               ``clk`` edge after ``rst_n`` rises, and
+                               earlier ones are dropped without a trace.
+==================  =========  ===============================================
+
+Scan
+----
+
+Full scan uses 8 chains of ``sg13g2_sdfrbpq_1`` flops. Chain *k* runs from
+``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold 618 flops each, and
+chain 7 holds 619, starting with the ``pclk`` flops and continuing into
+``clk`` flops through a lockup latch (4,945 flops in all, traced in the final
+netlist). Both clocks shift at 25 MHz, so a full load takes 619 cycles.
+
+==============  ======================================  ==================
+Port            Function                                Functional mode
+==============  ======================================  ==================
+``scan_mode``   1 in test, bypasses the reset           0
+                synchronizers
+``scan_en``     shift enable, and test enable of every  0
+                clock gate
+``scan_in``     chain inputs                            unused
+``scan_out``    chain outputs                           unused
+==============  ======================================  ==================
+
+In shift mode ``scan_mode`` and ``scan_en`` are both 1. No chain ends on a
+synchronizer's first stage.
+
+Checks
+------
+
+The block is signed off by ``make signoff``, which runs every check of the
+sign-off command on the final layout and then the project's own checks.
+
+=============  ================================================================
+Group          Checks of the sign-off command
+=============  ================================================================
+project        lock, rebuilt, levels, goals, faults, record
+function       design, bench, coverage, mutants, gatesim
+logic          size, equiv, rtl, structure, crossings, frozen
+layout         placement, macros, grid, routing, antenna, power, ir
+decks          drc, lvs
+timing         corners, parasitics, slack, clocks, electrical, sdc,
+               constrained, exceptions
+=============  ================================================================
+
+The project's own checks run with ``make own-checks``, and ``make
+own-checks-fail`` shows that each of them fails on a broken copy of the
+layout.
+
+====================  ========================================================
+Target                Check
+====================  ========================================================
+``scan-shift``        a pattern shifts through every chain of the final
+                      netlist, against the lengths traced in it
+``x-after-reset``     no control output is unknown after both resets, on the
+                      RTL in four states and on the final netlist
+``clock-gating``      at least 95% of the flops are behind clock gates
+``clock-report``      utilization, skew and clock latency at the slow and
+                      fast corners, in the functional and shift modes
+``no-topmetal2``      the GDS has no shape on TopMetal2
+====================  ========================================================
+
+``make views`` checks its own output. The abstract must have a pin for every
+port of the final database and the die's size, signal pins on Metal2 and
+Metal3, supply pins on TopMetal1 only and nothing on TopMetal2. Each model must
+be read by OpenSTA and have every port of the final netlist with its
+direction, and the three models must give ``out_valid`` a clock-to-output that
+grows from the fast to the slow corner. Each model holds 1,468 timing groups:
+680 clock-to-output (early and late for each of the 340 outputs that are not
+constant), 396 setup, 384 hold, and two each of minimum period, minimum pulse
+width and early and late clock latency.
+
+Sign-off times the top level by the block's models as given. It does not
+compare the models with the block's layout, so a flat timing run of the top
+level, with ``roe.v`` and ``roe.spef`` read at the block's instance
+(``read_spef -path``), is left to the top level.
