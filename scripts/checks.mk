@@ -10,10 +10,19 @@ CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/checks.mk
 
-.PHONY: own-checks own-checks-fail scan-shift x-after-reset clock-gating clock-report no-topmetal2 \
+.PHONY: own-checks own-checks-fail idle-power idle-power-fails scan-shift x-after-reset clock-gating clock-report no-topmetal2 \
   check-inputs-present
 
-own-checks: scan-shift x-after-reset clock-gating clock-report no-topmetal2
+own-checks: scan-shift x-after-reset clock-gating clock-report no-topmetal2 idle-power
+
+# idle standard-cell power against full load, from the sign-off command's power
+# figures of the workload's busy and idle windows on the final layout
+idle-power: check-inputs-present
+	python3 scripts/idle_power.py $(CHECK_DIR)/power
+
+# the same check with the busy window in place of the idle one must fail
+idle-power-fails: check-inputs-present
+	! python3 scripts/idle_power.py $(CHECK_DIR)/power_bad --idle-window busy
 
 # a missing layout fails the check instead of starting a flow stage
 check-inputs-present:
@@ -94,7 +103,7 @@ no-topmetal2: check-inputs-present
 # each check must fail on a broken copy of the layout
 CHECK_BAD = $(CHECK_DIR)/bad
 
-own-checks-fail: check-inputs-present
+own-checks-fail: check-inputs-present idle-power-fails
 	python3 scripts/bad_inputs.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_BAD)
 	! $(MAKE) -f scripts/checks.mk --no-print-directory scan-shift CHECK_NETLIST=$(CHECK_BAD)/scan_enable_cut.v \
 	  CHECK_DIR=$(CHECK_BAD) > $(CHECK_BAD)/scan_shift.log 2>&1
