@@ -580,6 +580,68 @@ module roe_tb;
     apb_penable = 0;
   endtask
 
+  // two writes with no idle cycle between them
+  task automatic write_pair(input bit [11:0] first_address, input bit [31:0] first_data,
+                            input bit [11:0] second_address, input bit [31:0] second_data,
+                            output int waits);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1;
+    apb_pwrite = 1;
+    for (int n = 0; n < 2; n++) begin
+      apb_penable = 0;
+      apb_paddr = n == 0 ? first_address : second_address;
+      apb_pwdata = n == 0 ? first_data : second_data;
+      @(posedge pclk);
+      #1;
+      apb_penable = 1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready) begin
+          if (apb_pslverr)
+            fail($sformatf("write of %h to %h ended with pslverr", apb_pwdata, apb_paddr));
+          break;
+        end
+        waits++;
+        if (waits > 400) begin
+          fail($sformatf("write to %h never completed", apb_paddr));
+          break;
+        end
+      end
+      #1;
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  // START repeated with no idle cycle until the core is out of reset
+  task automatic start_when_ready(output int tries);
+    bit ready, slverr;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1;
+    apb_pwrite = 1;
+    apb_paddr = CTRL;
+    apb_pwdata = 1;
+    tries = 0;
+    do begin
+      apb_penable = 0;
+      @(posedge pclk);
+      #1;
+      apb_penable = 1;
+      @(posedge pclk);
+      ready = apb_pready;
+      slverr = apb_pslverr;
+      tries++;
+      if (!ready)
+        fail("START did not complete in its first access cycle");
+      #1;
+    end while (ready && slverr && tries < 10);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
   task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
     bit [31:0] rdata;
     bit slverr, aborted;
@@ -1025,6 +1087,7 @@ module roe_tb;
     bit [31:0] status;
     int        stop_records;
     longint    stop_cycle;
+    real       nominal;
 
     mem_policy = 1;
     mem_latency_min = 10;
@@ -1147,6 +1210,69 @@ module roe_tb;
     run(c);
     finish();
     disarm();
+
+    // a configuration write right behind START applies to the next readout only
+    nominal = clk_period;
+    for (int n = 0; n < 12; n++) begin
+      int field = n % 6;
+      bit [11:0] address;
+      bit [31:0] written;
+      int        waits;
+      c = make_config($urandom_range(0, 2), {$urandom()} & ~32'h1f, 64,
+                      $urandom_range(0, 1023), $urandom_range(0, 1021), 2);
+      other = c;
+      case (field)
+        0: begin
+          address = MODE;
+          other.mode = (c.mode + 1) % 3;
+          written = other.mode;
+        end
+        1: begin
+          address = BASE;
+          other.base = c.base ^ 32'h0010_0020;
+          written = other.base;
+        end
+        2: begin
+          address = LENGTH;
+          other.length = 128;
+          written = other.length;
+        end
+        3: begin
+          address = PRETRIG;
+          other.pretrig = (c.pretrig + 517) % 1024;
+          written = other.pretrig;
+        end
+        4: begin
+          address = FIRST;
+          other.first = c.first + 2;
+          written = other.first;
+        end
+        default: begin
+          address = COUNT;
+          other.count = 3;
+          written = other.count;
+        end
+      endcase
+      fill_segments(make_config(0, 0, 64, 0, c.first, 4), 0);
+      configure(c);
+      arm(c);
+
+      // with clk slower than pclk the write lands before the core takes the start
+      if (n >= 6)
+        clk_period = 31.0;
+      write_pair(CTRL, 1, address, written, waits);
+      $display("write to %h behind START: %0d wait cycles", address, waits);
+      finish();
+      clk_period = nominal;
+      disarm();
+      reg_read(address, value);
+      if (value != written)
+        fail($sformatf("register %h reads %h after a write of %h behind START", address, value,
+                       written));
+      start(other);
+      finish();
+      disarm();
+    end
   endtask
 
   // captures
@@ -1269,6 +1395,32 @@ module roe_tb;
     run(c);
     finish();
     disarm();
+
+    // window writes of each half in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      int        index = 256 * bank + $urandom_range(0, 255);
+      bit [31:0] written[4];
+      capture(index, $urandom(), $urandom());
+      captures_settle();
+      reg_write(WIN_INDEX, index);
+      for (int n = 0; n < 8; n++) begin
+        bit        timestamp_half = n % 2;
+        bit [31:0] other = timestamp_half ? table_pointer[index] : table_time[index];
+        bit [31:0] value = n < 4 ? $urandom() : ~written[n - 4];
+
+        // bit 0 opposite the other half's, bit 31 at both values in each half
+        value[0] = ~other[0];
+        if (n < 4)
+          value[31] = n / 2;
+        written[n % 4] = value;
+        reg_write(timestamp_half ? WIN_TIME : WIN_PTR, value);
+        if (timestamp_half)
+          table_time[index] = value;
+        else
+          table_pointer[index] = value;
+        window_check(index);
+      end
+    end
   endtask
 
   // resets
@@ -1426,7 +1578,7 @@ module roe_tb;
     captures_settle();
     for (int k = 0; k < 72; k++) begin
       bit [31:0] old_pointer = table_pointer[600];
-      bit [31:0] written = 32'h7000_0000 + k;
+      bit [31:0] written = 32'hf000_0000 + k;
       reg_write(WIN_INDEX, 600);
       fork
         apb(k / 36, WIN_PTR, written, value, slverr, waits, aborted);
@@ -1499,22 +1651,35 @@ module roe_tb;
     end
     $display("START against presetn: %0d of 24 ran", runs);
 
-    // rst_n swept over a START
-    runs = 0;
-    for (int k = 0; k < 24; k++) begin
+    // rst_n swept over the start handshake, then a START as soon as the core is out of reset
+    for (int k = 0; k < 48; k++) begin
       small_readout(c);
       configure(c);
       arm(c);
       reg_write(CTRL, 1);
-      #((k + 0.37) * clk_period);
+      #((k / 2 + 0.37) * clk_period);
       disarm();
-      pulse_core(60);
+      fork
+        pulse_core(60);
+      join_none
+      #1;
+
+      // the start that crossed or the new one runs the same readout
       arm(c);
-      repeat (3) @(posedge pclk);
-      either_way(ran);
-      runs += ran;
+      reg_read(STATUS, status);
+      if (status[31:1] != 31'b10000)
+        fail($sformatf("STATUS %h in a core reset during START (offset %0d)", status, k / 2));
+      if (k % 2)
+        @(posedge pclk);
+      start_when_ready(tries);
+      if (tries > 3)
+        fail($sformatf("START refused %0d times after a core reset", tries - 1));
+      reg_read(STATUS, status);
+      if (status != 32'd1)
+        fail($sformatf("STATUS %h after START following a core reset (offset %0d)", status, k / 2));
+      finish();
+      disarm();
     end
-    $display("START against rst_n: %0d of 24 ran", runs);
 
     small_readout(c);
     run(c);
