@@ -21,20 +21,20 @@ Figures are from the sign-off command unless the source says otherwise.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +0.30 ns | run R3, commit `5359b8f` |
-| Hold, fast corner | >= 0 | +0.003 ns | run R3 |
-| Shift mode at 25 MHz, setup and hold | >= 0 | +10.26 ns, +0.003 ns | run R3 |
-| AXI, capture, APB and output port budgets | 2.91 / 3.27 / 10 / 2.91 ns | met (sdc and slack checks) | run R3 |
-| Throughput, worst interleave mode | 100% | 100.00% | bench workload, run R3 |
+| Core clock, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +0.566 ns | run R4, commit `86362c8` |
+| Hold, fast corner (and every other) | >= 0 | +0.078 ns | run R4 |
+| Shift mode at 25 MHz, setup and hold | >= 0 | +10.40 ns, +0.078 ns | run R4 |
+| AXI, capture, APB and output port budgets | 2.91 / 3.27 / 10 / 2.91 ns | met (sdc and slack checks) | run R4 |
+| Throughput, worst interleave mode | 100% | 100.00% | bench workload, run R4 |
 | Idle cycles of a wrapped record | <= 2 | <= 1 (offset records only) | bench workload |
-| Utilization, cells and macros over the core | 52% | 52.3% (R3); outline re-fixed at freeze | run R3 |
-| Outline | 1.6:1 rectangle | 2,304.5 x 1,440.2 um core (1.600) | floorplan check |
-| Static IR drop per rail | <= 3% | 0.12% | run R3 |
+| Utilization, cells and macros over the core | 52% | 52.1% | run R4 |
+| Outline | 1.6:1 rectangle | 2,304.5 x 1,440.2 um core (1.600) | floorplan check, run R4 |
+| Static IR drop per rail | <= 3% | 0.14% | run R4 |
+| Idle standard-cell power | <= 15% of full load | 2.2% (0.955 of 43.4 mW) | own check on run R4's layout |
 | Flops behind clock gates | >= 95% | 99.2% | own check, routed run R1 |
-| Idle standard-cell power | <= 15% of full load | not measured yet | open |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | run R3, own check |
-| DRC, LVS | clean | 0 markers, LVS pass | run R3 |
-| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,176 at synthesis | run R3 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | run R4, own check |
+| DRC, LVS | clean | 0 markers, LVS pass | run R4 |
+| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,176 at synthesis | run R4 |
 | Scan | 8 chains within 5% | 618 or 619 flops per chain | floorplan check |
 
 ## Layout of the repository
