@@ -14,3 +14,4 @@ PROVE = eqcheck --config
 PLACE_ROUTE_CTS_ARGS = -max_skew 0.1
 
 include tools/equiv.mk
+include tools/sim.mk
