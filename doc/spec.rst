@@ -323,7 +323,9 @@ Resets
 ``rst_n`` resets the core and ``presetn`` the APB slave. Each is asserted
 asynchronously and released through a two-flop reset synchronizer in its own
 domain, so the domain leaves reset at the second edge of its clock after the
-reset pin rises. While ``scan_mode`` is 1 the synchronizers are bypassed.
+reset pin rises. A reset also clears its domain while that domain's clock is
+stopped, because the flops are reset asynchronously. While ``scan_mode`` is 1
+the synchronizers are bypassed.
 
 Each reset must be held low for at least 60 ns (three ``pclk`` periods, eight
 ``clk`` periods). That length resets every flop, and the other domain sees

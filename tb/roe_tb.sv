@@ -31,10 +31,16 @@ module roe_tb;
   real pclk_period = 20.0;
   logic clk = 0;
   logic pclk = 0;
+  bit   clk_stopped = 0;
 
+  // a stopped clk stays low
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk || !clk_stopped)
+        clk = ~clk;
+    end
   end
 
   // the offset keeps the two clocks' edges apart on the picosecond grid
@@ -173,10 +179,12 @@ module roe_tb;
   int arready_pct = 100;
   int collision_every = 0;
   int inject_spurious = 0;
+  int beat_release = 1 << 30;
 
   // output side
   int ready_pct = 100;
   bit ready_hold_low = 0;
+  bit ready_stall = 0;
   int ready_low_run = 0;
 
   // previous samples for the hold checks
@@ -332,7 +340,7 @@ module roe_tb;
     if (id_queue[id].size() == 0)
       return 0;
     beat = id_queue[id][0];
-    if (beat.ready_at > cycle)
+    if (beat.ready_at > cycle || beat.g >= beat_release)
       return 0;
     if (mem_policy == 2) begin
       if (send_order.size() == 0 || send_order[0] != beat.g)
@@ -431,7 +439,7 @@ module roe_tb;
   endtask
 
   task automatic drive_ready();
-    if (ready_hold_low) begin
+    if (ready_hold_low || ready_stall) begin
       out_ready <= 0;
     end else if (ready_low_run > 0) begin
       ready_low_run--;
@@ -445,6 +453,12 @@ module roe_tb;
   endtask
 
   // clk domain
+
+  // a reset with clk stopped still clears the memory
+  always @(negedge rst_n) begin
+    rst_edges = 0;
+    memory_reset();
+  end
 
   always @(posedge clk) begin
     cycle++;
@@ -933,11 +947,91 @@ module roe_tb;
       finish();
       disarm();
     end
+
+    // stall load in every mode
+    mem_policy = 2;
+    mem_latency_min = 4;
+    mem_latency_max = 4;
+    mem_idle_pct = 0;
+    arready_pct = 100;
+    ready_pct = 100;
+    for (int mode = 0; mode < 3; mode++)
+      stall_load(mode);
+  endtask
+
+  // with out_ready low, a few beats fill the pipeline and then the head beat arrives;
+  // once out_ready rises the words that they complete leave with no idle cycle
+  task automatic stall_load(int mode);
+    config_t c = make_config(mode, {$urandom()} & ~32'h1f, 64, 0, $urandom_range(0, 1023), 2);
+    int      steps = 0;
+
+    c.pretrig = $urandom_range(0, 16 * length_of(c) - 1);
+    fill_segments(c, 0);
+    beat_release = 0;
+    run(c);
+    while (beat_release < expect_ref.beats) begin
+      longint raised;
+      int     first_word;
+      int     last_word;
+
+      ready_stall = 1;
+      wait_cycles(4);
+      beat_release += $urandom_range(1, 8);
+      while (rx_cycle.size() < beat_release && rx_cycle.size() < expect_ref.beats)
+        @(posedge clk);
+      wait_cycles(12);
+      first_word = word_index;
+      beat_release++;
+      while (rx_cycle.size() < beat_release && rx_cycle.size() < expect_ref.beats)
+        @(posedge clk);
+      wait_cycles(8);
+
+      // out_ready is driven high at the next edge and takes a word at the one after
+      @(negedge clk);
+      raised = cycle + 2;
+      ready_stall = 0;
+      last_word = first_word - 1;
+      while (last_word + 1 < expect_ref.words.size() &&
+             expect_ref.words[last_word + 1].last_beat < beat_release)
+        last_word++;
+      while (word_index <= last_word && cycle < raised + 200)
+        @(posedge clk);
+      wait_cycles(4);
+      if (last_word < first_word)
+        continue;
+      steps++;
+      if (word_index != last_word + 1) begin
+        fail($sformatf("stall load: %0d of words %0d..%0d taken", word_index - first_word,
+                       first_word, last_word));
+        continue;
+      end
+      if (take_cycle[first_word] != raised)
+        fail($sformatf("stall load: word %0d left in cycle %0d, %0d after out_ready rose",
+                       first_word, take_cycle[first_word], take_cycle[first_word] - raised));
+
+      // only a record with an offset may open with an idle cycle
+      for (int i = first_word + 1; i <= last_word; i++) begin
+        word_t w = expect_ref.words[i];
+        int    allowed = w.first && w.channel == 0 ? expect_ref.records[w.record].extra : 0;
+        if (take_cycle[i] - take_cycle[i - 1] - 1 > allowed)
+          fail($sformatf("stall load: %0d idle cycles before word %0d (record %0d, channel %0d), allowance %0d",
+                         take_cycle[i] - take_cycle[i - 1] - 1, i, w.record, w.channel, allowed));
+      end
+    end
+    beat_release = 1 << 30;
+    finish();
+    $display("stall load in mode %0d: %0d stalls checked", mode, steps);
+    if (steps < 6)
+      fail($sformatf("stall load in mode %0d: only %0d stalls with words to check", mode, steps));
+    disarm();
   endtask
 
   // latency
 
   task automatic test_latency();
+    config_t first_readout;
+    config_t c;
+
     mem_policy = 2;
     mem_latency_min = 8;
     mem_latency_max = 8;
@@ -945,7 +1039,7 @@ module roe_tb;
     ready_pct = 100;
 
     for (int mode = 0; mode < 3; mode++) begin
-      config_t c = make_config(mode, {$urandom()} & ~32'h1f, 64, 0, $urandom_range(0, 1023), 2);
+      c = make_config(mode, {$urandom()} & ~32'h1f, 64, 0, $urandom_range(0, 1023), 2);
       c.pretrig = $urandom_range(0, 16 * length_of(c) - 1);
       capture(c.first, pick_pointer(c, 2), $urandom());
       capture((c.first + 1) % 1024, pick_pointer(c, 4), $urandom());
@@ -955,13 +1049,74 @@ module roe_tb;
       check_latency();
       disarm();
     end
+
+    // every beat passes by the bypass while the drain waits, and the ROB wraps twice
+    c = make_config(0, {$urandom()} & ~32'h1f, 192, 0, $urandom_range(0, 1023), 3);
+    c.pretrig = $urandom_range(0, 16 * length_of(c) - 1);
+    fill_segments(c, 4);
+    run(c);
+    finish();
+    if (expect_ref.beats <= 2 * SLOT_BEATS * IDS)
+      fail($sformatf("the bypass readout has only %0d beats", expect_ref.beats));
+    check_latency();
+    disarm();
+
+    // a readout of 65 beats held in the table by a stall, then one right behind it
+    // whose beats all arrive while the drain waits
+    first_readout = make_config(0, {$urandom()} & ~32'h1f, 64, 0, $urandom_range(0, 1023), 1);
+    first_readout.pretrig = $urandom_range(0, 16 * length_of(first_readout) - 1);
+    capture(first_readout.first, pick_pointer(first_readout, 4), $urandom());
+    c = make_config(0, {$urandom()} & ~32'h1f, 64, 0, (first_readout.first + 1) % 1024, 2);
+    c.pretrig = $urandom_range(0, 16 * length_of(c) - 1);
+    fill_segments(c, 2);
+    mem_gap = 0;
+    ready_stall = 1;
+    run(first_readout);
+    while (rx_cycle.size() < expect_ref.beats)
+      @(posedge clk);
+    configure(c);
+    ready_stall = 0;
+    finish();
+    if (expect_ref.records[0].offset == 0)
+      fail("the first of the two readouts has no sub-word offset");
+    disarm();
+    mem_gap = 6;
+    start(c);
+    finish();
+    check_latency();
+    disarm();
   endtask
 
   // collision
 
+  // 1-channel records without offset, so word g is beat g
+  task automatic check_collisions(output int checked, output int record_starts);
+    checked = 0;
+    record_starts = 0;
+    foreach (hold_after[h]) begin
+      longint base_take = take_cycle[h];
+      if (base_take != rx_cycle[h] + 5)
+        fail($sformatf("beat %0d, awaited by the drain, left at edge %0d after its handshake, expected 6",
+                       h, base_take - rx_cycle[h] + 1));
+      if (rx_cycle[h + 1] >= rx_cycle[h])
+        fail($sformatf("beat %0d was not returned ahead of beat %0d", h + 1, h));
+      if (expect_ref.words[h + 1].first)
+        record_starts++;
+      for (int k = 1; k < 16; k++) begin
+        if (k >= 2 && rx_cycle[h + k] != rx_cycle[h] + k - 1)
+          break;
+        if (take_cycle[h + k] != base_take + k)
+          fail($sformatf("word of beat %0d left %0d cycles after the word of beat %0d, expected %0d",
+                         h + k, take_cycle[h + k] - base_take, h, k));
+        checked++;
+      end
+    end
+  endtask
+
   task automatic test_collision();
     config_t c = make_config(0, {$urandom()} & ~32'h1f, 256, 16 * 37, $urandom_range(0, 1023), 3);
-    int      checked = 0;
+    int      checked;
+    int      record_starts;
 
     mem_policy = 2;
     mem_latency_min = 20;
@@ -974,26 +1129,23 @@ module roe_tb;
     captures_settle();
     run(c);
     finish();
-
-    // 1-channel records without offset: word g is beat g
-    foreach (hold_after[h]) begin
-      longint base_take = take_cycle[h];
-      if (base_take != rx_cycle[h] + 5)
-        fail($sformatf("beat %0d, awaited by the drain, left at edge %0d after its handshake, expected 6",
-                       h, base_take - rx_cycle[h] + 1));
-      if (rx_cycle[h + 1] >= rx_cycle[h])
-        fail($sformatf("beat %0d was not returned ahead of beat %0d", h + 1, h));
-      for (int k = 1; k < 16; k++) begin
-        if (k >= 2 && rx_cycle[h + k] != rx_cycle[h] + k - 1)
-          break;
-        if (take_cycle[h + k] != base_take + k)
-          fail($sformatf("word of beat %0d left %0d cycles after the word of beat %0d, expected %0d",
-                         h + k, take_cycle[h + k] - base_take, h, k));
-        checked++;
-      end
-    end
+    check_collisions(checked, record_starts);
     if (checked < 20)
       fail($sformatf("only %0d words followed a collision", checked));
+    disarm();
+
+    // the held beat ends a record, so the look-ahead read also takes the next descriptor
+    c = make_config(0, {$urandom()} & ~32'h1f, 64, 16 * 5, $urandom_range(0, 1023), 4);
+    collision_every = 4;
+    for (int k = 0; k < c.count; k++)
+      capture((c.first + k) % 1024, pick_pointer(c, 2), $urandom());
+    captures_settle();
+    run(c);
+    finish();
+    check_collisions(checked, record_starts);
+    $display("collisions at a record boundary: %0d, words checked after them: %0d", record_starts, checked);
+    if (record_starts < 2)
+      fail($sformatf("only %0d collisions at a record boundary", record_starts));
     disarm();
     collision_every = 0;
   endtask
@@ -1677,6 +1829,35 @@ module roe_tb;
       reg_read(STATUS, status);
       if (status != 32'd1)
         fail($sformatf("STATUS %h after START following a core reset (offset %0d)", status, k / 2));
+      finish();
+      disarm();
+    end
+
+    // rst_n with clk stopped, swept over the clk cycles of the start handshake
+    for (int k = 0; k < 28; k++) begin
+      small_readout(c);
+      configure(c);
+      arm(c);
+      reg_write(CTRL, 1);
+      wait_cycles(k);
+      @(negedge clk);
+      disarm();
+      clk_stopped = 1;
+      fork
+        pulse_core(60);
+      join_none
+      #21;
+      reg_read(STATUS, status);
+      if (status != 32'h20)
+        fail($sformatf("STATUS %h in a core reset with clk stopped (START, %0d cycles)", status, k));
+      #(100 + $urandom_range(0, 40));
+      clk_stopped = 0;
+
+      // the start that crossed or the new one runs the same readout
+      arm(c);
+      start_when_ready(tries);
+      if (tries > 3)
+        fail($sformatf("START refused %0d times after a core reset with clk stopped", tries - 1));
       finish();
       disarm();
     end
