@@ -69,7 +69,6 @@ Out-of-range values
   ``s0 = 0`` (start of its buffer, no offset), and ``RANGE_ERR`` is set.
 * ``FIRST + COUNT`` beyond 1,024: the segment index wraps to 0, and so does the
   buffer address (segment 0's buffer is at ``BASE``).
-
 * ``COUNT`` above 1,024 (up to 2,047) reads that many records, the segment
   index wrapping at 1,024.
 
