@@ -21,6 +21,7 @@ R1    c2a789b     sign-off  -0.33      -1.77     +0.042    0         40     614,
 R2    5359b8f     global    --         --        --        1         --     --          --     ``routed-01.rst``
 R3    5359b8f     sign-off  +0.30      0.00      +0.003    0         0      584,509     52.3%  ``routed-01.rst``
 R4    86362c8     sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``routed-02.rst``
+R5    ca5a385     sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``signoff-01.rst``
 ====  ==========  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.

@@ -9,11 +9,11 @@ at 137.5 MHz with 12 SRAM macros, configured over APB.
 
 ![routed layout](doc/layout.png)
 
-The base revision is routed and its layout passes every layout, timing and
-deck check of the sign-off command. It is not signed off yet: the whole run
-on the frozen outline and the recorded figures are still open, and so is the
-output-pin revision (the north-pin ECO). The RTL was frozen at commit
-`38606fd`. Open items stand in `signoff/pending` and in the section below.
+The base revision is signed off: the whole sign-off run R5 on the layout that
+`make final` builds from commit `ca5a385` gave SIGNOFF PASS, and the project's
+own checks passed on it. The RTL was frozen at commit `38606fd`. The
+output-pin revision (the north-pin ECO) is not built yet, so the block as a
+whole is not done. Known weaknesses are listed at the end.
 
 ## Targets and results
 
@@ -21,21 +21,22 @@ Figures are from the sign-off command unless the source says otherwise.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +0.566 ns | run R4, commit `86362c8` |
-| Hold, fast corner (and every other) | >= 0 | +0.078 ns | run R4 |
-| Shift mode at 25 MHz, setup and hold | >= 0 | +10.40 ns, +0.078 ns | run R4 |
-| AXI, capture, APB and output port budgets | 2.91 / 3.27 / 10 / 2.91 ns | met (sdc and slack checks) | run R4 |
-| Throughput, worst interleave mode | 100% | 100.00% | bench workload, run R4 |
-| Idle cycles of a wrapped record | <= 2 | <= 1 (offset records only) | bench workload |
-| Utilization, cells and macros over the core | 52% | 52.1% | run R4 |
-| Outline | 1.6:1 rectangle | 2,304.5 x 1,440.2 um core (1.600) | floorplan check, run R4 |
-| Static IR drop per rail | <= 3% | 0.14% | run R4 |
-| Idle standard-cell power | <= 15% of full load | 2.2% (0.955 of 43.4 mW) | own check on run R4's layout |
-| Flops behind clock gates | >= 95% | 99.2% | own check, routed run R1 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | run R4, own check |
-| DRC, LVS | clean | 0 markers, LVS pass | run R4 |
-| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,176 at synthesis | run R4 |
-| Scan | 8 chains within 5% | 618 or 619 flops per chain | floorplan check |
+| Core clock, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +0.566 ns | run R5, commit `ca5a385` |
+| Hold, fast corner (and every other) | >= 0 | +0.078 ns | run R5 |
+| Shift mode at 25 MHz, setup and hold | >= 0 | +10.40 ns, +0.078 ns | run R5 |
+| AXI, capture, APB and output port budgets | 2.91 / 3.27 / 10 / 2.91 ns | met (sdc and slack checks) | run R5 |
+| Throughput, worst interleave mode | 100% | 100.00% | bench workload, run R5 |
+| Idle cycles of a wrapped record | <= 2 | <= 1 (offset records only), asserted per record | bench workload |
+| Latency, beat to output word | <= 8 edges | 5 + channel position, asserted exactly | bench latency |
+| Utilization, cells and macros over the core | 52% | 52.1% | run R5 |
+| Outline | 1.6:1 rectangle | 2,304.5 x 1,440.2 um core (1.600) | floorplan check, run R5 |
+| Static IR drop per rail | <= 3% | 0.14% | run R5 |
+| Idle standard-cell power | <= 15% of full load | 2.2% (0.955 of 43.4 mW) | own check on run R5's layout |
+| Flops behind clock gates | >= 95% | 99.2% of 4,945 | own check on run R5's layout |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | run R5, own check |
+| DRC, LVS | clean | 0 markers, LVS pass | run R5 |
+| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,176 at synthesis | run R5 |
+| Scan | 8 chains within 5% | 618 or 619 flops per chain, all shifted | floorplan check, own check |
 
 ## Layout of the repository
 
@@ -65,3 +66,30 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
 | `make final` | clock tree, routing, the final DEF, netlist, SPEF and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then `make own-checks` |
 | `make own-checks` | scan shift through every chain, no unknown control output after reset, share of gated flops, clock report, no TopMetal2 shape |
+
+## Checks and known weaknesses
+
+The sign-off command judges the design; the project's own checks cover what
+it does not measure: scan shift through every chain, no unknown control
+output after reset (four-state simulation), the share of flops behind clock
+gates, utilization with clock skew and latency per corner and mode, no shape
+on TopMetal2, and idle power against full load. Each was seen to fail on a
+broken input (`make own-checks-fail`). The SDC sets no slew limit on clock
+paths, so no clock-slew script of the project's own is needed; the command
+holds the clock pins to 150 ps at the typical corner. The beat-to-word latency
+and the idle cycles of each record are asserted by the bench.
+
+- One mutant survives: window write data bit 31 held at 0 while the window
+  request is withdrawn. The register is reloaded by every window write before
+  the core reads it, so no test at the ports can see it; the bars (85% and
+  70%) are met at 29 of 30 and 20 of 20.
+- Hold at the fast corner has 78 ps of slack.
+- The ROB's drain counts a beat when its SRAM read starts, which relies on the
+  macro's read port holding its output while port A writes the same address
+  later; the kit's model does, and its datasheet does not say.
+- The kit's extra DRC rules and the density rules were not run, and the SRAM
+  macros are black boxes to DRC and LVS.
+- At the 4.00 ns output budget of the north-pin revision, `out_ready` to the
+  ROB read enables missed by 0.45 ns at placement while the flow aimed at the
+  base budget; with constraints at 4.00 ns it closed. That revision's ECO must
+  repair it.
