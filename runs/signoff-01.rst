@@ -72,3 +72,8 @@ TopMetal2, and idle standard-cell power of 2.2% of full load.
 
 Not run: the kit's extra DRC rules (off for a block of over 10,000 cells)
 and the density rules; the kit's SRAMs are black boxes to DRC and LVS.
+
+``make signoff`` was then run once from a clean checkout of commit ``d81b642``
+(the run's own build folder, 14 min 49 s on this machine): it rebuilt the
+layout from the RTL, gave SIGNOFF PASS with the record within 2% (21 of 21
+figures), and every own check passed with the same figures.
