@@ -11,10 +11,14 @@ SIGNOFF_OUT := $(BUILD)/signoff
 PLATFORM_LEF := $(FLOW_PLATFORM)/lef
 SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
-.PHONY: layout-picture ci bench-signoff early floorplan-check floorplan-check-fails signoff docs-check clean
+.PHONY: layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails signoff docs-check clean
 
 # the checks that run on every landing
-ci: docs-check bench-signoff place equiv early floorplan-check floorplan-check-fails
+CI_STEPS := docs-check bench-signoff place equiv early floorplan-check floorplan-check-fails
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 # the whole sign-off from a clean build: every check of the command, then the
 # project's own checks on the same layout
