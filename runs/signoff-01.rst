@@ -70,8 +70,11 @@ gates, utilization 52.10% with a clock skew of 0.700 ns at the slow corner
 (latest minus earliest pin, SRAM clock pins included), no shape on
 TopMetal2, and idle standard-cell power of 2.2% of full load.
 
-Not run: the kit's extra DRC rules (off for a block of over 10,000 cells)
-and the density rules; the kit's SRAMs are black boxes to DRC and LVS.
+The kit's extra DRC rules are off in the sign-off configuration for a block
+of over 10,000 cells. They were run once on the same GDS, with a scratch copy
+of the configuration that turns them on, ``--only drc``: PASS, 3 of 3 items,
+in 26 minutes. Not run: the density rules (the block has no metal fill); the
+kit's SRAMs are black boxes to DRC and LVS.
 
 ``make signoff`` was then run once from a clean checkout of commit ``d81b642``
 (the run's own build folder, 14 min 49 s on this machine): it rebuilt the

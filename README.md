@@ -87,7 +87,9 @@ and the idle cycles of each record are asserted by the bench.
 - The ROB's drain counts a beat when its SRAM read starts, which relies on the
   macro's read port holding its output while port A writes the same address
   later; the kit's model does, and its datasheet does not say.
-- The kit's extra DRC rules and the density rules were not run, and the SRAM
+- The kit's extra DRC rules passed in a separate run on the same GDS (they
+  are off in the sign-off configuration for a block of this size); the
+  density rules were not run, since the block has no metal fill, and the SRAM
   macros are black boxes to DRC and LVS.
 - At the 4.00 ns output budget of the north-pin revision, `out_ready` to the
   ROB read enables missed by 0.45 ns at placement while the flow aimed at the
