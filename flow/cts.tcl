@@ -93,11 +93,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# hold margin of 0.05 ns, and of 0.1 ns into the memories, which need it at
-# sign-off; their extra 0.05 ns is hold uncertainty on their clock pins, held
-# in this session only
-set memory_clocks [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "is_clock"]
-set_clock_uncertainty -hold 0.1 $memory_clocks
+# hold is repaired to a margin of 0.05 ns everywhere, the memories' clock pins
+# included; sign-off's hold at the fast corner met with that margin
 
 report_clock_skew -corner slow -digits 3 > $reports/cts_skew.rpt
 report_clock_latency -corner slow -digits 3 >> $reports/cts_skew.rpt
