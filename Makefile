@@ -3,6 +3,7 @@ TOP := roe
 BUILD := build
 
 include flow/flow.mk
+include eco/eco.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
@@ -21,10 +22,11 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 # the whole sign-off from a clean build: every check of the command, then the
-# project's own checks on the same layout
-signoff: final
+# project's own checks on the same layout, then the output-pin revision
+signoff: final eco
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) own-checks
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(SIGNOFF_OUT)/$(TOP)_eco
 
 # the README's picture, made from the routed layout's picture
 layout-picture: $(FLOW_DIR)/reports/final.png

@@ -10,18 +10,24 @@ corner. Area is the standard-cell area without fill, decap or taps; utilization 
 cells and macros over the core. A record of each run that decided something
 stands beside this table.
 
-====  ==========  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
-Run   Commit      Stage     WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area (um2)  Util.  Record
-====  ==========  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
-P1    a9f5d6d     placed    -0.59      -3.77     --        0 [#]_    --     508,079     50.0%  ``placement-01.rst``
-P2    6a6a411     placed    -0.50      -1.20     --        --        --     --          --     ``placement-01.rst``
-P3    5457c6a     placed    -0.09      -0.43     --        --        --     --          50.6%  ``placement-02.rst``
-P4    08e66d2     placed    0.00       0.00      --        --        --     --          --     ``placement-02.rst``
-R1    c2a789b     sign-off  -0.33      -1.77     +0.042    0         40     614,579     53.2%  ``routed-01.rst``
-R2    5359b8f     global    --         --        --        1         --     --          --     ``routed-01.rst``
-R3    5359b8f     sign-off  +0.30      0.00      +0.003    0         0      584,509     52.3%  ``routed-01.rst``
-R4    86362c8     sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``routed-02.rst``
-R5    ca5a385     sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``signoff-01.rst``
-====  ==========  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
+====  ============  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
+Run   Commit        Stage     WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area (um2)  Util.  Record
+====  ============  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
+P1    a9f5d6d       placed    -0.59      -3.77     --        0 [#]_    --     508,079     50.0%  ``placement-01.rst``
+P2    6a6a411       placed    -0.50      -1.20     --        --        --     --          --     ``placement-01.rst``
+P3    5457c6a       placed    -0.09      -0.43     --        --        --     --          50.6%  ``placement-02.rst``
+P4    08e66d2       placed    0.00       0.00      --        --        --     --          --     ``placement-02.rst``
+R1    c2a789b       sign-off  -0.33      -1.77     +0.042    0         40     614,579     53.2%  ``routed-01.rst``
+R2    5359b8f       global    --         --        --        1         --     --          --     ``routed-01.rst``
+R3    5359b8f       sign-off  +0.30      0.00      +0.003    0         0      584,509     52.3%  ``routed-01.rst``
+R4    86362c8       sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``routed-02.rst``
+R5    ca5a385       sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``signoff-01.rst``
+E1    working tree  sdc only  --         --        --        --        --     --          --     ``eco-01.rst`` [#]_
+E2    working tree  sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
+E3    working tree  sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
+====  ============  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
+.. [#] The sign-off ``sdc`` check alone, on a scratch copy of the output-pin
+   revision's constraint with the stream ports at 2.91 ns. It failed, as it
+   must.

@@ -1,0 +1,30 @@
+ECO_DIR ?= build/eco
+ECO_SDC ?= constraints/roe_eco_func.sdc
+
+.PHONY: eco
+eco: $(ECO_DIR)/final/$(FLOW_DESIGN).gds $(ECO_DIR)/reports/final.png
+
+# the frozen start of the revision
+$(ECO_DIR)/start.def: $(FLOW_DIR)/final/$(FLOW_DESIGN).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_DIR)/eco.sha256: flow-force $(FLOW_DIR)/final.odb $(ECO_SDC) eco/pins.tcl flow/report.tcl
+	$(flow_stamp)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.sha256 $(ECO_DIR)/start.def
+	$(FLOW_ENV) $(FLOW_CORNER_ENV) BASE_DIR=$(FLOW_DIR) SDC_FILE=$(ECO_SDC) RESULTS_DIR=$(ECO_DIR) \
+	  REPORTS_DIR=$(ECO_DIR)/reports $(PLACE_ROUTE) eco/pins.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/eco.log; false)
+$(ECO_DIR)/final/$(FLOW_DESIGN).def $(ECO_DIR)/final/$(FLOW_DESIGN).v $(ECO_DIR)/final/$(FLOW_DESIGN).spef: \
+  $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final/$(FLOW_DESIGN).gds: $(ECO_DIR)/final/$(FLOW_DESIGN).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_PLATFORM)/sg13g2.lyt -rd map_file=$(FLOW_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lef/$(m).lef)" \
+	  -rd gds_files="$(FLOW_GDS)" > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; false)
+
+$(ECO_DIR)/reports/final.png: $(ECO_DIR)/final/$(FLOW_DESIGN).def flow/image.tcl
+	@mkdir -p $(@D)
+	$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(ECO_DIR)/image.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/image.log; false)
