@@ -27,6 +27,7 @@ signoff: final eco
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) own-checks
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(SIGNOFF_OUT)/$(TOP)_eco
+	$(MAKE) eco-own-checks
 
 # the README's picture, made from the routed layout's picture
 layout-picture: $(FLOW_DIR)/reports/final.png

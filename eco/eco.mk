@@ -1,7 +1,7 @@
 ECO_DIR ?= build/eco
 ECO_SDC ?= constraints/roe_eco_func.sdc
 
-.PHONY: eco
+.PHONY: eco eco-views eco-own-checks
 eco: $(ECO_DIR)/final/$(FLOW_DESIGN).gds $(ECO_DIR)/reports/final.png
 
 # the frozen start of the revision
@@ -28,3 +28,13 @@ $(ECO_DIR)/reports/final.png: $(ECO_DIR)/final/$(FLOW_DESIGN).def flow/image.tcl
 	@mkdir -p $(@D)
 	$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(ECO_DIR)/image.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/image.log; false)
+
+# hand-off views of the revision, with its own constraints
+eco-views: $(ECO_DIR)/final/$(FLOW_DESIGN).gds
+	$(MAKE) views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_SDC=$(ECO_SDC)
+
+# the project's own checks on the revision's layout
+eco-own-checks: $(ECO_DIR)/final/$(FLOW_DESIGN).gds
+	$(MAKE) own-checks CHECK_DIR=build/checks_eco CHECK_CONFIG=signoff/$(FLOW_DESIGN)_eco.toml \
+	  CHECK_DEF=$(ECO_DIR)/final/$(FLOW_DESIGN).def CHECK_NETLIST=$(ECO_DIR)/final/$(FLOW_DESIGN).v \
+	  CHECK_GDS=$(ECO_DIR)/final/$(FLOW_DESIGN).gds

@@ -109,6 +109,7 @@ $(FLOW_DIR)/final/$(FLOW_DESIGN).spef: $(FLOW_DIR)/final.odb ;
 # hand-off views of the final layout, one timing model a corner
 VIEWS_SOURCE ?= $(FLOW_DIR)
 VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEWS_SDC ?= $(FLOW_SDC)
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # the memories' fast views are characterized at -55 C
@@ -136,7 +137,7 @@ $(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(VIEWS_SOURCE)/final.odb flow/views.tcl
 
 # write_timing_model would count the driving cell into every arc, so the
 # block's constraints leave it to the top level
-$(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(FLOW_SDC)
+$(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(VIEWS_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 

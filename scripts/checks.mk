@@ -2,6 +2,7 @@ CHECK_DIR ?= build/checks
 CHECK_DEF ?= build/flow/final/roe.def
 CHECK_NETLIST ?= build/flow/final/roe.v
 CHECK_GDS ?= build/flow/final/roe.gds
+CHECK_CONFIG ?= signoff/roe.toml
 CHECK_SPEF ?= $(dir $(CHECK_DEF))roe.spef
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -18,11 +19,11 @@ own-checks: scan-shift x-after-reset clock-gating clock-report no-topmetal2 idle
 # idle standard-cell power against full load, from the sign-off command's power
 # figures of the workload's busy and idle windows on the final layout
 idle-power: check-inputs-present
-	python3 scripts/idle_power.py $(CHECK_DIR)/power
+	python3 scripts/idle_power.py $(CHECK_DIR)/power --config $(CHECK_CONFIG)
 
 # the same check with the busy window in place of the idle one must fail
 idle-power-fails: check-inputs-present
-	! python3 scripts/idle_power.py $(CHECK_DIR)/power_bad --idle-window busy
+	! python3 scripts/idle_power.py $(CHECK_DIR)/power_bad --idle-window busy --config $(CHECK_CONFIG)
 
 # a missing layout fails the check instead of starting a flow stage
 check-inputs-present:
