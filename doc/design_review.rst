@@ -37,8 +37,9 @@ DR-6   medium    ``presetn`` alone changed   Core copies the              ``rese
                  the configuration under a   configuration at the start
                  running readout
 DR-7   medium    The locked output budget    Output-pin revision has its  Sign-off ``sdc`` check of
-                 also bound the output-pin   own limits file ahead of     the revision (not run
-                 revision                    the locked one               yet)
+                 also bound the output-pin   own limits file ahead of     the revision, seen to
+                 revision                    the locked one               fail on a constraint
+                                                                          left at 2.91 ns (run E1)
 DR-8   medium    The throughput figure       Allowance per record only,   ``workload``
                  pooled allowances and ran   asserted per record, memory
                  at a short round trip       model at the longest round

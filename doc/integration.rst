@@ -250,3 +250,32 @@ Sign-off times the top level by the block's models as given. It does not
 compare the models with the block's layout, so a flat timing run of the top
 level, with ``roe.v`` and ``roe.spef`` read at the block's instance
 (``read_spef -path``), is left to the top level.
+
+Output-pin revision
+-------------------
+
+In the output-pin revision the display pipeline stands above the block, and
+the output stream and ``out_ready`` leave on the north edge with budgets of
+4.00 ns in and out. The revision is a stage on the routed base layout
+(``make eco``); every other pin, the outline, the clock tree and the SRAM
+placement are those of the base revision. ``make eco-views`` writes its views
+to ``build/eco/views/`` with the same files as above, from
+``constraints/roe_eco_func.sdc``.
+
+==============================  =====  =======  ===========================
+Ports                           Edge   Layer    Position (um)
+==============================  =====  =======  ===========================
+``out_*``                       north  Metal4   1,972.32 to 2,314.08
+==============================  =====  =======  ===========================
+
+All other ports stand as in the base revision.
+
+The stream pins stand in the order of the output register's flops beneath
+them, from west to east, and ``out_ready`` stands beside ``out_valid`` at the
+west end. The stage writes the order to ``build/eco/reports/eco_pin_order.txt``.
+
+==========================  ========  ==============  ===============
+Ports                       Clock     Input (ns)      Output (ns)
+==========================  ========  ==============  ===============
+``out_*`` (revision)        ``clk``   4.00            4.00
+==========================  ========  ==============  ===============

@@ -9,11 +9,13 @@ at 137.5 MHz with 12 SRAM macros, configured over APB.
 
 ![routed layout](doc/layout.png)
 
-The base revision is signed off: the whole sign-off run R5 on the layout that
-`make final` builds from commit `ca5a385` gave SIGNOFF PASS, and the project's
-own checks passed on it. The RTL was frozen at commit `38606fd`. The
-output-pin revision (the north-pin ECO) is not built yet, so the block as a
-whole is not done. Known weaknesses are listed at the end.
+Both revisions are signed off. The base revision, with the output stream on
+the east edge, gave SIGNOFF PASS in the whole run R5 and again in `make
+signoff` from a clean checkout; the output-pin revision, a stage on the base's
+routed database that puts the stream on the north edge at 4.00 ns budgets,
+gave SIGNOFF PASS in run E3. The project's own checks pass on both layouts.
+The RTL was frozen at commit `38606fd`. Known weaknesses are listed at the
+end.
 
 ## Targets and results
 
@@ -36,6 +38,9 @@ Figures are from the sign-off command unless the source says otherwise.
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | run R5, own check |
 | DRC, LVS | clean | 0 markers, LVS pass | run R5 |
 | Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,176 at synthesis | run R5 |
+| Output-pin revision: setup, hold at 4.00 ns | >= 0 | +0.177 ns, +0.078 ns | run E3, commit `62d26cc` |
+| Output-pin revision: cells added or moved | <= 3,500 | 0 added, 262 moved | run E3 (frozen, goals) |
+| Output-pin revision: equivalence to the frozen RTL | proved | equiv and rtl pass; own proof EQUIVALENT | run E3 |
 | Scan | 8 chains within 5% | 618 or 619 flops per chain, all shifted | floorplan check, own check |
 
 ## Layout of the repository
@@ -45,11 +50,11 @@ Figures are from the sign-off command unless the source says otherwise.
 | `rtl/` | SystemVerilog RTL, one module per file; top `roe` |
 | `tb/`, `model/` | self-checking testbench and reference model; `model/murphi/` protocol models |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts |
+| `flow/`, `eco/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and view scripts; the output-pin revision |
 | `tools/` | the synthesis script and the commands of the four tools; see `tools/README.rst` |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions and the specification's limits |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, design review, protocol models |
+| `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -64,7 +69,9 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make final` | clock tree, routing, the final DEF, netlist, SPEF and GDS |
-| `make signoff` | the whole sign-off run on the final layout, then `make own-checks` |
+| `make signoff` | the whole sign-off run on the final layout and `make own-checks`, then the same for the output-pin revision |
+| `make eco` | the output-pin revision on the routed base layout |
+| `make views`, `make eco-views` | hand-off views of each revision: LEF, Liberty per corner, netlist, SPEF, GDS, SDC |
 | `make own-checks` | scan shift through every chain, no unknown control output after reset, share of gated flops, clock report, no TopMetal2 shape |
 
 ## Checks and known weaknesses
@@ -91,7 +98,7 @@ and the idle cycles of each record are asserted by the bench.
   are off in the sign-off configuration for a block of this size); the
   density rules were not run, since the block has no metal fill, and the SRAM
   macros are black boxes to DRC and LVS.
-- At the 4.00 ns output budget of the north-pin revision, `out_ready` to the
-  ROB read enables missed by 0.45 ns at placement while the flow aimed at the
-  base budget; with constraints at 4.00 ns it closed. That revision's ECO must
-  repair it.
+- The output-pin revision's worst setup path, `out_ready` to the ROB's
+  read-port clock gate, has 0.177 ns of slack; its sign-off configuration
+  lists the 262 moved port cells by name, so a base layout built differently
+  fails its frozen check until the list is renewed.
