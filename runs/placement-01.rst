@@ -19,6 +19,6 @@ the next entry hides.
 
 Run P2 placed the changed RTL: WNS -0.50 ns, TNS -1.20 ns. No segment-table
 path was left among the failing ones; the new worst path is the subject of
-``placement-02.rst``.
+the record of run P3.
 
 Not checked in these runs: hold, the clock tree and routing.
