@@ -80,3 +80,8 @@ kit's SRAMs are black boxes to DRC and LVS.
 (the run's own build folder, 14 min 49 s on this machine): it rebuilt the
 layout from the RTL, gave SIGNOFF PASS with the record within 2% (21 of 21
 figures), and every own check passed with the same figures.
+
+After the output-pin revision was added, ``make signoff`` ran again from a
+clean checkout of commit ``da57a36`` (31 min 20 s): SIGNOFF PASS for ``roe`` (30
+checks) and for ``roe_eco`` (31 checks, its record and frozen checks
+included), and every own check passed on both layouts.
