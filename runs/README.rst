@@ -22,9 +22,9 @@ R2    5359b8f       global    --         --        --        1         --     --
 R3    5359b8f       sign-off  +0.30      0.00      +0.003    0         0      584,509     52.3%  ``routed-01.rst``
 R4    86362c8       sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``routed-02.rst``
 R5    ca5a385       sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``signoff-01.rst``
-E1    working tree  sdc only  --         --        --        --        --     --          --     ``eco-01.rst`` [#]_
-E2    working tree  sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
-E3    working tree  sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
+E1    62d26cc       sdc only  --         --        --        --        --     --          --     ``eco-01.rst`` [#]_
+E2    62d26cc       sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
+E3    62d26cc       sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
 ====  ============  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
