@@ -2,6 +2,13 @@ SHELL := /bin/bash
 TOP := roe
 BUILD := build
 
+# a plain build folder where none exists; a link to a cache folder is optional
+# and made by hand
+ifneq ($(shell test -L $(BUILD) && test ! -e $(BUILD) && echo dangling),)
+$(error $(BUILD) is a link to a missing folder: remove it or create its target)
+endif
+$(shell mkdir -p $(BUILD))
+
 include flow/flow.mk
 include eco/eco.mk
 include model/murphi/model.mk

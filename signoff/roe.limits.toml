@@ -75,3 +75,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# outline, fixed at RTL freeze: a 1.6:1 core at 52% utilization, die 2,324.64 x 1,462.86 um
+[[goal]]
+figure = "die_area_um2"
+min = 3400000.0
+max = 3401300.0
