@@ -30,11 +30,21 @@ ci-steps:
 
 # the whole sign-off from a clean build: every check of the command, then the
 # project's own checks on the same layout, then the output-pin revision
-signoff: final eco
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+# (the release run adds SIGNOFF_FLAGS=--release)
+SIGNOFF_FLAGS ?=
+signoff: final eco views eco-views
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) own-checks
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(SIGNOFF_OUT)/$(TOP)_eco
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
 	$(MAKE) eco-own-checks
+
+# the committed hand-off views: abstract, timing models and plain SDC of each
+# revision, copied from the views just built
+.PHONY: views-update
+views-update: views eco-views
+	mkdir -p views/$(TOP) views/$(TOP)_eco
+	cp $(addprefix $(FLOW_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)/
+	cp $(addprefix $(ECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_eco/
 
 # the README's picture, made from the routed layout's picture
 layout-picture: $(FLOW_DIR)/reports/final.png

@@ -31,7 +31,7 @@ $(ECO_DIR)/reports/final.png: $(ECO_DIR)/final/$(FLOW_DESIGN).def flow/image.tcl
 
 # hand-off views of the revision, with its own constraints
 eco-views: $(ECO_DIR)/final/$(FLOW_DESIGN).gds
-	$(MAKE) views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_SDC=$(ECO_SDC)
+	$(MAKE) views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_SDC=$(ECO_SDC) VIEWS_TARGET=eco-views
 
 # the project's own checks on the revision's layout
 eco-own-checks: $(ECO_DIR)/final/$(FLOW_DESIGN).gds

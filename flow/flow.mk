@@ -118,28 +118,51 @@ VIEWS_MEMORY_typ_1p20V_25C = typ_1p20V_25C
 VIEWS_MEMORY_fast_1p32V_m40C = fast_1p32V_m55C
 views_libs = $(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
   $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_$(VIEWS_MEMORY_$(1)).lib)
-VIEWS_ENV = DESIGN_NAME=$(FLOW_DESIGN) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOGS=$(VIEWS_LOGS)
+VIEWS_TARGET ?= views
+VIEWS_ENV = DESIGN_NAME=$(FLOW_DESIGN) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOGS=$(VIEWS_LOGS) \
+  VIEWS_TARGET=$(VIEWS_TARGET) VIEWS_CORNERS="$(VIEWS_CORNERS)"
 VIEWS = $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.lef .sdc .v .spef .gds $(foreach c,$(VIEWS_CORNERS),_$(c).lib))
+# the views that are committed, under views/NAME
+VIEWS_COMMITTED = $(FLOW_DESIGN).lef $(FLOW_DESIGN).sdc $(foreach c,$(VIEWS_CORNERS),$(FLOW_DESIGN)_$(c).lib)
 
 .PHONY: views
-views: $(VIEWS_LOGS)/check.log
+views: $(VIEWS_LOGS)/check.log $(VIEWS_LOGS)/sdc_check.log $(VIEWS_LOGS)/sdc_check_fails.log
 
 $(VIEWS_LOGS)/check.log: $(VIEWS) flow/views.tcl
-	$(VIEWS_ENV) VIEWS_STEP=check VIEWS_CORNERS="$(VIEWS_CORNERS)" sta -no_splash -exit flow/views.tcl > $@.new 2>&1 \
+	$(VIEWS_ENV) VIEWS_STEP=check sta -no_splash -exit flow/views.tcl > $@.new 2>&1 \
 	  || (tail -20 $@.new; false)
 	mv $@.new $@
-	grep "^views:" $(VIEWS_LOGS)/abstract.log $@
+	grep "^views:" $(VIEWS_LOGS)/abstract.log $(VIEWS_LOGS)/sdc.log $@
 
 $(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(VIEWS_SOURCE)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) VIEWS_STEP=abstract $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
 	  || (tail -20 $(VIEWS_LOGS)/abstract.log; rm -f $@; false)
 
-# write_timing_model would count the driving cell into every arc, so the
-# block's constraints leave it to the top level
-$(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(VIEWS_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# plain constraints, read with every corner loaded to pick the reference
+# registers
+$(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(VIEWS_SDC) $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).spef flow/views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_SDC=$(VIEWS_SDC) $(foreach c,$(VIEWS_CORNERS),LIB_FILES_$(c)="$(call views_libs,$(c))") \
+	  $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/sdc.log 2>&1 || (tail -20 $(VIEWS_LOGS)/sdc.log; rm -f $@; false)
+
+# the hand-off SDC read in a plain timer with the views and the kit's Liberty
+# only: an unknown command, an error or a warning fails
+views_sdc_check = $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_SDC_FILE=$(1) VIEWS_CORNER=slow_1p08V_125C \
+  LIB_FILES="$(call views_libs,slow_1p08V_125C)" sta -no_splash -exit flow/views.tcl > $(2) 2>&1 \
+  && ! grep -E "^(Warning|Error)" $(2)
+$(VIEWS_LOGS)/sdc_check.log: $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.sdc .v .spef) flow/views.tcl
+	$(call views_sdc_check,$<,$@.new) || (tail -20 $@.new; false)
+	mv $@.new $@
+	grep "^views:" $@
+
+# and must fail on constraints that source the sign-off helper
+$(VIEWS_LOGS)/sdc_check_fails.log: $(VIEWS_SDC) $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.v .spef) flow/views.tcl
+	@mkdir -p $(VIEWS_LOGS)/bad
+	grep -v '^set_driving_cell' $< > $(VIEWS_LOGS)/bad/$(FLOW_DESIGN).sdc
+	! ($(call views_sdc_check,$(VIEWS_LOGS)/bad/$(FLOW_DESIGN).sdc,$@.new))
+	grep "^views: FAIL .*unknown command" $@.new
+	mv $@.new $@
 
 $(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).spef \
   $(VIEWS_DIR)/$(FLOW_DESIGN).sdc flow/views.tcl

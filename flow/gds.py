@@ -47,4 +47,7 @@ print("gds: %d cells, %d via cells, top %s" % (result.cells(), vias, top.name))
 if not vias:
     print("gds: the routes have no vias")
     sys.exit(1)
-result.write(out_file)
+# no time stamps, so that an unchanged layout writes the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out_file, save)

@@ -27,6 +27,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the outputs low"
 
+# committed hand-off views against the ones just built (make views-update copies them)
+[[rebuilt]]
+committed = "views/roe/roe.lef"
+built = "build/flow/views/roe.lef"
+
+[[rebuilt]]
+committed = "views/roe/roe_*.lib"
+built = "build/flow/views/roe_*.lib"
+
+[[rebuilt]]
+committed = "views/roe/roe.sdc"
+built = "build/flow/views/roe.sdc"
+
 [power]
 workload = "test=workload"
 

@@ -27,6 +27,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the outputs low"
 
+# committed hand-off views against the ones just built (make views-update copies them)
+[[rebuilt]]
+committed = "views/roe_eco/roe.lef"
+built = "build/eco/views/roe.lef"
+
+[[rebuilt]]
+committed = "views/roe_eco/roe_*.lib"
+built = "build/eco/views/roe_*.lib"
+
+[[rebuilt]]
+committed = "views/roe_eco/roe.sdc"
+built = "build/eco/views/roe.sdc"
+
 [power]
 workload = "test=workload"
 
