@@ -251,7 +251,7 @@ trip, the output carries one word in every cycle from a record's first word to
 its last, in every mode. A record with a sub-word offset needs its extra beat
 ``e`` before its first word is complete, so the only idle cycle between two
 records falls just before the first word of a record with an offset. A wrapped
-record therefore costs at most 1 idle cycle, within the 2 that the plan allows.
+record therefore costs at most 1 idle cycle, within the allowance of 2.
 
 At the start of a readout the drain waits for the memory. The sustained rate
 holds once the memory has returned the first slot, because every later burst
@@ -430,8 +430,9 @@ SRAM read to capture flop       7.27 ns    5.6 ns derated clock-to-output,
 ``out_ready`` to farthest       2.6 ns     7.27 - 4.00 - 0.22, less the gate's
 clock-gate enable                          setup and its early clock
 Output register to ``out_*``    3.0 ns     7.27 - 4.00 - 0.22
-ROB refill turnaround           ``IDS``    ``16 (IDS - 1) - (15 IDS - 1 - 15)``
-                                cycles
+Memory round trip at full rate  250        ``16 IDS - 6`` at 16 IDs (Credit),
+                                cycles     11 cycles over the planned
+                                           ``15 IDS - 1``
 Idle standard-cell power        15%        readout gates near the clock root
                                 of load
 Flops behind clock gates        95%        only synchronizers, reset
@@ -439,6 +440,12 @@ Flops behind clock gates        95%        only synchronizers, reset
                                            flops run free
 Static IR drop                  3%         per rail, one level
 ==============================  =========  ===================================
+
+The round-trip bound follows from the credit rule, which frees each beat's
+position as soon as it is drained, not from a whole slot. The workload run
+with the memory's longest round trip raised by ``+round_trip=N`` (seeds 1 to
+4, recorded in *Release 1.0*) kept one word per cycle up to 253 cycles, and
+first lost a cycle at 254, so the bound holds with about 3 cycles to spare.
 
 Cells
 ~~~~~

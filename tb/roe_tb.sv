@@ -890,6 +890,7 @@ module roe_tb;
 
     mem_policy = 0;
     mem_round_trip = 15 * IDS - 1;
+    void'($value$plusargs("round_trip=%d", mem_round_trip));
     arready_pct = 100;
     ready_pct = 100;
 
