@@ -11,37 +11,47 @@ sees the block only through the views below.
 Views
 -----
 
-``make views`` writes the views of the final layout to ``build/flow/views/``,
-with its logs in ``build/flow/views/logs/``. The views are build products and
-are not committed. ``VIEWS_SOURCE`` names the folder that holds ``final.odb``
-and ``final/`` (by default ``build/flow``) and ``VIEWS_DIR`` the output folder.
+The views of each revision are committed, so the top level takes them from
+the release without building the block. The netlist, the parasitics and the
+GDS are build products of the same make targets.
+
+============================  =========================  ============================
+File                          Base revision              Output-pin revision
+============================  =========================  ============================
+abstract                      ``views/roe/roe.lef``      ``views/roe_eco/roe.lef``
+timing models, one a corner   ``views/roe/roe_*.lib``    ``views/roe_eco/roe_*.lib``
+plain constraints             ``views/roe/roe.sdc``      ``views/roe_eco/roe.sdc``
+netlist, parasitics and GDS   ``build/flow/views/``      ``build/eco/views/``
+                              (``make views``)           (``make eco-views``)
+============================  =========================  ============================
+
+Each committed file begins with a comment that names the make target that
+generates it. ``make views-update`` rebuilds both revisions' views and copies
+the abstract, the models and the constraints into ``views/``. Every sign-off
+run compares the committed files with the ones just built (the ``rebuilt``
+check, Liberty figures within 1%), so a committed view that no longer matches
+its layout fails the run.
 
 ============================  ==================================================
-File                          Content
+Built file                    Content
 ============================  ==================================================
 ``roe.lef``                   abstract with the outline, the pins and their
                               antenna figures, and the obstructions
-``roe_slow_1p08V_125C.lib``   timing model at the slow corner
-``roe_typ_1p20V_25C.lib``     timing model at the typical corner
-``roe_fast_1p32V_m40C.lib``   timing model at the fast corner
+``roe_slow_1p08V_125C.lib``   timing model at the slow corner (1.08 V, 125 C)
+``roe_typ_1p20V_25C.lib``     timing model at the typical corner (1.20 V, 25 C)
+``roe_fast_1p32V_m40C.lib``   timing model at the fast corner (1.32 V, -40 C)
+``roe.sdc``                   the revision's constraints as plain SDC
 ``roe.v``                     final netlist, without fill cells
 ``roe.spef``                  parasitics extracted from the routed layout
 ``roe.gds``                   layout merged with the kit's cell and SRAM layouts
-``roe.sdc``                   the block's constraints
 ============================  ==================================================
 
 Each timing model is written from the final database in a session of its own,
-with only that corner's standard-cell and SRAM Liberty loaded, the parasitics
-read from ``roe.spef`` and the clocks propagated through the built tree. With
-several corners loaded, every model would get the slow corner's
-clock-to-output. The SRAMs have no fast view at -40 C, so the fast model uses
-their ``fast_1p32V_m55C`` view.
-
-``roe.sdc`` is generated from ``constraints/roe_func.sdc`` by dropping the
-``set_driving_cell`` line, because the model writer would otherwise count the
-driver into every arc. It keeps the 10 fF port load. It sources the sign-off
-command's helper ``/opt/signoff/sdc.tcl`` for the port budgets, so a tool that
-reads it needs that file at the same path.
+with only that corner's standard-cell and SRAM Liberty loaded and the clocks
+propagated through the built tree. With several corners loaded, every model
+would get the slow corner's clock-to-output and hide hold misses at the top
+level. The SRAMs have no fast view at -40 C, so the fast model uses their
+``fast_1p32V_m55C`` view.
 
 The setup, hold and minimum-period figures of the models include the block's
 derates (0.95 early, 1.05 late). The clock-to-output and clock-latency arcs
@@ -51,9 +61,9 @@ do not, and are left to the top level's own cell-delay derate. Exceptions with
 given twice, the early figures in the timing group that carries an
 ``sdf_cond``.
 
-The models of the layout built from the frozen RTL give the following figures.
-Latencies are the models' clock-tree-path arcs at a sharp clock edge, and
-clock-to-output is that of ``out_valid`` with no load.
+The models give the following figures. Latencies are the models'
+clock-tree-path arcs at a sharp clock edge, and clock-to-output is that of
+``out_valid`` with no load.
 
 ==================  =========  ==============  =========  ==============  ==============
 Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
@@ -61,10 +71,34 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-slow_1p08V_125C     6.744      1.687 to 2.181  4.685      0.682 to 0.732  2.872 to 2.987
-typ_1p20V_25C       4.310      1.097 to 1.380  3.027      0.433 to 0.474  1.828 to 1.911
-fast_1p32V_m40C     2.945      0.756 to 0.920  2.048      0.293 to 0.325  1.234 to 1.294
+base, slow          6.744      1.687 to 2.181  4.685      0.681 to 0.732  2.872 to 2.987
+base, typical       4.310      1.097 to 1.380  3.027      0.433 to 0.474  1.828 to 1.911
+base, fast          2.945      0.756 to 0.920  2.048      0.293 to 0.325  1.234 to 1.294
+revision, slow      6.744      1.695 to 2.181  4.685      0.681 to 0.732  3.624 to 3.856
+revision, typical   4.310      1.097 to 1.380  3.027      0.433 to 0.474  2.277 to 2.461
+revision, fast      2.945      0.756 to 0.920  2.048      0.293 to 0.325  1.531 to 1.644
 ==================  =========  ==============  =========  ==============  ==============
+
+Plain constraints
+~~~~~~~~~~~~~~~~~
+
+``roe.sdc`` holds the revision's clocks, uncertainty, derates, case analysis,
+port budgets and exceptions as plain SDC, and sources nothing. The block's own
+constraints count each port budget from the mean clock arrival at its
+registers, which the sign-off command's helper finds on the loaded layout. In
+the hand-off file that reference is written out as the clock pin of one
+register (``-reference_pin``), the one whose arrival is nearest the clock's
+mean at all three corners, so the budgets read the same in any timer that
+has the block's netlist. The clocks are propagated, and the
+``set_driving_cell`` line is left out, because the model writer would count
+the driver into every arc and the top level sets its own drivers. The 10 fF
+port load stays.
+
+``make views`` reads the file back in a fresh OpenSTA session that has only
+the kit's Liberty, ``roe.v``, ``roe.spef`` and ``roe.sdc``. The check fails on
+any command outside SDC's own, on an error and on a warning, and it is run
+once more on the previous form of the file, which must fail (it reports the
+``if``, ``info``, ``source`` and ``at_mean_arrival`` commands as unknown).
 
 Outline and pins
 ----------------
@@ -132,8 +166,10 @@ Clock     Period             Use
 both      40 ns (25 MHz)     scan shift, from the tester
 ========  =================  =====================================
 
-The clock uncertainty is 0.22 ns for setup and 0.05 ns for hold. Every port
-is budgeted with an ``sg13g2_buf_4`` driver and a 10 fF load.
+The clock uncertainty is 0.22 ns for setup and 0.05 ns for hold. The block's
+own timing drives every input from an ``sg13g2_buf_4`` and loads every output
+with 10 fF. The hand-off SDC keeps the load and leaves the drivers to the top
+level.
 
 The budgets below are the time that the top level takes outside the block, as
 input and output delays against the port's clock. Each minimum is 0 ns, so
@@ -151,7 +187,8 @@ Ports                       Clock     Input (ns)      Output (ns)
 ==========================  ========  ==============  ===============
 
 The block's SDC counts these budgets from the mean arrival of the clock at the
-block's registers, not from the clock pin. They hold at the top level when the
+block's registers, not from the clock pin, and the hand-off SDC names the
+register that stands for that mean. They hold at the top level when the
 registers that talk to the block are clocked about as late as the block's
 own, and the models give that latency. Inside the block, the paths from
 ``rst_n``, ``presetn`` and ``scan_in`` and those to ``scan_out`` are bounded
@@ -251,6 +288,21 @@ compare the models with the block's layout, so a flat timing run of the top
 level, with ``roe.v`` and ``roe.spef`` read at the block's instance
 (``read_spef -path``), is left to the top level.
 
+Left to the top level
+---------------------
+
+The SRAMs are the kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (8) and
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (4). Their layouts are merged into
+``roe.gds``, but the block's DRC and LVS treat them as black boxes. DRC does not
+look inside them, and LVS compares them at their pins only. A chip-level LVS
+therefore needs the kit's netlists of both macros, and a chip-level DRC sees
+their insides for the first time.
+
+The block has no metal fill, and its density rules were not run. Fill and
+density are the top level's, over the block too. The kit's main DRC rules
+pass in every sign-off run, and its extra rules passed once on each
+revision's GDS (*Release 1.0*). The pins' antenna figures are in the abstract.
+
 Output-pin revision
 -------------------
 
@@ -268,7 +320,11 @@ Ports                           Edge   Layer    Position (um)
 ``out_*``                       north  Metal4   1,972.32 to 2,314.08
 ==============================  =====  =======  ===========================
 
-All other ports stand as in the base revision.
+All other ports, the supply pins on TopMetal1 and the rule that the block has
+no shape on TopMetal2 stand as in the base revision. The revision's models and
+plain SDC carry the 4.00 ns budgets of the stream ports, so the top level
+takes the revision's views as a set and never mixes them with the base
+revision's.
 
 The stream pins stand in the order of the output register's flops beneath
 them, from west to east, and ``out_ready`` stands beside ``out_valid`` at the
