@@ -2,8 +2,7 @@ SHELL := /bin/bash
 TOP := roe
 BUILD := build
 
-# a plain build folder where none exists; a link to a cache folder is optional
-# and made by hand
+# build folder or cache link
 ifneq ($(shell test -L $(BUILD) && test ! -e $(BUILD) && echo dangling),)
 $(error $(BUILD) is a link to a missing folder: remove it or create its target)
 endif
@@ -21,16 +20,14 @@ SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
 .PHONY: layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails signoff docs-check clean
 
-# the checks that run on every landing
+# landing checks
 CI_STEPS := docs-check bench-signoff place equiv early floorplan-check floorplan-check-fails
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-# the whole sign-off from a clean build: every check of the command, then the
-# project's own checks on the same layout, then the output-pin revision
-# (the release run adds SIGNOFF_FLAGS=--release)
+# full sign-off, both revisions; releases add SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 signoff: final eco views eco-views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
@@ -38,15 +35,14 @@ signoff: final eco views eco-views
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
 	$(MAKE) eco-own-checks
 
-# the committed hand-off views: abstract, timing models and plain SDC of each
-# revision, copied from the views just built
+# committed hand-off views
 .PHONY: views-update
 views-update: views eco-views
 	mkdir -p views/$(TOP) views/$(TOP)_eco
 	cp $(addprefix $(FLOW_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)/
 	cp $(addprefix $(ECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_eco/
 
-# the README's picture, made from the routed layout's picture
+# README picture
 layout-picture: $(FLOW_DIR)/reports/final.png
 	convert $< -resize 720x -colors 64 -strip doc/layout.png
 
@@ -68,7 +64,7 @@ FLOORPLAN_CHECK_ENV = \
 floorplan-check: $(FLOW_DIR)/place.def
 	$(FLOORPLAN_CHECK_ENV) DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# the floorplan check must fail on a layout whose pins are off their edges
+# must fail on misplaced pins
 floorplan-check-fails: $(FLOW_DIR)/place.def
 	python3 scripts/misplace_pins.py $< $(FLOW_DIR)/bad_pins.def
 	! $(FLOORPLAN_CHECK_ENV) DEF=$(FLOW_DIR)/bad_pins.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/bad_pins.log 2>&1

@@ -4,7 +4,7 @@ ECO_SDC ?= constraints/roe_eco_func.sdc
 .PHONY: eco eco-views eco-own-checks
 eco: $(ECO_DIR)/final/$(FLOW_DESIGN).gds $(ECO_DIR)/reports/final.png
 
-# the frozen start of the revision
+# frozen base layout
 $(ECO_DIR)/start.def: $(FLOW_DIR)/final/$(FLOW_DESIGN).def
 	@mkdir -p $(@D)
 	cp $< $@
@@ -29,11 +29,11 @@ $(ECO_DIR)/reports/final.png: $(ECO_DIR)/final/$(FLOW_DESIGN).def flow/image.tcl
 	$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(ECO_DIR)/image.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/image.log; false)
 
-# hand-off views of the revision, with its own constraints
+# revision views
 eco-views: $(ECO_DIR)/final/$(FLOW_DESIGN).gds
 	$(MAKE) views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_SDC=$(ECO_SDC) VIEWS_TARGET=eco-views
 
-# the project's own checks on the revision's layout
+# own checks on the revision
 eco-own-checks: $(ECO_DIR)/final/$(FLOW_DESIGN).gds
 	$(MAKE) own-checks CHECK_DIR=build/checks_eco CHECK_CONFIG=signoff/$(FLOW_DESIGN)_eco.toml \
 	  CHECK_DEF=$(ECO_DIR)/final/$(FLOW_DESIGN).def CHECK_NETLIST=$(ECO_DIR)/final/$(FLOW_DESIGN).v \

@@ -11,8 +11,7 @@ source [file dirname [info script]]/../flow/report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the nets that the router must take up again: those whose pins, cells or
-# cell places changed since the last call
+# changed nets lose their wires
 proc net_states {} {
   set states {}
   foreach net [[ord::get_db_block] getNets] {
@@ -45,7 +44,7 @@ proc destroy_changed_wires {before} {
   return $touched
 }
 
-# only the cells in the list may move; every other cell keeps its place
+# legalize only the named cells
 proc place_only {names} {
   set block [ord::get_db_block]
   set held {}
@@ -98,7 +97,7 @@ proc route_in_detail {report} {
   if {$violations > 0} { exit 1 }
 }
 
-# global routes of the changed nets, antennas, fill and detailed routes
+# incremental routing
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc route_changes {stage} {
   set reports $::env(REPORTS_DIR)
@@ -122,7 +121,7 @@ proc extracted_slacks {stage} {
 
 set start_cells [cell_states]
 
-# output register: the flop behind each output port, past its port and hold buffers
+# output registers
 proc register_of {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -152,7 +151,7 @@ foreach port $stream {
   }
 }
 
-# out_ready goes to the register's column nearest the cells that its port buffer feeds
+# out_ready placed by its loads
 set loads {}
 foreach iterm [[[$block findBTerm out_ready] getNet] getITerms] {
   set buffer [$iterm getInst]
@@ -169,8 +168,7 @@ set ready_x [expr {[tcl::mathop::+ {*}$loads] / [llength $loads]}]
 lappend keys [list out_ready $ready_x]
 set keys [lsort -integer -index 1 [lsort -dictionary -index 0 $keys]]
 
-# north pins on Metal4, in the order of their registers from west to east,
-# spread evenly over the register's width and on the track grid
+# north pins on Metal4
 set before [net_states]
 remove_fillers
 global_route -start_incremental
@@ -202,7 +200,7 @@ close $file
 puts [format "north pins: %d over the output register, x = %.2f to %.2f um" $count \
   [expr {$span_x0 / double($dbu)}] [expr {$span_x1 / double($dbu)}]]
 
-# port buffers follow their pins to the top rows
+# port buffers to the top rows
 set core_top [[$block getCoreArea] yMax]
 set port_cells {}
 foreach port $stream {
@@ -225,8 +223,7 @@ puts "port cells moved: [llength $port_cells]"
 puts "nets to route again: [destroy_changed_wires $before]"
 route_changes pins
 
-# repair for the new budgets on the extracted routes, at both corners, where
-# they miss or break a slew, load or fanout limit
+# repair rounds on extracted routes
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set rounds 0
@@ -252,7 +249,7 @@ while {1} {
 check_antennas
 puts "cells added or changed since the base: [llength [changed_cells $start_cells]]"
 
-# results, written ahead of extraction, which drops the router's patches
+# results, written before extraction, which drops the router's patches
 set final $::env(RESULTS_DIR)/final
 file mkdir $final
 global_connect

@@ -12,16 +12,14 @@ source [file dirname [info script]]/report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a buffer on every port, and a tree under scan_en; the functional mode holds
-# both scan ports by case analysis, which port buffering and electrical repair
-# skip, so it is lifted until the constraints are read again after the tree
+# scan ports freed of case analysis, which buffering and repair skip; the
+# constraints are read again after the tree
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 estimate_parasitics -placement
 repair_design
 
-# unit gates at the root of the tree, just inside the clk pin, so that each
-# gate stops its unit's whole branch
+# unit gates at the root by the clk pin, so each gate stops its unit's whole branch
 set pin_box [[$block findBTerm clk] getBBox]
 set root_x [expr {[$pin_box xMax] + 20 * $dbu}]
 set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -36,19 +34,19 @@ foreach unit {u_walker.u_gate u_reader.u_gate u_rob.u_unit_gate u_xbar.u_unit_ga
 }
 detailed_placement
 
-# the tree builder moves gates that are left free
+# lock the unit gates: the tree builder moves free ones
 foreach inst $unit_gates {
   $inst setPlacementStatus LOCKED
   set_dont_touch [get_cells [$inst getName]]
 }
 
-# tree: clusters of eight at most, as the cells' fanout limit asks
+# clock tree, fanout limit eight
 set tree_options {}
 if {[info exists ::env(CTS_EXTRA_ARGS)]} { set tree_options $::env(CTS_EXTRA_ARGS) }
 clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 {*}$tree_options
 
-# the builder leaves a gated clock of ten sinks or fewer on its gate
+# buffer small gated clocks: the builder leaves ten sinks or fewer on the gate
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
   set net [[$inst findITerm GCLK] getNet]
@@ -67,7 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# unit gates next to the root, memory clock pins on the leaves of their unit's tree
+# gate and memory clock depths
 foreach inst $unit_gates {
   lassign [$inst getLocation] x y
   lassign [clock_depth [$inst findITerm CLK]] levels root
@@ -87,14 +85,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# port budgets follow the tree; wires are estimated first, since the
-# register nearest the mean arrival is picked as the constraints are read
+# fresh wire estimate first: the constraints pick the register nearest the mean
+# arrival as they are read
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-
-# hold is repaired to a margin of 0.05 ns everywhere, the memories' clock pins
-# included; sign-off's hold at the fast corner met with that margin
 
 report_clock_skew -corner slow -digits 3 > $reports/cts_skew.rpt
 report_clock_latency -corner slow -digits 3 >> $reports/cts_skew.rpt
@@ -103,7 +98,7 @@ report_clock_latency -corner fast -digits 3 >> $reports/cts_skew.rpt
 
 report_corners cts_tree
 
-# setup and hold at both corners
+# setup and hold; the 0.05 ns margin, memory clock pins included, meets sign-off hold
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -111,7 +106,7 @@ check_placement
 estimate_parasitics -placement
 report_corners cts
 
-# tree shapes: every level within the fanout limit of eight
+# tree shapes
 foreach port {clk pclk scan_en} {
   lassign [tree_shape [[$block findBTerm $port] getNet]] levels loads widest
   puts "$port tree: $levels levels, $loads loads, widest net $widest pins"

@@ -7,15 +7,15 @@ source [file dirname [info script]]/report.tcl
 set final $::env(RESULTS_DIR)/final
 file mkdir $final
 
-# supplies of the fill and the cells added since the grid
+# supplies of fill and new cells
 global_connect
 
-# written ahead of extraction, which drops the router's patches
+# written before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $final/$::env(DESIGN_NAME).def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/$::env(DESIGN_NAME).v
 
-# timing on extracted wires at both corners, the constraints read last as in sign-off
+# extracted timing at both corners
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$::env(DESIGN_NAME).spef
@@ -27,7 +27,7 @@ report_corners final
 report_clock_skew -corner slow -digits 3 > $reports/final_skew.rpt
 report_clock_skew -corner fast -digits 3 >> $reports/final_skew.rpt
 
-# tree shapes after the repairs of routing
+# tree shapes after routing
 set block [ord::get_db_block]
 foreach port {clk pclk scan_en} {
   lassign [tree_shape [[$block findBTerm $port] getNet]] levels loads widest

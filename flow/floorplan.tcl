@@ -7,9 +7,8 @@ link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# outline, fixed at RTL freeze: 584,509 um2 of cells after routing and
-# 1,142,855 um2 of macros at 52% make a core of 3.32 mm2, 1.6 times as wide as
-# tall, in whole sites and rows
+# outline fixed at RTL freeze: 52% utilization, core 1.6 times as wide as tall,
+# in whole sites and rows
 set site_width 0.48
 set row_height 3.78
 set core_rows 381
@@ -26,7 +25,7 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] 
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-# macro origins stay on the site grid and on row boundaries
+# snap to sites and rows
 proc snap {value origin pitch direction} {
   set steps [expr {($value - $origin) / $pitch}]
   set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
@@ -58,13 +57,11 @@ set table_height [expr {double([$table_master_db getHeight]) / $dbu}]
 set channel 100.0
 set halo 10.0
 
-# reorder buffer: two columns of two facing pairs against the north edge; the
-# lower memory of a pair is mirrored so that both pin edges face the channel
+# reorder buffer: north-edge facing pairs
 set rob_west 60.0
 set rob_x0 [snap [expr {$core_x0 + $rob_west}] $core_x0 $site_width up]
-# the gap between the columns is a north-south routing channel: abutted, the
-# macros' edge shapes broke the deck's spacing rules, and gaps of 10 and 20 um
-# overflowed in global routing
+# 40 um channel between the columns: abutted macros broke spacing rules, and
+# 10 and 20 um gaps overflowed in global routing
 set column_gap 40.0
 set rob_x1 [snap [expr {$rob_x0 + $rob_width + $column_gap}] $core_x0 $site_width up]
 set rob_channels {}
@@ -83,7 +80,7 @@ foreach pair {1 0} {
 }
 set rob_east [expr {$rob_x1 + $rob_width}]
 
-# segment table: two facing pairs side by side on the south edge, flush east
+# segment table: south-east facing pairs
 set table_x1 [snap [expr {$core_x1 - $table_width}] $core_x0 $site_width down]
 set table_x0 [snap [expr {$table_x1 - $halo - $table_width}] $core_x0 $site_width down]
 set table_upper [snap [expr {$core_y0 + $table_height + $channel}] $core_y0 $row_height up]
@@ -99,7 +96,7 @@ set table_top [expr {$table_upper + $table_height}]
 # halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# channel mouths stay free of logic during global placement
+# channel mouths kept clear
 set mouth 40.0
 foreach span $rob_channels {
   lassign $span bottom upper
@@ -111,13 +108,13 @@ create_blockage -soft -region [list $table_x0 $bottom [expr {$table_x0 + $mouth}
 
 # pins by interface
 set_io_pin_constraint -region left:* -pin_names [get_ports {clk rst_n axi_*}]
-# the south pins stop short of the segment table, whose west mouth they feed
+# south pins stop short of the segment table, whose west mouth they feed
 set_io_pin_constraint -region bottom:0-[expr {$table_x0 - $halo}] \
   -pin_names [get_ports {pclk presetn apb_* seg_* scan_*}]
 set_io_pin_constraint -region right:[expr {$table_top + $halo}]-$die_height -pin_names [get_ports {out_*}]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
-# scan flops go in before the grid
+# scan flops, before the grid
 source [file dirname [info script]]/scan.tcl
 scan_replace_flops
 

@@ -21,7 +21,7 @@ FLOW_ENV = \
   RESULTS_DIR=$(FLOW_DIR) \
   REPORTS_DIR=$(FLOW_DIR)/reports
 
-# a stage reruns when the content of its inputs changes, not their dates
+# stages rerun on changed input content, not dates
 define flow_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out flow-force,$^) > $@.new
@@ -57,13 +57,13 @@ $(FLOW_DIR)/place.sha256: flow-force $(FLOW_DIR)/pdn.odb $(FLOW_SDC) flow/place.
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	$(FLOW_ENV) $(PLACE_ROUTE) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
 
-# each stage also writes a DEF for readers that take no database
+# DEF and netlist side outputs
 $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.odb ;
 $(FLOW_DIR)/pdn.def: $(FLOW_DIR)/pdn.odb ;
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb ;
 $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
 
-# clock tree, routing and the final layout, timed at both corners
+# clock tree, route, final
 FLOW_CORNER_ENV = \
   SLOW_LIB_FILES="$(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
   FAST_LIB_FILES="$(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)" \
@@ -94,7 +94,7 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; false)
 $(FLOW_DIR)/final/$(FLOW_DESIGN).def $(FLOW_DIR)/final/$(FLOW_DESIGN).v: $(FLOW_DIR)/final.odb ;
 
-# the layout merged with the kit's cells and memories
+# GDS merge
 FLOW_GDS = $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/gds/$(m).gds)
 $(FLOW_DIR)/final/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ \
@@ -106,13 +106,13 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final/$(FLOW_DESIGN).def flow/image.t
 	$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || (tail -20 $(FLOW_DIR)/image.log; false)
 $(FLOW_DIR)/final/$(FLOW_DESIGN).spef: $(FLOW_DIR)/final.odb ;
 
-# hand-off views of the final layout, one timing model a corner
+# hand-off views
 VIEWS_SOURCE ?= $(FLOW_DIR)
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS_SDC ?= $(FLOW_SDC)
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-# the memories' fast views are characterized at -55 C
+# the memories' fast corner is characterized at -55 C
 VIEWS_MEMORY_slow_1p08V_125C = slow_1p08V_125C
 VIEWS_MEMORY_typ_1p20V_25C = typ_1p20V_25C
 VIEWS_MEMORY_fast_1p32V_m40C = fast_1p32V_m55C
@@ -122,7 +122,7 @@ VIEWS_TARGET ?= views
 VIEWS_ENV = DESIGN_NAME=$(FLOW_DESIGN) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOGS=$(VIEWS_LOGS) \
   VIEWS_TARGET=$(VIEWS_TARGET) VIEWS_CORNERS="$(VIEWS_CORNERS)"
 VIEWS = $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.lef .sdc .v .spef .gds $(foreach c,$(VIEWS_CORNERS),_$(c).lib))
-# the views that are committed, under views/NAME
+# committed views
 VIEWS_COMMITTED = $(FLOW_DESIGN).lef $(FLOW_DESIGN).sdc $(foreach c,$(VIEWS_CORNERS),$(FLOW_DESIGN)_$(c).lib)
 
 .PHONY: views
@@ -139,15 +139,13 @@ $(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(VIEWS_SOURCE)/final.odb flow/views.tcl
 	$(VIEWS_ENV) VIEWS_STEP=abstract $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
 	  || (tail -20 $(VIEWS_LOGS)/abstract.log; rm -f $@; false)
 
-# plain constraints, read with every corner loaded to pick the reference
-# registers
+# plain SDC, all corners loaded
 $(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(VIEWS_SDC) $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).spef flow/views.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_SDC=$(VIEWS_SDC) $(foreach c,$(VIEWS_CORNERS),LIB_FILES_$(c)="$(call views_libs,$(c))") \
 	  $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/sdc.log 2>&1 || (tail -20 $(VIEWS_LOGS)/sdc.log; rm -f $@; false)
 
-# the hand-off SDC read in a plain timer with the views and the kit's Liberty
-# only: an unknown command, an error or a warning fails
+# hand-off SDC in a plain timer
 views_sdc_check = $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_SDC_FILE=$(1) VIEWS_CORNER=slow_1p08V_125C \
   LIB_FILES="$(call views_libs,slow_1p08V_125C)" sta -no_splash -exit flow/views.tcl > $(2) 2>&1 \
   && ! grep -E "^(Warning|Error)" $(2)
@@ -156,7 +154,7 @@ $(VIEWS_LOGS)/sdc_check.log: $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.sdc .v .sp
 	mv $@.new $@
 	grep "^views:" $@
 
-# and must fail on constraints that source the sign-off helper
+# must fail on the source constraints
 $(VIEWS_LOGS)/sdc_check_fails.log: $(VIEWS_SDC) $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.v .spef) flow/views.tcl
 	@mkdir -p $(VIEWS_LOGS)/bad
 	grep -v '^set_driving_cell' $< > $(VIEWS_LOGS)/bad/$(FLOW_DESIGN).sdc

@@ -3,7 +3,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
-# signal routes over the cells; fill and supply straps would hide them
+# signal routes only
 set view {
   gui::fit
   gui::set_display_controls "Instances/Physical/*" visible false

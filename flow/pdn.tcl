@@ -2,7 +2,7 @@ foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/floorplan.odb
 read_sdc $::env(SDC_FILE)
 
-# supplies; VDD also feeds the memory arrays
+# supplies, memory arrays on VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -11,8 +11,7 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core: rails, horizontal Metal5 and vertical TopMetal1 straps, pins on TopMetal1;
-# the rails run parallel to Metal5, so they join the grid at TopMetal1
+# core grid; the rails join TopMetal1 directly, since they run parallel to Metal5
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 75.6 -offset 1.3
@@ -20,7 +19,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# memories: Metal5 straps across their Metal4 supply pins
+# memory grid
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
 add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -pitch 25.2 -offset 6.0
 add_pdn_connect -grid memories -layers {Metal4 Metal5}

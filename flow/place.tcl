@@ -1,7 +1,7 @@
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/pdn.odb
 
-# constraints must read cleanly, because a name that matches nothing only warns
+# constraint warnings are errors: a name that matches nothing only warns
 with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
 puts -nonewline $sdc_messages
 if {[regexp -line {^\[WARNING .*$} $sdc_messages warning]} {
@@ -14,7 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-# macros: inside the core, apart, on the grid, R0 or MX
+# macro placement checks
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -45,7 +45,7 @@ foreach inst $macros {
     set next [$other getBBox]
     set gap_x [expr {max([$next xMin] - [$box xMax], [$box xMin] - [$next xMax])}]
     set gap_y [expr {max([$next yMin] - [$box yMax], [$box yMin] - [$next yMax])}]
-    # macros closer than a site abut: no row fits between them
+    # gaps under a site count as abutted: no row fits there
     if {$gap_x < 0 && $gap_y < 0} {
       lappend macro_faults "$name overlaps [$other getName]"
     } elseif {max($gap_x, $gap_y) >= $site && max($gap_x, $gap_y) < $halo} {
@@ -61,24 +61,24 @@ puts "macros: [llength $macros] in the core, apart, on the [expr {double($grid) 
 # global placement
 global_placement -timing_driven -density 0.55
 
-# mouths open again for repair and legalization
+# channel mouths reopened
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
 
-# scan chains by location
+# scan stitching
 source [file dirname [info script]]/scan.tcl
 scan_stitch_chains
 
-# the buffers that drove the scan outputs low now drive nothing
+# buffers orphaned by stitching
 eliminate_dead_logic
 
-# electrical repair and legalization
+# electrical repair
 estimate_parasitics -placement
 repair_design
 
-# repair gives every constant pin of the memories a tie cell of its own; neighbouring
-# pins of one memory share one again, up to the library's default fanout of eight
+# repair gives each constant memory pin its own tie cell; neighbouring pins
+# share one again, up to the default fanout of eight
 set tie_fanout 8
 set tie_groups [dict create]
 set tie_count 0
@@ -125,7 +125,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# supplies of the cells that placement added
+# supplies of new cells
 global_connect
 set supply_faults {}
 foreach inst [$block getInsts] {
@@ -145,7 +145,7 @@ if {[llength $supply_faults]} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# every endpoint timed in this mode
+# every endpoint constrained
 if {![check_setup -verbose]} {
   error "constraints: check_setup found gaps in $::env(SDC_FILE)"
 }
@@ -162,7 +162,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew capacitance fanout input_pins} -digits 3 >> $reports/place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
-# out_ready to the clock-gate enables, at the base budget and at the 4.00 ns of the north-pin revision
+# out_ready to the clock-gate enables at the base budget, then at the north-pin revision's 4.00 ns
 set gates [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == GATE"]
 report_checks -from [get_ports out_ready] -to $gates -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew capacitance fanout input_pins} -digits 3 > $reports/place_out_ready.rpt

@@ -1,5 +1,4 @@
-# setup and hold at each corner, worst and total slack; returns the worst by
-# corner and check, as in {slow setup -0.1 slow hold 0.0 ...}
+# timing by corner and check
 proc report_corners {stage} {
   set reports $::env(REPORTS_DIR)
   set result {}
@@ -28,7 +27,7 @@ proc report_corners {stage} {
   return $result
 }
 
-# buffers between a clock pin and its gate or port, and that gate or port
+# clock buffer depth
 proc clock_depth {iterm} {
   set net [$iterm getNet]
   set levels 0
@@ -42,7 +41,7 @@ proc clock_depth {iterm} {
   }
 }
 
-# levels, loads and widest net of the buffer tree under a net
+# buffer tree shape
 proc tree_shape {net} {
   set nets [list $net]
   set levels 0

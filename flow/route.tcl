@@ -7,16 +7,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# hold is repaired to a margin of 0.05 ns everywhere, the memories' clock pins
-# included; sign-off's hold at the fast corner met with that margin
-
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(REPORTS_DIR)
 source [file dirname [info script]]/report.tcl
 set block [ord::get_db_block]
 
-# tracks on the cells' grid, a site apart across the rows and nine to a row along them
+# signal tracks on the cell grid
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 foreach grid [$block getTrackGrids] {
   if {[[$grid getTechLayer] getName] in $signal_layers} { odb::dbTrackGrid_destroy $grid }
@@ -25,7 +22,7 @@ foreach layer $signal_layers {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 
-# global route; Metal2 keeps room for pin access. Heavier cuts overflow the
+# global route; Metal2 keeps room for pin access, and heavier cuts overflow the
 # channel between the segment-table memories
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.1
@@ -46,7 +43,7 @@ stop_on_overflow $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners groute
 
-# timing repair on the global routes, then the routes again where cells moved
+# repair on global routes
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
@@ -57,8 +54,7 @@ stop_on_overflow $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 set slacks [report_corners groute_repair]
 
-# detailed routing only once timing is nearly met, within a tenth of the
-# period for setup and 0.05 ns for hold
+# timing gate before detailed routing
 set period [get_property [get_clocks clk] period]
 foreach {corner check slack} $slacks {
   set limit [expr {$check eq "setup" ? -0.1 * $period : -0.05}]
@@ -68,16 +64,16 @@ foreach {corner check slack} $slacks {
   }
 }
 
-# antennas on the global routes
+# antenna repair
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement
 
-# plain fill, no decap, before detailed routing
+# fill, no decap
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# detailed route; one that ends with violations stops the flow
+# detailed route
 proc route_in_detail {report} {
   detailed_route -output_drc $report -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -droute_end_iter 64 -verbose 1
@@ -89,7 +85,7 @@ proc route_in_detail {report} {
 }
 route_in_detail $reports/route_drc.rpt
 
-# timing on the extracted routes
+# extracted timing
 proc extracted_slacks {stage} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RESULTS_DIR)/route.spef
@@ -102,8 +98,8 @@ foreach {corner check slack} [extracted_slacks route_extracted] {
   if {$slack < 0} { set missed 1 }
 }
 
-# one round of repair on the extracted routes where they miss; the router
-# takes up again the nets whose pins changed, moved or were added
+# one repair round where extracted timing misses; wires of changed nets are
+# dropped so the router takes them up again
 proc net_states {} {
   set states {}
   foreach net [[ord::get_db_block] getNets] {

@@ -12,7 +12,7 @@ proc scan_net {block iterm name} {
   return $net
 }
 
-# flops to scan flops, pin for pin; scan data is joined after placement
+# scan flop replacement
 proc scan_replace_flops {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::scan_flop]
@@ -36,7 +36,7 @@ proc scan_replace_flops {} {
   puts "scan: [llength $flops] flops replaced by $::scan_flop"
 }
 
-# serpentine through bands of twenty rows, from the south-west corner
+# serpentine order, 20-row bands
 proc scan_order {insts} {
   set row [lindex [[ord::get_db_block] getRows] 0]
   set band [expr {20 * [[$row getSite] getHeight]}]
@@ -49,7 +49,7 @@ proc scan_order {insts} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# a chain must not end on the first stage of a synchronizer
+# chain tail off synchronizer first stages
 proc scan_tail {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
     if {![string match *first_stage* [[lindex $chain $index] getName]]} break
@@ -66,7 +66,7 @@ proc scan_stitch_chains {} {
   set core {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::scan_flop} continue
-    # the database keeps the escapes of bus names, the timer drops them
+    # the database keeps bus-name escapes, the timer drops them
     if {[dict exists $apb_names [string map {\\ ""} [$inst getName]]]} {
       lappend apb $inst
     } else {
@@ -78,7 +78,7 @@ proc scan_stitch_chains {} {
   set total [expr {[llength $apb] + [llength $core]}]
   puts "scan: [llength $apb] pclk and [llength $core] clk flops"
 
-  # chain 7 takes the pclk flops and then the first clk flops of the order
+  # chain sizes, pclk flops on chain 7
   set sizes {}
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     lappend sizes [expr {($chain + 1) * $total / $::scan_chains - $chain * $total / $::scan_chains}]
@@ -94,7 +94,7 @@ proc scan_stitch_chains {} {
     incr next $size
   }
 
-  # lockup latch between the pclk and the clk part of chain 7, open while pclk is low
+  # lockup latch in chain 7
   set crossing [lindex $apb end]
   set lockup [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_lockup] scan_lockup]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_tie] scan_lockup_tie]
@@ -117,7 +117,7 @@ proc scan_stitch_chains {} {
       if {$flop eq $crossing} { set source [[$lockup findITerm Q] getNet] }
     }
 
-    # the port leaves its tie cell for the last flop
+    # scan_out to the last flop
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port connect $source

@@ -9,7 +9,7 @@ out = Path(out_dir)
 out.mkdir(parents=True, exist_ok=True)
 netlist = Path(netlist_file).read_text()
 
-# a scan flop whose shift enable is tied low breaks its chain
+# scan enable tied low
 flop = re.search(r"sg13g2_sdfrbpq_1\s+(\\\S+|\w+)\s*\((.*?)\);", netlist, flags=re.S)
 if not flop:
     sys.exit(f"bad_inputs: no scan flop in {netlist_file}")
@@ -22,7 +22,7 @@ if netlist.count(".X(out_valid)") != 1:
     sys.exit(f"bad_inputs: out_valid has no single buffer in {netlist_file}")
 (out / "out_valid_cut.v").write_text(netlist.replace(".X(out_valid)", ".X(out_valid_cut)"))
 
-# the aligners' flops clocked straight from the port
+# aligner flops ungated
 flops = re.compile(r"(sg13g2_sdfrbpq_1\s+\\u_aligner\S+\s*\(.*?)\.CLK\([^)]*\)", flags=re.S)
 ungated, count = flops.subn(r"\1.CLK(clk)", netlist)
 if count == 0:
@@ -30,7 +30,7 @@ if count == 0:
 (out / "ungated.v").write_text(ungated)
 print(f"bad_inputs: {count} aligner flops on the clock port")
 
-# fill swapped for unconnected buffers of the same width
+# fill made buffers
 layout = Path(def_file).read_text()
 dense, count = re.subn(r" sg13g2_fill_8 ", " sg13g2_buf_4 ", layout)
 if count == 0:

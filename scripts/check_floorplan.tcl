@@ -1,6 +1,3 @@
-# Holds a placed layout to the floorplan and scan targets of the specification.
-# Run in openroad: env DEF, TECH_LEF, CELL_LEF, MACRO_LEFS, FLOW_DIR; optional STAGE (placed or routed).
-
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -35,7 +32,7 @@ set core_h [um [$core dy]]
 set ratio [expr {$core_w / $core_h}]
 result aspect [expr {abs($ratio - 1.6) <= 0.016}] [format "core %.1f x %.1f um, ratio %.3f (1.6 within 1%%)" $core_w $core_h $ratio]
 
-# utilization: cells and macros over the core, without fill and decap
+# utilization
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -59,7 +56,7 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) eq "routed"} {
 }
 result utilization [expr {$utilization >= $low && $utilization <= $high}] [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s to %s%% at this stage)" $utilization $cell_area $macro_area $low $high]
 
-# macros: count, orientation and facing pairs with 100 um channels
+# macro count and pairs
 set rob {}
 set table {}
 foreach inst $macros {
@@ -103,8 +100,7 @@ proc check_pairs {label insts} {
 check_pairs rob $rob
 check_pairs table $table
 
-# macro groups: the ROB's columns (1,406 um of a core about 2,300 wide, with
-# their gap) in the north-west, the segment table along the south edge
+# macro groups; the ROB columns take about 1,406 of 2,300 um, hence the 0.7
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 set misplaced {}
@@ -122,7 +118,7 @@ foreach inst $table {
 }
 result macro_groups [expr {[llength $misplaced] == 0}] "ROB north-west, segment table south centre and east [join $misplaced {, }]"
 
-# keep-outs: no standard cell within 10 um of a macro
+# 10 um halos
 set intruders 0
 set halo [expr {int(10.0 * $dbu) - 1}]
 foreach inst $macros {
@@ -201,7 +197,7 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {[llength $wrong] == 0 && $unplaced == 0}] "[llength $wrong] pins off their edge, $unplaced unplaced [lrange $wrong 0 5]"
 
-# scan chains: trace each from scan_in to scan_out
+# scan chains
 proc clock_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -233,8 +229,7 @@ proc clock_source {iterm} {
   return none
 }
 
-# the next link of a chain: a scan input, a lockup latch or the chain's port,
-# looking through the buffers that repair put on the net
+# next chain link, through buffers
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -355,7 +350,7 @@ set balanced [expr {$longest > 0 && ($longest - $shortest) <= 0.05 * $longest}]
 result scan_chains [expr {[llength $chain_problems] == 0 && $balanced && $total == $scan_flops && $plain_flops == 0}] \
   "lengths $lengths, $total of $scan_flops scan flops on chains, $plain_flops flops without scan [join $chain_problems {; }]"
 
-# routing layers of the flow and of the layout
+# routing layers
 set layer_problems {}
 set settings [glob -nocomplain $::env(FLOW_DIR)/*.tcl]
 set found 0

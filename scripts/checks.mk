@@ -16,29 +16,28 @@ include tools/checks.mk
 
 own-checks: scan-shift x-after-reset clock-gating clock-report no-topmetal2 idle-power
 
-# idle standard-cell power against full load, from the sign-off command's power
-# figures of the workload's busy and idle windows on the final layout
+# idle against full-load power
 idle-power: check-inputs-present
 	python3 scripts/idle_power.py $(CHECK_DIR)/power --config $(CHECK_CONFIG)
 
-# the same check with the busy window in place of the idle one must fail
+# must fail with busy as idle
 idle-power-fails: check-inputs-present
 	! python3 scripts/idle_power.py $(CHECK_DIR)/power_bad --idle-window busy --config $(CHECK_CONFIG)
 
-# a missing layout fails the check instead of starting a flow stage
+# a missing layout fails here rather than starting a flow stage
 check-inputs-present:
 	@for file in $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS); do \
 	  test -f $$file || { echo "own checks: FAIL missing $$file"; exit 1; }; \
 	done
 
-# cell models and the memories' functional models
+# simulation models
 CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach memory,$(CHECK_MEMORIES),$(CHECK_KIT)/sg13g2_sram/verilog/$(memory).v)
 
-# scan shift through every chain, against the lengths traced in the netlist
+# scan shift
 define check_scan_shift
 	@mkdir -p $(CHECK_DIR)/$(2)
 	python3 scripts/scan_chains.py $(1) $(CHECK_DIR)/$(2)/lengths.f | tee $(CHECK_DIR)/$(2)/chains.log
@@ -53,7 +52,7 @@ endef
 scan-shift: check-inputs-present
 	$(call check_scan_shift,$(CHECK_NETLIST),scan)
 
-# no unknown control output after both resets, on the RTL and the netlist
+# X after reset
 define check_x_after_reset
 	@mkdir -p $(CHECK_DIR)/x
 	printf '%s\n' $(CHECK_MODELS) $(2) scripts/x_after_reset_tb.sv > $(CHECK_DIR)/x/$(1).f
@@ -72,7 +71,7 @@ clock-gating: check-inputs-present
 	  || { tail -3 $(CHECK_DIR)/clock_gating.txt; false; }
 	tail -1 $(CHECK_DIR)/clock_gating.txt
 
-# utilization, skew and insertion delay at each corner and mode
+# clock report corners
 CHECK_CORNER_slow = slow_1p08V_125C
 CHECK_CORNER_fast = fast_1p32V_m40C
 CHECK_SRAM_CORNER_slow = slow_1p08V_125C
@@ -101,7 +100,7 @@ clock-report: check-inputs-present
 no-topmetal2: check-inputs-present
 	GDS=$(CHECK_GDS) LAYER_MAP=$(CHECK_PLATFORM)/sg13g2.map python3 scripts/no_topmetal2.py
 
-# each check must fail on a broken copy of the layout
+# negative checks
 CHECK_BAD = $(CHECK_DIR)/bad
 
 own-checks-fail: check-inputs-present idle-power-fails

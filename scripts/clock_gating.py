@@ -19,7 +19,7 @@ try:
 except NetlistError as error:
     fail(error)
 
-# driver of each clock net, and the clock pin of each flop
+# clock drivers and flop clocks
 drivers = {}
 flops = {}
 for name, (cell, pins) in netlist.instances.items():

@@ -10,14 +10,14 @@ foreach file [concat $::env(DEF) $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_
   if {![file isfile $file]} { fail "missing $file" }
 }
 
-# layout and the corner's libraries
+# layout and libraries
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_def $::env(DEF)
 
-# parasitics of the final layout, extracted afresh where none were written
+# parasitics, SPEF or extracted
 if {[info exists ::env(SPEF)] && [file isfile $::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics "spef [file tail $::env(SPEF)]"
@@ -32,7 +32,7 @@ if {[info exists ::env(SPEF)] && [file isfile $::env(SPEF)]} {
 set ::clock_tree_built 1
 source $::env(SDC)
 
-# utilization: standard cells (no fill) and macros over the core
+# utilization
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -52,7 +52,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilization_target 52.0
 set utilization_tolerance 2.0
 
-# clock arrival at every register and memory clock pin
+# clock arrivals
 set report [open $::env(OUT) w]
 puts $report "mode $::env(MODE) corner $::env(CORNER) parasitics $parasitics"
 puts $report [format "utilization %.2f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
@@ -88,7 +88,7 @@ foreach clock [all_clocks] {
 }
 puts $report "unclocked_pins $unclocked"
 
-# the timer's own view, for comparison
+# timer's own clock reports
 puts $report ""
 close $report
 report_parasitic_annotation >> $::env(OUT)

@@ -1,10 +1,3 @@
-"""Idle standard-cell power against sustained full load, from the sign-off
-command's power figures of the bench workload in two windows of one run.
-
-usage: python3 scripts/idle_power.py OUT_DIR [--idle-window NAME]
-The windows are named by the FIGUREs that the workload prints: busy (a readout
-runs) and idle (no readout). --idle-window busy measures the busy window twice,
-which must fail."""
 import argparse
 import json
 import pathlib

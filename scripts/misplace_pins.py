@@ -1,4 +1,3 @@
-"""Writes a copy of a DEF with the output-stream pins moved to the west edge."""
 import re
 import sys
 

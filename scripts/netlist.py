@@ -1,6 +1,6 @@
 import re
 
-# cells a net passes through unchanged or inverted
+# buffers and inverters
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate\w*)_\w+")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
 
@@ -49,7 +49,7 @@ class Netlist:
         for left, right in re.findall(r"\bassign\s+(\S+)\s*=\s*(\S+)\s*;", body):
             self.aliases[net_name(left)] = net_name(right)
 
-        # instances, and the loads of each net
+        # instances and net loads
         self.instances = {}
         self.loads = {}
         for cell, name, pins in STATEMENT.findall(body):
@@ -69,7 +69,7 @@ class Netlist:
             net = self.aliases[net]
         return net
 
-    # loads of a net and of every net that an assign copies it to
+    # loads, through assigns
     def fanout(self, net):
         result = list(self.loads.get(net, []))
         for left, right in self.aliases.items():

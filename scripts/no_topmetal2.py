@@ -9,7 +9,7 @@ def fail(message):
     sys.exit(1)
 
 
-# layer number from the platform's map
+# TopMetal2 layer number
 gds_file = os.environ.get("GDS", "")
 map_file = os.environ.get("LAYER_MAP", "")
 if not os.path.isfile(gds_file):
@@ -37,7 +37,7 @@ if len(tops) != 1:
     fail(f"{len(tops)} top cells in {gds_file}")
 top = tops[0]
 
-# every datatype, through the whole hierarchy
+# shapes on every datatype
 total = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)

@@ -13,7 +13,7 @@ def fail(message):
     sys.exit(1)
 
 
-# a scan net through buffers to the next flop, lockup latch or port
+# next chain stage
 def next_stage(netlist, net):
     found = []
     pending = [(netlist.resolve(net), False)]
@@ -80,7 +80,7 @@ for chain in range(CHAINS):
           f"{'inverted' if inverted else 'true'}, {flops[0]} to {flops[-1]}")
     plusargs += [f"+length{chain}={len(flops)}", f"+inverted{chain}={int(inverted)}"]
 
-# every scan flop must sit on exactly one chain
+# unchained scan flops
 scan_flops = {name for name, (cell, pins) in netlist.instances.items() if SCAN_FLOP.fullmatch(cell)}
 missing = scan_flops - members
 if missing:

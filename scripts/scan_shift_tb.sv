@@ -7,7 +7,7 @@ module roe_scan_shift_tb;
   localparam int MARGIN = 128;
   localparam real PERIOD = 40.0;
 
-  // both clocks from the tester, same period and phase
+  // shared test clock
   logic clock = 0;
   initial forever #(PERIOD / 2.0) clock = ~clock;
 
@@ -29,7 +29,7 @@ module roe_scan_shift_tb;
   logic out_first;
   logic out_last;
 
-  // functional inputs held, resets released, shift mode
+  // shift mode, functional inputs held
   roe dut (
     .clk           (clock),
     .rst_n         (1'b1),
@@ -78,7 +78,7 @@ module roe_scan_shift_tb;
   bit sent [CHAINS][];
   logic seen [CHAINS][];
 
-  // a random pattern in, sampled out before each new bit
+  // random shift pattern
   initial begin
     int longest;
     int failures;
@@ -111,7 +111,7 @@ module roe_scan_shift_tb;
       end
     end
 
-    // the delay at which each output repeats its input
+    // measured chain delays
     failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int measured;

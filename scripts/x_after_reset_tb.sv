@@ -36,7 +36,7 @@ module roe_x_after_reset_tb;
   logic out_last;
   logic [7:0] scan_out;
 
-  // every input known and idle, functional mode
+  // idle inputs, functional mode
   roe dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -91,9 +91,8 @@ module roe_x_after_reset_tb;
     end
   endtask
 
-  // both resets for their minimum length, asserted by an edge so that the
-  // asynchronous resets act before the first clock edge, then the control
-  // outputs, and the request fields while the request is valid
+  // resets fall at 1 ns: an asynchronous reset needs an edge to act before the
+  // first clock edge
   initial begin
     $timeformat(-9, 3, " ns", 0);
     #1.0;

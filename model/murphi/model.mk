@@ -9,7 +9,7 @@ MODEL_LIBS ?= -lpthread
 .PHONY: model
 model: $(MODEL_BUILD)/roe_messages.log $(MODEL_BUILD)/roe_pipeline.log
 
-# the verifier exits non-zero on a counterexample, and its trace is kept in the .fail file
+# a counterexample exits non-zero and leaves its trace in the .fail file
 $(MODEL_BUILD)/roe_messages.log: $(MODEL_DIR)/roe_messages.m
 	mkdir -p $(MODEL_BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $(MODEL_BUILD)/roe_messages.c $<
