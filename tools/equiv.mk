@@ -1,4 +1,3 @@
-# equivalence of the placed netlist with the RTL
 EQUIV_DIR ?= build/equiv
 EQUIV_NETLIST ?= $(FLOW_DIR)/place.v
 EQUIV_BUDGET ?= 1200
@@ -10,9 +9,8 @@ EQUIV_LIBERTY = $(subst ' ','$(EQUIV_COMMA) ',$(strip $(patsubst %,'%',$(EQUIV_L
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/equivalent
 
-# eqcheck refuses a path through a symbolic link, and build/ is one, so it runs
-# in the real folder with its inputs one folder below; the scan outputs leave
-# both sides, and in the netlist they stay as wires for the chain ends
+# eqcheck refuses paths through symbolic links, so it runs in the real folder;
+# scan_out leaves both sides and stays a netlist wire for the chain ends
 $(EQUIV_DIR)/equivalent: $(EQUIV_NETLIST) $(FLOW_RTL) tools/equiv.mk tools/equiv.yaml
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	cd $$(realpath $(EQUIV_DIR)) && gatesyn ref --top $(FLOW_DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \

@@ -1,4 +1,3 @@
-# every bench run of design.json in the simulator, with the kit's SRAM models
 SIM_DIR ?= build/sim
 SIM_DESIGN ?= design.json
 SIM_PLUSARGS ?=

@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR SDC SOURCES..
 lassign $argv out_dir sdc
 set sources [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -6,15 +5,15 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $out_dir
 set_thread_count 4
 
-# libraries, slow corner; the first sets the units, the macros come last
+# slow-corner libraries; the first sets the units, so the macros come last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 
-# plain flops only, so that every register can become sg13g2_sdfrbpq_1 after
-# the floorplan; clock gates and latches come from the wrappers and the scan step
+# plain flops only, for the scan swap after the floorplan; clock gates and
+# latches come from the wrappers and the scan step
 set_dont_use {
   sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_sdfbbp_1 sg13g2_dfrbpq_2
   sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
@@ -22,12 +21,12 @@ set_dont_use {
   sg13g2_fill_* sg13g2_decap_*
 }
 
-# registers as written, each storing its own value
+# registers kept as written
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# one kept level per unit, so that counts and cell names follow the units
+# one kept level per unit
 read_rtl -top roe {*}$sources
 set_keep_hierarchy roe_regs roe_segtab roe_walker roe_reader roe_rob roe_xbar roe_aligner roe_outsel
 link_design roe

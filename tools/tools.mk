@@ -1,7 +1,7 @@
 # synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# place and route, four threads
+# place and route
 PLACE_ROUTE = laypnr -threads 4 -no_splash -exit
 
 # simulation
@@ -10,7 +10,7 @@ SIMULATE = poppy sim
 # equivalence
 PROVE = eqcheck --config
 
-# the tree builder's own bound on skew, given to the clock tree step
+# clock tree skew bound
 PLACE_ROUTE_CTS_ARGS = -max_skew 0.1
 
 include tools/equiv.mk
