@@ -116,6 +116,11 @@ VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MEMORY_slow_1p08V_125C = slow_1p08V_125C
 VIEWS_MEMORY_typ_1p20V_25C = typ_1p20V_25C
 VIEWS_MEMORY_fast_1p32V_m40C = fast_1p32V_m55C
+# capacitance scaled per corner, as in the sign-off's parasitics
+VIEWS_CAP_slow_1p08V_125C = 1.12
+VIEWS_CAP_typ_1p20V_25C = 1
+VIEWS_CAP_fast_1p32V_m40C = 0.88
+views_spef = $(VIEWS_DIR)/corners/$(FLOW_DESIGN)_$(1).spef
 views_libs = $(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
   $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_$(VIEWS_MEMORY_$(1)).lib)
 VIEWS_TARGET ?= views
@@ -140,7 +145,12 @@ $(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(VIEWS_SOURCE)/final.odb flow/views.tcl
 	  || (tail -20 $(VIEWS_LOGS)/abstract.log; rm -f $@; false)
 
 # plain SDC, all corners loaded
-$(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(VIEWS_SDC) $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).spef flow/views.tcl
+$(VIEWS_DIR)/corners/$(FLOW_DESIGN)_%.spef: $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).spef
+	@mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEWS_CAP_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(VIEWS_CAP_$*) PF$$' $@ || (rm $@; false)
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(VIEWS_SDC) $(VIEWS_SOURCE)/final.odb $(foreach c,$(VIEWS_CORNERS),$(call views_spef,$(c))) flow/views.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_SDC=$(VIEWS_SDC) $(foreach c,$(VIEWS_CORNERS),LIB_FILES_$(c)="$(call views_libs,$(c))") \
 	  $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/sdc.log 2>&1 || (tail -20 $(VIEWS_LOGS)/sdc.log; rm -f $@; false)
@@ -162,7 +172,7 @@ $(VIEWS_LOGS)/sdc_check_fails.log: $(VIEWS_SDC) $(addprefix $(VIEWS_DIR)/$(FLOW_
 	grep "^views: FAIL .*unknown command" $@.new
 	mv $@.new $@
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).spef \
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEWS_SOURCE)/final.odb $(call views_spef,%) \
   $(VIEWS_DIR)/$(FLOW_DESIGN).sdc flow/views.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* LIB_FILES="$(call views_libs,$*)" \

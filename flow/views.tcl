@@ -85,7 +85,7 @@ switch $::env(VIEWS_STEP) {
       foreach lib $::env(LIB_FILES_$corner) { read_liberty -corner $corner $lib }
     }
     read_db $source/final.odb
-    foreach corner $::env(VIEWS_CORNERS) { read_spef -corner $corner $source/final/$design.spef }
+    foreach corner $::env(VIEWS_CORNERS) { read_spef -corner $corner $views/corners/${design}_$corner.spef }
     set ::clock_tree_built 1
     set constraints $::env(VIEWS_SDC)
     read_sdc $constraints
@@ -170,7 +170,7 @@ switch $::env(VIEWS_STEP) {
     # clock-to-output
     foreach lib $::env(LIB_FILES) { read_liberty $lib }
     read_db $source/final.odb
-    read_spef $source/final/$design.spef
+    read_spef $views/corners/${design}_$::env(VIEWS_CORNER).spef
     report_parasitic_annotation
     set ::clock_tree_built 1
     read_sdc $views/$design.sdc
