@@ -48,7 +48,9 @@ Built file                    Content
 
 Each timing model is written from the final database in a session of its own,
 with only that corner's standard-cell and SRAM Liberty loaded and the clocks
-propagated through the built tree. With several corners loaded, every model
+propagated through the built tree. The parasitics are the one extraction of
+the routed layout, with the wire capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one, as in the sign-off's timing. With several corners loaded, every model
 would get the slow corner's clock-to-output and hide hold misses at the top
 level. The SRAMs have no fast view at -40 C, so the fast model uses their
 ``fast_1p32V_m55C`` view.
@@ -71,12 +73,12 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-base, slow          6.744      1.687 to 2.181  4.685      0.681 to 0.732  2.872 to 2.987
+base, slow          6.845      1.723 to 2.261  4.861      0.700 to 0.741  2.958 to 3.079
 base, typical       4.310      1.097 to 1.380  3.027      0.433 to 0.474  1.828 to 1.911
-base, fast          2.945      0.756 to 0.920  2.048      0.293 to 0.325  1.234 to 1.294
-revision, slow      6.744      1.695 to 2.181  4.685      0.681 to 0.732  3.624 to 3.856
+base, fast          2.906      0.735 to 0.888  1.978      0.286 to 0.321  1.197 to 1.254
+revision, slow      6.845      1.732 to 2.261  4.861      0.700 to 0.741  3.786 to 4.040
 revision, typical   4.310      1.097 to 1.380  3.027      0.433 to 0.474  2.277 to 2.461
-revision, fast      2.945      0.756 to 0.920  2.048      0.293 to 0.325  1.531 to 1.644
+revision, fast      2.906      0.735 to 0.888  1.978      0.286 to 0.321  1.462 to 1.566
 ==================  =========  ==============  =========  ==============  ==============
 
 Plain constraints
