@@ -25,9 +25,16 @@ R5    ca5a385       sign-off  +0.57      0.00      +0.078    0         0      58
 E1    62d26cc       sdc only  --         --        --        --        --     --          --     ``eco-01.rst`` [#]_
 E2    62d26cc       sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
 E3    62d26cc       sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
+L1    71f0dd3       release   +0.57      0.00      +0.078    0         0      586,149     52.1%  ``release-1.0.rst``
+L2    71f0dd3       release   +0.18      0.00      +0.078    0         0      586,155     52.1%  ``release-1.0.rst`` [#]_
+X1    71f0dd3       DRC       --         --        --        --        0      --          --     ``release-1.0.rst``
+X2    71f0dd3       DRC       --         --        --        --        0      --          --     ``release-1.0.rst``
 ====  ============  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
 .. [#] The sign-off ``sdc`` check alone, on a scratch copy of the output-pin
    revision's constraint with the stream ports at 2.91 ns. It failed, as it
    must.
+.. [#] L1 and L2 are the two revisions of one ``make signoff`` with the
+   release bars on. X1 (output-pin revision) and X2 (base) are the kit's
+   extra DRC rules alone on the same GDS files.

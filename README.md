@@ -9,39 +9,41 @@ at 137.5 MHz with 12 SRAM macros, configured over APB.
 
 ![routed layout](doc/layout.png)
 
-Both revisions are signed off. The base revision, with the output stream on
-the east edge, gave SIGNOFF PASS in the whole run R5 and again in `make
-signoff` from a clean checkout; the output-pin revision, a stage on the base's
-routed database that puts the stream on the north edge at 4.00 ns budgets,
-gave SIGNOFF PASS in run E3. The project's own checks pass on both layouts.
-The RTL was frozen at commit `38606fd`. Known weaknesses are listed at the
-end.
+## Results: release 1.0
 
-## Targets and results
+Release 1.0 is commit `71f0dd3`, and every figure below comes from its release
+run unless the row names another. From a clean checkout, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both revisions from the RTL in 28 minutes and
+gave SIGNOFF PASS with the release bars on for the base revision (`roe`, run
+L1, stream on the east edge) and for the output-pin revision (`roe_eco`, run
+L2, a stage on the base's routed database that puts the stream on the north
+edge at 4.00 ns budgets). The project's own checks passed on both layouts, and
+the committed hand-off views equal the rebuilt ones. The record is
+`runs/release-1.0.rst`. The RTL was frozen at commit `38606fd`. Known
+weaknesses are listed at the end.
 
-Figures are from the sign-off command unless the source says otherwise.
-
-| Target (specification) | Limit | Measured | Source |
+| Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +0.566 ns | run R5, commit `ca5a385` |
-| Hold, fast corner (and every other) | >= 0 | +0.078 ns | run R5 |
-| Shift mode at 25 MHz, setup and hold | >= 0 | +10.40 ns, +0.078 ns | run R5 |
-| AXI, capture, APB and output port budgets | 2.91 / 3.27 / 10 / 2.91 ns | met (sdc and slack checks) | run R5 |
-| Throughput, worst interleave mode | 100% | 100.00% | bench workload, run R5 |
-| Idle cycles of a wrapped record | <= 2 | <= 1 (offset records only), asserted per record | bench workload |
-| Latency, beat to output word | <= 8 edges | 5 + channel position, asserted exactly | bench latency |
-| Utilization, cells and macros over the core | 52% | 52.1% | run R5 |
-| Outline | 1.6:1 rectangle | 2,304.5 x 1,440.2 um core (1.600) | floorplan check, run R5 |
-| Static IR drop per rail | <= 3% | 0.14% | run R5 |
-| Idle standard-cell power | <= 15% of full load | 2.2% (0.955 of 43.4 mW) | own check on run R5's layout |
-| Flops behind clock gates | >= 95% | 99.2% of 4,945 | own check on run R5's layout |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | run R5, own check |
-| DRC, LVS | clean | 0 markers, LVS pass | run R5 |
-| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,176 at synthesis | run R5 |
-| Output-pin revision: setup, hold at 4.00 ns | >= 0 | +0.177 ns, +0.078 ns | run E3, commit `62d26cc` |
-| Output-pin revision: cells added or moved | <= 3,500 | 0 added, 262 moved | run E3 (frozen, goals) |
-| Output-pin revision: equivalence to the frozen RTL | proved | equiv and rtl pass; own proof EQUIVALENT | run E3 |
-| Scan | 8 chains within 5% | 618 or 619 flops per chain, all shifted | floorplan check, own check |
+| Core clock, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +0.566 ns | L1 |
+| Hold, fast corner (and every other) | >= 0 | +0.078 ns | L1 |
+| Shift mode at 25 MHz, setup and hold | >= 0 | +13.58 ns, +0.078 ns | L1 |
+| AXI, capture, APB and output port budgets | 2.91 / 3.27 / 10 / 2.91 ns | met (sdc and slack checks) | L1 |
+| Throughput, worst interleave mode | 100% | 100.00% | L1, bench workload |
+| Idle cycles of a wrapped record | <= 2 | <= 1 (offset records only), asserted per record | L1, bench workload |
+| Latency, beat to output word | <= 8 edges | 5 + channel position, asserted exactly | L1, bench latency |
+| Utilization, cells and macros over the core | 52% | 52.1% | L1 |
+| Outline | 1.6:1 rectangle, die 3,400,000 to 3,401,300 um2 | 2,304.5 x 1,440.2 um core (1.600), die 3,400,623 um2 | L1 (goals); floorplan check in CI |
+| Static IR drop per rail | <= 3% | 0.14% | L1 |
+| Idle standard-cell power | <= 15% of full load | 2.2% (0.955 of 43.4 mW) | own check on L1's layout |
+| Flops behind clock gates | >= 95% | 99.2% of 4,945 | own check on L1's layout |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | L1, own check |
+| DRC, LVS | clean | 0 markers, LVS pass; the kit's extra rules pass | L1; extra rules in X1, X2 |
+| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,176 at synthesis | L1 |
+| Output-pin revision: setup, hold at 4.00 ns | >= 0 | +0.177 ns, +0.078 ns | L2 |
+| Output-pin revision: cells added or moved | <= 3,500 | 0 added, 262 moved | L2 (frozen, goals) |
+| Output-pin revision: equivalence to the frozen RTL | proved | equiv and rtl pass; own proof equal | L2; own proof on L2's netlist |
+| Scan | 8 chains within 5% | 618 or 619 flops per chain, all shifted | floorplan check in CI, own check on L1's layout |
+| Hand-off views of both revisions | rebuilt as committed | 5 of 5 views equal per revision; plain SDC reads with no warning | L1, L2 |
 
 ## Layout of the repository
 
@@ -53,6 +55,7 @@ Figures are from the sign-off command unless the source says otherwise.
 | `flow/`, `eco/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and view scripts; the output-pin revision |
 | `tools/` | the synthesis script and the commands of the four tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations of both revisions and the specification's limits |
+| `views/` | hand-off views of each revision: abstract, timing model per corner, plain SDC (`make views-update`) |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -69,9 +72,10 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make final` | clock tree, routing, the final DEF, netlist, SPEF and GDS |
-| `make signoff` | the whole sign-off run on the final layout and `make own-checks`, then the same for the output-pin revision |
+| `make signoff` | the views of both revisions, the whole sign-off run on the final layout and `make own-checks`, then the same for the output-pin revision; the release run adds `SIGNOFF_FLAGS=--release` |
 | `make eco` | the output-pin revision on the routed base layout |
-| `make views`, `make eco-views` | hand-off views of each revision: LEF, Liberty per corner, netlist, SPEF, GDS, SDC |
+| `make views`, `make eco-views` | hand-off views of each revision (LEF, Liberty per corner, netlist, SPEF, GDS, plain SDC) and their checks, the SDC read back in a plain timer |
+| `make views-update` | both revisions' views, then the abstract, models and SDC copied into `views/` |
 | `make own-checks` | scan shift through every chain, no unknown control output after reset, share of gated flops, clock report, no TopMetal2 shape |
 
 ## Checks and known weaknesses
@@ -84,7 +88,13 @@ on TopMetal2, and idle power against full load. Each was seen to fail on a
 broken input (`make own-checks-fail`). The SDC sets no slew limit on clock
 paths, so no clock-slew script of the project's own is needed; the command
 holds the clock pins to 150 ps at the typical corner. The beat-to-word latency
-and the idle cycles of each record are asserted by the bench.
+and the idle cycles of each record are asserted by the bench. `make views`
+checks its own output: the abstract against the database, each model's ports
+and arcs, and the plain SDC read back in a fresh OpenSTA session with only the
+views and the kit's Liberty, failing on a warning or any command outside SDC's
+own; that check is run on the previous, sourcing form of the file too, and
+must fail there. The sign-off's `rebuilt` check compares the committed views
+with the rebuilt ones.
 
 - One mutant survives: window write data bit 31 held at 0 while the window
   request is withdrawn. The register is reloaded by every window write before
@@ -94,10 +104,16 @@ and the idle cycles of each record are asserted by the bench.
 - The ROB's drain counts a beat when its SRAM read starts, which relies on the
   macro's read port holding its output while port A writes the same address
   later; the kit's model does, and its datasheet does not say.
-- The kit's extra DRC rules passed in a separate run on the same GDS (they
-  are off in the sign-off configuration for a block of this size); the
-  density rules were not run, since the block has no metal fill, and the SRAM
-  macros are black boxes to DRC and LVS.
+- The kit's extra DRC rules are left out of a release of this size. They
+  passed in separate runs on both release GDS files (X1, X2). The density
+  rules were not run, since the block has no metal fill, and the SRAM macros
+  are black boxes to DRC and LVS.
+- The hand-off SDC names one reference register per clock, the one nearest
+  the mean arrival at all three corners, while the sign-off picks one at each
+  corner. The difference between the two was not measured.
+- The timing models are written from the flow's own extraction, with the
+  capacitance scaled per corner as in the sign-off's timing. They were not
+  compared arc by arc with the sign-off's timing of the layout.
 - The output-pin revision's worst setup path, `out_ready` to the ROB's
   read-port clock gate, has 0.177 ns of slack; its sign-off configuration
   lists the 262 moved port cells by name, so a base layout built differently
