@@ -118,6 +118,29 @@ the previous form of the file, which failed as it must::
 These slacks use the block's one nominal extraction at the slow corner, so
 they differ from the sign-off's, which scales the capacitance by 1.12 there.
 
+The hand-off SDC names one reference register per clock for all corners,
+while the block's own constraints pick one at each corner. Both were timed by
+hand in OpenSTA on the release layout, one corner a session, with the
+sign-off's parasitics of that corner and the block's constraints without
+their driving cells, so that only the reference differs:
+
+============  ========  ===========================  ===========================
+Revision      Corner    Setup (ns), hand-off / own   Hold (ns), hand-off / own
+============  ========  ===========================  ===========================
+``roe``       slow      0.530 / 0.530                0.132 / 0.142
+``roe``       typical   2.170 / 2.170                0.095 / 0.110
+``roe``       fast      2.669 / 2.669                0.037 / 0.045
+``roe_eco``   slow      0.166 / 0.153                0.131 / 0.146
+``roe_eco``   typical   1.285 / 1.274                0.094 / 0.104
+``roe_eco``   fast      1.914 / 1.905                0.036 / 0.048
+============  ========  ===========================  ===========================
+
+The hand-off file is up to 15 ps less generous in hold and, in the
+revision's setup, up to 13 ps more generous. These slacks are not
+the sign-off's, which drives the inputs through ``sg13g2_buf_4`` (for
+``roe``, +0.566 ns of setup at the slow corner and +0.084 ns of hold at the
+fast one).
+
 Fresh checkout
 --------------
 

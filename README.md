@@ -110,7 +110,9 @@ with the rebuilt ones.
   are black boxes to DRC and LVS.
 - The hand-off SDC names one reference register per clock, the one nearest
   the mean arrival at all three corners, while the sign-off picks one at each
-  corner. The difference between the two was not measured.
+  corner. Timed by hand on the release layout with the same parasitics, the
+  hand-off file gives up to 15 ps less hold slack and, in the revision, up to
+  13 ps more setup slack (release record).
 - The timing models are written from the flow's own extraction, with the
   capacitance scaled per corner as in the sign-off's timing. They were not
   compared arc by arc with the sign-off's timing of the layout.
