@@ -91,7 +91,11 @@ registers, which the sign-off command's helper finds on the loaded layout. In
 the hand-off file that reference is written out as the clock pin of one
 register (``-reference_pin``), the one whose arrival is nearest the clock's
 mean at all three corners, so the budgets read the same in any timer that
-has the block's netlist. The clocks are propagated, and the
+has the block's netlist. Timed with the same parasitics, this single
+reference gives up to 15 ps less hold slack and up to 13 ps more setup slack
+than the per-corner references of the block's own timing (*Release 1.0*), so
+the top level keeps that much margin at the block's ports. The clocks are
+propagated, and the
 ``set_driving_cell`` line is left out, because the model writer would count
 the driver into every arc and the top level sets its own drivers. The 10 fF
 port load stays.
