@@ -10,8 +10,8 @@ SIMULATE = poppy sim
 # equivalence
 PROVE = eqcheck --config
 
-# clock tree skew bound
-PLACE_ROUTE_CTS_ARGS = -max_skew 0.1
+# clock tree skew bound and register clock-pin slew aim (slow corner)
+PLACE_ROUTE_CTS_ARGS = -max_skew 0.2 -max_slew 0.22
 
 include tools/equiv.mk
 include tools/sim.mk
