@@ -19,17 +19,48 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
-# unit gates at the root by the clk pin, so each gate stops its unit's whole branch
-set pin_box [[$block findBTerm clk] getBBox]
-set root_x [expr {[$pin_box xMax] + 20 * $dbu}]
-set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# clock sinks below a net, through clock gates and buffers: {inst pin} pairs
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set out [[$inst findITerm X] getNet]
+    } else {
+      lappend sinks $iterm
+      continue
+    }
+    if {$out ne "NULL"} { lappend sinks {*}[clock_sinks $out] }
+  }
+  return $sinks
+}
+
+# unit gates at the median of the sinks that they gate, so that the tree below
+# each stays inside its unit and the ungated tree alone crosses the die
 set unit_gates {}
 foreach unit {u_walker.u_gate u_reader.u_gate u_rob.u_unit_gate u_xbar.u_unit_gate
               u_aligner0.u_unit_gate u_aligner1.u_unit_gate u_aligner2.u_unit_gate
               u_aligner3.u_unit_gate u_outsel.u_unit_gate} {
   set inst [$block findInst $unit.u_cell]
   if {$inst eq "NULL"} { error "no clock gate $unit.u_cell" }
-  $inst setLocation $root_x $root_y
+  set xs {}
+  set ys {}
+  foreach iterm [clock_sinks [[$inst findITerm GCLK] getNet]] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $xs]
+  if {$count == 0} { error "no sinks below $unit.u_cell" }
+  set x [lindex [lsort -integer $xs] [expr {$count / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {$count / 2}]]
+  $inst setLocation $x $y
+  puts [format "unit gate %s: %d sinks, median %.0f %.0f um" [$inst getName] $count \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   lappend unit_gates $inst
 }
 detailed_placement
@@ -40,11 +71,12 @@ foreach inst $unit_gates {
   set_dont_touch [get_cells [$inst getName]]
 }
 
-# clock tree, fanout limit eight
+# clock tree: leaves of at most eight sinks (the library's fanout limit), small
+# buffers, skew and slew bounds from the tool settings
 set tree_options {}
 if {[info exists ::env(CTS_EXTRA_ARGS)]} { set tree_options $::env(CTS_EXTRA_ARGS) }
-clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 {*}$tree_options
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
+  -root_buf sg13g2_buf_8 {*}$tree_options
 
 # buffer small gated clocks: the builder leaves ten sinks or fewer on the gate
 foreach inst [$block getInsts] {
@@ -62,6 +94,52 @@ foreach inst [$block getInsts] {
     set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name clkbuf_small_$name -net_name clknet_small_$name
     puts "small clock [$net getName]: $sinks sinks, buffer added"
+  }
+}
+
+# memory clock pins one tree stage earlier than the builder balanced them: the
+# read paths to the capture flops and the hold of the memory inputs both gain
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+  return [expr {[llength $loads] == 1}]
+}
+proc advance_clock {iterm} {
+  set net [$iterm getNet]
+  set driver [[$net getFirstOutput] getInst]
+  # a memory behind its own gate and buffer: move the gate
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [single_load $net]} {
+    set above [[$driver findITerm A] getNet]
+    set gate [[$above getFirstOutput] getInst]
+    if {[[$gate getMaster] getName] eq "sg13g2_slgcp_1" && [single_load $above]} {
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      set driver [[$net getFirstOutput] getInst]
+    }
+  }
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not driven by a tree buffer"
+  }
+  set upper [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  if {[llength [$net getITerms]] == 1} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm X] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [$upper getName]"
+}
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+}
+foreach inst $memories {
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    puts "memory clock [$inst getName]/$pin advanced: [advance_clock $iterm]"
   }
 }
 

@@ -181,3 +181,13 @@ $(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEWS_SOURCE)/final.odb $(call views_spef,%
 $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.v .spef .gds): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# clock network power of the placed tree, typical corner; workload activity
+# where a sign-off run has left it
+TREE_ACTIVITY ?= build/signoff/$(FLOW_DESIGN)/activity/activity.tcl
+.PHONY: tree-power
+tree-power: $(FLOW_DIR)/cts.odb flow/tree_power.tcl
+	$(FLOW_ENV) ACTIVITY=$(TREE_ACTIVITY) TYP_LIB_FILE=$(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  TYP_MACRO_LIB_FILES="$(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)" \
+	  $(PLACE_ROUTE) flow/tree_power.tcl > $(FLOW_DIR)/tree_power.log 2>&1 || (tail -20 $(FLOW_DIR)/tree_power.log; false)
+	tail -1 $(FLOW_DIR)/reports/tree_power.txt
