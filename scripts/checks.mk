@@ -1,4 +1,5 @@
 CHECK_DIR ?= build/checks
+SIGNOFF ?= signoff
 CHECK_DEF ?= build/flow/final/roe.def
 CHECK_NETLIST ?= build/flow/final/roe.v
 CHECK_GDS ?= build/flow/final/roe.gds
@@ -12,9 +13,9 @@ CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/checks.mk
 
 .PHONY: own-checks own-checks-fail idle-power idle-power-fails scan-shift x-after-reset clock-gating clock-report no-topmetal2 \
-  check-inputs-present
+  check-inputs-present clock-power clock-power-fails
 
-own-checks: scan-shift x-after-reset clock-gating clock-report no-topmetal2 idle-power
+own-checks: scan-shift x-after-reset clock-gating clock-report no-topmetal2 idle-power clock-power
 
 # idle against full-load power
 idle-power: check-inputs-present
@@ -23,6 +24,34 @@ idle-power: check-inputs-present
 # must fail with busy as idle
 idle-power-fails: check-inputs-present
 	! python3 scripts/idle_power.py $(CHECK_DIR)/power_bad --idle-window busy --config $(CHECK_CONFIG)
+
+# clock network power, from the per-instance table of a power run of the sign-off's own
+CHECK_CLOCK_POWER_MW ?= 6.0
+define check_clock_power
+	@mkdir -p $(3)
+	$(SIGNOFF) run $(2) --only power --out $(3)/run > $(3)/run.log 2>&1 || { tail -5 $(3)/run.log; false; }
+	python3 scripts/clock_power.py $(1) $(3)/run/power/instances.tsv --limit-mw $(CHECK_CLOCK_POWER_MW) \
+	  --out $(3)/groups.txt > $(3)/clock_power.log || { cat $(3)/clock_power.log; false; }
+	cat $(3)/clock_power.log
+endef
+
+clock-power: check-inputs-present
+	$(call check_clock_power,$(CHECK_NETLIST),$(CHECK_CONFIG),$(CHECK_DIR)/clock_power)
+
+# must fail on the release 1.0 layout, rebuilt from commit 71f0dd3
+CHECK_OLD_COMMIT = 71f0dd3
+CHECK_OLD = $(CHECK_DIR)/release-1.0
+clock-power-fails:
+	rm -rf $(CHECK_OLD)
+	mkdir -p $(CHECK_OLD)/tree
+	git archive $(CHECK_OLD_COMMIT) | tar -x -C $(CHECK_OLD)/tree
+	$(MAKE) -C $(CHECK_OLD)/tree final > $(CHECK_OLD)/flow.log 2>&1 || { tail -5 $(CHECK_OLD)/flow.log; false; }
+	cd $(CHECK_OLD)/tree && $(SIGNOFF) run signoff/roe.toml --only power --out ../run > ../run.log 2>&1 \
+	  || { tail -5 $(CHECK_OLD)/run.log; false; }
+	! python3 scripts/clock_power.py $(CHECK_OLD)/tree/build/flow/final/roe.v $(CHECK_OLD)/run/power/instances.tsv \
+	  --limit-mw $(CHECK_CLOCK_POWER_MW) > $(CHECK_OLD)/clock_power.log
+	cat $(CHECK_OLD)/clock_power.log
+	grep -q "^clock_power: FAIL clock network" $(CHECK_OLD)/clock_power.log
 
 # a missing layout fails here rather than starting a flow stage
 check-inputs-present:
@@ -103,7 +132,7 @@ no-topmetal2: check-inputs-present
 # negative checks
 CHECK_BAD = $(CHECK_DIR)/bad
 
-own-checks-fail: check-inputs-present idle-power-fails
+own-checks-fail: check-inputs-present idle-power-fails clock-power-fails
 	python3 scripts/bad_inputs.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_BAD)
 	! $(MAKE) -f scripts/checks.mk --no-print-directory scan-shift CHECK_NETLIST=$(CHECK_BAD)/scan_enable_cut.v \
 	  CHECK_DIR=$(CHECK_BAD) > $(CHECK_BAD)/scan_shift.log 2>&1
