@@ -67,6 +67,7 @@ foreach clock [all_clocks] {
   set earliest {}
   set latest {}
   set count 0
+  array unset group
   foreach pin $pins {
     set low [get_property $pin arrival_min_rise]
     set high [get_property $pin arrival_max_rise]
@@ -75,6 +76,10 @@ foreach clock [all_clocks] {
       continue
     }
     incr count
+    set pin_name [get_full_name $pin]
+    set unit [lindex [split $pin_name ./] 0]
+    set key [expr {[string match */?_CLK $pin_name] && [string match *u_macro/* $pin_name] ? "$unit memories" : "$unit registers"}]
+    lappend group($key) $high
     if {$earliest eq {} || $low < [lindex $earliest 0]} { set earliest [list $low [get_full_name $pin]] }
     if {$latest eq {} || $high > [lindex $latest 0]} { set latest [list $high [get_full_name $pin]] }
   }
@@ -85,6 +90,12 @@ foreach clock [all_clocks] {
   append summary [format " %s skew %.3f latency %.3f-%.3f ns" $name $skew [lindex $earliest 0] [lindex $latest 0]]
   puts $report "  earliest [lindex $earliest 1]"
   puts $report "  latest [lindex $latest 1]"
+  foreach key [lsort [array names group]] {
+    set values $group($key)
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $report [format "  %-26s pins %4d latency_ns min %.3f mean %.3f max %.3f" $key [llength $values] \
+      [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  }
 }
 puts $report "unclocked_pins $unclocked"
 
