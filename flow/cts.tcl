@@ -71,11 +71,11 @@ foreach inst $unit_gates {
   set_dont_touch [get_cells [$inst getName]]
 }
 
-# clock tree: leaves of at most eight sinks (the library's fanout limit), small
-# buffers, skew and slew bounds from the tool settings
+# clock tree: leaves of at most eight sinks (the library's fanout limit), no
+# sg13g2_buf_16, skew and slew bounds from the tool settings
 set tree_options {}
 if {[info exists ::env(CTS_EXTRA_ARGS)]} { set tree_options $::env(CTS_EXTRA_ARGS) }
-clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 {*}$tree_options
 
 # buffer small gated clocks: the builder leaves ten sinks or fewer on the gate
@@ -98,48 +98,58 @@ foreach inst [$block getInsts] {
 }
 
 # memory clock pins one tree stage earlier than the builder balanced them: the
-# read paths to the capture flops and the hold of the memory inputs both gain
-proc single_load {net} {
-  set loads {}
-  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
-  return [expr {[llength $loads] == 1}]
+# read paths to the capture flops and the hold of the memory inputs both gain.
+# From each memory clock pin, climb while a net feeds only memory clock pins or
+# a single load (the memories' own leaf buffer, or a bank gate and its buffer);
+# the cell on top of that branch then takes its clock from one stage higher.
+proc memory_clock_pin {iterm} {
+  return [expr {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
 }
-proc advance_clock {iterm} {
-  set net [$iterm getNet]
-  set driver [[$net getFirstOutput] getInst]
-  # a memory behind its own gate and buffer: move the gate
-  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [single_load $net]} {
-    set above [[$driver findITerm A] getNet]
-    set gate [[$above getFirstOutput] getInst]
-    if {[[$gate getMaster] getName] eq "sg13g2_slgcp_1" && [single_load $above]} {
-      set iterm [$gate findITerm CLK]
-      set net [$iterm getNet]
-      set driver [[$net getFirstOutput] getInst]
+proc branch_top {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] { if {![$load isOutputSignal]} { lappend loads $load } }
+    set private 1
+    if {[llength $loads] > 1} {
+      foreach load $loads { if {![memory_clock_pin $load]} { set private 0 } }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {!$private} { return $iterm }
+    if {[string match sg13g2_buf_* $master]} {
+      set iterm [$driver findITerm A]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      return $iterm
     }
   }
-  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not driven by a tree buffer"
-  }
-  set upper [[$driver findITerm A] getNet]
-  $iterm disconnect
-  $iterm connect $upper
-  if {[llength [$net getITerms]] == 1} {
-    [$driver findITerm A] disconnect
-    [$driver findITerm X] disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [$upper getName]"
 }
-set memories {}
+proc fanout {net} {
+  set count 0
+  foreach load [$net getITerms] { if {![$load isOutputSignal]} { incr count } }
+  return $count
+}
+set advanced {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend memories $inst }
-}
-foreach inst $memories {
+  if {![[$inst getMaster] isBlock]} { continue }
   foreach pin {A_CLK B_CLK} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-    puts "memory clock [$inst getName]/$pin advanced: [advance_clock $iterm]"
+    set top [branch_top $iterm]
+    set top_name "[[$top getInst] getName]/[[$top getMTerm] getName]"
+    if {$top_name in $advanced} { continue }
+    set driver [[[$top getNet] getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "$top_name, above [$inst getName]/$pin, is not driven by a tree buffer"
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {[fanout $upper] >= 8} { error "$top_name: [$upper getName] already drives eight pins" }
+    $top disconnect
+    $top connect $upper
+    lappend advanced $top_name
+    puts "memory clock [$inst getName]/$pin: $top_name moved to [$upper getName]"
   }
 }
 
