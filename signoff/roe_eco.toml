@@ -104,58 +104,54 @@ reason = "window read data held in clk registers while the synchronized acknowle
 [frozen]
 start = "build/eco/start.def"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-# the stream's pins, and the port buffers and hold cells on their nets, which follow them
+# the stream's pins, and the port buffers and hold cells on their nets, which follow them;
+# the list is written by make eco-frozen-update (scripts/frozen_except.py)
 except = [
   "out_*",
-  "hold15373", "hold15375", "hold15386", "hold15387", "hold15388", "hold15390",
-  "hold15394", "hold15397", "hold15399", "hold15404", "hold15406", "hold15407",
-  "hold15411", "hold15412", "hold15413", "hold15414", "hold15419", "hold15421",
-  "hold15426", "hold15428", "hold15431", "hold15438", "hold15440", "hold15443",
-  "hold15475", "hold15476", "hold15478", "hold15484", "hold15487", "hold15489",
-  "hold15490", "hold15491", "hold15492", "hold15494", "hold15500", "hold15503",
-  "hold15506", "hold15510", "hold15517", "hold15521", "hold15524", "hold15525",
-  "hold15527", "hold15536", "hold15537", "hold15540", "hold15549", "hold15551",
-  "hold15556", "hold15560", "hold15562", "hold15565", "hold15569", "hold15571",
-  "hold15579", "hold15583", "hold15597", "hold15601", "hold15607", "hold15609",
-  "hold15613", "hold15615", "hold15620", "hold15624", "hold15627", "hold15630",
-  "hold15631", "hold15632", "hold15633", "hold15640", "hold15643", "hold15673",
-  "hold16641", "hold16653", "hold16656", "hold16672", "hold16683", "hold16698",
-  "hold16714", "hold16720", "hold16722", "hold16723", "hold16724", "hold16728",
-  "hold16737", "hold16738", "hold16739", "hold16740", "hold16745", "hold16750",
-  "hold16752", "hold16755", "hold16756", "hold16760", "hold16763", "hold16765",
-  "hold16767", "hold16768", "hold16770", "hold16773", "hold16774", "hold16780",
-  "hold16782", "hold16783", "hold16784", "input10742", "output10897", "output10899",
-  "output10900", "output10901", "output10907", "output10908", "output10909",
-  "output10910", "output10913", "output10914", "output10915", "output10916",
-  "output10917", "output10918", "output10919", "output10920", "output10921",
-  "output10922", "output10923", "output10924", "output10925", "output10926",
-  "output10927", "output10928", "output10929", "output10930", "output10931",
-  "output10932", "output10933", "output10934", "output10935", "output10936",
-  "output10937", "output10938", "output10940", "output10941", "output10942",
-  "output10943", "output10944", "output10945", "output10946", "output10953",
-  "output10954", "output10957", "output10959", "output10960", "output10965",
-  "output10967", "output10968", "output10969", "output10973", "output10974",
-  "output10979", "output10980", "output10981", "output10989", "output10992",
-  "output10994", "output10995", "output11001", "output11002", "output11003",
-  "output11004", "output11005", "output11006", "output11007", "output11011",
-  "output11012", "output11013", "output11014", "output11015", "output11016",
-  "output11017", "output11018", "output11021", "output11022", "output11023",
-  "output11030", "output11032", "output11035", "output11037", "output11039",
-  "output11040", "output11041", "output11042", "output11044", "output11045",
-  "output11047", "output11048", "output11049", "output11051", "output11052",
-  "output11053", "output11055", "output11056", "output11057", "output11058",
-  "output11059", "output11060", "output11061", "output11062", "output11063",
-  "output11064", "output11066", "output11067", "output11068", "output11069",
-  "output11070", "output11071", "output11074", "output11076", "output11077",
-  "output11078", "output11079", "output11081", "output11082", "output11083",
-  "output11086", "output11087", "output11088", "output11089", "output11094",
-  "output11095", "output11096", "output11099", "output11101", "output11102",
-  "output11106", "output11108", "output11111", "output11113", "output11114",
-  "output11115", "output11116", "output11117", "output11118", "output11119",
-  "output11120", "output11121", "output11122", "output11123", "output11124",
-  "output11125", "output11126", "output11127", "output11128", "output11129",
-  "output11130", "output11131", "output11132", "output11137", "output11143",
-  "output11144", "output11148", "output11154", "output11156"
+  "hold15191", "hold15195", "hold15203", "hold15204", "hold15205", "hold15206",
+  "hold15207", "hold15208", "hold15209", "hold15210", "hold15211", "hold15214",
+  "hold15215", "hold15216", "hold15217", "hold15218", "hold15219", "hold15220",
+  "hold15222", "hold15223", "hold15388", "hold15390", "hold15391", "hold15392",
+  "hold15393", "hold15394", "hold15396", "hold15397", "hold15399", "hold15400",
+  "hold15401", "hold15403", "hold15404", "hold15405", "hold15406", "hold15407",
+  "hold15408", "hold15409", "hold15411", "hold15412", "hold15413", "hold15414",
+  "hold15415", "hold15416", "hold15417", "hold15418", "hold15420", "hold15421",
+  "hold15422", "hold15424", "hold15425", "hold15426", "hold15427", "hold15428",
+  "hold15429", "hold15430", "hold15431", "hold15432", "hold15433", "hold15434",
+  "hold15435", "hold15436", "hold15438", "hold15439", "hold15441", "hold15442",
+  "hold15444", "hold15445", "hold15447", "hold15448", "hold15449", "hold15450",
+  "hold15451", "hold15452", "hold15453", "hold15454", "hold15455", "hold15456",
+  "hold15457", "hold15458", "hold15459", "hold15460", "hold15461", "hold15462",
+  "hold15463", "hold15464", "hold15465", "hold15466", "hold15467", "hold15468",
+  "hold15469", "hold15470", "hold15472", "hold15473", "hold15474", "hold15475",
+  "hold15476", "hold15477", "hold15478", "hold15480", "hold15482", "hold15483",
+  "hold15484", "hold15485", "hold15486", "hold15487", "hold15488", "hold15489",
+  "hold15490", "hold15491", "hold15492", "hold15493", "hold15495", "hold15496",
+  "hold15497", "hold15498", "hold15499", "hold15500", "hold15501", "hold15502",
+  "hold15504", "hold15505", "hold15506", "hold15507", "hold15508", "hold15509",
+  "hold15510", "hold15511", "hold15512", "hold15515", "hold15516", "hold15517",
+  "hold15519", "hold15520", "hold15521", "hold15522", "hold15523", "hold15524",
+  "hold15525", "hold15526", "hold15527", "hold15528", "hold15530", "hold15534",
+  "hold15535", "hold15536", "hold15538", "hold15539", "hold15540", "hold15542",
+  "hold15543", "hold15772", "hold15773", "hold15774", "hold15775", "hold15777",
+  "hold15778", "hold15779", "hold15781", "hold15782", "hold15783", "hold15784",
+  "hold15785", "hold15787", "hold15788", "hold15791", "hold15792", "hold15793",
+  "hold15794", "hold15795", "hold15798", "hold15799", "hold15801", "hold15803",
+  "hold15805", "hold15806", "hold15807", "hold15808", "hold15809", "hold15810",
+  "hold15811", "hold15812", "hold15813", "hold15817", "hold15818", "hold15819",
+  "hold15820", "hold15821", "hold15822", "hold15823", "hold15828", "hold15831",
+  "hold15832", "hold15833", "hold15834", "hold15836", "hold15837", "hold15839",
+  "hold15840", "hold15841", "hold15843", "hold15844", "hold15845", "hold15847",
+  "hold15849", "hold15852", "hold15854", "hold15855", "hold15856", "hold15857",
+  "hold15858", "hold15860", "hold15862", "hold15863", "hold15865", "hold15866",
+  "hold15867", "hold15868", "hold15870", "hold15872", "hold15874", "hold15875",
+  "hold15877", "hold15878", "hold15879", "hold15880", "hold15881", "hold15882",
+  "hold15883", "hold15885", "hold15886", "hold15887", "hold15889", "hold15890",
+  "hold15891", "hold15893", "input10742", "output10906", "output10934", "output10964",
+  "output10972", "output10988", "output11008", "output11011", "output11034", "output11036",
+  "output11039", "output11046", "output11049", "output11053", "output11115", "output11117",
+  "output11119", "output11127", "output11131", "output11134", "output11139", "output11140",
+  "output11142", "output11152", "output11153", "output11157"
 ]
 reason = "the output stream and out_ready move from the east edge to the north edge, and the cell on each of their port nets moves with its pin"
 
