@@ -99,3 +99,8 @@ scheme = "qualified"
 from = ["u_regs.window_rdata_held"]
 to = ["u_regs.prdata"]
 reason = "window read data held in clk registers while the synchronized acknowledge loads it"
+
+# full-load power, typical corner, workload activity: release 1.1 recovers the clock tree's share
+[[goal]]
+figure = "power_mw"
+max = 73.5
