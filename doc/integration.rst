@@ -73,13 +73,22 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-base, slow          6.845      1.723 to 2.261  4.861      0.700 to 0.741  2.958 to 3.079
-base, typical       4.310      1.097 to 1.380  3.027      0.433 to 0.474  1.828 to 1.911
-base, fast          2.906      0.735 to 0.888  1.978      0.286 to 0.321  1.197 to 1.254
-revision, slow      6.845      1.732 to 2.261  4.861      0.700 to 0.741  3.786 to 4.040
-revision, typical   4.310      1.097 to 1.380  3.027      0.433 to 0.474  2.277 to 2.461
-revision, fast      2.906      0.735 to 0.888  1.978      0.286 to 0.321  1.462 to 1.566
+base, slow          6.877      1.890 to 2.639  4.734      0.716 to 0.783  3.061 to 3.179
+base, typical       4.340      1.152 to 1.600  2.945      0.436 to 0.489  1.850 to 1.936
+base, fast          2.927      0.729 to 1.006  1.920      0.281 to 0.324  1.169 to 1.224
+revision, slow      6.877      1.890 to 2.639  4.734      0.716 to 0.783  3.415 to 3.582
+revision, typical   4.340      1.152 to 1.600  2.945      0.436 to 0.489  2.043 to 2.166
+revision, fast      2.927      0.729 to 1.006  1.920      0.281 to 0.324  1.285 to 1.356
 ==================  =========  ==============  =========  ==============  ==============
+
+Release 1.1 rebuilt the clock tree for power (the specification's Clock tree
+section). Against release 1.0's views, the ``clk`` latency's upper end is
+0.38 ns longer at the slow corner (2.639 against 2.261 ns), 0.22 ns at the
+typical and 0.12 ns at the fast one; the lower end is the SRAM clock pins,
+which the tree now clocks a stage early. Clock-to-output of ``out_valid``
+grew by about 0.1 ns at the slow corner. A top level that balanced its tree
+to release 1.0's views gives the block's ports that much less margin until it
+is balanced again.
 
 Plain constraints
 ~~~~~~~~~~~~~~~~~
@@ -94,7 +103,8 @@ mean at all three corners, so the budgets read the same in any timer that
 has the block's netlist. Timed with the same parasitics, this single
 reference gives up to 15 ps less hold slack and up to 13 ps more setup slack
 than the per-corner references of the block's own timing (*Release 1.0*), so
-the top level keeps that much margin at the block's ports. The clocks are
+the top level keeps that much margin at the block's ports. That comparison was
+made on release 1.0's layout and was not repeated on release 1.1's. The clocks are
 propagated, and the
 ``set_driving_cell`` line is left out, because the model writer would count
 the driver into every arc and the top level sets its own drivers. The 10 fF
@@ -277,6 +287,12 @@ Target                Check
 ``clock-report``      utilization, skew and clock latency at the slow and
                       fast corners, in the functional and shift modes
 ``no-topmetal2``      the GDS has no shape on TopMetal2
+``idle-power``        standard-cell power with no readout at most 15% of that
+                      at full load, from two power runs of the sign-off
+``clock-power``       the clock network (every buffer, inverter and clock gate
+                      of ``clk`` and ``pclk``) at most 6.0 mW at full load,
+                      from the sign-off's per-instance power; must fail on
+                      release 1.0's layout (``make clock-power-fails``)
 ====================  ========================================================
 
 ``make views`` checks its own output. The abstract must have a pin for every
@@ -307,7 +323,7 @@ their insides for the first time.
 The block has no metal fill, and its density rules were not run. Fill and
 density are the top level's, over the block too. The kit's main DRC rules
 pass in every sign-off run, and its extra rules passed once on each
-revision's GDS (*Release 1.0*). The pins' antenna figures are in the abstract.
+revision's GDS of each release (*Release 1.0*, *Release 1.1*). The pins' antenna figures are in the abstract.
 
 Output-pin revision
 -------------------

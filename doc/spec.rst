@@ -368,11 +368,97 @@ Clock gating
 ------------
 
 Each readout unit (walker, reader, ROB, crossbar, aligners, output select) has
-a gate near the clock root that is enabled only while a readout runs, so the
-idle block clocks only the segment table, the registers, the synchronizers and
+a gate at the top of its branch of the clock tree that is enabled only while a
+readout runs, so the idle block clocks only the segment table, the registers, the synchronizers and
 a few control flops. Within the datapath, each stage register is gated by its
 load enable. The capture register is gated by ``seg_valid``, the segment-table
 SRAM clock by an access and ``roe_regs`` by ``apb_psel``.
+
+Clock tree
+----------
+
+The tree is planned from the floorplan and the clock gates, not left to the
+tree builder's defaults. Figures come from the runs named in *Release 1.1*:
+trials at the tree stage (a letter and a number), routed runs with a partial
+sign-off (F), and the whole sign-off of the release (L3 for this revision).
+
+Sinks. ``clk`` reaches 4,770 clock pins (4,750 flops and 20 SRAM clock pins)
+through 114 clock gates; ``pclk`` reaches 195 flops and the lockup latch
+through one gate.
+
+Unit gates. Each of the nine unit gates stands at the median position of the
+sinks that it gates, so the tree below it stays inside its unit, and only the
+ungated part of the tree crosses the die from the ``clk`` pin on the west
+edge:
+
+===================  =====  ==========================
+Unit gate            Sinks  Position (um)
+===================  =====  ==========================
+walker               255    532, 293
+reader               116    446, 494
+ROB                  1,064  804, 675
+crossbar             299    1,601, 902
+aligner 0 to 3       516    1,774 to 2,134, 796 to 837
+output select        265    2,262, 807
+===================  =====  ==========================
+
+Release 1.0 placed all nine gates beside the ``clk`` pin. Each unit's branch
+then crossed the die on its own, about 2 mm to the crossbar, aligners and
+output select. With the gates at their sinks, the placed tree's power
+estimate is 1.5 mW lower at the same settings (trials C5 and C10).
+
+Leaves. A leaf buffer drives at most eight sinks, the library's fanout limit,
+which the sign-off holds on clock nets too. The leaves aim at a slew of 220 ps
+at the register clock pins at the slow corner, which leaves the pins under the
+sign-off's 150 ps at the typical corner (118 ps). The clock-pin internal
+energy of ``sg13g2_sdfrbpq_1`` changes by less than 3% between 19 and 330 ps
+of input slew (its typical Liberty table), so the slower edge costs the flops
+nothing, and one ``sg13g2_buf_2`` drives eight sinks: 760 of the 800 leaves
+are ``sg13g2_buf_2``. The builder's own aim, 92.5 ps, had taken 582
+``sg13g2_buf_8`` leaves in release 1.0 (4.0 of its 9.4 mW of clock network).
+
+Cells. The tree is built from ``sg13g2_buf_2``, ``_4`` and ``_8``, with an
+``sg13g2_buf_8`` at the root. ``sg13g2_buf_16``, 179 of release 1.0's buffers
+above the leaves (2.4 mW), is left out. A tree of ``sg13g2_buf_2`` and ``_4``
+alone saves another 0.3 mW (runs F15 and F16) but is slow below the gates: a
+gate at the top of a wide branch then sees the clock well ahead of its
+registers, which the ``out_ready`` enables of the output-pin revision cannot
+afford (the ROB's read gate, whose 264 registers span 1.4 mm, needed 527
+repair cells there). With ``sg13g2_buf_8`` that revision needs none.
+
+Skew. The bound is 200 ps (release 1.0: 100 ps). Balancing the far branches
+against the near, ungated ones takes chains of delay buffers, and the wider
+bound saves about 0.85 mW of them in the placed-tree estimate (trials C6 and
+C5). Hold is repaired after the tree.
+
+Memory clock pins. The SRAM reads bind setup: the segment table's read into
+its bank registers had the least setup slack of release 1.0, where the bank
+SRAMs' clock came 0.16 ns after those registers'. The SRAM inputs also need
+0.37 ns of hold at the fast corner, and their address and data have about
+5 ns of setup to spare. Both the reads and the input hold gain when a memory
+is clocked before its registers. So, after the tree is built, the top cell of
+each memory's private branch (the leaf buffer that drives only memory clock
+pins, or the one in front of a segment-table bank gate) takes its clock from
+one stage higher, which adds a single load to that net. At the slow corner
+the ROB SRAMs are then clocked 0.22 ns before the mean of the ROB's registers
+and the segment-table SRAMs 0.20 ns before theirs, against 0.01 ns before and
+0.16 ns after in release 1.0 (own clock report on the layouts of L3 and L1).
+
+Latency. The mean clock arrival at the registers is 2.53, 1.55 and 0.99 ns at
+the slow, typical and fast corners, against 2.00, 1.28 and 0.87 ns in
+release 1.0: the tree has fewer levels (11 against 14) but smaller, slower
+buffers. The hand-off views carry it.
+
+=================================  ===========  ===========
+Base revision, sign-off figure     Release 1.0  Release 1.1
+=================================  ===========  ===========
+Clock network power                9.43 mW      5.47 mW
+Full-load power                    76.6 mW      72.2 mW
+Clock buffers                      1,207        1,130
+Hold cells                         2,360        1,483
+Worst setup slack, slow corner     +0.566 ns    +0.696 ns
+Worst hold slack                   +0.078 ns    +0.043 ns
+=================================  ===========  ===========
 
 Floorplan
 ---------
@@ -433,7 +519,8 @@ Output register to ``out_*``    3.0 ns     7.27 - 4.00 - 0.22
 Memory round trip at full rate  250        ``16 IDS - 6`` at 16 IDs (Credit),
                                 cycles     11 cycles over the planned
                                            ``15 IDS - 1``
-Idle standard-cell power        15%        readout gates near the clock root
+Idle standard-cell power        15%        a readout gate at the top of each
+                                                                       unit's branch
                                 of load
 Flops behind clock gates        95%        only synchronizers, reset
                                            synchronizers and a few control
