@@ -10,26 +10,40 @@ corner. Area is the standard-cell area without fill, decap or taps; utilization 
 cells and macros over the core. A record of each run that decided something
 stands beside this table.
 
-====  ============  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
-Run   Commit        Stage     WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area (um2)  Util.  Record
-====  ============  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
-P1    a9f5d6d       placed    -0.59      -3.77     --        0 [#]_    --     508,079     50.0%  ``placement-01.rst``
-P2    6a6a411       placed    -0.50      -1.20     --        --        --     --          --     ``placement-01.rst``
-P3    5457c6a       placed    -0.09      -0.43     --        --        --     --          50.6%  ``placement-02.rst``
-P4    08e66d2       placed    0.00       0.00      --        --        --     --          --     ``placement-02.rst``
-R1    c2a789b       sign-off  -0.33      -1.77     +0.042    0         40     614,579     53.2%  ``routed-01.rst``
-R2    5359b8f       global    --         --        --        1         --     --          --     ``routed-01.rst``
-R3    5359b8f       sign-off  +0.30      0.00      +0.003    0         0      584,509     52.3%  ``routed-01.rst``
-R4    86362c8       sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``routed-02.rst``
-R5    ca5a385       sign-off  +0.57      0.00      +0.078    0         0      586,149     52.1%  ``signoff-01.rst``
-E1    62d26cc       sdc only  --         --        --        --        --     --          --     ``eco-01.rst`` [#]_
-E2    62d26cc       sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
-E3    62d26cc       sign-off  +0.18      0.00      +0.078    0         0      586,155     52.1%  ``eco-01.rst``
-L1    71f0dd3       release   +0.57      0.00      +0.078    0         0      586,149     52.1%  ``release-1.0.rst``
-L2    71f0dd3       release   +0.18      0.00      +0.078    0         0      586,155     52.1%  ``release-1.0.rst`` [#]_
-X1    71f0dd3       DRC       --         --        --        --        0      --          --     ``release-1.0.rst``
-X2    71f0dd3       DRC       --         --        --        --        0      --          --     ``release-1.0.rst``
-====  ============  ========  =========  ========  ========  ========  =====  ==========  =====  =========================
+====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
+Run   Commit    Stage     WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Util.  Record
+====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
+P1    a9f5d6d   placed    -0.59     -3.77     --      0 [#]_    --   508,079     50.0%  ``placement-01.rst``
+P2    6a6a411   placed    -0.50     -1.20     --      --        --   --          --     ``placement-01.rst``
+P3    5457c6a   placed    -0.09     -0.43     --      --        --   --          50.6%  ``placement-02.rst``
+P4    08e66d2   placed    0.00      0.00      --      --        --   --          --     ``placement-02.rst``
+R1    c2a789b   sign-off  -0.33     -1.77     +0.042  0         40   614,579     53.2%  ``routed-01.rst``
+R2    5359b8f   global    --        --        --      1         --   --          --     ``routed-01.rst``
+R3    5359b8f   sign-off  +0.30     0.00      +0.003  0         0    584,509     52.3%  ``routed-01.rst``
+R4    86362c8   sign-off  +0.57     0.00      +0.078  0         0    586,149     52.1%  ``routed-02.rst``
+R5    ca5a385   sign-off  +0.57     0.00      +0.078  0         0    586,149     52.1%  ``signoff-01.rst``
+E1    62d26cc   sdc only  --        --        --      --        --   --          --     ``eco-01.rst`` [#]_
+E2    62d26cc   sign-off  +0.18     0.00      +0.078  0         0    586,155     52.1%  ``eco-01.rst``
+E3    62d26cc   sign-off  +0.18     0.00      +0.078  0         0    586,155     52.1%  ``eco-01.rst``
+L1    71f0dd3   release   +0.57     0.00      +0.078  0         0    586,149     52.1%  ``release-1.0.rst``
+L2    71f0dd3   release   +0.18     0.00      +0.078  0         0    586,155     52.1%  ``release-1.0.rst`` [#]_
+X1    71f0dd3   DRC       --        --        --      --        0    --          --     ``release-1.0.rst``
+X2    71f0dd3   DRC       --        --        --      --        0    --          --     ``release-1.0.rst``
+B10   71f0dd3   partial   +0.57     0.00      +0.078  --        --   --          --     ``release-1.1.rst``
+B10E  71f0dd3   partial   +0.18     0.00      +0.078  --        --   --          --     ``release-1.1.rst``
+F4    beda128+  partial   +0.55     0.00      +0.066  --        --   --          --     ``release-1.1.rst`` [#]_
+F5    beda128+  partial   +0.63     0.00      +0.043  --        --   --          --     ``release-1.1.rst``
+F13   beda128+  partial   +0.78     0.00      +0.050  --        --   --          --     ``release-1.1.rst``
+S1    a8763ec+  sign-off  +0.78     0.00      +0.050  0         0    558,246     51.3%  ``release-1.1.rst`` [#]_
+F14   9ff336b+  partial   +0.49     0.00      +0.029  --        --   --          --     ``release-1.1.rst``
+F15   9ff336b+  partial   +0.70     0.00      +0.043  --        --   --          --     ``release-1.1.rst``
+F16   9ff336b+  partial   +0.43     0.00      +0.052  --        --   --          --     ``release-1.1.rst``
+S2    1cb43ae   sign-off  +0.70     0.00      +0.043  0         0    559,106     51.3%  ``release-1.1.rst``
+L3    5cd2cc4   release   +0.70     0.00      +0.043  0         0    559,106     51.3%  ``release-1.1.rst`` [#]_
+L4    5cd2cc4   release   +0.10     0.00      +0.045  0         0    559,106     51.3%  ``release-1.1.rst``
+X3    5cd2cc4   DRC       --        --        --      --        0    --          --     ``release-1.1.rst``
+X4    5cd2cc4   DRC       --        --        --      --        0    --          --     ``release-1.1.rst``
+====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
 .. [#] The sign-off ``sdc`` check alone, on a scratch copy of the output-pin
@@ -37,4 +51,15 @@ X2    71f0dd3       DRC       --         --        --        --        0      --
    must.
 .. [#] L1 and L2 are the two revisions of one ``make signoff`` with the
    release bars on. X1 (output-pin revision) and X2 (base) are the kit's
+   extra DRC rules alone on the same GDS files.
+.. [#] F runs took a copy of the working tree on top of the named commit, with
+   the clock tree step's settings of the record, through routing and ran the
+   sign-off's power, slack, clocks and electrical checks (and, from F14 on,
+   the output-pin revision's slack, clocks, electrical and frozen checks).
+   Their trials at the tree stage are in the record only.
+.. [#] S1 ran on the content of ``a8763ec`` with the power goal, views and
+   frozen list of the commits after it. The base revision passed; the
+   output-pin revision failed its slack and frozen checks.
+.. [#] L3 and L4 are the two revisions of one ``make signoff`` with the
+   release bars on. X3 (output-pin revision) and X4 (base) are the kit's
    extra DRC rules alone on the same GDS files.
