@@ -99,7 +99,9 @@ Buffers above the leaves, ``clk``          366: 177 ``buf_16``      284: 183 ``b
                                                                     no ``buf_16``
 Mean ``clk`` arrival, slow / typ / fast    2.00 / 1.28 / 0.87 ns    2.53 / 1.55 / 0.99 ns
 ``clk`` latency range, slow corner         1.681 to 2.381 ns        1.865 to 2.821 ns
+``clk`` latency range, typical corner      1.089 to 1.504 ns        1.191 to 1.789 ns
 ``clk`` latency range, fast corner         0.746 to 1.000 ns        0.790 to 1.176 ns
+Registers' spread, slow / typ / fast       0.364 / 0.206 / 0.114    0.462 / 0.283 / 0.180
 Skew (sign-off figure, worst)              0.378 ns                 0.467 ns
 Clock-pin slew at typical (sign-off)       59 ps                    118 ps
 Hold cells (``hold*``)                     2,360                    1,483
@@ -107,9 +109,14 @@ Repair buffers (``rebuffer*``)             4,983                    4,981
 Cell area                                  586,149 um2              559,106 um2
 =========================================  =======================  =======================
 
-The latency ranges are those of the own clock report, over every register and
-SRAM clock pin. Release 1.1's ranges start at the SRAM clock pins, which the
-tree now clocks a stage early (specification, Clock tree). The clock network's
+The latency ranges are those of the own clock report, from the earliest to
+the latest arrival over every register and SRAM clock pin, with the flow's one
+extraction; the typical corner was run by hand with the same script and the
+typical Liberty, since ``make clock-report`` covers the slow and fast corners
+only. Release 1.1's ranges start at the SRAM clock pins, which the tree now
+clocks a stage early (specification, Clock tree). The registers' spread is
+that of their late arrivals alone (the report's per-unit lines): it grew with
+the wider skew bound, as did the sign-off's skew figure (0.378 to 0.467 ns). The clock network's
 power by kind of cell, from the own check on run L3:
 
 ::
