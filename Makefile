@@ -18,10 +18,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 PLATFORM_LEF := $(FLOW_PLATFORM)/lef
 SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
-.PHONY: layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails signoff docs-check clean
+.PHONY: layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails floorplan-check-spares-fails signoff docs-check clean
 
 # landing checks
-CI_STEPS := docs-check bench-signoff place equiv early floorplan-check floorplan-check-fails
+CI_STEPS := docs-check bench-signoff place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails
 ci: $(CI_STEPS)
 
 ci-steps:
@@ -69,6 +69,12 @@ floorplan-check-fails: $(FLOW_DIR)/place.def
 	python3 scripts/misplace_pins.py $< $(FLOW_DIR)/bad_pins.def
 	! $(FLOORPLAN_CHECK_ENV) DEF=$(FLOW_DIR)/bad_pins.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/bad_pins.log 2>&1
 	grep -q "FAIL pin_sides" $(FLOW_DIR)/bad_pins.log
+
+# must fail without spare cells
+floorplan-check-spares-fails: $(FLOW_DIR)/place.def
+	python3 scripts/strip_spares.py $< $(FLOW_DIR)/no_spares.def
+	! $(FLOORPLAN_CHECK_ENV) DEF=$(FLOW_DIR)/no_spares.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/no_spares.log 2>&1
+	grep -q "FAIL spares" $(FLOW_DIR)/no_spares.log
 
 clean:
 	rm -rf $(BUILD)/*

@@ -190,6 +190,12 @@ report_corners cts_tree
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+
+# spare groups for cells that the tree and repair placed out of reach
+source [file dirname [info script]]/spares.tcl
+set spare_added [spare_top_up [ord::get_db_block] 95.0 $spare_aim $::env(REPORTS_DIR)/spares_cts.txt]
+if {$spare_added} { detailed_placement }
+puts "spares: $spare_added groups added"
 check_placement
 estimate_parasitics -placement
 report_corners cts

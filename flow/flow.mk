@@ -52,7 +52,7 @@ $(FLOW_DIR)/pdn.sha256: flow-force $(FLOW_DIR)/floorplan.odb flow/pdn.tcl
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha256
 	$(FLOW_ENV) $(PLACE_ROUTE) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || (tail -20 $(FLOW_DIR)/pdn.log; false)
 
-$(FLOW_DIR)/place.sha256: flow-force $(FLOW_DIR)/pdn.odb $(FLOW_SDC) flow/place.tcl flow/scan.tcl
+$(FLOW_DIR)/place.sha256: flow-force $(FLOW_DIR)/pdn.odb $(FLOW_SDC) flow/place.tcl flow/scan.tcl flow/spares.tcl
 	$(flow_stamp)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	$(FLOW_ENV) $(PLACE_ROUTE) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
@@ -72,7 +72,7 @@ FLOW_CORNER_ENV = \
 .PHONY: cts route final
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/place.odb $(FLOW_SDC) flow/cts.tcl flow/report.tcl tools/tools.mk
+$(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/place.odb $(FLOW_SDC) flow/cts.tcl flow/spares.tcl flow/report.tcl tools/tools.mk
 	$(flow_stamp)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; false)
@@ -80,7 +80,7 @@ $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.odb ;
 
 route: $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.odb $(FLOW_SDC) flow/route.tcl flow/report.tcl
+$(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.odb $(FLOW_SDC) flow/route.tcl flow/spares.tcl flow/report.tcl
 	$(flow_stamp)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha256
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; false)

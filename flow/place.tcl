@@ -73,6 +73,12 @@ scan_stitch_chains
 # buffers orphaned by stitching
 eliminate_dead_logic
 
+# spare groups where the placed logic is, kept from repair
+source [file dirname [info script]]/spares.tcl
+set spare_report [open $reports/spares.txt w]
+set spare_groups [spare_insert $block $spare_aim [spare_centers $block] 0 $spare_report]
+
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
@@ -122,6 +128,13 @@ dict for {key members} $tie_groups {
 }
 puts "ties: $tie_count tie cells before sharing, $tie_kept after"
 detailed_placement
+
+# groups for cells that legalization or repair left out of reach
+set spare_first $spare_groups
+set spare_groups [spare_insert $block $spare_aim [spare_centers $block $spare_aim] $spare_groups $spare_report]
+close $spare_report
+if {$spare_groups > $spare_first} { detailed_placement }
+puts "spares: $spare_groups groups, [expr {$spare_groups - $spare_first}] of them after legalization"
 check_placement
 estimate_parasitics -placement
 
@@ -145,9 +158,14 @@ if {[llength $supply_faults]} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# every endpoint constrained
-if {![check_setup -verbose]} {
+# every endpoint constrained; the only unclocked registers are the spares, whose clock pins are tied
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_input_delay -loops -generated_clocks]} {
   error "constraints: check_setup found gaps in $::env(SDC_FILE)"
+}
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set unclocked_pins [lsearch -all -inline -not -regexp [lrange [split [string trim $unclocked] \n] 1 end] {^\s*spare_\d+_flop\d/CLK$}]
+if {[llength $unclocked_pins]} {
+  error "constraints: unclocked register pins besides the spares, first [lrange $unclocked_pins 0 4]"
 }
 
 write_db $::env(RESULTS_DIR)/place.odb

@@ -48,6 +48,12 @@ global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+
+# spare groups for cells that repair placed out of reach
+source [file dirname [info script]]/spares.tcl
+set spare_added [spare_top_up [ord::get_db_block] 95.0 $spare_aim $reports/spares_route.txt]
+if {$spare_added} { detailed_placement }
+puts "spares: $spare_added groups added"
 file delete $reports/route_congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 stop_on_overflow $reports/route_congestion_repair.rpt

@@ -336,19 +336,263 @@ set total [tcl::mathop::+ 0 {*}$lengths]
 set sorted [lsort -integer [linsert $lengths 0 0]]
 set longest [lindex $sorted end]
 set shortest [lindex $sorted 1]
+
+# spare flops are left off the chains with their scan inputs tied
 set scan_flops 0
+set spare_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match "sg13g2_sdf*" $master]} {
-    incr scan_flops
+    if {[string match "spare_*" [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   } elseif {[string match "sg13g2_df*" $master]} {
     incr plain_flops
   }
 }
 set balanced [expr {$longest > 0 && ($longest - $shortest) <= 0.05 * $longest}]
 result scan_chains [expr {[llength $chain_problems] == 0 && $balanced && $total == $scan_flops && $plain_flops == 0}] \
-  "lengths $lengths, $total of $scan_flops scan flops on chains, $plain_flops flops without scan [join $chain_problems {; }]"
+  "lengths $lengths, $total of $scan_flops scan flops on chains, $spare_flops spare flops off chains, $plain_flops flops without scan [join $chain_problems {; }]"
+
+# spare groups
+array set spare_problems {}
+if {[catch {source $::env(FLOW_DIR)/spares.tcl} message]} {
+  lappend spare_problems(plan) "no spare plan ($message)"
+  set spare_mix {}
+  set spare_tie ""
+  set spare_tie_fanout 0
+  set spare_flop ""
+  set spare_reach 0.0
+}
+
+# a group may not exceed the whole mix in one row, or two rows in height
+set mix_width 0
+foreach {role master} $spare_mix {
+  set mix_width [expr {$mix_width + [[[ord::get_db] findMaster $master] getWidth]}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set box_width [um $mix_width]
+set box_height [um [expr {2 * $row_height}]]
+
+array set group_cells {}
+array set group_box {}
+array set group_flops {}
+array set spare_count {}
+set spare_insts {}
+set tie_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "spare_*" $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_(\d+)_(\w+)$} $name -> index role]} {
+    lappend spare_problems(names) "$name is not named spare_<group>_<role>"
+    continue
+  }
+  if {[regexp {^tie\d+$} $role]} {
+    incr tie_cells
+    if {$master ne $spare_tie} {
+      lappend spare_problems(ties) "$name is $master"
+    }
+    continue
+  }
+  incr spare_count($master)
+  lappend spare_insts $inst
+  lappend group_cells($index) $role $master
+  if {$master eq $spare_flop} {
+    incr group_flops($index)
+  }
+  set box [$inst getBBox]
+  if {[info exists group_box($index)]} {
+    lassign $group_box($index) left bottom right top
+    set group_box($index) [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  } else {
+    set group_box($index) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set groups [lsort -integer [array names group_cells]]
+if {[llength $groups] == 0} {
+  lappend spare_problems(groups) "no spare groups"
+}
+
+# mix and size
+set widest 0.0
+set tallest 0.0
+foreach index $groups {
+  set differences {}
+  array set held $group_cells($index)
+  foreach {role master} $spare_mix {
+    if {![info exists held($role)]} {
+      lappend differences "no $role"
+    } elseif {$held($role) ne $master} {
+      lappend differences "$role is $held($role)"
+    }
+    unset -nocomplain held($role)
+  }
+  foreach role [lsort [array names held]] {
+    lappend differences "extra $role"
+  }
+  array unset held
+  if {[llength $differences]} {
+    lappend spare_problems(mix) "group $index [join $differences {, }]"
+  }
+  lassign $group_box($index) left bottom right top
+  set width [um [expr {$right - $left}]]
+  set height [um [expr {$top - $bottom}]]
+  set widest [expr {max($widest, $width)}]
+  set tallest [expr {max($tallest, $height)}]
+  if {$width > $box_width || $height > $box_height} {
+    lappend spare_problems(size) [format "group %s spans %.1f x %.1f um" $index $width $height]
+  }
+}
+
+# inputs tied, outputs open
+array set tie_loads {}
+foreach inst $spare_insts {
+  regexp {^spare_(\d+)_} [$inst getName] -> index
+  foreach iterm [$inst getITerms] {
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set drivers {}
+      if {$net ne "NULL"} {
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            lappend drivers [$candidate getInst]
+          }
+        }
+      }
+      set driver [lindex $drivers 0]
+      if {[llength $drivers] != 1 || [[$driver getMaster] getName] ne $spare_tie \
+        || ![string match "spare_${index}_tie*" [$driver getName]] || [llength [$net getBTerms]] > 0} {
+        lappend spare_problems(inputs) "$pin not tied in its group"
+        continue
+      }
+      incr tie_loads([$net getName])
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        lappend spare_problems(outputs) "$pin drives $loads loads"
+      }
+    }
+  }
+}
+foreach net [array names tie_loads] {
+  set loads 0
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $spare_tie_fanout} {
+    lappend spare_problems(fanout) "$net has $loads loads"
+  }
+}
+
+# reach of groups with two spare flops; groups are binned by their box widened by
+# the reach, so a cell finds every group within reach in its own bin
+set bin [expr {int(100.0 * $dbu)}]
+set reach [expr {$spare_reach * $dbu}]
+set full_groups {}
+array set bins {}
+foreach index $groups {
+  if {![info exists group_flops($index)] || $group_flops($index) < 2} {
+    continue
+  }
+  lappend full_groups $index
+  lassign $group_box($index) left bottom right top
+  for {set column [expr {int(floor(($left - $reach) / $bin))}]} {$column <= int(floor(($right + $reach) / $bin))} {incr column} {
+    for {set row [expr {int(floor(($bottom - $reach) / $bin))}]} {$row <= int(floor(($top + $reach) / $bin))} {incr row} {
+      lappend bins($column,$row) $index
+    }
+  }
+}
+set cells 0
+set near 0
+set worst 0.0
+set worst_cell none
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match "*fill*" [$master getName]] || [string match "*decap*" [$master getName]]} {
+    continue
+  }
+  incr cells
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set key "[expr {int(floor($x / $bin))}],[expr {int(floor($y / $bin))}]"
+  set candidates {}
+  if {[info exists bins($key)]} {
+    set candidates $bins($key)
+  }
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set least ""
+    foreach index $candidates {
+      lassign $group_box($index) left bottom right top
+      set distance [expr {hypot(max(0.0, $left - $x, $x - $right), max(0.0, $bottom - $y, $y - $top))}]
+      if {$least eq "" || $distance < $least} {
+        set least $distance
+      }
+    }
+    if {$least ne "" && $least <= $reach} {
+      incr near
+      break
+    }
+    set candidates $full_groups
+  }
+  if {$least eq ""} {
+    set worst_cell [$inst getName]
+    set worst inf
+  } elseif {$least > $worst} {
+    set worst $least
+    set worst_cell [$inst getName]
+  }
+}
+if {$near < $cells} {
+  lappend spare_problems(reach) "[expr {$cells - $near}] standard cells out of reach"
+}
+
+# figures
+set masters {}
+foreach master [lsort [array names spare_count]] {
+  lappend masters "$spare_count($master) $master"
+}
+if {[llength $masters] == 0} {
+  set masters none
+}
+set spare_cells [llength $spare_insts]
+set share [expr {$cells > 0 ? 100.0 * ($spare_cells + $tie_cells) / $cells : 0.0}]
+set covered [expr {$cells > 0 ? 100.0 * $near / $cells : 0.0}]
+if {$worst eq "inf"} {
+  set worst_text "no group to measure from"
+} else {
+  set worst_text [format "worst %.1f um at %s" [um $worst] $worst_cell]
+}
+
+# without a plan the other problems follow from it
+set kinds [lsort [array names spare_problems]]
+if {"plan" in $kinds} {
+  set kinds plan
+}
+set notes {}
+foreach kind $kinds {
+  set found $spare_problems($kind)
+  lappend notes "$kind [llength $found]: [join [lrange $found 0 2] {, }][expr {[llength $found] > 3 ? ", ..." : ""}]"
+}
+result spares [expr {[array size spare_problems] == 0}] [format \
+  "%d groups, %d spare cells (%s) and %d ties, %.1f%% of %d standard cells; %d cells (%.1f%%) within %.0f um of a group with two spare flops, %s; largest group %.1f x %.1f um (%.1f x %.1f allowed) %s" \
+  [llength $groups] $spare_cells [join $masters {, }] $tie_cells $share $cells $near $covered $spare_reach \
+  $worst_text $widest $tallest $box_width $box_height [join $notes {; }]]
 
 # routing layers
 set layer_problems {}
