@@ -39,7 +39,7 @@ eco-own-checks: $(ECO_DIR)/final/$(FLOW_DESIGN).gds
 	  CHECK_DEF=$(ECO_DIR)/final/$(FLOW_DESIGN).def CHECK_NETLIST=$(ECO_DIR)/final/$(FLOW_DESIGN).v \
 	  CHECK_GDS=$(ECO_DIR)/final/$(FLOW_DESIGN).gds
 
-# the [frozen] table's moved port cells, from the revision's report
+# the [frozen] table's moved base cells, from the revision's report
 .PHONY: eco-frozen-update
 eco-frozen-update: $(ECO_DIR)/final.odb
-	python3 scripts/frozen_except.py signoff/$(FLOW_DESIGN)_eco.toml $(ECO_DIR)/reports/eco_port_cells.txt
+	python3 scripts/frozen_except.py signoff/$(FLOW_DESIGN)_eco.toml $(ECO_DIR)/reports/eco_moved_cells.txt

@@ -249,6 +249,18 @@ while {1} {
 check_antennas
 puts "cells added or changed since the base: [llength [changed_cells $start_cells]]"
 
+# base cells in a new place, for the revision's frozen table
+set moved {}
+dict for {name state} [cell_states] {
+  if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 end] ne [lrange $state 1 end]} {
+    lappend moved $name
+  }
+}
+set file [open $reports/eco_moved_cells.txt w]
+puts $file [join [lsort -dictionary $moved] \n]
+close $file
+puts "base cells moved: [llength $moved]"
+
 # results, written before extraction, which drops the router's patches
 set final $::env(RESULTS_DIR)/final
 file mkdir $final

@@ -7,6 +7,8 @@ MINIMUM_PCT = 95.0
 CLOCK_PORTS = ("clk", "pclk")
 GATE_CELL = "sg13g2_slgcp_1"
 FLOP = re.compile(r"sg13g2_s?df\w+")
+SPARE = re.compile(r"\\?spare_\d+_flop\d")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 
 def fail(message):
@@ -22,6 +24,7 @@ except NetlistError as error:
 # clock drivers and flop clocks
 drivers = {}
 flops = {}
+ties = set()
 for name, (cell, pins) in netlist.instances.items():
     if FLOP.fullmatch(cell):
         flops[name] = pins.get("CLK", "")
@@ -29,6 +32,8 @@ for name, (cell, pins) in netlist.instances.items():
         drivers[pins.get("GCLK", "")] = (name, cell, None)
     elif PASS_THROUGH.fullmatch(cell) or INVERTER.fullmatch(cell):
         drivers[pins.get("X", pins.get("Y", ""))] = (name, cell, pins.get("A", ""))
+    elif cell in TIE_CELLS:
+        ties.add(netlist.resolve(pins.get("L_LO", pins.get("L_HI", ""))))
 if not flops:
     fail(f"no flip-flop in {sys.argv[1]}")
 
@@ -49,6 +54,11 @@ def trace(net):
     return "untraced", net
 
 
+# unused spare flops have their clock pins tied
+idle_spares = {name for name, clock in flops.items() if SPARE.fullmatch(name) and netlist.resolve(clock) in ties}
+for name in idle_spares:
+    del flops[name]
+
 gated = 0
 free = []
 untraced = []
@@ -63,7 +73,8 @@ for name, clock in sorted(flops.items()):
 
 total = len(flops)
 share = 100.0 * gated / total
-print(f"flops {total}, behind clock gates {gated}, free-running {len(free)}, untraced {len(untraced)}")
+print(f"flops {total}, behind clock gates {gated}, free-running {len(free)}, untraced {len(untraced)}, "
+      f"unused spares with tied clocks {len(idle_spares)}")
 for name, port in free:
     print(f"  free  {port:5} {name}")
 for name, net in untraced:

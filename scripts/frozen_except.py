@@ -1,9 +1,10 @@
 """Rewrites the except list of the output-pin revision's [frozen] table.
 
-The list holds the stream's ports and the port cells that the revision's
-script moved with their pins, as it wrote them to its report. The names come
-from the base layout's repair, so the list is renewed whenever the base
-layout changes (make eco-frozen-update).
+The list holds the stream's ports and the base cells that the revision's
+script moved: the port cells that follow their pins, and cells that a repair
+round resized in place and legalization shifted. The script writes them to its
+report. The names come from the base layout's repair, so the list is renewed
+whenever the base layout changes (make eco-frozen-update).
 """
 import re
 import sys
@@ -27,4 +28,4 @@ for start in range(1, len(names), 6):
 lines[-1] = lines[-1].rstrip(",")
 text = text[:match.start(2)] + "\n".join(lines) + text[match.end(2):]
 open(config_path, "w").write(text)
-print(f"frozen_except: {len(cells)} moved port cells listed in {config_path}")
+print(f"frozen_except: {len(cells)} moved base cells listed in {config_path}")

@@ -6,6 +6,7 @@ from netlist import INVERTER, PASS_THROUGH, Netlist, NetlistError
 CHAINS = 8
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 LOCKUP = re.compile(r"sg13g2_dll\w+")
+SPARE = re.compile(r"spare_\d+_flop\d")
 
 
 def fail(message):
@@ -80,12 +81,16 @@ for chain in range(CHAINS):
           f"{'inverted' if inverted else 'true'}, {flops[0]} to {flops[-1]}")
     plusargs += [f"+length{chain}={len(flops)}", f"+inverted{chain}={int(inverted)}"]
 
-# unchained scan flops
+# unchained scan flops; unused spare flops stay off the chains
 scan_flops = {name for name, (cell, pins) in netlist.instances.items() if SCAN_FLOP.fullmatch(cell)}
-missing = scan_flops - members
+idle_spares = {name for name in scan_flops - members if SPARE.fullmatch(name)}
+missing = scan_flops - members - idle_spares
 if missing:
     fail(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
 if output:
     with open(output, "w") as handle:
         handle.write("\n".join(plusargs) + "\n")
-print(f"scan_chains: PASS {len(members)} flops on {CHAINS} chains")
+lengths = [int(arg.split("=")[1]) for arg in plusargs if arg.startswith("+length")]
+if max(lengths) - min(lengths) > 0.05 * max(lengths):
+    fail(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 5%")
+print(f"scan_chains: PASS {len(members)} flops on {CHAINS} chains, {len(idle_spares)} unused spare flops off them")

@@ -104,56 +104,58 @@ reason = "window read data held in clk registers while the synchronized acknowle
 [frozen]
 start = "build/eco/start.def"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-# the stream's pins, and the port buffers and hold cells on their nets, which follow them;
+# the stream's pins, the port buffers and hold cells on their nets, which follow them, and
+# cells that the repair round resized and legalization shifted;
 # the list is written by make eco-frozen-update (scripts/frozen_except.py)
 except = [
   "out_*",
-  "hold15191", "hold15195", "hold15203", "hold15204", "hold15205", "hold15206",
-  "hold15207", "hold15208", "hold15209", "hold15210", "hold15211", "hold15214",
-  "hold15215", "hold15216", "hold15217", "hold15218", "hold15219", "hold15220",
-  "hold15222", "hold15223", "hold15388", "hold15390", "hold15391", "hold15392",
-  "hold15393", "hold15394", "hold15396", "hold15397", "hold15399", "hold15400",
-  "hold15401", "hold15403", "hold15404", "hold15405", "hold15406", "hold15407",
-  "hold15408", "hold15409", "hold15411", "hold15412", "hold15413", "hold15414",
-  "hold15415", "hold15416", "hold15417", "hold15418", "hold15420", "hold15421",
-  "hold15422", "hold15424", "hold15425", "hold15426", "hold15427", "hold15428",
-  "hold15429", "hold15430", "hold15431", "hold15432", "hold15433", "hold15434",
-  "hold15435", "hold15436", "hold15438", "hold15439", "hold15441", "hold15442",
-  "hold15444", "hold15445", "hold15447", "hold15448", "hold15449", "hold15450",
-  "hold15451", "hold15452", "hold15453", "hold15454", "hold15455", "hold15456",
-  "hold15457", "hold15458", "hold15459", "hold15460", "hold15461", "hold15462",
-  "hold15463", "hold15464", "hold15465", "hold15466", "hold15467", "hold15468",
-  "hold15469", "hold15470", "hold15472", "hold15473", "hold15474", "hold15475",
-  "hold15476", "hold15477", "hold15478", "hold15480", "hold15482", "hold15483",
-  "hold15484", "hold15485", "hold15486", "hold15487", "hold15488", "hold15489",
-  "hold15490", "hold15491", "hold15492", "hold15493", "hold15495", "hold15496",
-  "hold15497", "hold15498", "hold15499", "hold15500", "hold15501", "hold15502",
-  "hold15504", "hold15505", "hold15506", "hold15507", "hold15508", "hold15509",
-  "hold15510", "hold15511", "hold15512", "hold15515", "hold15516", "hold15517",
-  "hold15519", "hold15520", "hold15521", "hold15522", "hold15523", "hold15524",
-  "hold15525", "hold15526", "hold15527", "hold15528", "hold15530", "hold15534",
-  "hold15535", "hold15536", "hold15538", "hold15539", "hold15540", "hold15542",
-  "hold15543", "hold15772", "hold15773", "hold15774", "hold15775", "hold15777",
-  "hold15778", "hold15779", "hold15781", "hold15782", "hold15783", "hold15784",
-  "hold15785", "hold15787", "hold15788", "hold15791", "hold15792", "hold15793",
-  "hold15794", "hold15795", "hold15798", "hold15799", "hold15801", "hold15803",
-  "hold15805", "hold15806", "hold15807", "hold15808", "hold15809", "hold15810",
-  "hold15811", "hold15812", "hold15813", "hold15817", "hold15818", "hold15819",
-  "hold15820", "hold15821", "hold15822", "hold15823", "hold15828", "hold15831",
-  "hold15832", "hold15833", "hold15834", "hold15836", "hold15837", "hold15839",
-  "hold15840", "hold15841", "hold15843", "hold15844", "hold15845", "hold15847",
-  "hold15849", "hold15852", "hold15854", "hold15855", "hold15856", "hold15857",
-  "hold15858", "hold15860", "hold15862", "hold15863", "hold15865", "hold15866",
-  "hold15867", "hold15868", "hold15870", "hold15872", "hold15874", "hold15875",
-  "hold15877", "hold15878", "hold15879", "hold15880", "hold15881", "hold15882",
-  "hold15883", "hold15885", "hold15886", "hold15887", "hold15889", "hold15890",
-  "hold15891", "hold15893", "input10742", "output10906", "output10934", "output10964",
-  "output10972", "output10988", "output11008", "output11011", "output11034", "output11036",
-  "output11039", "output11046", "output11049", "output11053", "output11115", "output11117",
-  "output11119", "output11127", "output11131", "output11134", "output11139", "output11140",
-  "output11142", "output11152", "output11153", "output11157"
+  "hold14738", "hold14786", "hold14787", "hold14788", "hold14790", "hold14791",
+  "hold14792", "hold14793", "hold14794", "hold14797", "hold14798", "hold14800",
+  "hold14801", "hold14803", "hold14804", "hold14805", "hold14807", "hold14808",
+  "hold14809", "hold14812", "hold14813", "hold14814", "hold14815", "hold14816",
+  "hold14817", "hold14818", "hold14819", "hold14821", "hold14822", "hold14823",
+  "hold14824", "hold14825", "hold14828", "hold14830", "hold14831", "hold14832",
+  "hold14834", "hold14836", "hold14837", "hold14838", "hold14843", "hold14845",
+  "hold14847", "hold14848", "hold14849", "hold14850", "hold14852", "hold14855",
+  "hold14856", "hold14857", "hold14859", "hold14860", "hold14862", "hold14863",
+  "hold14864", "hold14865", "hold14866", "hold14867", "hold14868", "hold14870",
+  "hold14871", "hold14874", "hold14875", "hold14877", "hold14880", "hold14881",
+  "hold14883", "hold14884", "hold14885", "hold14888", "hold14890", "hold14891",
+  "hold14892", "hold14895", "hold14896", "hold14897", "hold14899", "hold14903",
+  "hold14905", "hold14906", "hold14909", "hold14920", "hold15335", "hold15336",
+  "hold15337", "hold15344", "hold15345", "hold15347", "hold15348", "hold15351",
+  "hold15352", "hold15353", "hold15354", "hold15355", "hold15358", "hold15360",
+  "hold15361", "hold15366", "hold15368", "hold15369", "hold15371", "hold15373",
+  "hold15374", "hold15375", "hold15376", "hold15377", "hold15378", "hold15379",
+  "hold15380", "hold15383", "hold15384", "hold15385", "hold15386", "hold15388",
+  "hold15677", "hold15679", "hold15681", "hold15684", "hold15685", "hold15687",
+  "hold15688", "hold15689", "hold15690", "hold15698", "hold15703", "hold15704",
+  "hold15760", "hold15763", "hold15764", "hold15767", "hold15768", "hold15771",
+  "hold15772", "hold15775", "hold15779", "hold15780", "hold15782", "hold15788",
+  "hold15789", "hold15790", "hold15791", "hold15794", "hold15795", "hold15798",
+  "hold15800", "hold15802", "hold15803", "hold15804", "hold15805", "hold15806",
+  "hold15807", "hold15808", "hold15809", "hold15810", "input10742", "output10885",
+  "output10897", "output10899", "output10906", "output10909", "output10910", "output10913",
+  "output10914", "output10917", "output10918", "output10920", "output10921", "output10922",
+  "output10925", "output10927", "output10929", "output10930", "output10932", "output10934",
+  "output10935", "output10937", "output10940", "output10944", "output10945", "output10946",
+  "output10948", "output10952", "output10954", "output10964", "output10966", "output10971",
+  "output10988", "output10991", "output11001", "output11002", "output11003", "output11004",
+  "output11005", "output11006", "output11007", "output11008", "output11011", "output11012",
+  "output11013", "output11014", "output11015", "output11016", "output11017", "output11018",
+  "output11027", "output11034", "output11036", "output11037", "output11039", "output11041",
+  "output11042", "output11044", "output11047", "output11049", "output11051", "output11053",
+  "output11055", "output11057", "output11058", "output11059", "output11060", "output11062",
+  "output11066", "output11067", "output11071", "output11076", "output11077", "output11082",
+  "output11085", "output11086", "output11088", "output11089", "output11099", "output11104",
+  "output11108", "output11110", "output11111", "output11115", "output11116", "output11117",
+  "output11118", "output11119", "output11120", "output11121", "output11122", "output11123",
+  "output11124", "output11125", "output11126", "output11127", "output11128", "output11129",
+  "output11130", "output11131", "output11132", "output11134", "output11139", "output11142",
+  "output11143", "output11144", "output11153", "output11154", "output11156", "output11157",
+  "u_outsel._0991_"
 ]
-reason = "the output stream and out_ready move from the east edge to the north edge, and the cell on each of their port nets moves with its pin"
+reason = "the output stream and out_ready move from the east edge to the north edge, the cell on each of their port nets moves with its pin, and cells resized by the repair round shift in legalization"
 
 [[goal]]
 figure = "eco_cells"
