@@ -121,8 +121,13 @@ VIEWS_CAP_slow_1p08V_125C = 1.12
 VIEWS_CAP_typ_1p20V_25C = 1
 VIEWS_CAP_fast_1p32V_m40C = 0.88
 views_spef = $(VIEWS_DIR)/corners/$(FLOW_DESIGN)_$(1).spef
-views_libs = $(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+# the sign-off times the standard cells with the platform's Liberty, whose
+# tables differ from the kit's newer release by up to 15 ps a cell
+views_libs = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
   $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_$(VIEWS_MEMORY_$(1)).lib)
+VIEWS_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEWS_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lef/$(m).lef)
 VIEWS_TARGET ?= views
 VIEWS_ENV = DESIGN_NAME=$(FLOW_DESIGN) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOGS=$(VIEWS_LOGS) \
   VIEWS_TARGET=$(VIEWS_TARGET) VIEWS_CORNERS="$(VIEWS_CORNERS)"
@@ -144,8 +149,17 @@ $(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(VIEWS_SOURCE)/final.odb flow/views.tcl
 	$(VIEWS_ENV) VIEWS_STEP=abstract $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
 	  || (tail -20 $(VIEWS_LOGS)/abstract.log; rm -f $@; false)
 
+# same extraction tool and rules as the sign-off, because the router's own
+# extraction moves the port timing by up to 65 ps
+$(VIEWS_DIR)/$(FLOW_DESIGN).spef: $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).def flow/views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) VIEWS_STEP=extract VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_RULES=$(VIEWS_RULES) \
+	  openroad -no_splash -threads 4 -exit flow/views.tcl > $(VIEWS_LOGS)/extract.log 2>&1 \
+	  || (tail -20 $(VIEWS_LOGS)/extract.log; rm -f $@; false)
+	grep -q '^\*C_UNIT 1 PF$$' $@ || (rm $@; false)
+
 # plain SDC, all corners loaded
-$(VIEWS_DIR)/corners/$(FLOW_DESIGN)_%.spef: $(VIEWS_SOURCE)/final/$(FLOW_DESIGN).spef
+$(VIEWS_DIR)/corners/$(FLOW_DESIGN)_%.spef: $(VIEWS_DIR)/$(FLOW_DESIGN).spef
 	@mkdir -p $(@D)
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEWS_CAP_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(VIEWS_CAP_$*) PF$$' $@ || (rm $@; false)
@@ -178,7 +192,7 @@ $(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEWS_SOURCE)/final.odb $(call views_spef,%
 	$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* LIB_FILES="$(call views_libs,$*)" \
 	  $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 || (tail -20 $(VIEWS_LOGS)/model_$*.log; false)
 
-$(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.v .spef .gds): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/final/%
+$(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.v .gds): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -78,6 +78,15 @@ switch $::env(VIEWS_STEP) {
       [llength $ports] $width $height [join $signal_layers ", "]]
   }
 
+  extract {
+    # the sign-off's extraction
+    foreach lef $::env(VIEWS_LEFS) { read_lef $lef }
+    read_def $source/final/$design.def
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+    write_spef $views/$design.spef
+  }
+
   sdc {
     # plain hand-off SDC
     define_corners {*}$::env(VIEWS_CORNERS)
@@ -105,7 +114,7 @@ switch $::env(VIEWS_STEP) {
       if {[regexp {^if \{\[info exists ::clock_tree_built\]} $line]} {
         set skip 1
       } elseif {[regexp {^set_driving_cell} $line]} {
-        # dropped: the timing models would count it into every arc
+        # dropped, since the top level drives the ports
         lappend lines "# input drivers are the top level's"
       } elseif {[regexp {^source } $line]} {
         continue
