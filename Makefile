@@ -10,8 +10,10 @@ $(shell mkdir -p $(BUILD))
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/meco.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/model_check.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -27,20 +29,28 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
-# full sign-off, both revisions; releases add SIGNOFF_FLAGS=--release
+# full sign-off, all three revisions, each followed by its own checks; releases add SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
-signoff: final eco views eco-views
+signoff: final eco meco views eco-views meco-views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) own-checks
+	$(MAKE) model-check sdc-compare
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
 	$(MAKE) eco-own-checks
+	$(MAKE) model-check sdc-compare MODEL_CHECK_VIEWS=$(ECO_DIR)/views MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_eco \
+	  MODEL_CHECK_SDC=$(ECO_SDC) MODEL_CHECK_OUT=build/checks_eco/model_check
+	$(SIGNOFF) run signoff/$(TOP)_meco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_meco
+	$(MAKE) meco-own-checks
+	$(MAKE) model-check sdc-compare MODEL_CHECK_VIEWS=$(MECO_DIR)/views MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_meco \
+	  MODEL_CHECK_OUT=build/checks_meco/model_check
 
 # committed hand-off views
 .PHONY: views-update
-views-update: views eco-views
-	mkdir -p views/$(TOP) views/$(TOP)_eco
+views-update: views eco-views meco-views
+	mkdir -p views/$(TOP) views/$(TOP)_eco views/$(TOP)_meco
 	cp $(addprefix $(FLOW_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)/
 	cp $(addprefix $(ECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_eco/
+	cp $(addprefix $(MECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_meco/
 
 # README picture
 layout-picture: $(FLOW_DIR)/reports/final.png

@@ -81,3 +81,71 @@ DR-15  medium    An offset record needs one  The gap between records is   ``work
                  words, so 100% was out of   an offset record; the
                  reach                       figure subtracts only that
 =====  ========  ==========================  ===========================  ==========================
+
+Review of the STOPPED change
+----------------------------
+
+The plan of the metal-only revision (*Metal-only revision: the STOPPED status
+bit*) was reviewed from the specification and the plan alone, before the
+patch was written. The bench runs below are those of the patched bench; the
+metal-fix and sign-off runs are those of the revision (*Release 1.2*).
+
+=====  ========  ==========================  ===========================  ==========================
+Item   Severity  Failing case                Change                       Covered by
+=====  ========  ==========================  ===========================  ==========================
+DR-16  high      "Waiting or in              None: preparation runs       ``stopped``: STOP swept
+                 preparation" might not      ahead while a record waits   over the last record
+                 equal "a record has not     and stops after the last     boundary, STOPPED checked
+                 begun" (preparation late    one, so at ``NEXT`` the two  against the records that
+                 or past the last record)    agree; the plan says why     began, both outcomes
+                                                                          required; ``control``
+DR-17  medium    ``NEXT AND stop`` might     None: it is the walker's     ``stopped`` sweep; the
+                 not be the walker's own     own condition, which gives   revision's ``rtl`` and
+                 end transition              ``STOP`` priority in         ``equiv`` proofs
+                                             ``NEXT``
+DR-18  high      A start dropped by          None: the clear uses the     ``stopped``: START after
+                 ``presetn``, or ignored     core's ``start``, issued     stopped readouts, read in
+                 while a readout runs,       after the ``presetn`` check  every access behind it;
+                 would clear the bit while   and only with no readout     ``resets``
+                 ``DONE`` stays              running, as ``DONE``'s
+DR-19  medium    The gate might be closed    None: ``start`` opens the    ``stopped``: STOP behind
+                 at an aborting start and    walker's gate, aborts        START on each abort, then
+                 leave a stale 1             included                     a full readout
+DR-20  medium    The long route of the       None in the logic; the       Revision sign-off
+                 metal fix might eat the     revision is timed, and the   (crossings, slack);
+                 one-cycle lead of           lead holds while the two     ``stopped``: STOPPED never
+                 ``stopped`` over ``done``   paths differ by less than    read without DONE
+                                             a ``clk`` period
+DR-21  medium    The AND input of the read   The plan names it: the read  ``stopped`` reads every
+                 path might carry another    term of ``DONE`` (strobe,    STATUS access; bits 31:7
+                 register's bit 6 or lack    ``STATUS`` select,           checked 0; ``equiv`` and
+                 the read strobe             qualifier), partner of the   ``rtl`` of the revision
+                                             synchronized ``DONE``
+DR-22  medium    Scan order and clock        Each new register joins its  Own scan-shift check of
+                 leaves unplanned            clock domain's chain, the    the revision; sign-off
+                                             synchronizer inside chain    fanout limit
+                                             7's ``pclk`` part; leaves
+                                             with room under eight
+DR-23  low       The synchronizer might sit  It sits on a free ``pclk``   Own clock-gating check
+                 on the ``apb_psel`` gated   leaf                         lists its flops as free
+                 branch                                                   ``pclk``
+DR-24  low       Reads after each reset not  None                         ``stopped``: reads across
+                 stated per cycle                                         ``rst_n`` and ``presetn``,
+                                                                          the first pclk cycles
+                                                                          after release
+DR-25  low       STOP while a start          None: ``STOP`` is taken      ``stopped``: STOP right
+                 crosses, STOP pending       while ``BUSY`` reads 1 and   behind START (outcome
+                 after a readout, START and  dropped when it falls;       from the output); not
+                 STOP in one write           ``START`` and ``STOP`` in    pinned to one outcome
+                 unspecified
+                                             one write leave ``STOP``
+                                             ignored
+DR-26  low       The model cannot know the   The bench checks STOPPED     ``stopped``, ``control``
+                 cycle at which STOP         against the records that
+                 reaches the walker          began, and never without
+                                             ``DONE``
+DR-27  low       The interface document and  Interface document patched   Patch in ``eco/``
+                 a revision ID               (STATUS table, outcomes);
+                                             no ID register, the chip's
+                                             own ID tells the revision
+=====  ========  ==========================  ===========================  ==========================
