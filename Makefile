@@ -33,7 +33,7 @@ ci-steps:
 SIGNOFF_FLAGS ?=
 signoff: final eco meco views eco-views meco-views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
-	$(MAKE) own-checks
+	$(MAKE) own-checks spare-reach
 	$(MAKE) model-check sdc-compare
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
 	$(MAKE) eco-own-checks

@@ -13,7 +13,7 @@ CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/checks.mk
 
 .PHONY: own-checks own-checks-fail idle-power idle-power-fails scan-shift x-after-reset clock-gating clock-report no-topmetal2 \
-  check-inputs-present clock-power clock-power-fails
+  check-inputs-present clock-power clock-power-fails spare-reach spare-reach-fails
 
 own-checks: scan-shift x-after-reset clock-gating clock-report no-topmetal2 idle-power clock-power
 
@@ -52,6 +52,17 @@ clock-power-fails:
 	  --limit-mw $(CHECK_CLOCK_POWER_MW) > $(CHECK_OLD)/clock_power.log
 	cat $(CHECK_OLD)/clock_power.log
 	grep -q "^clock_power: FAIL clock network" $(CHECK_OLD)/clock_power.log
+
+# spare cells within reach of every standard cell on the final layout (base revision);
+# must fail with the spares stripped
+spare-reach: check-inputs-present
+	python3 scripts/spare_reach.py $(CHECK_DEF) $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef 100
+spare-reach-fails: check-inputs-present
+	@mkdir -p $(CHECK_BAD)
+	python3 scripts/strip_spares.py $(CHECK_DEF) $(CHECK_BAD)/no_spares.def > /dev/null
+	! python3 scripts/spare_reach.py $(CHECK_BAD)/no_spares.def $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef 100 \
+	  > $(CHECK_BAD)/spare_reach.log
+	grep "^spare_reach: FAIL" $(CHECK_BAD)/spare_reach.log
 
 # a missing layout fails here rather than starting a flow stage
 check-inputs-present:
@@ -132,7 +143,7 @@ no-topmetal2: check-inputs-present
 # negative checks
 CHECK_BAD = $(CHECK_DIR)/bad
 
-own-checks-fail: check-inputs-present idle-power-fails clock-power-fails
+own-checks-fail: check-inputs-present idle-power-fails clock-power-fails model-check-fails mask-diff-fails spare-reach-fails
 	python3 scripts/bad_inputs.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_BAD)
 	! $(MAKE) -f scripts/checks.mk --no-print-directory scan-shift CHECK_NETLIST=$(CHECK_BAD)/scan_enable_cut.v \
 	  CHECK_DIR=$(CHECK_BAD) > $(CHECK_BAD)/scan_shift.log 2>&1
