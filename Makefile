@@ -52,9 +52,14 @@ views-update: views eco-views meco-views
 	cp $(addprefix $(ECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_eco/
 	cp $(addprefix $(MECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_meco/
 
-# README picture
-layout-picture: $(FLOW_DIR)/reports/final.png
+# README pictures
+layout-picture: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/spares.png
 	convert $< -resize 720x -colors 64 -strip doc/layout.png
+	convert $(FLOW_DIR)/reports/spares.png -resize 720x -colors 64 -strip doc/spares.png
+
+$(FLOW_DIR)/reports/spares.png: $(FLOW_DIR)/final/$(FLOW_DESIGN).def flow/spares_image.tcl
+	$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/spares_image.tcl \
+	  > $(FLOW_DIR)/spares_image.log 2>&1 || (tail -20 $(FLOW_DIR)/spares_image.log; false)
 
 docs-check:
 	for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=2 $$file /dev/null || exit 1; done

@@ -111,11 +111,13 @@ DR-18  high      A start dropped by          None: the clear uses the     ``stop
 DR-19  medium    The gate might be closed    None: ``start`` opens the    ``stopped``: STOP behind
                  at an aborting start and    walker's gate, aborts        START on each abort, then
                  leave a stale 1             included                     a full readout
-DR-20  medium    The long route of the       None in the logic; the       Revision sign-off
-                 metal fix might eat the     revision is timed, and the   (crossings, slack);
-                 one-cycle lead of           lead holds while the two     ``stopped``: STOPPED never
-                 ``stopped`` over ``done``   paths differ by less than    read without DONE
-                                             a ``clk`` period
+DR-20  medium    The long route of the       None in the logic; the       Revision sign-off: slack
+                 metal fix might eat the     lead holds while the two     of the crossing's 7.27 ns
+                 one-cycle lead of           crossing paths differ by     bound; the two paths
+                 ``stopped`` over ``done``   less than a ``clk`` period   (0.57 and 0.44 ns, slow)
+                                                                          in *Release 1.2*;
+                                                                          ``stopped``: STOPPED never
+                                                                          read without DONE
 DR-21  medium    The AND input of the read   The plan names it: the read  ``stopped`` reads every
                  path might carry another    term of ``DONE`` (strobe,    STATUS access; bits 31:7
                  register's bit 6 or lack    ``STATUS`` select,           checked 0; ``equiv`` and

@@ -15,18 +15,18 @@ The views of each revision are committed, so the top level takes them from
 the release without building the block. The netlist, the parasitics and the
 GDS are build products of the same make targets.
 
-============================  =========================  ============================
-File                          Base revision              Output-pin revision
-============================  =========================  ============================
-abstract                      ``views/roe/roe.lef``      ``views/roe_eco/roe.lef``
-timing models, one a corner   ``views/roe/roe_*.lib``    ``views/roe_eco/roe_*.lib``
-plain constraints             ``views/roe/roe.sdc``      ``views/roe_eco/roe.sdc``
-netlist, parasitics and GDS   ``build/flow/views/``      ``build/eco/views/``
-                              (``make views``)           (``make eco-views``)
-============================  =========================  ============================
+============================  ========================  ============================  ============================
+File                          Base revision             Output-pin revision           Metal-only revision
+============================  ========================  ============================  ============================
+abstract                      ``views/roe/roe.lef``     ``views/roe_eco/roe.lef``     ``views/roe_meco/roe.lef``
+timing models, one a corner   ``views/roe/roe_*.lib``   ``views/roe_eco/roe_*.lib``   ``views/roe_meco/roe_*.lib``
+plain constraints             ``views/roe/roe.sdc``     ``views/roe_eco/roe.sdc``     ``views/roe_meco/roe.sdc``
+netlist, parasitics and GDS   ``build/flow/views/``     ``build/eco/views/``          ``build/meco/views/``
+                              (``make views``)          (``make eco-views``)          (``make meco-views``)
+============================  ========================  ============================  ============================
 
 Each committed file begins with a comment that names the make target that
-generates it. ``make views-update`` rebuilds both revisions' views and copies
+generates it. ``make views-update`` rebuilds the three revisions' views and copies
 the abstract, the models and the constraints into ``views/``. Every sign-off
 run compares the committed files with the ones just built (the ``rebuilt``
 check, Liberty figures within 1%), so a committed view that no longer matches
@@ -48,9 +48,13 @@ Built file                    Content
 
 Each timing model is written from the final database in a session of its own,
 with only that corner's standard-cell and SRAM Liberty loaded and the clocks
-propagated through the built tree. The parasitics are the one extraction of
-the routed layout, with the wire capacitance scaled by 1.12 at the slow corner
-and 0.88 at the fast one, as in the sign-off's timing. With several corners loaded, every model
+propagated through the built tree. The standard cells' Liberty is the
+platform's copy, which the sign-off times with; the kit's newer release
+differs by up to 15 ps a cell. The parasitics are extracted from the final
+DEF with the sign-off's extraction tool and rules, because the router's own
+extraction moves the port timing by up to 65 ps. The wire capacitance is
+scaled by 1.12 at the slow corner and 0.88 at the fast one, as in the
+sign-off's timing. With several corners loaded, every model
 would get the slow corner's clock-to-output and hide hold misses at the top
 level. The SRAMs have no fast view at -40 C, so the fast model uses their
 ``fast_1p32V_m55C`` view.
@@ -63,9 +67,25 @@ do not, and are left to the top level's own cell-delay derate. Exceptions with
 given twice, the early figures in the timing group that carries an
 ``sdf_cond``.
 
-The models give the following figures. Latencies are the models'
-clock-tree-path arcs at a sharp clock edge, and clock-to-output is that of
-``out_valid`` with no load.
+The models are checked against the layout (``make model-check``, run by
+``make signoff`` for every revision). For each port, corner and edge, the
+check times setup and hold at the inputs and the early and late clock-to-output
+at the outputs on the routed layout with the sign-off's parasitics, each port
+driven by ``sg13g2_buf_4`` with a 10 fF load, and again on the model at the
+same input slews and load. Two differences remain legitimately. The model
+writer's own offset, measured at exact table points with the same libraries
+and parasitics, is at most +12.0 ps on setup (the APB address inputs into the
+window data register, slow corner), within 0.1 ps on hold and -2.2 to +6.7 ps
+on clock-to-output. The ports' drivers against the model's ramps at equal
+slews, with the tables' interpolation, add -5.3 to +4.0 ps. The bound is
+therefore -7.5 to +16.0 ps, and the check fails any row over 20 ps. It fails
+as it must with the fast model against the slow layout. The figures of each
+release are in its record.
+
+The models give the following figures (release 1.2). Latencies are the
+models' clock-tree-path arcs at a sharp clock edge, and clock-to-output is
+that of ``out_valid`` with no load, early to late. The metal-only revision's
+figures equal the base's within 3 ps.
 
 ==================  =========  ==============  =========  ==============  ==============
 Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
@@ -73,22 +93,22 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-base, slow          6.877      1.890 to 2.639  4.734      0.716 to 0.783  3.061 to 3.179
-base, typical       4.340      1.152 to 1.600  2.945      0.436 to 0.489  1.850 to 1.936
-base, fast          2.927      0.729 to 1.006  1.920      0.281 to 0.324  1.169 to 1.224
-revision, slow      6.877      1.890 to 2.639  4.734      0.716 to 0.783  3.415 to 3.582
-revision, typical   4.340      1.152 to 1.600  2.945      0.436 to 0.489  2.043 to 2.166
-revision, fast      2.927      0.729 to 1.006  1.920      0.281 to 0.324  1.285 to 1.356
+base, slow          6.684      1.785 to 2.518  4.629      0.710 to 0.777  2.796 to 2.860
+base, typical       4.056      1.118 to 1.544  2.877      0.440 to 0.491  1.705 to 1.748
+base, fast          2.711      0.738 to 0.986  1.877      0.289 to 0.330  1.094 to 1.116
+revision, slow      6.684      1.787 to 2.520  4.629      0.710 to 0.777  3.150 to 3.263
+revision, typical   4.056      1.119 to 1.545  2.877      0.440 to 0.491  1.896 to 1.976
+revision, fast      2.711      0.739 to 0.987  1.877      0.289 to 0.330  1.207 to 1.247
 ==================  =========  ==============  =========  ==============  ==============
 
-Release 1.1 rebuilt the clock tree for power (the specification's Clock tree
-section). Against release 1.0's views, the ``clk`` latency's upper end is
-0.38 ns longer at the slow corner (2.639 against 2.261 ns), 0.22 ns at the
-typical and 0.12 ns at the fast one; the lower end is the SRAM clock pins,
-which the tree now clocks a stage early. Clock-to-output of ``out_valid``
-grew by about 0.1 ns at the slow corner. A top level that balanced its tree
-to release 1.0's views gives the block's ports that much less margin until it
-is balanced again.
+Release 1.2 writes the models from the sign-off's libraries and extraction,
+which lowered the slow corner's figures against release 1.1 (``clk``
+latency's upper end 2.518 against 2.639 ns, ``out_valid`` 2.860 against
+3.179 ns); release 1.1's were pessimistic by up to 190 ps at the ports, as the
+model check found on its layout. Release 1.1 had rebuilt the clock tree for
+power (the specification's Clock tree section), which made the ``clk``
+latency's upper end 0.38 ns longer than release 1.0's at the slow corner. A
+top level balanced to an earlier release's views must be balanced again.
 
 Plain constraints
 ~~~~~~~~~~~~~~~~~
@@ -100,21 +120,58 @@ registers, which the sign-off command's helper finds on the loaded layout. In
 the hand-off file that reference is written out as the clock pin of one
 register (``-reference_pin``), the one whose arrival is nearest the clock's
 mean at all three corners, so the budgets read the same in any timer that
-has the block's netlist. Timed with the same parasitics, this single
-reference gives up to 15 ps less hold slack and up to 13 ps more setup slack
-than the per-corner references of the block's own timing (*Release 1.0*), so
-the top level keeps that much margin at the block's ports. That comparison was
-made on release 1.0's layout and was not repeated on release 1.1's. The clocks are
-propagated, and the
-``set_driving_cell`` line is left out, because the model writer would count
-the driver into every arc and the top level sets its own drivers. The 10 fF
-port load stays.
+has the block's netlist. ``make sdc-compare`` times both forms on the layout,
+one corner a session, with the sign-off's parasitics and without the driving
+cells, so that only the reference differs. On release 1.2's layouts the
+single reference gives the same worst hold slack at every corner, and the
+same worst setup slack on the base and the metal-only revision; on the
+output-pin revision setup differs by 4 ps (less at the slow corner, more at
+the fast one) (*Release 1.2*). Release 1.0's layout had shown up to 15 ps of
+hold, so the top level keeps some margin at the block's ports. The clocks are propagated, and
+the ``set_driving_cell`` line is left out, because the top level sets its own
+drivers (the model writer ignores them). The 10 fF port load stays.
 
 ``make views`` reads the file back in a fresh OpenSTA session that has only
 the kit's Liberty, ``roe.v``, ``roe.spef`` and ``roe.sdc``. The check fails on
 any command outside SDC's own, on an error and on a warning, and it is run
 once more on the previous form of the file, which must fail (it reports the
 ``if``, ``info``, ``source`` and ``at_mean_arrival`` commands as unknown).
+
+Spare cells and metal fixes
+---------------------------
+
+From release 1.2 the base revision carries 146 groups of spare cells, each with
+two scan flops with reset and one each of an inverter, a buffer, NAND2, NOR2,
+AND2, OR2, MUX2, XOR2, AOI21 and OAI21, placed so that every standard cell
+lies within 100 um of a group (the specification's Spare cells section). Their
+inputs sit on their own tie cells, their outputs are open, and the flops'
+clock pins are tied, so the spares draw only leakage and add no clock load.
+They are marked do-not-touch in the database. The hand-off views carry them as
+ordinary cells: the netlist has them, the models have no arc through them, and
+the abstract's obstructions cover them.
+
+A functional fix after tapeout is made on the routed database of the base
+with spares alone, so only metal and via masks change:
+
+#. Patch copies of the RTL, the testbench and the reference model, run the
+   bench, and synthesize the patched RTL.
+#. Map the changed logic onto spares of the nearest groups, by script on the
+   routed database. Move each used input from its tie net to its signal, a
+   register's clock pin from its tie to a leaf of the right clock branch, and
+   take every added load from a net or tree leaf with room under the fanout
+   limit of eight. New registers join the scan chain of a neighbour in their
+   clock domain.
+#. Remove the wires of the nets whose pins changed, route them on the routed
+   base, and extract.
+#. Sign the revision off with a frozen table that holds the base layers, the
+   ports, pins, pin order, outline, the clock tree and the grid on TopMetal1,
+   and prove the netlist equal to the patched RTL and to its synthesis.
+
+``roe_meco`` is such a revision: ``STATUS`` bit 6 ``STOPPED`` from 13 spare
+cells and 42 rerouted nets (*Metal-only revision: the STOPPED status bit*).
+Its GDS differs from the base's on Metal1 to Metal5 and Via1 to Via4 only
+(``make mask-diff``). Its views are in ``views/roe_meco``; its ports, pins and
+budgets are the base's.
 
 Outline and pins
 ----------------

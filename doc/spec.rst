@@ -495,6 +495,74 @@ parallel to Metal5, so they join the grid at TopMetal1. The supply pins are on
 TopMetal1, signals stay on Metal2 to Metal5, and TopMetal2 is left to the top
 level.
 
+Spare cells
+~~~~~~~~~~~
+
+The base revision carries spare cells, so that a functional fix after tapeout
+needs new metal and via masks only. They stand in groups of one fixed mix,
+which holds what a small fix needs: a register and the gates around it.
+
+=====================  =====  =========================================
+Cell                   Count  Use
+=====================  =====  =========================================
+``sg13g2_sdfrbpq_1``   2      the design's scan flop with reset
+``sg13g2_inv_1``       1      inverter
+``sg13g2_buf_1``       1      buffer
+``sg13g2_nand2_1``     1      NAND2
+``sg13g2_nor2_1``      1      NOR2
+``sg13g2_and2_1``      1      AND2
+``sg13g2_or2_1``       1      OR2
+``sg13g2_mux2_1``      1      MUX2, or an OR with the select on one input
+``sg13g2_xor2_1``      1      XOR2
+``sg13g2_a21oi_1``     1      AOI21
+``sg13g2_o21ai_1``     1      OAI21
+``sg13g2_tielo``       4      ties, eight inputs each
+=====================  =====  =========================================
+
+A group's 31 inputs are tied low by its own tie cells and its outputs are
+open. The flops' clock pins are tied as well, rather than hung on the nearest
+leaf of the tree. From the library, a flop on a running clock takes about
+4.4 uW of internal power and 0.6 uW of pin load at 137.5 MHz, so the spares'
+292 flops would cost about 1.5 mW before the leaf buffers that the tree would
+add for them, against 1.3 mW left under the power goal and 0.5 mW under the
+clock network's 6.0 mW. A fix must in any case pick its register's clock (a
+unit's gated branch, the free ``clk`` or ``pclk``), and it does so by moving
+the clock pin from its tie to a leaf that has room. The spares and their tie
+nets are marked do-not-touch, so no repair, buffering or resizing reaches
+them.
+
+Every standard cell lies within 100 um of a group, measured from the cell's
+centre to the box of the group's cells, and every group holds two spare
+flops. The groups are placed where the logic is, both clock domains included:
+after global placement, the placement script covers the centres of the placed
+cells and of the ports (whose buffers come later) greedily with circles of
+85 um, on candidate sites clear of the macros and their halos, and puts each
+group in the nearest pair of abutting row pieces that holds it. The groups
+are fixed, so legalization moves the logic around them. After legalization,
+after the clock tree and after repair on global routes, a cell that lies
+beyond 95 um gets a further group in the same way. The margin of 15 um covers
+legalization and the cells that the tree and repair add.
+
+On this floorplan the rule needs 146 groups (138 at placement, 6 of them after
+legalization, 5 after the tree and 3 after repair on global routes). Nine of
+them aim at sites along the west edge and in the channel between the ROB
+columns, where the SRAMs cut the rows; the nearest row pair that holds a group
+lies 0.75 to 1.5 mm east, so they stand there beside one another and serve the
+logic east of the ROB, while the cells that global placement had left at
+those sites are legalized onto rows that other groups reach. The groups hold
+1,752
+spare cells and 584 ties, 5.3% of the 32,914 other standard cells, and
+36,900 um\ :sup:`2` (0.5 points of utilization). About 2% would have allowed
+4.5 cells a group, fewer than the two flops and one gate of each kind, so the
+reach rule and the mix set the count. The floorplan check holds the placed
+design to this plan (mix, ties, open outputs, group size and the 100 um
+reach) in CI, and fails on a placement without spares. The figures are those
+of the release 1.2 base (*Release 1.2*), whose groups are highlighted below
+(``make layout-picture``).
+
+.. image:: spares.png
+   :alt: standard cells of the release 1.2 base, spare groups highlighted
+
 RTL freeze
 ~~~~~~~~~~
 

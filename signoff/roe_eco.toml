@@ -161,3 +161,8 @@ reason = "the output stream and out_ready move from the east edge to the north e
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 3500
+
+# full-load power, typical corner, workload activity, as the base
+[[goal]]
+figure = "power_mw"
+max = 73.5
