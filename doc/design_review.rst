@@ -86,8 +86,10 @@ Review of the STOPPED change
 ----------------------------
 
 The plan of the metal-only revision (*Metal-only revision: the STOPPED status
-bit*) was reviewed from the specification and the plan alone, before the
-patch was written. The bench runs below are those of the patched bench; the
+bit*) was reviewed from the specification and the plan alone, with no access
+to the RTL. A draft of the RTL change was made alongside; the findings
+changed none of its logic, and the patch was assembled after them with the
+bench and model. The bench runs below are those of the patched bench; the
 metal-fix and sign-off runs are those of the revision (*Release 1.2*).
 
 =====  ========  ==========================  ===========================  ==========================

@@ -43,6 +43,16 @@ L3    5cd2cc4   release   +0.70     0.00      +0.043  0         0    559,106    
 L4    5cd2cc4   release   +0.10     0.00      +0.045  0         0    559,106     51.3%  ``release-1.1.rst``
 X3    5cd2cc4   DRC       --        --        --      --        0    --          --     ``release-1.1.rst``
 X4    5cd2cc4   DRC       --        --        --      --        0    --          --     ``release-1.1.rst``
+SP1   d2a7594   partial   +0.59     0.00      +0.052  --        --   596,108     52.4%  ``release-1.2.rst`` [#]_
+SP2   d2a7594+  partial   +0.46     0.00      -0.198  --        --   --          --     ``release-1.2.rst``
+SP3   d2a7594+  partial   +0.81     0.00      +0.043  --        --   --          --     ``release-1.2.rst``
+M1    d2a7594+  partial   +0.59     0.00      -0.206  --        --   --          --     ``release-1.2.rst``
+M2    045e715   sign-off  +0.59     0.00      +0.052  0         0    596,108     52.4%  ``release-1.2.rst``
+L5    3728e90   release   +0.59     0.00      +0.052  0         0    596,108     52.4%  ``release-1.2.rst`` [#]_
+L6    3728e90   release   +0.13     0.00      +0.088  0         0    599,518     52.5%  ``release-1.2.rst``
+L7    3728e90   release   +0.59     0.00      +0.052  0         0    596,108     52.4%  ``release-1.2.rst``
+X5    3728e90   DRC       --        --        --      --        0    --          --     ``release-1.2.rst``
+X6    3728e90   DRC       --        --        --      --        0    --          --     ``release-1.2.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -63,3 +73,12 @@ X4    5cd2cc4   DRC       --        --        --      --        0    --         
 .. [#] L3 and L4 are the two revisions of one ``make signoff`` with the
    release bars on. X3 (output-pin revision) and X4 (base) are the kit's
    extra DRC rules alone on the same GDS files.
+.. [#] SP runs built the base with its spares to the final layout in a scratch
+   folder and ran the sign-off's timing and power checks; SP2 and SP3 changed
+   the spare placement in the working tree, M1 was the metal-only revision's
+   first script on SP1's layout (synchronizer clocked from the ``pclk`` root
+   net), M2 its committed script with a full sign-off. Their figures are in
+   the record.
+.. [#] L5, L6 and L7 are the three revisions of one ``make signoff`` with the
+   release bars on. X5 (base) and X6 (metal-only revision) are the kit's extra
+   DRC rules alone on the same GDS files.
