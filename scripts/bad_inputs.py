@@ -9,8 +9,9 @@ out = Path(out_dir)
 out.mkdir(parents=True, exist_ok=True)
 netlist = Path(netlist_file).read_text()
 
-# scan enable tied low
-flop = re.search(r"sg13g2_sdfrbpq_1\s+(\\\S+|\w+)\s*\((.*?)\);", netlist, flags=re.S)
+# scan enable tied low, on a flop of a chain (unused spare flops are on none)
+flop = next((match for match in re.finditer(r"sg13g2_sdfrbpq_1\s+(\\\S+|\w+)\s*\((.*?)\);", netlist, flags=re.S)
+             if not match.group(1).startswith("spare_")), None)
 if not flop:
     sys.exit(f"bad_inputs: no scan flop in {netlist_file}")
 broken = re.sub(r"\.SCE\([^)]*\)", ".SCE(1'b0)", flop.group(0), count=1)
