@@ -38,6 +38,16 @@ cores, and exited 0:
   94.7 um), the model check on each revision and the mask comparison
   (metal-only revision).
 
+The negative checks (``make own-checks-fail``) were run afterwards on the
+release base in the working checkout. Their first run failed: the scan-shift
+check's broken netlist cut the scan enable of the first scan flop in the
+netlist, which is now an unused spare on no chain, so the check still passed
+on it. ``scripts/bad_inputs.py`` now cuts the first chained flop (commit
+after the release), and the second run saw every own check fail on its broken
+input, the new ones included (model check 2,913 of 2,916 rows, the mask
+comparison on the output-pin revision, the spare reach with the spares
+stripped, the clock network at 9.428 mW on release 1.0's layout).
+
 Excerpt of the release run's log, in the order of the revisions::
 
   PASS  lock         3 of 3 items passed, 0 s
