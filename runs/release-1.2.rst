@@ -42,8 +42,8 @@ The negative checks (``make own-checks-fail``) were run afterwards on the
 release base in the working checkout. Their first run failed: the scan-shift
 check's broken netlist cut the scan enable of the first scan flop in the
 netlist, which is now an unused spare on no chain, so the check still passed
-on it. ``scripts/bad_inputs.py`` now cuts the first chained flop (commit
-after the release), and the second run saw every own check fail on its broken
+on it. ``scripts/bad_inputs.py`` now cuts the first chained flop (``ca3b308``),
+and the second run saw every own check fail on its broken
 input, the new ones included (model check 2,913 of 2,916 rows, the mask
 comparison on the output-pin revision, the spare reach with the spares
 stripped, the clock network at 9.428 mW on release 1.0's layout).
@@ -79,7 +79,8 @@ Excerpt of the release run's log, in the order of the revisions::
 The layouts equal those of the working build byte for byte (SHA-256 of the
 DEF: base ``7c02a8fe``, output-pin revision ``6f594033``, metal-only revision
 ``504bc8d2``; GDS ``968e2bc4``, ``bb16d076``, ``e0e25266``). The commits after
-``3728e90`` change documents only.
+``3728e90`` change documents, and the negative scan-shift check's input
+(below), which no release step runs.
 
 Spare cells
 -----------
