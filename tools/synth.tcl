@@ -6,7 +6,8 @@ file mkdir $out_dir
 set_thread_count 4
 
 # slow-corner libraries; the first sets the units, so the macros come last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# standard cells: the platform's Liberty, which the sign-off times with
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
