@@ -20,21 +20,26 @@ SIGNOFF_OUT := $(BUILD)/signoff
 PLATFORM_LEF := $(FLOW_PLATFORM)/lef
 SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
-.PHONY: layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails floorplan-check-spares-fails signoff docs-check clean
+.PHONY: constraints-check constraints-check-fails own-checks-160 layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails floorplan-check-spares-fails signoff docs-check clean
 
 # landing checks
-CI_STEPS := docs-check bench-signoff place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails
+CI_STEPS := docs-check constraints-check constraints-check-fails bench-signoff place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-# full sign-off, all three revisions, each followed by its own checks; releases add SIGNOFF_FLAGS=--release
+# full sign-off, both grades of the base and the two revisions, each followed
+# by its own checks; releases add SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
-signoff: final eco meco views eco-views meco-views
+signoff: final eco meco views views-160 eco-views meco-views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) own-checks spare-reach
 	$(MAKE) model-check sdc-compare
+	$(SIGNOFF) run signoff/$(TOP)_160.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_160
+	$(MAKE) own-checks-160
+	$(MAKE) model-check sdc-compare MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_160 MODEL_CHECK_SDC=$(FLOW_SDC) \
+	  MODEL_CHECK_NAME=$(TOP)_160 MODEL_CHECK_OUT=build/checks_160/model_check
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
 	$(MAKE) eco-own-checks
 	$(MAKE) model-check sdc-compare MODEL_CHECK_VIEWS=$(ECO_DIR)/views MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_eco \
@@ -44,11 +49,17 @@ signoff: final eco meco views eco-views meco-views
 	$(MAKE) model-check sdc-compare MODEL_CHECK_VIEWS=$(MECO_DIR)/views MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_meco \
 	  MODEL_CHECK_OUT=build/checks_meco/model_check
 
+# the 160 MHz grade's own checks on the base layout; its clock network bound
+# is the 137.5 MHz grade's 6.0 mW at the same energy per cycle
+own-checks-160:
+	$(MAKE) own-checks CHECK_DIR=build/checks_160 CHECK_CONFIG=signoff/$(TOP)_160.toml CHECK_FUNC_SDC=$(FLOW_SDC) \
+	  CHECK_CLOCK_POWER_MW=6.98
+
 # committed hand-off views
 .PHONY: views-update
-views-update: views eco-views meco-views
+views-update: views views-160 eco-views meco-views
 	mkdir -p views/$(TOP) views/$(TOP)_eco views/$(TOP)_meco
-	cp $(addprefix $(FLOW_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)/
+	cp $(addprefix $(FLOW_DIR)/views/,$(VIEWS_COMMITTED) $(VIEWS_COMMITTED_160)) views/$(TOP)/
 	cp $(addprefix $(ECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_eco/
 	cp $(addprefix $(MECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_meco/
 
@@ -60,6 +71,15 @@ layout-picture: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/spares.png
 $(FLOW_DIR)/reports/spares.png: $(FLOW_DIR)/final/$(FLOW_DESIGN).def flow/spares_image.tcl
 	$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/spares_image.tcl \
 	  > $(FLOW_DIR)/spares_image.log 2>&1 || (tail -20 $(FLOW_DIR)/spares_image.log; false)
+
+# the grade constraints against their template, and once against a changed one
+constraints-check:
+	python3 scripts/grade_sdc.py --check
+
+constraints-check-fails:
+	@mkdir -p $(BUILD)/constraints
+	sed 's/-max @AXI@/-max @SEG@/' constraints/roe_func.sdc.in > $(BUILD)/constraints/changed.sdc.in
+	! python3 scripts/grade_sdc.py --check --template $(BUILD)/constraints/changed.sdc.in
 
 docs-check:
 	for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=2 $$file /dev/null || exit 1; done

@@ -53,7 +53,7 @@ meco: $(MECO_DIR)/start.def
 
 # revision views
 meco-views: $(MECO_DIR)/final/$(FLOW_DESIGN).gds
-	$(MAKE) views VIEWS_SOURCE=$(MECO_DIR) VIEWS_DIR=$(MECO_DIR)/views VIEWS_SDC=$(FLOW_SDC) VIEWS_TARGET=meco-views
+	$(MAKE) views VIEWS_SOURCE=$(MECO_DIR) VIEWS_DIR=$(MECO_DIR)/views VIEWS_SDC=$(GRADE_SDC) VIEWS_TARGET=meco-views
 
 # own checks on the revision, the patched RTL for the X check, and the masks against the base
 meco-own-checks: $(MECO_DIR)/final/$(FLOW_DESIGN).gds $(MECO_SRC)/design.json

@@ -4,6 +4,8 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(RESULTS_DIR)/place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+scaled_wire_rc {slow fast}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(REPORTS_DIR)
@@ -71,6 +73,78 @@ foreach inst $unit_gates {
   set_dont_touch [get_cells [$inst getName]]
 }
 
+# clock tree plan: the memories' clock pins are built early and the registers
+# that capture their reads late, because the memory read paths are the block's
+# longest while the memory inputs and the paths leaving the capture registers
+# have time to spare
+proc memory_capture_pins {block depth} {
+  set front {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+    }
+  }
+  set seen {}
+  set pins {}
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          if {[[$load getMTerm] getName] eq "D"} { lappend pins "[$inst getName]/CLK" }
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    if {[$inst findITerm $pin] ne "NULL"} { lappend memory_clock_pins "[$inst getName]/$pin" }
+  }
+}
+# a chain's first register keeps the balanced clock: its scan input counts hold
+# from the mean arrival
+proc fed_by_port {iterm} {
+  for {set step 0} {$step < 3} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 0
+}
+set capture_pins {}
+foreach pin [memory_capture_pins $block 4] {
+  set inst [$block findInst [file dirname $pin]]
+  if {[fed_by_port [$inst findITerm SCD]]} {
+    puts "clock plan: $pin heads a scan chain and stays balanced"
+    continue
+  }
+  lappend capture_pins $pin
+}
+set memory_early 0.25
+set capture_late 0.25
+set_clock_latency -$memory_early [get_pins $memory_clock_pins]
+set_clock_latency $capture_late [get_pins $capture_pins]
+puts "clock plan: [llength $memory_clock_pins] memory clock pins $memory_early ns early, [llength $capture_pins] capture registers $capture_late ns late"
+
 # clock tree: leaves of at most eight sinks (the library's fanout limit), no
 # sg13g2_buf_16, skew and slew bounds from the tool settings
 set tree_options {}
@@ -94,62 +168,6 @@ foreach inst [$block getInsts] {
     set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name clkbuf_small_$name -net_name clknet_small_$name
     puts "small clock [$net getName]: $sinks sinks, buffer added"
-  }
-}
-
-# memory clock pins one tree stage earlier than the builder balanced them: the
-# read paths to the capture flops and the hold of the memory inputs both gain.
-# From each memory clock pin, climb while a net feeds only memory clock pins or
-# a single load (the memories' own leaf buffer, or a bank gate and its buffer);
-# the cell on top of that branch then takes its clock from one stage higher.
-proc memory_clock_pin {iterm} {
-  return [expr {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
-}
-proc branch_top {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    set loads {}
-    foreach load [$net getITerms] { if {![$load isOutputSignal]} { lappend loads $load } }
-    set private 1
-    if {[llength $loads] > 1} {
-      foreach load $loads { if {![memory_clock_pin $load]} { set private 0 } }
-    }
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {!$private} { return $iterm }
-    if {[string match sg13g2_buf_* $master]} {
-      set iterm [$driver findITerm A]
-    } elseif {$master eq "sg13g2_slgcp_1"} {
-      set iterm [$driver findITerm CLK]
-    } else {
-      return $iterm
-    }
-  }
-}
-proc fanout {net} {
-  set count 0
-  foreach load [$net getITerms] { if {![$load isOutputSignal]} { incr count } }
-  return $count
-}
-set advanced {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
-  foreach pin {A_CLK B_CLK} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-    set top [branch_top $iterm]
-    set top_name "[[$top getInst] getName]/[[$top getMTerm] getName]"
-    if {$top_name in $advanced} { continue }
-    set driver [[[$top getNet] getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      error "$top_name, above [$inst getName]/$pin, is not driven by a tree buffer"
-    }
-    set upper [[$driver findITerm A] getNet]
-    if {[fanout $upper] >= 8} { error "$top_name: [$upper getName] already drives eight pins" }
-    $top disconnect
-    $top connect $upper
-    lappend advanced $top_name
-    puts "memory clock [$inst getName]/$pin: $top_name moved to [$upper getName]"
   }
 }
 

@@ -17,10 +17,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # extracted timing at both corners
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$::env(DESIGN_NAME).spef
-read_spef -corner slow $final/$::env(DESIGN_NAME).spef
-read_spef -corner fast $final/$::env(DESIGN_NAME).spef
+read_extracted $final/$::env(DESIGN_NAME).spef {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_corners final

@@ -9,6 +9,8 @@ if {[regexp -line {^\[WARNING .*$} $sdc_messages warning]} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+scaled_wire_rc {}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(REPORTS_DIR)

@@ -44,7 +44,7 @@ proc spare_sites {block aim centers} {
   }
 
   # cells that global placement left over a macro or its halo are counted where legalization
-  # will put them, past the nearest edge that is clear of other macros
+  # will put them, past the nearest edge inside the core that is clear of other macros
   proc ::spare_inside {x y macros} {
     foreach box $macros {
       lassign $box left bottom right top
@@ -61,6 +61,7 @@ proc spare_sites {block aim centers} {
         [list [expr {$top - $y}] $x [expr {$top + 1}]]]]
       foreach move $moves {
         lassign $move distance new_x new_y
+        if {$new_x < $x0 || $new_x > $x1 || $new_y < $y0 || $new_y > $y1} continue
         if {![llength [spare_inside $new_x $new_y $macros]]} { set x $new_x; set y $new_y; break }
       }
     }

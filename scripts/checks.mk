@@ -4,6 +4,7 @@ CHECK_DEF ?= build/flow/final/roe.def
 CHECK_NETLIST ?= build/flow/final/roe.v
 CHECK_GDS ?= build/flow/final/roe.gds
 CHECK_CONFIG ?= signoff/roe.toml
+CHECK_FUNC_SDC ?= constraints/roe_func.sdc
 CHECK_SPEF ?= $(dir $(CHECK_DEF))roe.spef
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -119,7 +120,7 @@ CHECK_SRAM_CORNER_fast = fast_1p32V_m55C
 
 define check_clock_report
 	@mkdir -p $(CHECK_DIR)/clock
-	DEF=$(1) SPEF=$(CHECK_SPEF) MODE=$(2) CORNER=$(3) SDC=constraints/roe_$(2).sdc \
+	DEF=$(1) SPEF=$(CHECK_SPEF) MODE=$(2) CORNER=$(3) SDC=$(if $(filter func,$(2)),$(CHECK_FUNC_SDC),constraints/roe_$(2).sdc) \
 	  TECH_LEF=$(CHECK_PLATFORM)/lef/sg13g2_tech.lef CELL_LEF=$(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  MACRO_LEFS="$(foreach memory,$(CHECK_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef)" \
 	  LIBS="$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CHECK_CORNER_$(3)).lib \
