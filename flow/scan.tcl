@@ -49,7 +49,8 @@ proc scan_order {insts} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# chain tail off synchronizer first stages
+# chain tail off synchronizer first stages; the pclk part of chain 7 ends
+# the same way at its lockup latch
 proc scan_tail {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
     if {![string match *first_stage* [[lindex $chain $index] getName]]} break
@@ -73,7 +74,7 @@ proc scan_stitch_chains {} {
       lappend core $inst
     }
   }
-  set apb [scan_order $apb]
+  set apb [scan_tail [scan_order $apb]]
   set core [scan_order $core]
   set total [expr {[llength $apb] + [llength $core]}]
   puts "scan: [llength $apb] pclk and [llength $core] clk flops"
