@@ -14,5 +14,9 @@ PROVE = eqcheck --config
 # latencies set on clock pins built as skew
 PLACE_ROUTE_CTS_ARGS = -max_skew 0.2 -max_slew 0.22 -latency_as_skew
 
+# hold repair in the output-pin revision: only ends that miss the margin, not
+# those that the router's own repair would pad for coupling
+PLACE_ROUTE_HOLD_ARGS = -hold_missed_only
+
 include tools/equiv.mk
 include tools/sim.mk
