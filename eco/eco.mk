@@ -9,11 +9,11 @@ $(ECO_DIR)/start.def: $(FLOW_DIR)/final/$(FLOW_DESIGN).def
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_DIR)/eco.sha256: flow-force $(FLOW_DIR)/final.odb $(ECO_SDC) eco/pins.tcl flow/report.tcl
+$(ECO_DIR)/eco.sha256: flow-force $(FLOW_DIR)/final.odb $(ECO_SDC) eco/pins.tcl flow/report.tcl flow/parasitics.tcl
 	$(flow_stamp)
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.sha256 $(ECO_DIR)/start.def
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) BASE_DIR=$(FLOW_DIR) SDC_FILE=$(ECO_SDC) RESULTS_DIR=$(ECO_DIR) \
-	  REPORTS_DIR=$(ECO_DIR)/reports $(PLACE_ROUTE) eco/pins.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  REPORTS_DIR=$(ECO_DIR)/reports HOLD_EXTRA_ARGS="$(PLACE_ROUTE_HOLD_ARGS)" $(PLACE_ROUTE) eco/pins.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/eco.log; false)
 $(ECO_DIR)/final/$(FLOW_DESIGN).def $(ECO_DIR)/final/$(FLOW_DESIGN).v $(ECO_DIR)/final/$(FLOW_DESIGN).spef: \
   $(ECO_DIR)/final.odb ;

@@ -25,7 +25,7 @@ $(MECO_DIR)/synth/$(FLOW_DESIGN).v: $(MECO_DIR)/synth.sha256
 	$(SYNTHESIZE) $(@D) $(FLOW_SDC) $(MECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 
 # the change made with spare cells on the routed base
-$(MECO_DIR)/meco.sha256: flow-force $(FLOW_DIR)/final.odb $(FLOW_SDC) eco/metal_fix.tcl flow/report.tcl
+$(MECO_DIR)/meco.sha256: flow-force $(FLOW_DIR)/final.odb $(FLOW_SDC) eco/metal_fix.tcl flow/report.tcl flow/parasitics.tcl
 	$(flow_stamp)
 $(MECO_DIR)/final.odb: $(MECO_DIR)/meco.sha256 $(MECO_DIR)/synth/$(FLOW_DESIGN).v
 	@mkdir -p $(MECO_DIR)/reports

@@ -3,6 +3,8 @@ foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(BASE_DIR)/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/../flow/parasitics.tcl
+scaled_wire_rc {slow fast}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -267,7 +269,7 @@ hook $second_stage D $stopped_first
 output $second_stage $stopped_sync
 
 # STATUS bit 6: DONE's qualified read term AND the synchronized bit, into prdata[6]; the term is the
-# partner of the synchronized DONE in the gate that feeds prdata[1]
+# partner, or the two partners, of the synchronized DONE in the gate that leads to prdata[1]
 set bit1_data [pin_net [register u_regs.prdata\[1\]] D]
 proc feeds {net target depth} {
   if {$net eq $target} { return 1 }
@@ -281,22 +283,43 @@ proc feeds {net target depth} {
   return 0
 }
 set done_net [pin_net $sync_flop Q]
-set status_read ""
+set status_terms {}
 foreach iterm [$done_net getITerms] {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
-  set pairs {A1 A2 A2 A1 B1 B2 B2 B1 A B B A}
-  if {![regexp {^sg13g2_(a22oi|a21oi|and2|nand2)_\d+$} [[$inst getMaster] getName]] || ![dict exists $pairs $pin]} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(a22oi|a21oi|and2|nand2)_\d+$} $master]} {
+    set pairs {A1 A2 A2 A1 B1 B2 B2 B1 A B B A}
+    if {![dict exists $pairs $pin]} continue
+    set partners [list [dict get $pairs $pin]]
+  } elseif {[regexp {^sg13g2_(and3|nand3)_\d+$} $master] && $pin in {A B C}} {
+    set partners [lsearch -all -inline -not {A B C} $pin]
+  } else {
+    continue
+  }
   set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? [$term getNet] : [continue]} }] 0]
-  if {![feeds $output $bit1_data 2]} continue
-  set status_read [pin_net $inst [dict get $pairs $pin]]
+  if {![feeds $output $bit1_data 5]} continue
+  set status_terms [lmap partner $partners { pin_net $inst $partner }]
 }
-if {$status_read eq ""} { error "metal fix: no read term of DONE into prdata\[1\]" }
-puts "metal fix: status read term [$status_read getName]"
+if {![llength $status_terms]} { error "metal fix: no read term of DONE into prdata\[1\]" }
+puts "metal fix: status read term [lmap net $status_terms { $net getName }]"
 
 set read_flop [register u_regs.prdata\[6\]]
 set old_data [pin_net $read_flop D]
 set done_read [new_net u_regs.eco_done_read]
+# a two-part term is ANDed by the group's mux2, with the second part on both
+# its select and A0
+if {[llength $status_terms] == 1} {
+  set status_read [lindex $status_terms 0]
+} else {
+  set status_read [new_net u_regs.eco_status_read]
+  set cell [spare $regs_group mux2]
+  set select [with_room [lindex $status_terms 1] $here 2]
+  hook $cell A1 [with_room [lindex $status_terms 0] $here]
+  hook $cell A0 $select
+  hook $cell S $select
+  output $cell $status_read
+}
 set cell [spare $regs_group and2]
 hook $cell A [with_room $status_read $here]
 hook $cell B [with_room $done_net $here]
@@ -418,8 +441,7 @@ write_def $final/$::env(DESIGN_NAME).def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/$::env(DESIGN_NAME).v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$::env(DESIGN_NAME).spef
-read_spef -corner slow $final/$::env(DESIGN_NAME).spef
-read_spef -corner fast $final/$::env(DESIGN_NAME).spef
+read_extracted $final/$::env(DESIGN_NAME).spef {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_corners final

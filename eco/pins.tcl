@@ -3,6 +3,8 @@ foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(BASE_DIR)/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/../flow/parasitics.tcl
+scaled_wire_rc {slow fast}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(REPORTS_DIR)
@@ -114,8 +116,10 @@ proc route_changes {stage} {
 proc extracted_slacks {stage} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RESULTS_DIR)/$stage.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/$stage.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/$stage.spef
+  read_extracted $::env(RESULTS_DIR)/$stage.spef {slow fast}
+  # the constraints are read again on each extraction because the port delays
+  # count from the mean clock arrival, which is measured as they are read
+  read_sdc $::env(SDC_FILE)
   return [report_corners $stage]
 }
 
@@ -225,7 +229,8 @@ route_changes pins
 
 # repair rounds on extracted routes
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+set hold_options {}
+if {[info exists ::env(HOLD_EXTRA_ARGS)]} { set hold_options $::env(HOLD_EXTRA_ARGS) }
 set rounds 0
 while {1} {
   set missed 0
@@ -241,7 +246,11 @@ while {1} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
-  repair_timing -hold -hold_margin 0.05 -skip_last_gasp
+  # the hold repair also pads base paths that meet the margin, so it runs only
+  # when an end misses it, with the tool settings that keep it to those ends
+  if {[worst_slack -min] < 0.05} {
+    repair_timing -hold -hold_margin 0.05 -skip_last_gasp {*}$hold_options
+  }
   place_only [changed_cells $cells_before]
   puts "repair round $rounds: [llength [changed_cells $cells_before]] cells added or changed, [destroy_changed_wires $before] nets to route again"
   route_changes round$rounds
@@ -270,7 +279,6 @@ write_def $final/$::env(DESIGN_NAME).def
 write_verilog -remove_cells $fillers $final/$::env(DESIGN_NAME).v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$::env(DESIGN_NAME).spef
-read_spef -corner slow $final/$::env(DESIGN_NAME).spef
-read_spef -corner fast $final/$::env(DESIGN_NAME).spef
+read_extracted $final/$::env(DESIGN_NAME).spef {slow fast}
 read_sdc $::env(SDC_FILE)
 report_corners final
