@@ -14,6 +14,9 @@ PROVE = eqcheck --config
 # latencies set on clock pins built as skew
 PLACE_ROUTE_CTS_ARGS = -max_skew 0.2 -max_slew 0.22 -latency_as_skew
 
+# timer settings of the timing-model step
+PLACE_ROUTE_MODEL_HOOK = tools/model_timer.tcl
+
 # hold repair in the output-pin revision: only ends that miss the margin, not
 # those that the router's own repair would pad for coupling
 PLACE_ROUTE_HOLD_ARGS = -hold_missed_only
