@@ -20,7 +20,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 PLATFORM_LEF := $(FLOW_PLATFORM)/lef
 SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
-.PHONY: constraints-check constraints-check-fails own-checks-160 layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails floorplan-check-spares-fails signoff docs-check clean
+.PHONY: $(SIGNOFF_RUNS) constraints-check constraints-check-fails own-checks-160 layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails floorplan-check-spares-fails signoff docs-check clean
 
 # landing checks
 CI_STEPS := docs-check constraints-check constraints-check-fails bench-signoff place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails
@@ -29,21 +29,31 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
-# full sign-off, both grades of the base and the two revisions, each followed
-# by its own checks; releases add SIGNOFF_FLAGS=--release
+# full sign-off, both grades of the base and the two revisions side by side,
+# each followed by its own checks; releases add SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS := signoff-base signoff-160 signoff-eco signoff-meco
 signoff: final eco meco views views-160 eco-views meco-views
+	$(MAKE) -j$(words $(SIGNOFF_RUNS)) $(SIGNOFF_RUNS)
+
+signoff-base:
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) own-checks spare-reach
 	$(MAKE) model-check sdc-compare
+
+signoff-160:
 	$(SIGNOFF) run signoff/$(TOP)_160.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_160
 	$(MAKE) own-checks-160
 	$(MAKE) model-check sdc-compare MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_160 MODEL_CHECK_SDC=$(FLOW_SDC) \
-	  MODEL_CHECK_NAME=$(TOP)_160 MODEL_CHECK_OUT=build/checks_160/model_check
+	  MODEL_CHECK_DESIGN=$(TOP)_160 MODEL_CHECK_OUT=build/checks_160/model_check
+
+signoff-eco:
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco
 	$(MAKE) eco-own-checks
 	$(MAKE) model-check sdc-compare MODEL_CHECK_VIEWS=$(ECO_DIR)/views MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_eco \
 	  MODEL_CHECK_SDC=$(ECO_SDC) MODEL_CHECK_OUT=build/checks_eco/model_check
+
+signoff-meco:
 	$(SIGNOFF) run signoff/$(TOP)_meco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_meco
 	$(MAKE) meco-own-checks
 	$(MAKE) model-check sdc-compare MODEL_CHECK_VIEWS=$(MECO_DIR)/views MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_meco \

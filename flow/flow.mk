@@ -206,9 +206,9 @@ $(VIEWS_GRADE_LOGS)/sdc_check_fails.log: $(VIEWS_SDC) $(addprefix $(VIEWS_DIR)/$
 	mv $@.new $@
 
 $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_SOURCE)/final.odb $(call views_spef,%) \
-  $(VIEWS_DIR)/$(VIEWS_NAME).sdc flow/views.tcl
+  $(VIEWS_DIR)/$(VIEWS_NAME).sdc flow/views.tcl $(PLACE_ROUTE_MODEL_HOOK)
 	@mkdir -p $(VIEWS_GRADE_LOGS)
-	$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* LIB_FILES="$(call views_libs,$*)" \
+	$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* LIB_FILES="$(call views_libs,$*)" VIEWS_HOOK=$(PLACE_ROUTE_MODEL_HOOK) \
 	  $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_GRADE_LOGS)/model_$*.log 2>&1 || (tail -20 $(VIEWS_GRADE_LOGS)/model_$*.log; false)
 
 $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.v .gds): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/final/%

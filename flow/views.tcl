@@ -182,6 +182,8 @@ switch $::env(VIEWS_STEP) {
     read_db $source/final.odb
     read_spef $views/corners/${design}_$::env(VIEWS_CORNER).spef
     report_parasitic_annotation
+    # timer settings that keep the models to the Liberty tables
+    if {[info exists ::env(VIEWS_HOOK)] && $::env(VIEWS_HOOK) ne ""} { source $::env(VIEWS_HOOK) }
     set ::clock_tree_built 1
     read_sdc $views/$grade.sdc
     set corner $::env(VIEWS_CORNER)

@@ -11,18 +11,32 @@ ifndef PLACE_ROUTE
 include tools/tools.mk
 endif
 
+# the sign-off's timer on both sides: OpenROAD reads the layout, OpenSTA the
+# model (OpenROAD's read_verilog wants a technology); the layout tool's timer
+# takes inputs of a gate that carry one signal as switching together and puts
+# the hold slack from the inputs up to 44 ps below the sign-off's (tools/README.rst)
+MODEL_CHECK_LAYOUT_TIMER ?= openroad -no_splash -no_init -threads 4 -exit
+MODEL_CHECK_MODEL_TIMER ?= sta -no_splash -exit
+
 .PHONY: model-check model-check-fails sdc-compare
 
-# one corner: $(1) corner, $(2) model, $(3) folder, $(4) corner of the layout
+# one corner: $(1) corner, $(2) model, $(3) folder, $(4) corner of the layout.
+# OpenSTA adds an input driver's delay to the port's wires, not to the port, so
+# the port's own arrival is read with no driver: the layout with the SDC's
+# drivers gives the port slews (drivers_*.tsv), and both sides are timed from
+# the ports with those slews as ramps
 define model_check_corner
 	@mkdir -p $(3)
 	MODEL_CHECK_SIDE=layout MODEL_CHECK_CORNER=$(4) MODEL_CHECK_SIGNOFF=$(MODEL_CHECK_SIGNOFF) \
-	  MODEL_CHECK_SDC=$(MODEL_CHECK_SDC) MODEL_CHECK_ROWS=$(3)/layout_$(1).tsv \
-	  $(PLACE_ROUTE) scripts/model_check.tcl > $(3)/layout_$(1).log 2>&1 || { tail -5 $(3)/layout_$(1).log; false; }
+	  MODEL_CHECK_SDC=$(MODEL_CHECK_SDC) MODEL_CHECK_ROWS=$(3)/drivers_$(1).tsv \
+	  $(MODEL_CHECK_LAYOUT_TIMER) scripts/model_check.tcl > $(3)/drivers_$(1).log 2>&1 || { tail -5 $(3)/drivers_$(1).log; false; }
+	MODEL_CHECK_SIDE=layout MODEL_CHECK_DRIVE=ramp MODEL_CHECK_CORNER=$(4) MODEL_CHECK_SIGNOFF=$(MODEL_CHECK_SIGNOFF) \
+	  MODEL_CHECK_SDC=$(MODEL_CHECK_SDC) MODEL_CHECK_SLEWS=$(3)/drivers_$(1).tsv MODEL_CHECK_ROWS=$(3)/layout_$(1).tsv \
+	  $(MODEL_CHECK_LAYOUT_TIMER) scripts/model_check.tcl > $(3)/layout_$(1).log 2>&1 || { tail -5 $(3)/layout_$(1).log; false; }
 	MODEL_CHECK_SIDE=model MODEL_CHECK_CORNER=$(4) MODEL_CHECK_SIGNOFF=$(MODEL_CHECK_SIGNOFF) \
-	  MODEL_CHECK_SDC=$(MODEL_CHECK_SDC) MODEL_CHECK_MODEL=$(2) MODEL_CHECK_SLEWS=$(3)/layout_$(1).tsv \
+	  MODEL_CHECK_SDC=$(MODEL_CHECK_SDC) MODEL_CHECK_MODEL=$(2) MODEL_CHECK_SLEWS=$(3)/drivers_$(1).tsv \
 	  MODEL_CHECK_ROWS=$(3)/model_$(1).tsv \
-	  $(PLACE_ROUTE) scripts/model_check.tcl > $(3)/model_$(1).log 2>&1 || { tail -5 $(3)/model_$(1).log; false; }
+	  $(MODEL_CHECK_MODEL_TIMER) scripts/model_check.tcl > $(3)/model_$(1).log 2>&1 || { tail -5 $(3)/model_$(1).log; false; }
 endef
 
 model-check-corner-%:

@@ -179,8 +179,7 @@ foreach port [all_inputs] {
         if {[$end target_clk] eq "NULL"} continue
         note_port_delay $end $capture
         set clock [get_name [$end target_clk]]
-        set points [$end points]
-        set data [expr {[[$end path] arrival] - [[lindex $points 0] arrival]}]
+        set data [expr {[[$end path] arrival] - [[[$end path] start_path] arrival]}]
         set clock_path [$end target_clk_path]
         set latency 0.0
         if {$clock_path ne "NULL"} { set latency [expr {[$clock_path arrival] - [[$clock_path start_path] arrival]}] }
@@ -208,7 +207,9 @@ foreach port [all_outputs] {
     foreach {limit figure launch} {max out_max late min out_min early} {
       foreach end [find_timing_paths -${edge}_to $port -path_delay $limit -group_path_count 1] {
         note_port_delay $end [expr {$launch eq "late" ? "early" : "late"}]
-        set clock [get_name [$end startpoint_clock]]
+        set start_clock [get_property $end startpoint_clock]
+        if {$start_clock in {NULL ""}} continue
+        set clock [get_name $start_clock]
         if {$clock eq ""} continue
         if {$side eq "model"} {
           set delay 0.0
@@ -218,7 +219,7 @@ foreach port [all_outputs] {
           fail "no $launch arrival at the port of $clock"
         }
         if {![regexp {[v^]m(?:in|ax) \S+ ([v^])} [[$end path] tag] -> mark]} { fail "no launch edge for $name" }
-        set opened [[$end startpoint_clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+        set opened [$start_clock time [expr {$mark eq "^" ? "rise" : "fall"}]]
         set value [expr {[[$end path] arrival] - $opened - $delay}]
         puts $rows [join [list row $name $figure $clock $edge [ns $value] [get_full_name [get_property $end startpoint]]] \t]
       }
