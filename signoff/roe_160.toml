@@ -44,7 +44,7 @@ committed = "views/roe/roe_160.sdc"
 built = "build/flow/views/roe_160.sdc"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=6.25"
 
 [decks]
 extra_rules = false
