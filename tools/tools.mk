@@ -10,9 +10,8 @@ SIMULATE = poppy sim
 # equivalence
 PROVE = eqcheck --config
 
-# clock tree skew bound, register clock-pin slew aim (slow corner), and the
-# latencies set on clock pins built as skew
-PLACE_ROUTE_CTS_ARGS = -max_skew 0.2 -max_slew 0.22 -latency_as_skew
+# clock tree skew bound and register clock-pin slew aim (slow corner)
+PLACE_ROUTE_CTS_ARGS = -max_skew 0.2 -max_slew 0.22
 
 # timer settings of the timing-model step
 PLACE_ROUTE_MODEL_HOOK = tools/model_timer.tcl
