@@ -44,7 +44,7 @@ signoff-base:
 signoff-160:
 	$(SIGNOFF) run signoff/$(TOP)_160.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_160
 	$(MAKE) own-checks-160
-	$(MAKE) model-check sdc-compare MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_160 MODEL_CHECK_SDC=$(FLOW_SDC) \
+	$(MAKE) model-check sdc-compare MODEL_CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_160 MODEL_CHECK_SDC=$(FAST_SDC) \
 	  MODEL_CHECK_DESIGN=$(TOP)_160 MODEL_CHECK_OUT=build/checks_160/model_check
 
 signoff-eco:
@@ -62,7 +62,7 @@ signoff-meco:
 # the 160 MHz grade's own checks on the base layout; its clock network bound
 # is the 137.5 MHz grade's 6.0 mW at the same energy per cycle
 own-checks-160:
-	$(MAKE) own-checks CHECK_DIR=build/checks_160 CHECK_CONFIG=signoff/$(TOP)_160.toml CHECK_FUNC_SDC=$(FLOW_SDC) \
+	$(MAKE) own-checks CHECK_DIR=build/checks_160 CHECK_CONFIG=signoff/$(TOP)_160.toml CHECK_FUNC_SDC=$(FAST_SDC) \
 	  CHECK_CLOCK_POWER_MW=6.98
 
 # committed hand-off views

@@ -1,10 +1,10 @@
 FLOW_DIR ?= build/flow
 FLOW_DESIGN ?= roe
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# the layout closes at the 160 MHz grade; the 137.5 MHz grade's constraints
-# serve its sign-off, the revisions and the hand-off views
-FLOW_SDC ?= constraints/roe_160_func.sdc
+# the layout closes at 137.5 MHz, and the 160 MHz grade is signed off on it
+FLOW_SDC ?= constraints/roe_func.sdc
 GRADE_SDC ?= constraints/roe_func.sdc
+FAST_SDC ?= constraints/roe_160_func.sdc
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_MEMORIES ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -153,7 +153,7 @@ views: $(VIEWS_GRADE_LOGS)/check.log $(VIEWS_GRADE_LOGS)/sdc_check.log $(VIEWS_G
 
 # the 160 MHz grade's views of the same layout
 views-160:
-	$(MAKE) views VIEWS_NAME=$(FLOW_DESIGN)_160 VIEWS_SDC=$(FLOW_SDC) VIEWS_TARGET=views-160
+	$(MAKE) views VIEWS_NAME=$(FLOW_DESIGN)_160 VIEWS_SDC=$(FAST_SDC) VIEWS_TARGET=views-160
 
 $(VIEWS_GRADE_LOGS)/check.log: $(VIEWS) flow/views.tcl
 	@mkdir -p $(@D)
