@@ -84,8 +84,32 @@ proc with_room {net point {need 1} {leaf_pin ""}} {
     set gap [distance $place $point]
     if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $copy] }
   }
-  if {$best eq ""} { error "metal fix: no copy of [$net getName] has room for $need more loads" }
-  return [lindex $best 1]
+  if {$best ne ""} { return [lindex $best 1] }
+
+  # every copy is at the fanout limit: a spare buffer takes over one load of the
+  # nearest data copy and drives the new loads too
+  if {$leaf_pin ne "" || ![llength $::split_buffers]} {
+    error "metal fix: no copy of [$net getName] has room for $need more loads"
+  }
+  set nearest ""
+  foreach copy [copies $root] {
+    set driver [$copy getFirstOutput]
+    set place [expr {$driver eq "NULL" ? $point : [center [$driver getInst]]}]
+    set gap [distance $place $point]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $copy] }
+  }
+  set copy [lindex $nearest 1]
+  set moved ""
+  foreach load [$copy getITerms] { if {![$load isOutputSignal]} { set moved $load } }
+  set buffer [spare {*}[lindex $::split_buffers 0]]
+  set ::split_buffers [lrange $::split_buffers 1 end]
+  set branch [new_net u_eco_split_[llength $::spares_used]]
+  $moved disconnect
+  $moved connect $branch
+  hook $buffer A $copy
+  output $buffer $branch
+  puts "metal fix: [$buffer getName] takes [[$moved getInst] getName]/[[$moved getMTerm] getName] off [$copy getName]"
+  return $branch
 }
 
 # a spare group's cells by role, nearest a point, skipping used groups
@@ -148,11 +172,13 @@ proc net_pins {} {
 }
 set before [net_pins]
 set spares_used {}
+set split_buffers {}
 
 # walker side
 set walker_point [center [register u_walker.issue_state\[0\]]]
 set near_group [spare_group_near $walker_point]
 set far_group [spare_group_near $walker_point]
+set split_buffers [list [list $near_group buf] [list $far_group buf]]
 set stopped_flop [spare $near_group flop0]
 set here [center $stopped_flop]
 
