@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/roe_func.sdc"
+      "constraints/roe_160_func.sdc"
     ]
   },
   "goal": {

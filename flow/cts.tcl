@@ -99,6 +99,99 @@ foreach inst [$block getInsts] {
   }
 }
 
+# memory clock branches start near the top of their tree: the memory reads
+# are the block's longest paths, and a balanced tree clocks the memories after
+# the registers that capture their reads, since their branches pass the unit
+# gates and drive the macro pins. Each buffer that drives only memory clock
+# pins, or each clock gate of a single memory, takes its clock from up to the
+# memory's number of stages higher, where a net has room, but never straight
+# from a clock gate's output; buffers left without loads are removed. The ROB
+# memories go as high as their unit gate allows, the segment table's banks,
+# whose inputs have less time to spare, two stages.
+set memory_hoist {RM_IHPSG13_2P_256x32_c2_bm_bist 8 RM_IHPSG13_1P_256x64_c2_bm_bist 2}
+proc is_memory_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] && [[$iterm getMTerm] getName] in {A_CLK B_CLK}}]
+}
+proc net_loads {net} {
+  set loads {}
+  foreach load [$net getITerms] { if {![$load isOutputSignal]} { lappend loads $load } }
+  return $loads
+}
+proc driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [$inst findITerm A] }
+  return ""
+}
+set hoisted 0
+set memory_tops {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set private 1
+    foreach load [net_loads $net] { if {![is_memory_pin $load]} { set private 0 } }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$private && [string match sg13g2_buf_* $master]} {
+      # a memory leaf buffer, or the buffer behind a single memory's gate
+      set top [$driver findITerm A]
+      set above [[[$top getNet] getFirstOutput] getInst]
+      if {[[$above getMaster] getName] eq "sg13g2_slgcp_1" && [llength [net_loads [$top getNet]]] == 1} {
+        set top [$above findITerm CLK]
+      }
+    } else {
+      continue
+    }
+    set key "[[$top getInst] getName]/[[$top getMTerm] getName]"
+    if {[dict exists $memory_tops $key]} continue
+    dict set memory_tops $key [list $top [dict get $memory_hoist [[$inst getMaster] getName]]]
+  }
+}
+dict for {key entry} $memory_tops {
+  lassign $entry top levels
+  set target ""
+  set net [$top getNet]
+  for {set step 0} {$step < $levels} {incr step} {
+    set input [driver_input $net]
+    if {$input eq ""} break
+    set upper [$input getNet]
+    # no loads straight on a gate's output
+    set upper_driver [[$upper getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$upper_driver getMaster] getName]]} break
+    if {[llength [net_loads $upper]] < 8} { set target $upper }
+    set net $upper
+  }
+  if {$target eq ""} continue
+  set old [$top getNet]
+  $top disconnect
+  $top connect $target
+  incr hoisted
+  puts "memory clock: $key moved from [$old getName] to [$target getName]"
+}
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || ![string match clknet* [$out getName]]} continue
+    if {![llength [net_loads $out]]} { lappend idle $inst }
+  }
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+}
+puts "memory clock: $hoisted branches moved up, $removed idle clock buffers removed"
+
 # gate and memory clock depths
 foreach inst $unit_gates {
   lassign [$inst getLocation] x y

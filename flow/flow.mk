@@ -1,8 +1,9 @@
 FLOW_DIR ?= build/flow
 FLOW_DESIGN ?= roe
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# the layout closes at 137.5 MHz, and the 160 MHz grade is signed off on it
-FLOW_SDC ?= constraints/roe_func.sdc
+# the layout closes at 160 MHz; the 137.5 MHz grade's constraints serve its
+# sign-off, the revisions and the hand-off views
+FLOW_SDC ?= constraints/roe_160_func.sdc
 GRADE_SDC ?= constraints/roe_func.sdc
 FAST_SDC ?= constraints/roe_160_func.sdc
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
