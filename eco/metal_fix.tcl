@@ -278,6 +278,7 @@ hook $stopped_flop RESET_B [with_room [pin_net $walker_flop RESET_B] $here 1 RES
 set sync_flop [register u_regs.u_done_sync.q]
 set regs_point [center $sync_flop]
 set regs_group [spare_group_near $regs_point]
+lappend split_buffers [list $regs_group buf]
 set first_stage [spare $regs_group flop0]
 set second_stage [spare $regs_group flop1]
 set here [center $first_stage]
@@ -294,57 +295,130 @@ output $first_stage $stopped_first
 hook $second_stage D $stopped_first
 output $second_stage $stopped_sync
 
-# STATUS bit 6: DONE's qualified read term AND the synchronized bit, into prdata[6]; the term is the
-# partner, or the two partners, of the synchronized DONE in the gate that leads to prdata[1]
+# STATUS bit 6: DONE's qualified read term AND the synchronized bit, into prdata[6]. The term is
+# found on the path from the synchronized DONE to prdata[1]: at each gate, the other inputs that
+# must be 1 for DONE to force the gate's output, ANDed together
 set bit1_data [pin_net [register u_regs.prdata\[1\]] D]
-proc feeds {net target depth} {
-  if {$net eq $target} { return 1 }
-  if {$depth == 0} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [feeds [$output getNet] $target [expr {$depth - 1}]]} { return 1 }
+proc cell_value {master pins} {
+  dict with pins {}
+  set all [lmap pin [lsort [dict keys $pins]] { dict get $pins $pin }]
+  switch -regexp -matchvar match -- $master {
+    {^sg13g2_a21oi_} { return [expr {!(($A1 && $A2) || $B1)}] }
+    {^sg13g2_a21o_} { return [expr {($A1 && $A2) || $B1}] }
+    {^sg13g2_a22oi_} { return [expr {!(($A1 && $A2) || ($B1 && $B2))}] }
+    {^sg13g2_a221oi_} { return [expr {!(($A1 && $A2) || ($B1 && $B2) || $C1)}] }
+    {^sg13g2_o21ai_} { return [expr {!(($A1 || $A2) && $B1)}] }
+    {^sg13g2_mux2_} { return [expr {$S ? $A1 : $A0}] }
+    {^sg13g2_inv_} { return [expr {!$A}] }
+    {^sg13g2_(buf|dlygate)} { return $A }
+    {^sg13g2_nand\d_\d+$} { return [expr {![tcl::mathfunc::min {*}$all]}] }
+    {^sg13g2_and\d_\d+$} { return [tcl::mathfunc::min {*}$all] }
+    {^sg13g2_nor\d_\d+$} { return [expr {![tcl::mathfunc::max {*}$all]}] }
+    {^sg13g2_or\d_\d+$} { return [tcl::mathfunc::max {*}$all] }
+  }
+  error "metal fix: no function for $master"
+}
+# output of a cell for every completion of the given inputs: the value, or "" where it varies
+proc forced {master inputs given} {
+  set free [lmap pin $inputs { expr {[dict exists $given $pin] ? [continue] : $pin} }]
+  set seen {}
+  for {set code 0} {$code < (1 << [llength $free])} {incr code} {
+    set pins $given
+    set bit 0
+    foreach pin $free { dict set pins $pin [expr {($code >> $bit) & 1}]; incr bit }
+    dict set seen [cell_value $master $pins] 1
+  }
+  return [expr {[dict size $seen] == 1 ? [lindex [dict keys $seen] 0] : ""}]
+}
+# the fewest other inputs, each at 1, that let the path input force the output
+proc forcing_inputs {master inputs pin value} {
+  set others [lsearch -all -inline -not -exact $inputs $pin]
+  for {set size 0} {$size <= [llength $others]} {incr size} {
+    foreach subset [subsets $others $size] {
+      set given [dict create $pin $value]
+      foreach other $subset { dict set given $other 1 }
+      set out [forced $master $inputs $given]
+      if {$out eq ""} continue
+      dict set given $pin [expr {!$value}]
+      if {[forced $master $inputs $given] eq $out} continue
+      return [list $subset $out]
     }
   }
-  return 0
+  error "metal fix: $master input $pin cannot force its output"
+}
+proc subsets {items size} {
+  if {$size == 0} { return [list {}] }
+  set result {}
+  for {set index 0} {$index <= [llength $items] - $size} {incr index} {
+    foreach rest [subsets [lrange $items [expr {$index + 1}] end] [expr {$size - 1}]] {
+      lappend result [concat [list [lindex $items $index]] $rest]
+    }
+  }
+  return $result
+}
+# the gate path from a net to a target net, as {inst pin} pairs
+proc gate_path {net target depth} {
+  if {$net eq $target} { return [list {}] }
+  if {$depth == 0} { return {} }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set rest [gate_path [$output getNet] $target [expr {$depth - 1}]]
+      if {[llength $rest]} { return [list [concat [list [list $inst [[$iterm getMTerm] getName]]] [lindex $rest 0]]] }
+    }
+  }
+  return {}
 }
 set done_net [pin_net $sync_flop Q]
+set path [lindex [gate_path $done_net $bit1_data 6] 0]
+if {![llength $path]} { error "metal fix: no gate path from DONE into prdata\[1\]" }
 set status_terms {}
-foreach iterm [$done_net getITerms] {
-  set inst [$iterm getInst]
-  set pin [[$iterm getMTerm] getName]
+set value 1
+foreach step $path {
+  lassign $step inst pin
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(a22oi|a21oi|and2|nand2)_\d+$} $master]} {
-    set pairs {A1 A2 A2 A1 B1 B2 B2 B1 A B B A}
-    if {![dict exists $pairs $pin]} continue
-    set partners [list [dict get $pairs $pin]]
-  } elseif {[regexp {^sg13g2_(and3|nand3)_\d+$} $master] && $pin in {A B C}} {
-    set partners [lsearch -all -inline -not {A B C} $pin]
-  } else {
-    continue
-  }
-  set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? [$term getNet] : [continue]} }] 0]
-  if {![feeds $output $bit1_data 5]} continue
-  set status_terms [lmap partner $partners { pin_net $inst $partner }]
+  set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getMTerm] getName] : [continue]} }]
+  lassign [forcing_inputs $master $inputs $pin $value] partners value
+  foreach partner $partners { lappend status_terms [pin_net $inst $partner] }
+  puts "metal fix: DONE passes [$inst getName] ($master) at $pin, with [llength $partners] inputs at 1"
 }
+if {$value != 1} { error "metal fix: DONE reaches prdata\[1\] inverted" }
 if {![llength $status_terms]} { error "metal fix: no read term of DONE into prdata\[1\]" }
 puts "metal fix: status read term [lmap net $status_terms { $net getName }]"
 
 set read_flop [register u_regs.prdata\[6\]]
 set old_data [pin_net $read_flop D]
 set done_read [new_net u_regs.eco_done_read]
-# a two-part term is ANDed by the group's mux2, with the second part on both
-# its select and A0
-if {[llength $status_terms] == 1} {
-  set status_read [lindex $status_terms 0]
-} else {
-  set status_read [new_net u_regs.eco_status_read]
-  set cell [spare $regs_group mux2]
-  set select [with_room [lindex $status_terms 1] $here 2]
-  hook $cell A1 [with_room [lindex $status_terms 0] $here]
-  hook $cell A0 $select
-  hook $cell S $select
-  output $cell $status_read
+# a term of several parts is ANDed by the group's mux2 (the second part on both
+# its select and A0), then by the and2 and mux2 of the next group
+set and_cells [list [list $regs_group mux2]]
+if {[llength $status_terms] > 2} {
+  set extra_group [spare_group_near $regs_point]
+  lappend and_cells [list $extra_group and2] [list $extra_group mux2]
+  lappend split_buffers [list $extra_group buf]
+}
+set status_read [lindex $status_terms 0]
+set part 0
+foreach term [lrange $status_terms 1 end] {
+  if {![llength $and_cells]} { error "metal fix: the read term of DONE has [llength $status_terms] parts" }
+  lassign [lindex $and_cells 0] group role
+  set and_cells [lrange $and_cells 1 end]
+  set cell [spare $group $role]
+  set anded [new_net u_regs.eco_status_read_[incr part]]
+  if {$role eq "mux2"} {
+    set select [with_room $term $here 2]
+    hook $cell A1 [with_room $status_read $here]
+    hook $cell A0 $select
+    hook $cell S $select
+  } else {
+    hook $cell A [with_room $status_read $here]
+    hook $cell B [with_room $term $here]
+  }
+  output $cell $anded
+  set status_read $anded
 }
 set cell [spare $regs_group and2]
 hook $cell A [with_room $status_read $here]
