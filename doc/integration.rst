@@ -21,6 +21,8 @@ File                          Base revision             Output-pin revision     
 abstract                      ``views/roe/roe.lef``     ``views/roe_eco/roe.lef``     ``views/roe_meco/roe.lef``
 timing models, one a corner   ``views/roe/roe_*.lib``   ``views/roe_eco/roe_*.lib``   ``views/roe_meco/roe_*.lib``
 plain constraints             ``views/roe/roe.sdc``     ``views/roe_eco/roe.sdc``     ``views/roe_meco/roe.sdc``
+160 MHz timing models         ``views/roe/roe_160_*``   --                            --
+160 MHz plain constraints     ``roe/roe_160.sdc``       --                            --
 netlist, parasitics and GDS   ``build/flow/views/``     ``build/eco/views/``          ``build/meco/views/``
                               (``make views``)          (``make eco-views``)          (``make meco-views``)
 ============================  ========================  ============================  ============================
@@ -235,9 +237,18 @@ Clock     Period             Use
 ========  =================  =====================================
 ``clk``   7.27 ns (137.5     core, and the memory controller's AXI
           MHz)               port, segment capture and output stream
+``clk``   6.25 ns (160 MHz)  the same, fast grade
 ``pclk``  20 ns (50 MHz)     APB, asynchronous to ``clk``
 both      40 ns (25 MHz)     scan shift, from the tester
 ========  =================  =====================================
+
+The two grades are one layout. The 137.5 MHz grade takes
+``constraints/roe_func.sdc`` and, at the top level, ``views/roe/roe.sdc`` with
+the models ``views/roe/roe_*.lib``. The 160 MHz grade takes
+``constraints/roe_160_func.sdc`` and ``views/roe/roe_160.sdc`` with
+``views/roe/roe_160_*.lib``. Both share the shift mode's constraints,
+``constraints/roe_shift.sdc``. The output-pin and metal-only revisions are
+signed off at 137.5 MHz only.
 
 The clock uncertainty is 0.22 ns for setup and 0.05 ns for hold. The block's
 own timing drives every input from an ``sg13g2_buf_4`` and loads every output
@@ -249,15 +260,16 @@ input and output delays against the port's clock. Each minimum is 0 ns, so
 an input may change at the clock edge, and the top level needs no hold time
 from an output.
 
-==========================  ========  ==============  ===============
-Ports                       Clock     Input (ns)      Output (ns)
-==========================  ========  ==============  ===============
-``axi_*``                   ``clk``   2.91            2.91
-``seg_*``                   ``clk``   3.27            --
-``out_*``                   ``clk``   2.91            2.91
-``apb_*``                   ``pclk``  10.0            10.0
-``scan_*`` (shift)          both      20.0            20.0
-==========================  ========  ==============  ===============
+==========================  ========  ==================  ==================
+Ports                       Clock     Input (ns),         Output (ns),
+                                      137.5 / 160 MHz     137.5 / 160 MHz
+==========================  ========  ==================  ==================
+``axi_*``                   ``clk``   2.91 / 2.50         2.91 / 2.50
+``seg_*``                   ``clk``   3.28 / 2.82         --
+``out_*``                   ``clk``   2.91 / 2.50         2.91 / 2.50
+``apb_*``                   ``pclk``  10.0                10.0
+``scan_*`` (shift)          both      20.0                20.0
+==========================  ========  ==================  ==================
 
 The block's SDC counts these budgets from the mean arrival of the clock at the
 block's registers, not from the clock pin, and the hand-off SDC names the
@@ -265,7 +277,7 @@ register that stands for that mean. They hold at the top level when the
 registers that talk to the block are clocked about as late as the block's
 own, and the models give that latency. Inside the block, the paths from
 ``rst_n``, ``presetn`` and ``scan_in`` and those to ``scan_out`` are bounded
-to 3.6 ns in the functional mode.
+to half the period in the functional mode (3.63 and 3.12 ns).
 
 Resets
 ------

@@ -307,6 +307,14 @@ Clock     Port      Period               Domain
 ``pclk``  ``pclk``  20 ns (50 MHz)       ``roe_regs``, asynchronous to clk
 ========  ========  ===================  ==================================
 
+A faster speed grade runs ``clk`` at 6.25 ns (160 MHz) on the same layout.
+Every core budget is the same share of the period at both grades (see
+*Budgets*); ``pclk``, the APB budgets and the shift mode are unchanged. The
+functional constraints of both grades and of the output-pin revision are
+written from one template (``constraints/roe_func.sdc.in``) by
+``scripts/grade_sdc.py``, which rounds external budgets up and the block's own
+bounds down to 10 ps.
+
 In the shift mode both clocks run at 40 ns (25 MHz) from the tester.
 
 ==========  ==========  ====================================
@@ -431,18 +439,26 @@ against the near, ungated ones takes chains of delay buffers, and the wider
 bound saves about 0.85 mW of them in the placed-tree estimate (trials C6 and
 C5). Hold is repaired after the tree.
 
-Memory clock pins. The SRAM reads bind setup: the segment table's read into
-its bank registers had the least setup slack of release 1.0, where the bank
-SRAMs' clock came 0.16 ns after those registers'. The SRAM inputs also need
-0.37 ns of hold at the fast corner, and their address and data have about
-5 ns of setup to spare. Both the reads and the input hold gain when a memory
-is clocked before its registers. So, after the tree is built, the top cell of
-each memory's private branch (the leaf buffer that drives only memory clock
-pins, or the one in front of a segment-table bank gate) takes its clock from
-one stage higher, which adds a single load to that net. At the slow corner
-the ROB SRAMs are then clocked 0.22 ns before the mean of the ROB's registers
-and the segment-table SRAMs 0.20 ns before theirs, against 0.01 ns before and
-0.16 ns after in release 1.0 (own clock report on the layouts of L3 and L1).
+Memory clock pins. The SRAM reads bind setup at 160 MHz (see *Budgets*), and a
+tree balanced by the builder clocks the memories after the registers that
+capture their reads, since the memory branches pass the unit gates and drive
+the macro pins' load (0.27 ns after the ROB's read-data registers in trial T10
+of release 1.3). After the tree is built, each buffer that drives only memory
+clock pins, and each segment-table bank's clock gate, therefore takes its
+clock from higher in the tree, on the nearest net above that has room for one
+more load but never straight from a clock gate's output. The ROB's memory
+leaves hang on the net below the ROB's unit gate root buffer, and the bank
+gates two stages higher than the builder put them; the buffers left without
+loads are removed. At the slow corner the ROB SRAMs are then clocked 0.47 to
+0.77 ns before their read-data registers (1.57 to 1.87 ns against 2.23 to
+2.38 ns) and the banks 0.27 to 0.35 ns before their value registers (trial
+T15). The banks go no higher because their address and enable inputs, whose
+setup the early clock shortens, have less time to spare than the ROB's.
+Release 1.1 and 1.2 moved each memory branch one stage up, which with the
+160 MHz netlist found a net already at the fanout limit and stopped the flow
+(T4). A plan of pin latencies that the builder builds as skew met 160 MHz too
+(T7), but delayed the whole tree by 0.46 ns and added 166 buffers, 1.4 mW of
+clock power.
 
 Latency. The mean clock arrival at the registers is 2.53, 1.55 and 0.99 ns at
 the slow, typical and fast corners, against 2.00, 1.28 and 0.87 ns in
@@ -575,26 +591,59 @@ review or a failing test.
 Budgets
 -------
 
-==============================  =========  ===================================
-Item                            Budget     Derivation
-==============================  =========  ===================================
-SRAM read to capture flop       7.27 ns    5.6 ns derated clock-to-output,
-                                           0.22 ns uncertainty and the flop's
-                                           setup leave about 1.3 ns of wire
-``out_ready`` to farthest       2.6 ns     7.27 - 4.00 - 0.22, less the gate's
-clock-gate enable                          setup and its early clock
-Output register to ``out_*``    3.0 ns     7.27 - 4.00 - 0.22
-Memory round trip at full rate  250        ``16 IDS - 6`` at 16 IDs (Credit),
-                                cycles     11 cycles over the planned
-                                           ``15 IDS - 1``
-Idle standard-cell power        15%        a readout gate at the top of each
-                                                                       unit's branch
-                                of load
-Flops behind clock gates        95%        only synchronizers, reset
-                                           synchronizers and a few control
-                                           flops run free
-Static IR drop                  3%         per rail, one level
-==============================  =========  ===================================
+==============================  =========  =========  ==================================
+Item                            137.5 MHz  160 MHz    Derivation
+==============================  =========  =========  ==================================
+Core period                     7.27 ns    6.25 ns    the grade
+AXI AR and R ports              2.91 ns    2.50 ns    40% of the period each way
+Segment capture inputs          3.28 ns    2.82 ns    45% of the period
+Output stream, base revision    2.91 ns    2.50 ns    40% of the period each way
+Output stream, output-pin rev.  4.00 ns    --         55% of the period each way
+Reset and scan port bounds      3.63 ns    3.12 ns    half the period
+Crossing bounds                 7.27 ns    6.25 ns    one core period
+SRAM read to capture register   1.16 ns    0.14 ns    see below
+``out_ready`` to farthest       2.5 ns     1.9 ns     period - 40% - 0.22, less the
+clock-gate enable                                     gate's setup (0.25 ns) and its
+                                                      early clock (1.4 ns)
+Output register to ``out_*``    4.1 ns     3.5 ns     period - 40% - 0.22
+Memory round trip at full rate  250        250        ``16 IDS - 6`` at 16 IDs (Credit),
+                                cycles     cycles     11 cycles over the planned
+                                                      ``15 IDS - 1``
+Idle standard-cell power        15%        15%        a readout gate at the top of each
+                                of load    of load    unit's branch
+Flops behind clock gates        95%        95%        only synchronizers, reset
+                                                      synchronizers and a few control
+                                                      flops run free
+Static IR drop                  3%         3%         per rail, one level
+Full-load power                 73.5 mW    85.5 mW    the same energy per output word
+==============================  =========  =========  ==================================
+
+SRAM read stage. A read leaves the SRAM 5.57 ns after its clock edge (the
+two-port ROB SRAM at the slow corner with the 5% late derate and the 7 fF of
+the capture logic; the single-port segment-table SRAM 5.45 ns). The capture
+register needs 0.32 ns of setup and the clock 0.22 ns of uncertainty, which
+leaves 7.27 - 5.57 - 0.32 - 0.22 = 1.16 ns at 137.5 MHz and 0.14 ns at
+160 MHz for the gate and wire on the way (about 0.15 ns), the skew between the
+SRAM's clock and the register's, and the common part of the two clock paths,
+which the timer credits back (0.10 to 0.15 ns). At 160 MHz the SRAM's clock
+must therefore come no later than its capture registers' clock, and about
+0.2 ns earlier for margin, where a balanced tree clocks it 0.27 ns later. The
+clock tree plan moves the memory branches up the tree (*Clock tree*), which
+clocks the ROB SRAMs 0.47 ns or more and the segment-table banks 0.27 ns or
+more before their capture registers.
+
+Memory inputs. The ROB head check and the next read address reach the SRAM
+address and enable pins with 0.41 ns of setup on the two-port SRAM and none on
+the single-port one (its address setup is negative), and need 0.37 ns of hold
+at the fast corner. An early memory clock takes its lead from their setup, so
+the banks of the segment table, whose entry state reaches the address pins
+through the table's search logic, move only two stages. Its worst input path
+(``entry_waiting`` to bank 3's address) binds the fast grade, at +0.04 ns in
+trial T15, against +0.19 ns on the segment table's reads and +0.36 ns on the
+ROB's.
+
+Ports. The port paths do not bind either grade. At 160 MHz the worst is
+``out_ready`` to the ROB's read gate enable, at +0.61 ns in trial T15.
 
 The round-trip bound follows from the credit rule, which frees each beat's
 position as soon as it is drained, not from a whole slot. The workload run

@@ -53,6 +53,22 @@ L6    3728e90   release   +0.13     0.00      +0.088  0         0    599,518    
 L7    3728e90   release   +0.59     0.00      +0.052  0         0    596,108     52.4%  ``release-1.2.rst``
 X5    3728e90   DRC       --        --        --      --        0    --          --     ``release-1.2.rst``
 X6    3728e90   DRC       --        --        --      --        0    --          --     ``release-1.2.rst``
+T0    d9b8ab6+  partial   -0.43     -73.83    --      --        --   596,108     52.4%  ``release-1.3.rst`` [#]_
+T1    fd2651b+  partial   -0.28     -8.94     --      --        --   --          --     ``release-1.3.rst``
+T2    fd2651b+  tree      -0.27     -26.47    --      --        --   --          --     ``release-1.3.rst``
+T3    fd2651b+  tree      -0.10     -0.86     --      --        --   --          --     ``release-1.3.rst``
+T4    fd2651b+  tree      --        --        --      --        --   --          --     ``release-1.3.rst``
+T5    fd2651b+  partial   +0.18     0.00      -0.109  --        --   --          --     ``release-1.3.rst``
+T6    fd2651b+  partial   +0.18     0.00      -0.087  --        --   --          --     ``release-1.3.rst``
+T7    d9b8ab6   sign-off  +0.14     0.00      +0.067  0         0    620,820     53.1%  ``release-1.3.rst``
+T8    283a9e5+  tree      --        --        --      --        --   --          --     ``release-1.3.rst``
+T9    283a9e5+  tree      --        --        --      --        --   --          --     ``release-1.3.rst``
+T10   53cc05e+  partial   -0.15     -1.71     --      --        --   --          --     ``release-1.3.rst``
+T11   53cc05e+  partial   -0.16     -1.76     --      --        --   --          --     ``release-1.3.rst``
+T12   53cc05e+  routed    -0.16     -1.70     --      --        --   --          --     ``release-1.3.rst``
+T13   53cc05e+  routed    -0.17     -1.69     --      --        --   --          --     ``release-1.3.rst``
+T14   7aff6c8+  partial   -0.52     -3.09     --      --        --   --          --     ``release-1.3.rst``
+T15   7aff6c8+  partial   +0.0x     0.00      --      --        --   --          --     ``release-1.3.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -82,3 +98,10 @@ X6    3728e90   DRC       --        --        --      --        0    --         
 .. [#] L5, L6 and L7 are the three revisions of one ``make signoff`` with the
    release bars on. X5 (base) and X6 (metal-only revision) are the kit's extra
    DRC rules alone on the same GDS files.
+.. [#] T runs are timed at 160 MHz (the fast grade's constraints), the rest of
+   the table at 137.5 MHz. T0 is release 1.2's layout; the others built the
+   base in a scratch folder from the named commit, with the working tree's
+   changes of the record (+). "partial" runs ran the sign-off's timing checks
+   (T10 and T11 also its power at 137.5 MHz), "tree" and "routed" give the
+   flow's own slow-corner figures at that stage, and T7 ran the whole sign-off
+   at both grades. Hold for T5 and T6 is the shift mode's.
