@@ -330,18 +330,22 @@ proc forced {master inputs given} {
   }
   return [expr {[dict size $seen] == 1 ? [lindex [dict keys $seen] 0] : ""}]
 }
-# the fewest other inputs, each at 1, that let the path input force the output
+# the fewest other inputs, each at a fixed value, that let the path input force the output
 proc forcing_inputs {master inputs pin value} {
   set others [lsearch -all -inline -not -exact $inputs $pin]
   for {set size 0} {$size <= [llength $others]} {incr size} {
     foreach subset [subsets $others $size] {
-      set given [dict create $pin $value]
-      foreach other $subset { dict set given $other 1 }
-      set out [forced $master $inputs $given]
-      if {$out eq ""} continue
-      dict set given $pin [expr {!$value}]
-      if {[forced $master $inputs $given] eq $out} continue
-      return [list $subset $out]
+      for {set code 0} {$code < (1 << $size)} {incr code} {
+        set given [dict create $pin $value]
+        set bit 0
+        foreach other $subset { dict set given $other [expr {($code >> $bit) & 1}]; incr bit }
+        set out [forced $master $inputs $given]
+        if {$out eq ""} continue
+        dict set given $pin [expr {!$value}]
+        if {[forced $master $inputs $given] eq $out} continue
+        dict unset given $pin
+        return [list $given $out]
+      }
     }
   }
   error "metal fix: $master input $pin cannot force its output"
@@ -382,28 +386,44 @@ foreach step $path {
   set master [[$inst getMaster] getName]
   set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getMTerm] getName] : [continue]} }]
   lassign [forcing_inputs $master $inputs $pin $value] partners value
-  foreach partner $partners { lappend status_terms [pin_net $inst $partner] }
-  puts "metal fix: DONE passes [$inst getName] ($master) at $pin, with [llength $partners] inputs at 1"
+  dict for {partner level} $partners { lappend status_terms [list [pin_net $inst $partner] $level] }
+  puts "metal fix: DONE passes [$inst getName] ($master) at $pin, with [dict size $partners] other inputs held ($partners)"
 }
 if {$value != 1} { error "metal fix: DONE reaches prdata\[1\] inverted" }
 if {![llength $status_terms]} { error "metal fix: no read term of DONE into prdata\[1\]" }
-puts "metal fix: status read term [lmap net $status_terms { $net getName }]"
+puts "metal fix: status read term [lmap term $status_terms { lassign $term net level; string cat [expr {$level ? "" : "!"}] [$net getName] }]"
 
 set read_flop [register u_regs.prdata\[6\]]
 set old_data [pin_net $read_flop D]
 set done_read [new_net u_regs.eco_done_read]
 # a term of several parts is ANDed by the group's mux2 (the second part on both
-# its select and A0), then by the and2 and mux2 of the next group
+# its select and A0), then by the and2 and mux2 of the next group, whose
+# inverter gives a part that must be 0
 set and_cells [list [list $regs_group mux2]]
-if {[llength $status_terms] > 2} {
+set inverters {}
+set inverted [llength [lsearch -all -index 1 $status_terms 0]]
+if {[llength $status_terms] > 2 || $inverted} {
   set extra_group [spare_group_near $regs_point]
   lappend and_cells [list $extra_group and2] [list $extra_group mux2]
+  lappend inverters [list $extra_group inv]
   lappend split_buffers [list $extra_group buf]
 }
-set status_read [lindex $status_terms 0]
+set parts {}
+foreach term $status_terms {
+  lassign $term net level
+  if {!$level} {
+    if {![llength $inverters]} { error "metal fix: the read term of DONE has more than one inverted part" }
+    set cell [spare {*}[lindex $inverters 0]]
+    set inverters [lrange $inverters 1 end]
+    hook $cell A [with_room $net $here]
+    set net [output $cell [new_net u_regs.eco_status_inverted]]
+  }
+  lappend parts $net
+}
+set status_read [lindex $parts 0]
 set part 0
-foreach term [lrange $status_terms 1 end] {
-  if {![llength $and_cells]} { error "metal fix: the read term of DONE has [llength $status_terms] parts" }
+foreach term [lrange $parts 1 end] {
+  if {![llength $and_cells]} { error "metal fix: the read term of DONE has [llength $parts] parts" }
   lassign [lindex $and_cells 0] group role
   set and_cells [lrange $and_cells 1 end]
   set cell [spare $group $role]

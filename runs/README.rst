@@ -68,7 +68,7 @@ T11   53cc05e+  partial   -0.16     -1.76     --      --        --   --         
 T12   53cc05e+  routed    -0.16     -1.70     --      --        --   --          --     ``release-1.3.rst``
 T13   53cc05e+  routed    -0.17     -1.69     --      --        --   --          --     ``release-1.3.rst``
 T14   7aff6c8+  partial   -0.52     -3.09     --      --        --   --          --     ``release-1.3.rst``
-T15   7aff6c8+  partial   +0.0x     0.00      --      --        --   --          --     ``release-1.3.rst``
+T15   7aff6c8+  partial   +0.04     0.00      +0.039  --        --   --          --     ``release-1.3.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
