@@ -76,6 +76,7 @@ $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
 FLOW_CORNER_ENV = \
   SLOW_LIB_FILES="$(call flow_cells,slow_1p08V_125C) $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
   FAST_LIB_FILES="$(call flow_cells,fast_1p32V_m40C) $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)" \
+  TYP_LIB_FILES="$(call flow_cells,typ_1p20V_25C) $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)" \
   CTS_EXTRA_ARGS="$(PLACE_ROUTE_CTS_ARGS)"
 
 .PHONY: cts route final

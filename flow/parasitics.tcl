@@ -1,7 +1,7 @@
 # wire capacitance by corner as the sign-off reads it: its extraction rules are
 # nominal, and its slow and fast corners take 1.12 and 0.88 times their
 # capacitance, so estimates and extracted timing here take the same factors
-set corner_cap_scale {slow 1.12 fast 0.88}
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # platform wire values, capacitance scaled; no corners given sets the slow values alone
 proc scaled_wire_rc {corners} {
