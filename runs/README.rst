@@ -69,6 +69,7 @@ T12   53cc05e+  routed    -0.16     -1.70     --      --        --   --         
 T13   53cc05e+  routed    -0.17     -1.69     --      --        --   --          --     ``release-1.3.rst``
 T14   7aff6c8+  partial   -0.52     -3.09     --      --        --   --          --     ``release-1.3.rst``
 T15   7aff6c8+  partial   +0.04     0.00      +0.039  --        --   --          --     ``release-1.3.rst``
+P1    075f3c9   sign-off  +1.06     0.00      +0.039  0         0    600,180     52.5%  ``release-1.3.rst`` [#]_
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -105,3 +106,6 @@ T15   7aff6c8+  partial   +0.04     0.00      +0.039  --        --   --         
    (T10 and T11 also its power at 137.5 MHz), "tree" and "routed" give the
    flow's own slow-corner figures at that stage, and T7 ran the whole sign-off
    at both grades. Hold for T5 and T6 is the shift mode's.
+.. [#] P1 is one ``make signoff SIGNOFF_FLAGS=--record`` of the four
+   configurations on a clean clone; the row gives the 137.5 MHz grade, and the
+   160 MHz grade's setup slack was +0.040 ns on the same layout.

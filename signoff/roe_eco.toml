@@ -109,51 +109,50 @@ keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outli
 # the list is written by make eco-frozen-update (scripts/frozen_except.py)
 except = [
   "out_*",
-  "hold14738", "hold14786", "hold14787", "hold14788", "hold14790", "hold14791",
-  "hold14792", "hold14793", "hold14794", "hold14797", "hold14798", "hold14800",
-  "hold14801", "hold14803", "hold14804", "hold14805", "hold14807", "hold14808",
-  "hold14809", "hold14812", "hold14813", "hold14814", "hold14815", "hold14816",
-  "hold14817", "hold14818", "hold14819", "hold14821", "hold14822", "hold14823",
-  "hold14824", "hold14825", "hold14828", "hold14830", "hold14831", "hold14832",
-  "hold14834", "hold14836", "hold14837", "hold14838", "hold14843", "hold14845",
-  "hold14847", "hold14848", "hold14849", "hold14850", "hold14852", "hold14855",
-  "hold14856", "hold14857", "hold14859", "hold14860", "hold14862", "hold14863",
-  "hold14864", "hold14865", "hold14866", "hold14867", "hold14868", "hold14870",
-  "hold14871", "hold14874", "hold14875", "hold14877", "hold14880", "hold14881",
-  "hold14883", "hold14884", "hold14885", "hold14888", "hold14890", "hold14891",
-  "hold14892", "hold14895", "hold14896", "hold14897", "hold14899", "hold14903",
-  "hold14905", "hold14906", "hold14909", "hold14920", "hold15335", "hold15336",
-  "hold15337", "hold15344", "hold15345", "hold15347", "hold15348", "hold15351",
-  "hold15352", "hold15353", "hold15354", "hold15355", "hold15358", "hold15360",
-  "hold15361", "hold15366", "hold15368", "hold15369", "hold15371", "hold15373",
-  "hold15374", "hold15375", "hold15376", "hold15377", "hold15378", "hold15379",
-  "hold15380", "hold15383", "hold15384", "hold15385", "hold15386", "hold15388",
-  "hold15677", "hold15679", "hold15681", "hold15684", "hold15685", "hold15687",
-  "hold15688", "hold15689", "hold15690", "hold15698", "hold15703", "hold15704",
-  "hold15760", "hold15763", "hold15764", "hold15767", "hold15768", "hold15771",
-  "hold15772", "hold15775", "hold15779", "hold15780", "hold15782", "hold15788",
-  "hold15789", "hold15790", "hold15791", "hold15794", "hold15795", "hold15798",
-  "hold15800", "hold15802", "hold15803", "hold15804", "hold15805", "hold15806",
-  "hold15807", "hold15808", "hold15809", "hold15810", "input10742", "output10885",
-  "output10897", "output10899", "output10906", "output10909", "output10910", "output10913",
-  "output10914", "output10917", "output10918", "output10920", "output10921", "output10922",
-  "output10925", "output10927", "output10929", "output10930", "output10932", "output10934",
-  "output10935", "output10937", "output10940", "output10944", "output10945", "output10946",
-  "output10948", "output10952", "output10954", "output10964", "output10966", "output10971",
-  "output10988", "output10991", "output11001", "output11002", "output11003", "output11004",
-  "output11005", "output11006", "output11007", "output11008", "output11011", "output11012",
-  "output11013", "output11014", "output11015", "output11016", "output11017", "output11018",
-  "output11027", "output11034", "output11036", "output11037", "output11039", "output11041",
-  "output11042", "output11044", "output11047", "output11049", "output11051", "output11053",
-  "output11055", "output11057", "output11058", "output11059", "output11060", "output11062",
-  "output11066", "output11067", "output11071", "output11076", "output11077", "output11082",
-  "output11085", "output11086", "output11088", "output11089", "output11099", "output11104",
-  "output11108", "output11110", "output11111", "output11115", "output11116", "output11117",
-  "output11118", "output11119", "output11120", "output11121", "output11122", "output11123",
-  "output11124", "output11125", "output11126", "output11127", "output11128", "output11129",
-  "output11130", "output11131", "output11132", "output11134", "output11139", "output11142",
-  "output11143", "output11144", "output11153", "output11154", "output11156", "output11157",
-  "u_outsel._0991_"
+  "hold16888", "hold16899", "hold16900", "hold16905", "hold16908", "hold16910",
+  "hold16915", "hold16916", "hold16918", "hold16919", "hold16920", "hold16921",
+  "hold16923", "hold16924", "hold16925", "hold16928", "hold16930", "hold16933",
+  "hold16934", "input10942", "output11096", "output11097", "output11098", "output11099",
+  "output11100", "output11101", "output11102", "output11103", "output11105", "output11107",
+  "output11109", "output11110", "output11112", "output11113", "output11114", "output11115",
+  "output11116", "output11117", "output11118", "output11119", "output11120", "output11121",
+  "output11122", "output11123", "output11124", "output11125", "output11126", "output11127",
+  "output11128", "output11129", "output11130", "output11131", "output11132", "output11133",
+  "output11134", "output11135", "output11136", "output11137", "output11138", "output11139",
+  "output11141", "output11142", "output11143", "output11144", "output11145", "output11146",
+  "output11147", "output11151", "output11153", "output11154", "output11155", "output11156",
+  "output11157", "output11158", "output11159", "output11160", "output11161", "output11162",
+  "output11164", "output11165", "output11166", "output11167", "output11168", "output11169",
+  "output11170", "output11171", "output11172", "output11173", "output11174", "output11175",
+  "output11176", "output11177", "output11179", "output11180", "output11181", "output11182",
+  "output11183", "output11184", "output11185", "output11186", "output11187", "output11188",
+  "output11189", "output11190", "output11191", "output11192", "output11193", "output11194",
+  "output11195", "output11196", "output11197", "output11198", "output11199", "output11200",
+  "output11201", "output11202", "output11203", "output11204", "output11205", "output11206",
+  "output11207", "output11208", "output11209", "output11210", "output11211", "output11212",
+  "output11213", "output11214", "output11215", "output11216", "output11217", "output11218",
+  "output11219", "output11220", "output11221", "output11222", "output11224", "output11225",
+  "output11226", "output11227", "output11228", "output11229", "output11230", "output11231",
+  "output11232", "output11235", "output11236", "output11237", "output11238", "output11240",
+  "output11241", "output11242", "output11243", "output11244", "output11245", "output11246",
+  "output11247", "output11248", "output11249", "output11251", "output11252", "output11253",
+  "output11254", "output11255", "output11256", "output11257", "output11258", "output11259",
+  "output11260", "output11261", "output11262", "output11263", "output11264", "output11265",
+  "output11266", "output11267", "output11268", "output11269", "output11270", "output11271",
+  "output11272", "output11273", "output11274", "output11275", "output11276", "output11277",
+  "output11278", "output11279", "output11280", "output11281", "output11282", "output11283",
+  "output11284", "output11285", "output11286", "output11287", "output11289", "output11292",
+  "output11293", "output11294", "output11295", "output11296", "output11297", "output11298",
+  "output11299", "output11300", "output11301", "output11302", "output11303", "output11304",
+  "output11305", "output11306", "output11307", "output11308", "output11309", "output11310",
+  "output11311", "output11312", "output11313", "output11314", "output11315", "output11316",
+  "output11317", "output11318", "output11319", "output11320", "output11321", "output11322",
+  "output11323", "output11324", "output11325", "output11326", "output11327", "output11328",
+  "output11329", "output11330", "output11331", "output11332", "output11333", "output11334",
+  "output11335", "output11336", "output11337", "output11338", "output11339", "output11340",
+  "output11341", "output11342", "output11343", "output11344", "output11345", "output11346",
+  "output11347", "output11348", "output11349", "output11350", "output11351", "output11352",
+  "output11353", "output11354", "output11355", "output11356"
 ]
 reason = "the output stream and out_ready move from the east edge to the north edge, the cell on each of their port nets moves with its pin, and cells resized by the repair round shift in legalization"
 

@@ -65,7 +65,7 @@ reason = "registers are word-addressed, beats are placed by their ID's count rat
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.start_ack", "u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_walker.active", "u_walker.done", "spare_51_flop0", "u_walker.id_err", "u_walker.range_err", "u_walker.resp_err"]
+from = ["u_regs.start_ack", "u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_walker.active", "u_walker.done", "spare_33_flop0", "u_walker.id_err", "u_walker.range_err", "u_walker.resp_err"]
 reason = "four-phase start and window handshakes, the stop level and the status flags, each bit through its own two-flop synchronizer"
 
 [[crossing]]
@@ -113,6 +113,6 @@ layers = ["TopMetal1"]
 # the new registers' clock pins join leaves of the walker's gated clock and of the free pclk;
 # the list is written by make meco-config-update (scripts/frozen_except.py)
 except = [
-  "spare_51_flop0", "spare_97_flop0", "spare_97_flop1"
+  "spare_33_flop0", "spare_20_flop0", "spare_20_flop1"
 ]
 reason = "the STOPPED register and its synchronizer are spare flip-flops whose clock pins move from their tie cells to existing clock leaves"
