@@ -84,10 +84,11 @@ therefore -7.5 to +16.0 ps, and the check fails any row over 20 ps. It fails
 as it must with the fast model against the slow layout. The figures of each
 release are in its record.
 
-The models give the following figures (release 1.2). Latencies are the
-models' clock-tree-path arcs at a sharp clock edge, and clock-to-output is
-that of ``out_valid`` with no load, early to late. The metal-only revision's
-figures equal the base's within 3 ps.
+The models give the following figures (release 1.3, run P1). Latencies are
+the models' clock-tree-path arcs at a sharp clock edge, and clock-to-output is
+that of ``out_valid`` with no load, early to late. The 160 MHz models differ
+from the 137.5 MHz ones only in the constraints they were written with, and
+the metal-only revision's figures equal the base's within 3 ps.
 
 ==================  =========  ==============  =========  ==============  ==============
 Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
@@ -95,22 +96,21 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-base, slow          6.684      1.785 to 2.518  4.629      0.710 to 0.777  2.796 to 2.860
-base, typical       4.056      1.118 to 1.544  2.877      0.440 to 0.491  1.705 to 1.748
-base, fast          2.711      0.738 to 0.986  1.877      0.289 to 0.330  1.094 to 1.116
-revision, slow      6.684      1.787 to 2.520  4.629      0.710 to 0.777  3.150 to 3.263
-revision, typical   4.056      1.119 to 1.545  2.877      0.440 to 0.491  1.896 to 1.976
-revision, fast      2.711      0.739 to 0.987  1.877      0.289 to 0.330  1.207 to 1.247
+base, slow          6.213      1.395 to 2.382  3.879      0.689 to 0.769  2.909 to 2.972
+base, typical       3.763      0.875 to 1.470  2.365      0.427 to 0.486  1.798 to 1.841
+base, fast          2.442      0.579 to 0.964  1.546      0.279 to 0.327  1.181 to 1.204
+revision, slow      6.211      1.395 to 2.382  3.879      0.689 to 0.769  3.239 to 3.352
+revision, typical   3.763      0.875 to 1.470  2.365      0.427 to 0.486  1.977 to 2.058
+revision, fast      2.442      0.579 to 0.964  1.546      0.279 to 0.327  1.287 to 1.328
 ==================  =========  ==============  =========  ==============  ==============
 
-Release 1.2 writes the models from the sign-off's libraries and extraction,
-which lowered the slow corner's figures against release 1.1 (``clk``
-latency's upper end 2.518 against 2.639 ns, ``out_valid`` 2.860 against
-3.179 ns); release 1.1's were pessimistic by up to 190 ps at the ports, as the
-model check found on its layout. Release 1.1 had rebuilt the clock tree for
-power (the specification's Clock tree section), which made the ``clk``
-latency's upper end 0.38 ns longer than release 1.0's at the slow corner. A
-top level balanced to an earlier release's views must be balanced again.
+Release 1.3 clocks the memories from higher in the tree and closes the layout
+at 160 MHz. At the slow corner the ``clk`` latency now spans 1.395 to 2.382 ns
+(release 1.2: 1.785 to 2.518 ns), its lower end a memory clock pin, and
+``out_valid`` leaves 2.909 to 2.972 ns after the clock (2.796 to 2.860 ns).
+The models are written with the layout tool's joint-input speed-up off, so
+their early figures keep to the Liberty tables (*Tools*, the tools notes). A top
+level balanced to an earlier release's views must be balanced again.
 
 Plain constraints
 ~~~~~~~~~~~~~~~~~

@@ -155,7 +155,7 @@ driver's delay in the port's own arrival, OpenSTA in the port's wires, which
 moved port rows by about 60 ps at the typical corner in the model check's
 comparison. The typical corner's hold differs by 21 ps because the layout
 tool's timer shortens early delays where a gate's inputs carry one signal,
-which the Liberty tables and OpenSTA do not (``tools/README.rst``).
+which the Liberty tables and OpenSTA do not (*Tools*, the tools notes).
 
 Output-pin revision
 -------------------

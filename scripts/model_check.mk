@@ -14,7 +14,7 @@ endif
 # the sign-off's timer on both sides: OpenROAD reads the layout, OpenSTA the
 # model (OpenROAD's read_verilog wants a technology); the layout tool's timer
 # takes inputs of a gate that carry one signal as switching together and puts
-# the hold slack from the inputs up to 44 ps below the sign-off's (tools/README.rst)
+# the hold slack from the inputs up to 44 ps below the sign-off's (Tools notes)
 MODEL_CHECK_LAYOUT_TIMER ?= openroad -no_splash -no_init -threads 4 -exit
 MODEL_CHECK_MODEL_TIMER ?= sta -no_splash -exit
 
