@@ -460,10 +460,11 @@ Release 1.1 and 1.2 moved each memory branch one stage up, which with the
 (T7), but delayed the whole tree by 0.46 ns and added 166 buffers, 1.4 mW of
 clock power.
 
-Latency. The mean clock arrival at the registers is 2.53, 1.55 and 0.99 ns at
-the slow, typical and fast corners, against 2.00, 1.28 and 0.87 ns in
-release 1.0: the tree has fewer levels (11 against 14) but smaller, slower
-buffers. The hand-off views carry it.
+Latency. The mean clock arrival at the registers is 2.17, 1.36 and 0.91 ns at
+the slow, typical and fast corners in release 1.3 (run P1), against 2.53,
+1.55 and 0.99 ns in release 1.1 and 2.00, 1.28 and 0.87 ns in release 1.0:
+the tree has fewer levels than release 1.0's (11 against 14) but smaller,
+slower buffers. The hand-off views carry it.
 
 =================================  ===========  ===========
 Base revision, sign-off figure     Release 1.0  Release 1.1
