@@ -70,6 +70,10 @@ T13   53cc05e+  routed    -0.17     -1.69     --      --        --   --         
 T14   7aff6c8+  partial   -0.52     -3.09     --      --        --   --          --     ``release-1.3.rst``
 T15   7aff6c8+  partial   +0.04     0.00      +0.039  --        --   --          --     ``release-1.3.rst``
 P1    075f3c9   sign-off  +1.06     0.00      +0.039  0         0    600,180     52.5%  ``release-1.3.rst`` [#]_
+L8    222bbc6   release   +1.06     0.00      +0.039  0         0    600,180     52.5%  ``release-1.3.rst`` [#]_
+L9    222bbc6   release   +0.04     0.00      +0.039  0         0    600,180     52.5%  ``release-1.3.rst``
+L10   222bbc6   release   +0.03     0.00      +0.041  0         0    600,180     52.5%  ``release-1.3.rst``
+L11   222bbc6   release   +1.06     0.00      +0.038  0         0    600,180     52.5%  ``release-1.3.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -109,3 +113,6 @@ P1    075f3c9   sign-off  +1.06     0.00      +0.039  0         0    600,180    
 .. [#] P1 is one ``make signoff SIGNOFF_FLAGS=--record`` of the four
    configurations on a clean clone; the row gives the 137.5 MHz grade, and the
    160 MHz grade's setup slack was +0.040 ns on the same layout.
+.. [#] L8 to L11 are the four configurations of one ``make signoff`` with the
+   release bars on: ``roe`` and the output-pin and metal-only revisions at
+   137.5 MHz, ``roe_160`` (L9) at 160 MHz.

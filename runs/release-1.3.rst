@@ -45,8 +45,50 @@ the fast corner (0.067 against 0.047 ns). On the metal-only revision it found
 register for all three corners, and the metal-only revision's registers have
 a wider spread of arrivals there. The comparison has no bound.
 
-The release run on the candidate commit follows; its record is added below
-once it has run.
+Release run
+-----------
+
+The release candidate is commit ``222bbc6``. From a clean clone of it beside
+the locked limits, with a plain build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt the design from the RTL (the metal-only
+revision from the patched copy) and ran the four configurations side by side,
+each with the whole sign-off, its own checks, the model check and the SDC
+comparison, in 40 min 12 s on 15 cores, and exited 0:
+
+- ``roe`` (run L8, 137.5 MHz): SIGNOFF PASS, 31 checks passed. Not
+  applicable: frozen, levels, faults. Goals 4 of 4 (power 71.89 mW), lock,
+  rebuilt (8 of 8: the abstract and both grades' models and SDC) and record
+  (21 of 21) passed.
+- ``roe_160`` (run L9, 160 MHz): SIGNOFF PASS, 31 passed, the same not
+  applicable. Goals 4 of 4 (power 82.06 mW), rebuilt 5 of 5 (the abstract
+  and the 160 MHz models and SDC), record 21 of 21.
+- ``roe_eco`` (run L10): SIGNOFF PASS, 32 passed. Not applicable: levels,
+  faults. Frozen 8 of 8, goals 5 of 5 (power 72.88 mW, 0 cells added,
+  262 moved), record 22 of 22.
+- ``roe_meco`` (run L11): SIGNOFF PASS, 32 passed. Not applicable: levels,
+  faults. Frozen 8 of 8, the patched bench, coverage and mutants, ``equiv``
+  and ``rtl`` against the patch, power goal, record 21 of 21.
+- Every own check passed on each layout, with the same figures as P1 (listed
+  above). Every sign-off figure equals P1's, and the layouts are the same
+  files (DEF SHA-256 ``74a67a19``, ``2df771cb`` and ``c3fb2b29`` for the base,
+  the output-pin and the metal-only revision; GDS ``028c01ed``, ``30ca3144``
+  and ``f71eee79``).
+
+The negative checks (``make own-checks-fail``) ran on P1's layouts, equal to
+the release's, and every own check failed on its broken input, the clock
+network check on release 1.0's layout rebuilt from its commit.
+
+Excerpt of the release run's log for ``roe_160`` (times left out, since the four runs interleave)::
+
+  PASS  lock         3 of 3 items passed
+  PASS  rebuilt      5 of 5 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  power        4 of 4 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  goals        4 of 4 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS roe_160: 31 passed; not applicable: frozen, levels, faults
 
 The 160 MHz grade
 -----------------
@@ -208,7 +250,7 @@ Output-pin revision power               73.49 mW          72.88 mW
 Output-pin revision cells added         461               0
 ======================================  ================  ================
 
-Figures of release 1.3 come from run P1.
+Figures of release 1.3 come from run P1 and equal those of the release run (L8 to L11).
 
 Not run or open
 ---------------

@@ -14,13 +14,13 @@ macros, configured over APB.
 
 Release 1.3 adds a faster speed grade, 160 MHz, on the same layout: the base
 is closed at 160 MHz and signed off at both grades, so the two grades ship as
-one design. Every figure below comes from run P1 unless the row names
-another: from a clean checkout of the release candidate's scripts, `make
-signoff SIGNOFF_FLAGS=--record` rebuilt the design from the RTL and gave
-SIGNOFF PASS for the 137.5 MHz grade (`roe`), the 160 MHz grade (`roe_160`),
-the output-pin revision (`roe_eco`, at 137.5 MHz) and the metal-only revision
-(`roe_meco`, at 137.5 MHz), and the project's own checks passed on each. The
-release run with the release bars follows on the candidate commit.
+one design. Release 1.3 is commit `222bbc6`, and every figure below comes
+from its release run unless the row names another. From a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the design from the RTL and
+gave SIGNOFF PASS with the release bars on for the 137.5 MHz grade (`roe`,
+run L8), the 160 MHz grade (`roe_160`, run L9), the output-pin revision
+(`roe_eco`, run L10, at 137.5 MHz) and the metal-only revision (`roe_meco`,
+run L11, at 137.5 MHz), and the project's own checks passed on each.
 The fast grade needed the memories clocked ahead of the registers that capture
 their reads; the flow now moves the memory clock branches up the tree after
 it is built (the specification's Clock tree and Budgets sections). The flow
@@ -37,37 +37,37 @@ The previous releases are 1.2, commit `3728e90` (record
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Full-load power at 137.5 MHz, typical corner, workload activity | <= 73.5 mW | 71.89 mW (release 1.2: 72.21) | P1 (goals) |
-| Full-load power at 160 MHz | <= 85.5 mW | 82.06 mW | P1 (goals) |
-| Clock network power, every buffer, inverter and clock gate of `clk` and `pclk` | <= 6.0 mW at 137.5 MHz; 6.98 mW at 160 MHz (same energy a cycle) | 5.631 mW (release 1.2: 5.435); 6.474 mW | own check on P1's layouts |
-| Core clock at 137.5 MHz, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +1.060 ns (release 1.2: +0.586) | P1 |
-| Core clock at 160 MHz, slow corner with 5% OCV | 6.25 ns, setup slack >= 0 | +0.040 ns (release 1.2's layout: -0.434) | P1 |
-| Hold, every corner and mode | >= 0 | +0.039 ns (shift, fast; release 1.2: +0.052), functional +0.079 ns | P1 |
-| Shift mode at 25 MHz, setup and hold | >= 0 | +10.67 ns, +0.039 ns | P1 |
-| AXI, capture, APB and output port budgets | 40%, 45%, 50% and 40% of the period: 2.91 / 3.28 / 10 / 2.91 ns and 2.50 / 2.82 / 10 / 2.50 ns | met (sdc and slack checks) | P1 |
-| Throughput, worst interleave mode | 100% | 100.00% at both periods | P1, bench workload |
-| Idle cycles of a wrapped record | <= 2 | <= 1 (offset records only), asserted per record | P1, bench workload |
-| Latency, beat to output word | <= 8 edges | 5 + channel position, asserted exactly | P1, bench latency |
-| Utilization, cells and macros over the core | 52%, outline fixed at RTL freeze | 52.5% (release 1.2: 52.4%) | P1 |
-| Outline | 1.6:1 rectangle, die 3,400,000 to 3,401,300 um2 | 2,304.5 x 1,440.2 um core (1.600), die 3,400,623 um2 | P1 (goals); floorplan check in CI |
-| Spare cells | every standard cell within 100 um of a group with two spare flops; about 2% of cells | 149 groups of 12, worst 87.1 um; 5.4% of the other cells, since the reach rule sets the count | floorplan check in CI; own check on P1's layout |
-| Static IR drop per rail | <= 3% | 0.16% at 137.5 MHz, 0.19% at 160 MHz | P1 |
-| Idle standard-cell power | <= 15% of full load | 2.4% at both grades | own check on P1's layouts |
-| Flops behind clock gates | >= 95% | 99.2% of 4,945 (unused spare flops, clocks tied, left out) | own check on P1's layout |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | P1, own check |
-| DRC, LVS | clean | 0 markers, LVS pass | P1 |
-| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,284 at synthesis | P1 |
-| Scan | 8 chains within 5% | 618 or 619 flops per chain, all shifted | floorplan check in CI, own check on P1's layout |
+| Full-load power at 137.5 MHz, typical corner, workload activity | <= 73.5 mW | 71.89 mW (release 1.2: 72.21) | L8 (goals) |
+| Full-load power at 160 MHz | <= 85.5 mW | 82.06 mW | L9 (goals) |
+| Clock network power, every buffer, inverter and clock gate of `clk` and `pclk` | <= 6.0 mW at 137.5 MHz; 6.98 mW at 160 MHz (same energy a cycle) | 5.631 mW (release 1.2: 5.435); 6.474 mW | own check on L8's and L9's layouts |
+| Core clock at 137.5 MHz, slow corner with 5% OCV | 7.27 ns, setup slack >= 0 | +1.060 ns (release 1.2: +0.586) | L8 |
+| Core clock at 160 MHz, slow corner with 5% OCV | 6.25 ns, setup slack >= 0 | +0.040 ns (release 1.2's layout: -0.434) | L9 |
+| Hold, every corner and mode | >= 0 | +0.039 ns (shift, fast; release 1.2: +0.052), functional +0.079 ns | L8, L9 |
+| Shift mode at 25 MHz, setup and hold | >= 0 | +10.67 ns, +0.039 ns | L8, L9 |
+| AXI, capture, APB and output port budgets | 40%, 45%, 50% and 40% of the period: 2.91 / 3.28 / 10 / 2.91 ns and 2.50 / 2.82 / 10 / 2.50 ns | met (sdc and slack checks) | L8, L9 |
+| Throughput, worst interleave mode | 100% | 100.00% at both periods | L8, L9, bench workload |
+| Idle cycles of a wrapped record | <= 2 | <= 1 (offset records only), asserted per record | L8, bench workload |
+| Latency, beat to output word | <= 8 edges | 5 + channel position, asserted exactly | L8, bench latency |
+| Utilization, cells and macros over the core | 52%, outline fixed at RTL freeze | 52.5% (release 1.2: 52.4%) | L8 |
+| Outline | 1.6:1 rectangle, die 3,400,000 to 3,401,300 um2 | 2,304.5 x 1,440.2 um core (1.600), die 3,400,623 um2 | L8 (goals); floorplan check in CI |
+| Spare cells | every standard cell within 100 um of a group with two spare flops; about 2% of cells | 149 groups of 12, worst 87.1 um; 5.4% of the other cells, since the reach rule sets the count | floorplan check in CI; own check on L8's layout |
+| Static IR drop per rail | <= 3% | 0.16% at 137.5 MHz, 0.19% at 160 MHz | L8, L9 |
+| Idle standard-cell power | <= 15% of full load | 2.4% at both grades | own check on L8's and L9's layouts |
+| Flops behind clock gates | >= 95% | 99.2% of 4,945 (unused spare flops, clocks tied, left out) | own check on L8's layout |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | L8, own check |
+| DRC, LVS | clean | 0 markers, LVS pass | L8 |
+| Cells (planned 32,000; ceiling 64,000) | <= 64,000 | 24,284 at synthesis | L8 |
+| Scan | 8 chains within 5% | 618 or 619 flops per chain, all shifted | floorplan check in CI, own check on L8's layout |
 | Hand-off models against the layout, in the sign-off's timer | within 20 ps | within 11.5 ps on the base at both grades and on the output-pin revision, 15.6 ps on the metal-only revision; the plain SDC's reference within 20 ps of the block's own (51 ps at the typical corner on the metal-only revision) | own check on each layout |
-| Output-pin revision: setup, hold at 4.00 ns | >= 0 | +0.030 ns, +0.041 ns | P1 |
-| Output-pin revision: power | <= 73.5 mW | 72.88 mW (release 1.2: 73.49) | P1 (goals) |
-| Output-pin revision: cells added or moved | <= 3,500 | 0 added (release 1.2: 461 hold cells), 262 moved | P1 (frozen, goals) |
-| Output-pin revision: equivalence to the frozen RTL | proved | equiv and rtl pass | P1 |
-| Metal-only revision: base layers, TopMetal1, ports, pins, outline, clock tree | unchanged | frozen 8 of 8; 0 cells added, removed or moved; 3 new clock sinks listed | P1 |
-| Metal-only revision: masks | metal and via only | Metal1 to Metal5 and Via1 to Via4 changed; every other layer and every cell placement equal | own check on P1's layout |
-| Metal-only revision: equivalence | to the patched RTL and its synthesis | rtl and equiv pass | P1 |
-| Metal-only revision: setup, hold, power | >= 0; <= 73.5 mW | +1.059 ns, +0.038 ns, 71.91 mW | P1 |
-| Hand-off views | rebuilt as committed | every view equal; plain SDC of both grades reads with no warning | P1 |
+| Output-pin revision: setup, hold at 4.00 ns | >= 0 | +0.030 ns, +0.041 ns | L10 |
+| Output-pin revision: power | <= 73.5 mW | 72.88 mW (release 1.2: 73.49) | L10 (goals) |
+| Output-pin revision: cells added or moved | <= 3,500 | 0 added (release 1.2: 461 hold cells), 262 moved | L10 (frozen, goals) |
+| Output-pin revision: equivalence to the frozen RTL | proved | equiv and rtl pass | L10 |
+| Metal-only revision: base layers, TopMetal1, ports, pins, outline, clock tree | unchanged | frozen 8 of 8; 0 cells added, removed or moved; 3 new clock sinks listed | L11 |
+| Metal-only revision: masks | metal and via only | Metal1 to Metal5 and Via1 to Via4 changed; every other layer and every cell placement equal | own check on L11's layout |
+| Metal-only revision: equivalence | to the patched RTL and its synthesis | rtl and equiv pass | L11 |
+| Metal-only revision: setup, hold, power | >= 0; <= 73.5 mW | +1.059 ns, +0.038 ns, 71.91 mW | L11 |
+| Hand-off views | rebuilt as committed | every view equal; plain SDC of both grades reads with no warning | L8 to L11 |
 
 ## Layout of the repository
 
