@@ -140,11 +140,11 @@ with the rebuilt ones.
   70%) are met at 29 of 30 and 20 of 20, on the base and on the patched copy.
   Two scratch mutants of the `STOPPED` logic, the new registers without their
   resets, cannot be seen at the pins because `DONE` masks the bit.
-- The spares are 5.3% of the other standard cells, not the plan's guide of
-  about 2%: the 100 um rule needs 146 groups on this floorplan, and 2% would
-  leave fewer cells a group than two flops and one gate of each kind. Nine
-  groups stand side by side east of the ROB, because their sites lay where
-  the SRAMs cut the rows (release record, Spare cells).
+- The spares are 5.4% of the other standard cells, not the plan's guide of
+  about 2%: the 100 um rule needs 149 groups on this floorplan, and 2% would
+  leave fewer cells a group than two flops and one gate of each kind. As in
+  release 1.2, a few groups stand side by side where the SRAMs cut the rows,
+  east of the ROB and on the west edge beside it (`doc/spares.png`).
 - The 160 MHz grade meets setup by +0.040 ns, on one path: the segment
   table's `entry_waiting` register to bank 3's address pins, which the bank's
   early clock shortens; the next path has +0.144 ns. The output-pin revision
@@ -160,7 +160,7 @@ with the rebuilt ones.
   a gate's inputs carry one signal (its joint-input setting), so the flow's
   hold repair is pessimistic by up to about 20 ps against the sign-off; the
   timing models are written with that setting off, and the model check times
-  both sides in the sign-off's own timer (`tools/README.rst`).
+  both sides in the sign-off's own timer (see `tools/`).
 - The ROB's drain counts a beat when its SRAM read starts, which relies on the
   macro's read port holding its output while port A writes the same address
   later; the kit's model does, and its datasheet does not say.
