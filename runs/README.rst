@@ -74,6 +74,9 @@ L8    222bbc6   release   +1.06     0.00      +0.039  0         0    600,180    
 L9    222bbc6   release   +0.04     0.00      +0.039  0         0    600,180     52.5%  ``release-1.3.rst``
 L10   222bbc6   release   +0.03     0.00      +0.041  0         0    600,180     52.5%  ``release-1.3.rst``
 L11   222bbc6   release   +1.06     0.00      +0.038  0         0    600,180     52.5%  ``release-1.3.rst``
+X7    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
+X8    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
+X9    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -115,4 +118,6 @@ L11   222bbc6   release   +1.06     0.00      +0.038  0         0    600,180    
    160 MHz grade's setup slack was +0.040 ns on the same layout.
 .. [#] L8 to L11 are the four configurations of one ``make signoff`` with the
    release bars on: ``roe`` and the output-pin and metal-only revisions at
-   137.5 MHz, ``roe_160`` (L9) at 160 MHz.
+   137.5 MHz, ``roe_160`` (L9) at 160 MHz. X7 (base), X8 (output-pin
+   revision) and X9 (metal-only revision) are the kit's extra DRC rules alone
+   on the same GDS files.

@@ -255,8 +255,12 @@ Figures of release 1.3 come from run P1 and equal those of the release run (L8 t
 Not run or open
 ---------------
 
-- The kit's extra DRC rules and the density rules were not run on this
-  release's GDS files.
+- The kit's extra DRC rules passed outside the release configuration on the
+  release run's three GDS files (runs X7, X8 and X9: base, output-pin and
+  metal-only revision, 862 rules, no marker, 25 to 26 minutes each, side by
+  side, with ``[decks] extra_rules = true`` in a copy of each configuration
+  and ``--only drc``). The density rules were not run, and the SRAMs are black
+  boxes to DRC and LVS.
 - The 160 MHz grade's setup margin is +0.040 ns on one path (the segment
   table's ``entry_waiting`` into bank 3's address), and the output-pin
   revision's +0.030 ns; the next paths have +0.144 ns and more.
