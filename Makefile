@@ -9,6 +9,7 @@ endif
 $(shell mkdir -p $(BUILD))
 
 include flow/flow.mk
+include flow/compact.mk
 include eco/eco.mk
 include eco/meco.mk
 include model/murphi/model.mk
@@ -20,20 +21,22 @@ SIGNOFF_OUT := $(BUILD)/signoff
 PLATFORM_LEF := $(FLOW_PLATFORM)/lef
 SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
-.PHONY: $(SIGNOFF_RUNS) constraints-check constraints-check-fails own-checks-160 layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails floorplan-check-spares-fails signoff docs-check clean
+.PHONY: $(SIGNOFF_RUNS) floorplan-regions constraints-check constraints-check-fails own-checks-160 layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails floorplan-check-spares-fails signoff docs-check clean
 
 # landing checks
-CI_STEPS := docs-check constraints-check constraints-check-fails bench-signoff place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails
+CI_STEPS := docs-check constraints-check constraints-check-fails bench-signoff place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails \
+  compact-place compact-equiv compact-early compact-floorplan-check compact-floorplan-check-fails
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-# full sign-off, both grades of the base and the two revisions side by side,
-# each followed by its own checks; releases add SIGNOFF_FLAGS=--release
+# full sign-off, both grades of the base, the two revisions and the compact
+# derivative side by side, each followed by its own checks; releases add
+# SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := signoff-base signoff-160 signoff-eco signoff-meco
-signoff: final eco meco views views-160 eco-views meco-views
+SIGNOFF_RUNS := signoff-base signoff-160 signoff-eco signoff-meco signoff-compact
+signoff: final eco meco views views-160 eco-views meco-views compact-views
 	$(MAKE) -j$(words $(SIGNOFF_RUNS)) $(SIGNOFF_RUNS)
 
 signoff-base:
@@ -70,11 +73,12 @@ own-checks-160:
 
 # committed hand-off views
 .PHONY: views-update
-views-update: views views-160 eco-views meco-views
-	mkdir -p views/$(TOP) views/$(TOP)_eco views/$(TOP)_meco
+views-update: views views-160 eco-views meco-views compact-views
+	mkdir -p views/$(TOP) views/$(TOP)_eco views/$(TOP)_meco views/$(TOP)_compact
 	cp $(addprefix $(FLOW_DIR)/views/,$(VIEWS_COMMITTED) $(VIEWS_COMMITTED_160)) views/$(TOP)/
 	cp $(addprefix $(ECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_eco/
 	cp $(addprefix $(MECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_meco/
+	cp $(addprefix $(COMPACT_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_compact/
 
 # README pictures
 layout-picture: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/spares.png
@@ -126,3 +130,8 @@ floorplan-check-spares-fails: $(FLOW_DIR)/place.def
 
 clean:
 	rm -rf $(BUILD)/*
+
+# standard-cell area by unit and by region of a layout
+REGIONS_DEF ?= $(FLOW_DIR)/final/$(FLOW_DESIGN).def
+floorplan-regions:
+	$(FLOORPLAN_CHECK_ENV) DEF=$(REGIONS_DEF) REGIONS="$(REGIONS)" openroad -no_splash -exit scripts/floorplan_regions.tcl

@@ -8,11 +8,24 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # outline fixed at RTL freeze: 52% utilization, core 1.6 times as wide as tall,
-# in whole sites and rows
+# in whole sites and rows; a derivative's settings file (FLOORPLAN_SETTINGS)
+# gives its own outline, channels and pin spans
 set site_width 0.48
 set row_height 3.78
 set core_rows 381
 set core_sites 4801
+# channel between facing memory pairs, ROB and segment table
+set channel 100.0
+set table_channel_width 100.0
+set halo 10.0
+# ROB columns: distance from the west core edge, and the gap between them
+set rob_west 60.0
+set column_gap 40.0
+# room east of the segment table for place_macro's shift onto the track grid
+set table_east_margin 0.0
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set core_x0 [expr {21 * $site_width}]
@@ -54,15 +67,11 @@ set rob_width [expr {double([$rob_master_db getWidth]) / $dbu}]
 set rob_height [expr {double([$rob_master_db getHeight]) / $dbu}]
 set table_width [expr {double([$table_master_db getWidth]) / $dbu}]
 set table_height [expr {double([$table_master_db getHeight]) / $dbu}]
-set channel 100.0
-set halo 10.0
 
 # reorder buffer: north-edge facing pairs
-set rob_west 60.0
 set rob_x0 [snap [expr {$core_x0 + $rob_west}] $core_x0 $site_width up]
 # 40 um channel between the columns: abutted macros broke spacing rules, and
 # 10 and 20 um gaps overflowed in global routing
-set column_gap 40.0
 set rob_x1 [snap [expr {$rob_x0 + $rob_width + $column_gap}] $core_x0 $site_width up]
 set rob_channels {}
 set top $core_y1
@@ -81,9 +90,9 @@ foreach pair {1 0} {
 set rob_east [expr {$rob_x1 + $rob_width}]
 
 # segment table: south-east facing pairs
-set table_x1 [snap [expr {$core_x1 - $table_width}] $core_x0 $site_width down]
+set table_x1 [snap [expr {$core_x1 - $table_east_margin - $table_width}] $core_x0 $site_width down]
 set table_x0 [snap [expr {$table_x1 - $halo - $table_width}] $core_x0 $site_width down]
-set table_upper [snap [expr {$core_y0 + $table_height + $channel}] $core_y0 $row_height up]
+set table_upper [snap [expr {$core_y0 + $table_height + $table_channel_width}] $core_y0 $row_height up]
 set table_channel [list [expr {$core_y0 + $table_height}] $table_upper]
 set index 0
 foreach x [list $table_x0 $table_x1] {

@@ -9,6 +9,10 @@ FAST_SDC ?= constraints/roe_160_func.sdc
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_MEMORIES ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+# a derivative layout is built from the base's netlist in a folder of its own,
+# with a floorplan settings file of its own
+FLOW_SYNTH_DIR ?= $(FLOW_DIR)
+FLOORPLAN_SETTINGS ?=
 
 include tools/tools.mk
 
@@ -25,7 +29,8 @@ FLOW_ENV = \
   ADDITIONAL_LEFS="$(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lef/$(m).lef)" \
   LIB_FILES="$(call flow_cells,slow_1p08V_125C) $(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_ebufn_* sg13g2_einvn_*" \
-  NETLIST=$(FLOW_DIR)/synth/$(FLOW_DESIGN).v \
+  NETLIST=$(FLOW_SYNTH_DIR)/synth/$(FLOW_DESIGN).v \
+  FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS) \
   SDC_FILE=$(FLOW_SDC) \
   RESULTS_DIR=$(FLOW_DIR) \
   REPORTS_DIR=$(FLOW_DIR)/reports
@@ -40,18 +45,21 @@ endef
 .PHONY: synth floorplan pdn place flow-force
 flow-force:
 
-synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
+synth: $(FLOW_SYNTH_DIR)/synth/$(FLOW_DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 
+# one synthesis: a derivative's folder reads the base's netlist
+ifeq ($(FLOW_SYNTH_DIR),$(FLOW_DIR))
 $(FLOW_DIR)/synth.sha256: flow-force $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
 	$(flow_stamp)
 $(FLOW_DIR)/synth/$(FLOW_DESIGN).v: $(FLOW_DIR)/synth.sha256
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(@D) $(FLOW_SDC) $(FLOW_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+endif
 
-$(FLOW_DIR)/floorplan.sha256: flow-force $(FLOW_DIR)/synth/$(FLOW_DESIGN).v $(FLOW_SDC) flow/floorplan.tcl flow/scan.tcl
+$(FLOW_DIR)/floorplan.sha256: flow-force $(FLOW_SYNTH_DIR)/synth/$(FLOW_DESIGN).v $(FLOW_SDC) flow/floorplan.tcl flow/scan.tcl $(FLOORPLAN_SETTINGS)
 	$(flow_stamp)
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	$(FLOW_ENV) $(PLACE_ROUTE) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; false)

@@ -24,13 +24,22 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# outline
+# outline: the base's core shape, or a derivative's slot (FLOORPLAN_SLOT, die
+# width and height at most, um)
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
 set ratio [expr {$core_w / $core_h}]
-result aspect [expr {abs($ratio - 1.6) <= 0.016}] [format "core %.1f x %.1f um, ratio %.3f (1.6 within 1%%)" $core_w $core_h $ratio]
+if {[info exists ::env(FLOORPLAN_SLOT)]} {
+  lassign $::env(FLOORPLAN_SLOT) slot_w slot_h
+  set die_w [um [$die dx]]
+  set die_h [um [$die dy]]
+  result slot [expr {$die_w <= $slot_w && $die_h <= $slot_h}] \
+    [format "die %.2f x %.2f um (%.0f um2) in a slot of %.0f x %.0f um" $die_w $die_h [expr {$die_w * $die_h}] $slot_w $slot_h]
+} else {
+  result aspect [expr {abs($ratio - 1.6) <= 0.016}] [format "core %.1f x %.1f um, ratio %.3f (1.6 within 1%%)" $core_w $core_h $ratio]
+}
 
 # utilization
 set cell_area 0.0
@@ -53,6 +62,10 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) eq "routed"} {
 } else {
   set low 40.0
   set high 54.0
+}
+# a derivative's bounds (FLOORPLAN_UTILIZATION, low and high, percent)
+if {[info exists ::env(FLOORPLAN_UTILIZATION)]} {
+  lassign $::env(FLOORPLAN_UTILIZATION) low high
 }
 result utilization [expr {$utilization >= $low && $utilization <= $high}] [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s to %s%% at this stage)" $utilization $cell_area $macro_area $low $high]
 
@@ -100,19 +113,26 @@ proc check_pairs {label insts} {
 check_pairs rob $rob
 check_pairs table $table
 
-# macro groups; the ROB columns take about 1,406 of 2,300 um, hence the 0.7
+# macro groups; the ROB columns take about 1,406 of 2,300 um, hence the 0.7.
+# A derivative gives its own bounds (FLOORPLAN_GROUPS: the ROB's east edge and
+# the segment table's west edge, as shares of the die width)
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
+set rob_east_share 0.7
+set table_west_share 0.3
+if {[info exists ::env(FLOORPLAN_GROUPS)]} {
+  lassign $::env(FLOORPLAN_GROUPS) rob_east_share table_west_share
+}
 set misplaced {}
 foreach inst $rob {
   set box [$inst getBBox]
-  if {[um [$box xMax]] > 0.7 * $die_w || [um [$box yMin]] < 0.4 * $die_h} {
+  if {[um [$box xMax]] > $rob_east_share * $die_w || [um [$box yMin]] < 0.4 * $die_h} {
     lappend misplaced [$inst getName]
   }
 }
 foreach inst $table {
   set box [$inst getBBox]
-  if {[um [$box yMax]] > 0.35 * $die_h || [um [$box xMin]] < 0.3 * $die_w} {
+  if {[um [$box yMax]] > 0.35 * $die_h || [um [$box xMin]] < $table_west_share * $die_w} {
     lappend misplaced [$inst getName]
   }
 }

@@ -9,6 +9,8 @@ CHECK_SPEF ?= $(dir $(CHECK_DEF))roe.spef
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MEMORIES ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+# the layout's planned utilization (empty: the base's, in the clock report)
+CHECK_UTILIZATION ?=
 CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/checks.mk
@@ -120,7 +122,7 @@ CHECK_SRAM_CORNER_fast = fast_1p32V_m55C
 
 define check_clock_report
 	@mkdir -p $(CHECK_DIR)/clock
-	DEF=$(1) SPEF=$(CHECK_SPEF) MODE=$(2) CORNER=$(3) SDC=$(if $(filter func,$(2)),$(CHECK_FUNC_SDC),constraints/roe_$(2).sdc) \
+	DEF=$(1) SPEF=$(CHECK_SPEF) UTILIZATION_TARGET=$(CHECK_UTILIZATION) MODE=$(2) CORNER=$(3) SDC=$(if $(filter func,$(2)),$(CHECK_FUNC_SDC),constraints/roe_$(2).sdc) \
 	  TECH_LEF=$(CHECK_PLATFORM)/lef/sg13g2_tech.lef CELL_LEF=$(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  MACRO_LEFS="$(foreach memory,$(CHECK_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef)" \
 	  LIBS="$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CHECK_CORNER_$(3)).lib \

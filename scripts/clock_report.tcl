@@ -51,6 +51,10 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilization_target 52.0
 set utilization_tolerance 2.0
+# a derivative's own outline (UTILIZATION_TARGET, percent)
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) ne ""} {
+  set utilization_target $::env(UTILIZATION_TARGET)
+}
 
 # clock arrivals
 set report [open $::env(OUT) w]
