@@ -589,6 +589,191 @@ local mode copies, the one-gate ``out_ready`` enables and the ROB's
 look-ahead read). From then on an RTL change needs a reason from a report, a
 review or a failing test.
 
+Compact derivative
+------------------
+
+A second acquisition ASIC has a slot of at most 1,850 x 1,480 um of die for
+the engine. The compact derivative fills it with the base's synthesized
+netlist (one synthesis for both layouts), clocks, modes, budgets and pin
+edges, laid out again and closed at 137.5 MHz against the base's 137.5 MHz
+constraints. It is signed off at 137.5 MHz only and has neither the
+output-pin nor the metal-only revision. The base's layout does not change.
+
+Outline
+~~~~~~~
+
+The margins between core and die are the base's, 21 sites (10.08 um) at the
+sides and 3 rows (11.34 um) at top and bottom. The slot then holds
+``(1,480 - 2 x 11.34) / 3.78`` = 385.5 rows and ``(1,850 - 2 x 10.08) / 0.48``
+= 3,812.5 sites, so the core is 385 rows by 3,812 sites:
+
+=====================  =========================  ==============
+Figure                 Compact derivative         Base
+=====================  =========================  ==============
+Core                   1,829.76 x 1,455.30 um     2,304.48 x 1,440.18 um
+Die                    1,849.92 x 1,477.98 um     2,324.64 x 1,462.86 um
+Die area               2,734,145 um\ :sup:`2`     3,400,623 um\ :sup:`2`
+Core area              2,662,850 um\ :sup:`2`     3,318,866 um\ :sup:`2`
+Utilization (planned)  65%                        52%
+=====================  =========================  ==============
+
+The planned utilization counts the 600,180 um\ :sup:`2` of standard cells of
+the release 1.3 base (fill excluded) and the 1,142,855 um\ :sup:`2` of
+macros.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data flow and the pin edges are the base's, so the arrangement is the
+base's, narrowed. The ROB SRAM is 702.83 um wide. Two columns with the 40 um
+gap take 1,445.66 um of the 1,829.76 um core width and three would take
+2,188.5 um. A single column of four facing pairs would be 1,525.8 um tall,
+more than the core. The ROB therefore keeps two columns of two facing pairs in
+the north-west, 60 um from the west core edge, each pair's lower SRAM mirrored
+(``MX``) so that both pin edges face the pair's channel. The segment table
+keeps two columns of one facing pair each along the south edge, flush with
+the east core edge. Stacked in one column its four banks would be 685 um
+tall and 784.48 um wide, which leaves no room for the output side north of it.
+
+==================  ================  ========  ===========  =======
+SRAM                x (um)            y (um)    Orientation  Channel
+==================  ================  ========  ===========  =======
+ROB 0, 2            70.34, 813.32     1,326.78  ``R0``       upper
+ROB 1, 3            70.34, 813.32     1,088.64  ``MX``       upper
+ROB 4, 6            70.34, 813.32     941.22    ``R0``       lower
+ROB 5, 7            70.34, 813.32     703.08    ``MX``       lower
+Segment table 0, 2  259.50, 1,054.14  11.34     ``MX``       table
+Segment table 1, 3  259.50, 1,054.14  230.58    ``R0``       table
+==================  ================  ========  ===========  =======
+
+Positions are the lower-left corners in die coordinates, after the macro
+placer's move onto the track grid (up to 0.36 um east). The east bank pair
+stands two sites in from the core edge to leave room for that move.
+
+The space left for standard cells falls into regions, each with its share of
+the logic:
+
+=================  =====================  ==============  ==========================
+Region             Size (um)              Row area        Planned logic
+                                          (um\ :sup:`2`)
+=================  =====================  ==============  ==========================
+Middle band        1,516 x 334            499,416         ROB control under the ROB,
+                                                          walker and reader in the
+                                                          west, aligners in the east
+East strip         314 x 1,107            346,084         crossbar, aligners, output
+                                                          select and register
+ROB channels       2 x 1,466 x 101        233,307         R input and read-data
+                                                          registers, memory ties
+Table channel      1,590 x 100            120,230         bank read registers, ties
+West of the table  239 x 348              83,219          capture register, APB
+                                                          registers, south ports
+West strip,        50 x 774, 40 x 774     17,888          AXI port buffers
+column gap
+=================  =====================  ==============  ==========================
+
+The output side (crossbar 25,347, aligners 193,635 and output select
+24,857 um\ :sup:`2` in the base) comes to about 304,000 um\ :sup:`2` with its
+share of the tree, repair and spare cells (25% in the base). Global placement
+spreads cells to at most 55% of a bin, so the east strip holds up to about
+190,000 um\ :sup:`2` of it and the rest lies in the east of the middle band.
+Over all rows the standard cells fill 46% of 1,293,175 um\ :sup:`2`,
+against 31% of 1,948,856 um\ :sup:`2` in the base. Region areas and densities are printed by
+``make floorplan-regions`` for either layout.
+
+Pins
+~~~~
+
+The west edge carries ``clk``, ``rst_n`` and the 316 AXI pins over 1,478 um
+(3,519 Metal3 tracks at 0.42 um). The east edge carries the 262 ``out_`` pins
+above the segment table, between 359 and 1,478 um (2,664 tracks). The 176
+south pins (capture, APB, scan, ``pclk``, ``presetn``) stop 10 um short of the
+segment table, which leaves them 239 um, or 498 Metal2 tracks at 0.48 um, so
+the pin placer uses about one track in three.
+
+Channels
+~~~~~~~~
+
+A ROB SRAM has 368 signal pins on Metal2 along its 702.83 um pin edge. 84 of
+them carry the ports (write address, data and enable; read address, data and
+enable, 42 nets a port), 2 are clocks and 252 are held constant (bit masks,
+the unused data input and the BIST pins). A channel faces four SRAMs, so 336
+port nets and about 130 tie cells (eight pins each) start in it. Write data
+and addresses enter from the west mouth and read data leaves by the east
+mouth, so at the column gap the channel carries the east column's write ports
+and the west column's read ports, 164 nets, and each mouth carries 164 nets
+in one direction.
+
+The horizontal layers are Metal3 and Metal5 at 0.42 um. A channel W um wide
+gives ``2 W / 0.42`` tracks, and Metal5 over the SRAMs gives another 326 per
+SRAM row, less 9% for the memory grid's straps. The two facing pin edges need
+736 Metal2 stubs per 702.83 um against 1,464 Metal2 tracks, 50%. For the
+buses alone, a channel of 40 um (190 tracks) would do, but placement pulls the
+registers that the SRAM pins feed into the channel: in the base the ROB
+channels hold up to 57% of their rows. The channels stay 100 um wide (476
+tracks, 35% used by the buses), the width that the base routed without
+overflow.
+
+A segment-table bank has 344 signal pins on its 784.48 um edge: 203 port nets
+(address, 64 data in, 64 mask, 64 data out, enable, write and read), the clock
+and 141 constant pins. The four banks have 610 distinct port nets, since the
+write data are shared, and all of them leave by the west mouth toward the
+segment-table logic. Across the gap between the columns run the east banks'
+nets, about 406 less the shared data. The channel's 476 tracks and the 566 of
+Metal5 over the two bank rows give about 1,000 tracks, about 40% used. The
+channel stays 100 um wide, since the base's router needed its Metal2 and
+Metal3 adjustments lowered to route this channel at that width.
+
+The column gap of 40 um between the ROB columns is the only north-south route
+between the ROB pairs west of the east strip and keeps the base's reason for
+its width.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's, cut to the new outline: Metal1 rails, horizontal
+Metal5 straps of 1.2 um every 75.6 um (20 across the core), vertical TopMetal1
+straps of 2.2 um every 75.6 um (25, against 31 in the base), and Metal5 straps
+of 2.2 um every 25.2 um across each SRAM's Metal4 supply pins. The full-load
+current (about 61 mA at 73.5 mW and 1.2 V) is the base's, drawn from a grid
+that is 21% narrower, with each cell nearer a TopMetal1 strap than before. The
+bound is 3% per rail.
+
+Clock tree
+~~~~~~~~~~
+
+The tree follows the base's plan (*Clock tree*): each unit gate at the median
+of its sinks, leaves of at most eight sinks at a 220 ps slew aim, buffers of
+``sg13g2_buf_2``, ``_4`` and ``_8``, a skew bound of 200 ps, and the memory
+branches moved up after the tree is built. The gates move with the logic:
+
+=============  ==========  ============  ===========
+Unit gate      Sinks       Base (um)     Compact (um)
+=============  ==========  ============  ===========
+walker         255         532, 293      179, 404
+reader         116         446, 494      272, 555
+ROB            1,064       804, 675      645, 684
+crossbar       299         1,601, 902    1,186, 873
+aligner 0-3    516         1,774-2,134,  1,562-1,754,
+                           796-837       601-665
+output select  265         2,262, 807    1,821, 597
+=============  ==========  ============  ===========
+
+Positions are those of trial C1. The crossbar's registers are placed in the
+lower ROB channel, next to the read-data registers. Clock power is bounded at
+6.0 mW as in the base.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare plan is the base's (*Spare cells*): the same mix, groups placed by
+covering the placed cells with circles of 85 um, a top-up after
+legalization, after the tree and after repair, and the 100 um reach. The
+count follows the area that the logic covers, not its density: the rows add
+up to 1.29 mm\ :sup:`2` against 1.95 mm\ :sup:`2` in the base, but the
+channels and strips are narrow, so circles overlap more. Trial C1 needed 146
+groups (138 at placement, 5 after the tree, 3 after repair), against 149 on
+the base.
+
 Budgets
 -------
 
