@@ -6,7 +6,7 @@ COMPACT_SETTINGS ?= flow/compact.tcl
 COMPACT_VARS = FLOW_DIR=$(COMPACT_DIR) FLOW_SYNTH_DIR=$(FLOW_DIR) FLOW_SDC=$(COMPACT_SDC) \
   GRADE_SDC=$(COMPACT_SDC) FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS)
 
-.PHONY: signoff-compact compact-regions compact-floorplan-check-fails compact compact-place compact-views compact-own-checks compact-floorplan-check compact-early compact-equiv
+.PHONY: compact-pictures signoff-compact compact-regions compact-floorplan-check-fails compact compact-place compact-views compact-own-checks compact-floorplan-check compact-early compact-equiv
 compact: synth
 	$(MAKE) final $(COMPACT_VARS)
 
@@ -54,3 +54,9 @@ COMPACT_REGIONS = middle 10.08 359.36 1526.15 693.08 east 1526.15 359.36 1839.84
   west 10.08 693.08 60.34 1466.64 gap 773.17 693.08 813.32 1466.64
 compact-regions:
 	$(MAKE) floorplan-regions REGIONS_DEF=$(COMPACT_DIR)/final/$(FLOW_DESIGN).def REGIONS="$(COMPACT_REGIONS)"
+
+# layout picture and congestion map
+compact-pictures: compact
+	$(MAKE) congestion-map $(COMPACT_VARS)
+	convert $(COMPACT_DIR)/reports/final.png -resize 720x -colors 64 -strip doc/layout_compact.png
+	convert $(COMPACT_DIR)/reports/congestion.png -resize 720x -strip doc/congestion_compact.png

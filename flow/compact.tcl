@@ -9,3 +9,13 @@ set table_channel_width 100.0
 # place_macro moves a macro onto the track grid by up to 0.36 um, so the east
 # bank pair stands two sites clear of the core edge
 set table_east_margin 0.96
+
+# placement: the output side needs about 304,000 um2 and the east strip has
+# 346,000 um2 of rows, so bins may fill to 65%; pins are placed again once the
+# logic is placed, since the floorplan's pin placer sees no cells
+set place_density 0.65
+set pins_after_placement 1
+
+# clock tree: with no output-pin revision the buf_8 stages below the unit
+# gates are not needed
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}

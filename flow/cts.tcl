@@ -74,10 +74,15 @@ foreach inst $unit_gates {
 }
 
 # clock tree: leaves of at most eight sinks (the library's fanout limit), no
-# sg13g2_buf_16, skew and slew bounds from the tool settings
+# sg13g2_buf_16, skew and slew bounds from the tool settings. A derivative's
+# settings file may narrow the buffer list.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
 set tree_options {}
 if {[info exists ::env(CTS_EXTRA_ARGS)]} { set tree_options $::env(CTS_EXTRA_ARGS) }
-clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_buffers \
   -root_buf sg13g2_buf_8 {*}$tree_options
 
 # buffer small gated clocks: the builder leaves ten sinks or fewer on the gate

@@ -69,7 +69,7 @@ $(FLOW_DIR)/pdn.sha256: flow-force $(FLOW_DIR)/floorplan.odb flow/pdn.tcl
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha256
 	$(FLOW_ENV) $(PLACE_ROUTE) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || (tail -20 $(FLOW_DIR)/pdn.log; false)
 
-$(FLOW_DIR)/place.sha256: flow-force $(FLOW_DIR)/pdn.odb $(FLOW_SDC) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/parasitics.tcl
+$(FLOW_DIR)/place.sha256: flow-force $(FLOW_DIR)/pdn.odb $(FLOW_SDC) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/parasitics.tcl $(FLOORPLAN_SETTINGS)
 	$(flow_stamp)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	$(FLOW_ENV) $(PLACE_ROUTE) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
@@ -90,7 +90,7 @@ FLOW_CORNER_ENV = \
 .PHONY: cts route final
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/place.odb $(FLOW_SDC) flow/cts.tcl flow/spares.tcl flow/report.tcl flow/parasitics.tcl tools/tools.mk
+$(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/place.odb $(FLOW_SDC) flow/cts.tcl flow/spares.tcl flow/report.tcl flow/parasitics.tcl tools/tools.mk $(FLOORPLAN_SETTINGS)
 	$(flow_stamp)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; false)
@@ -234,3 +234,11 @@ tree-power: $(FLOW_DIR)/cts.odb flow/tree_power.tcl
 	  TYP_MACRO_LIB_FILES="$(foreach m,$(FLOW_MEMORIES),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)" \
 	  $(PLACE_ROUTE) flow/tree_power.tcl > $(FLOW_DIR)/tree_power.log 2>&1 || (tail -20 $(FLOW_DIR)/tree_power.log; false)
 	tail -1 $(FLOW_DIR)/reports/tree_power.txt
+
+# global-route congestion map of the placed tree, as the route stage sees it
+.PHONY: congestion-map
+congestion-map: $(FLOW_DIR)/reports/congestion.png
+$(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/cts.odb flow/congestion.tcl scripts/congestion_map.py
+	$(FLOW_ENV) CONGESTION_TABLE=$(FLOW_DIR)/reports/congestion.tsv $(PLACE_ROUTE) flow/congestion.tcl \
+	  > $(FLOW_DIR)/congestion.log 2>&1 || (tail -20 $(FLOW_DIR)/congestion.log; false)
+	python3 scripts/congestion_map.py $(FLOW_DIR)/reports/congestion.tsv --image $@ | tee $(FLOW_DIR)/reports/congestion.txt

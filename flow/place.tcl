@@ -60,8 +60,36 @@ if {[llength $macro_faults]} {
 }
 puts "macros: [llength $macros] in the core, apart, on the [expr {double($grid) / $dbu}] um grid, R0 or MX"
 
-# global placement
-global_placement -timing_driven -density 0.55
+# global placement; a derivative's settings file may set its own density,
+# and have the pins placed again beside the placed logic
+set place_density 0.55
+set pins_after_placement 0
+set unit_regions {}
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
+
+# units held to a region (cell name prefix, box in um) until placement ends
+foreach {prefix box} $unit_regions {
+  set region [odb::dbRegion_create $block $prefix]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$prefix.*" [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "region $prefix: $members cells in $box um"
+}
+if {$pins_after_placement} {
+  global_placement -skip_io -density $place_density
+
+  # the floorplan's pin regions stand in the database
+  place_pins -hor_layers Metal3 -ver_layers Metal2
+}
+global_placement -timing_driven -density $place_density
 
 # channel mouths reopened
 foreach blockage [$block getBlockages] {
@@ -138,6 +166,9 @@ close $spare_report
 if {$spare_groups > $spare_first} { detailed_placement }
 puts "spares: $spare_groups groups, [expr {$spare_groups - $spare_first}] of them after legalization"
 check_placement
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # supplies of new cells

@@ -5,10 +5,14 @@ include = "signoff/roe_compact.limits.toml"
 design = "design.json"
 patience = 3
 
+# layout folder; a trial names its own with -D layout=build/NAME
+[vars]
+layout = "build/compact"
+
 [files]
 synth = "build/flow/synth/roe.v"
-def = "build/compact/final/roe.def"
-gds = "build/compact/final/roe.gds"
+def = "$layout/final/roe.def"
+gds = "$layout/final/roe.gds"
 
 [[mode]]
 name = "func"
@@ -33,15 +37,15 @@ reason = "scan chains are stitched after placement; the RTL ties the outputs low
 # committed hand-off views against the ones just built (make views-update copies them)
 [[rebuilt]]
 committed = "views/roe_compact/roe.lef"
-built = "build/compact/views/roe.lef"
+built = "$layout/views/roe.lef"
 
 [[rebuilt]]
 committed = "views/roe_compact/roe_*.lib"
-built = "build/compact/views/roe_*.lib"
+built = "$layout/views/roe_*.lib"
 
 [[rebuilt]]
 committed = "views/roe_compact/roe.sdc"
-built = "build/compact/views/roe.sdc"
+built = "$layout/views/roe.sdc"
 
 [power]
 workload = "test=workload"
