@@ -153,3 +153,79 @@ DR-27  low       The interface document and  Interface document patched   Patch 
                                              no ID register, the chip's
                                              own ID tells the revision
 =====  ========  ==========================  ===========================  ==========================
+
+Review of the compact derivative's plan
+---------------------------------------
+
+The plan of the compact derivative (*Compact derivative* in the
+specification, with the floorplan, grid, tree and spare scripts) was reviewed
+by working concrete cases: areas and pin counts against the outline, the buses
+through each channel against its tracks, the longest wires against the
+137.5 MHz budgets, and the clock, grid and spare plans. Each case was then
+checked on the first trial layout, C1, and its whole sign-off run. Runs C1 to
+C8 are the trials of *Compact derivative: closing the slot*, and K1 is the
+whole sign-off with the own checks on the derivative's committed layout (C6's).
+
+=====  ========  ==========================  ===========================  ==========================
+Item   Severity  Failing case                Change                       Covered by
+=====  ========  ==========================  ===========================  ==========================
+CR-1   high      C1 drew 73.72 mW against    Bins to 65%, pins placed     Trials C1 to C8 (power
+                 73.5 (base 71.89): the      again after a first global   item each); K1 goals
+                 output register stood up    placement, tree of buf_2     (72.74 mW)
+                 to 767 um from its pins,    and buf_4; a crossbar held
+                 the crossbar in the lower   east of the ROB overflowed
+                 ROB channel, wire 4.3%      global routing (C8) and was
+                 over the base's             dropped
+CR-2   medium    Clock network 5.82 of       Tree of buf_2 and buf_4      Own clock-power check on
+                 6.0 mW; buf_8 stays in the  below the root, since the    K1's layout (5.37 mW)
+                 base's tree only for the    derivative has no such
+                 output-pin revision         revision
+CR-3   low       C1's tree had 301 ps of     The specification gives the  Own clock report on K1's
+                 skew against the 200 ps     measured skew and latency;   layout; runs table
+                 bound, and 926 hold cells   the bound is the builder's
+                                             target, counted with its
+                                             own allowance
+CR-4   medium    The lower channel's east    Plan corrected: only the     Congestion map of the
+                 mouth carried 316 nets,     channel and gap tracks       layout; K1 routing and
+                 not 164; the column gap     count, the crossbar stands   DRC
+                 was 72 to 75% full and      in the lower channel (C8
+                 held the only overflow;     failed with it held east)
+                 Metal5 over the SRAMs
+                 stayed almost unused
+CR-5   low       Memory straps take 23% of   Figures corrected; no        K1 routing and DRC
+                 Metal5 over an SRAM, not    change to the layout
+                 9%; the table channel is
+                 67% used, not 40%
+CR-6   low       3,812.2 sites (not          Figures corrected; the pins  Floorplan check in CI
+                 3,812.5); the south pins    stay, since the slot asks    (pin sides); K1 DRC
+                 span the die's first        nothing of its corners
+                 249.2 um, some in the
+                 corner margin
+CR-7   low       In C1 the ROB memory        None: the read stage has     K1 slack
+                 clock gave SRAMs 4 to 7     1.16 ns at 137.5 MHz; in
+                 no lead (SRAM 6 0.10 ns     the committed layout seven
+                 after its register)         of eight ROB memory leaves
+                                             hang below the unit gate's
+                                             root buffer
+CR-8   medium    Hand-off models passed      See the model check's        Model check on K1's
+                 within 2 ps of the 20 ps    result in *Release 1.4*      layout
+                 tolerance (apb_paddr to
+                 prdata)
+CR-9   low       ``out_ready`` reaches the   Budget row added for the     K1 slack and sdc
+                 ROB SRAM read enables,      read enables
+                 which the budget table
+                 left out (+0.79 ns in C1)
+CR-10  low       Spare top-ups aim at the    None in the flow, whose      Own spare-reach check on
+                 west-edge ports and land    spare step the base shares;  K1's layout
+                 in the east strip; 10 of    listed as a weakness
+                 146 groups served little
+                 in C1
+CR-11  low       Each bank's periphery       None: IR drop 0.17%; the     K1 grid and ir
+                 supply is reached by one    base has the same grid
+                 Metal5 strap
+CR-12  low       The grid's wording (the     Wording and region table     None
+                 pitch is unchanged, the     corrected
+                 current per strap rises
+                 24%) and the crossbar's
+                 region were wrong
+=====  ========  ==========================  ===========================  ==========================

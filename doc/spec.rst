@@ -671,14 +671,20 @@ West strip,        50 x 774, 40 x 774     17,888          AXI port buffers
 column gap
 =================  =====================  ==============  ==========================
 
+The west strip and the column gap have rows only at the two channel heights.
 The output side (crossbar 25,347, aligners 193,635 and output select
 24,857 um\ :sup:`2` in the base) comes to about 304,000 um\ :sup:`2` with its
-share of the tree, repair and spare cells (25% in the base). Global placement
-spreads cells to at most 55% of a bin, so the east strip holds up to about
-190,000 um\ :sup:`2` of it and the rest lies in the east of the middle band.
-Over all rows the standard cells fill 46% of 1,293,175 um\ :sup:`2`,
-against 31% of 1,948,856 um\ :sup:`2` in the base. Region areas and densities are printed by
-``make floorplan-regions`` for either layout.
+share of the tree, repair and spare cells (25% in the base). At the base's
+bin density of 55% the east strip holds 190,000 um\ :sup:`2` of it, and the
+rest spread over the middle band (trial C1). Global placement therefore fills
+bins to 65% (225,000 um\ :sup:`2` in the strip), and the pins are placed
+again after a first global placement, once the logic they serve is placed
+(*Compact derivative: closing the slot* in the runs). The crossbar's
+registers are placed in the lower ROB channel next to the read-data
+registers, not in the east strip; held in the strip they overflowed global
+routing at its south end (trial C8). Over all rows the standard cells fill
+46% of 1,293,175 um\ :sup:`2`, against 31% of 1,948,856 um\ :sup:`2` in the
+base. ``make compact-regions`` prints each region's cell area and density.
 
 Pins
 ~~~~
@@ -687,8 +693,9 @@ The west edge carries ``clk``, ``rst_n`` and the 316 AXI pins over 1,478 um
 (3,519 Metal3 tracks at 0.42 um). The east edge carries the 262 ``out_`` pins
 above the segment table, between 359 and 1,478 um (2,664 tracks). The 176
 south pins (capture, APB, scan, ``pclk``, ``presetn``) stop 10 um short of the
-segment table, which leaves them 239 um, or 498 Metal2 tracks at 0.48 um, so
-the pin placer uses about one track in three.
+segment table, which leaves them the die's first 249.2 um. The pin placer
+packs them at its minimum of 0.84 um in two groups, some in the margin west
+of the core, the first 2.1 um from the die corner.
 
 Channels
 ~~~~~~~~
@@ -704,63 +711,78 @@ and the west column's read ports, 164 nets, and each mouth carries 164 nets
 in one direction.
 
 The horizontal layers are Metal3 and Metal5 at 0.42 um. A channel W um wide
-gives ``2 W / 0.42`` tracks, and Metal5 over the SRAMs gives another 326 per
-SRAM row, less 9% for the memory grid's straps. The two facing pin edges need
-736 Metal2 stubs per 702.83 um against 1,464 Metal2 tracks, 50%. For the
-buses alone, a channel of 40 um (190 tracks) would do, but placement pulls the
-registers that the SRAM pins feed into the channel: in the base the ROB
-channels hold up to 57% of their rows. The channels stay 100 um wide (476
-tracks, 35% used by the buses), the width that the base routed without
-overflow.
+gives ``2 W / 0.42`` tracks. Metal4 cannot cross either SRAM, and Metal5 over
+an SRAM keeps about 250 of its 326 tracks, since the memory grid's 11 straps
+of 2.2 um take 23% of them; the router leaves them almost unused, so only the
+channel and gap tracks count. The two facing pin edges need 736 Metal2 stubs
+per 702.83 um against 1,464 Metal2 tracks, 50%. A channel of 100 um gives
+476 tracks. Placement puts the registers that the SRAM pins feed into the
+channel, and the crossbar into the lower one, so the lower channel's east
+mouth carries both channels' read data (316 nets in trial C1, about two
+thirds of its tracks) and the upper channel's read data turn down the column
+gap (118 to 124 nets on 166 tracks). The channels therefore stay 100 um wide,
+the width that the base routed without overflow, and the column gap 40 um.
 
 A segment-table bank has 344 signal pins on its 784.48 um edge: 203 port nets
 (address, 64 data in, 64 mask, 64 data out, enable, write and read), the clock
 and 141 constant pins. The four banks have 610 distinct port nets, since the
 write data are shared, and all of them leave by the west mouth toward the
-segment-table logic. Across the gap between the columns run the east banks'
-nets, about 406 less the shared data. The channel's 476 tracks and the 566 of
-Metal5 over the two bank rows give about 1,000 tracks, about 40% used. The
-channel stays 100 um wide, since the base's router needed its Metal2 and
-Metal3 adjustments lowered to route this channel at that width.
+segment-table logic. The channel's 476 tracks carry 313 nets at its middle in
+trial C1 (67%), against 376 in the base's channel, which routed. It stays
+100 um wide.
 
 The column gap of 40 um between the ROB columns is the only north-south route
 between the ROB pairs west of the east strip and keeps the base's reason for
-its width.
+its width. The global route's congestion map of the layout
+(``make compact-pictures``) shows it as the most crowded place on the die:
+
+.. image:: congestion_compact.png
+   :alt: global-route usage per gcell of the compact derivative, worse direction
 
 Power grid
 ~~~~~~~~~~
 
 The grid is the base's, cut to the new outline: Metal1 rails, horizontal
-Metal5 straps of 1.2 um every 75.6 um (20 across the core), vertical TopMetal1
-straps of 2.2 um every 75.6 um (25, against 31 in the base), and Metal5 straps
-of 2.2 um every 25.2 um across each SRAM's Metal4 supply pins. The full-load
-current (about 61 mA at 73.5 mW and 1.2 V) is the base's, drawn from a grid
-that is 21% narrower, with each cell nearer a TopMetal1 strap than before. The
-bound is 3% per rail.
+Metal5 straps of 1.2 um every 75.6 um (20 and 19 across the core), vertical
+TopMetal1 straps of 2.2 um every 75.6 um (25 and 24, against 31 and 30 in the
+base), and Metal5 straps of 2.2 um every 25.2 um across each SRAM's Metal4
+supply pins. The pitch is unchanged, so the full-load current (about 61 mA at
+73.5 mW and 1.2 V), which is the base's, flows through about 24% more current
+per TopMetal1 strap. As in the base, each segment-table bank's periphery
+supply is reached by one Metal5 strap. The bound is 3% per rail.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree follows the base's plan (*Clock tree*): each unit gate at the median
-of its sinks, leaves of at most eight sinks at a 220 ps slew aim, buffers of
-``sg13g2_buf_2``, ``_4`` and ``_8``, a skew bound of 200 ps, and the memory
-branches moved up after the tree is built. The gates move with the logic:
+of its sinks, leaves of at most eight sinks at a 220 ps slew aim, an
+``sg13g2_buf_8`` root, a skew bound of 200 ps, and the memory branches moved
+up after the tree is built. Below the root it uses ``sg13g2_buf_2`` and
+``_4`` only, since the reason for ``sg13g2_buf_8`` in the base's tree, the
+``out_ready`` enables of the output-pin revision, does not apply to a
+derivative that has no such revision. With the pins placed after placement
+the smaller buffers saved 0.49 mW of clock network (trials C6 and C7). The
+gates move with the logic:
 
 =============  ==========  ============  ===========
 Unit gate      Sinks       Base (um)     Compact (um)
 =============  ==========  ============  ===========
-walker         255         532, 293      179, 404
-reader         116         446, 494      272, 555
-ROB            1,064       804, 675      645, 684
-crossbar       299         1,601, 902    1,186, 873
-aligner 0-3    516         1,774-2,134,  1,562-1,754,
-                           796-837       601-665
-output select  265         2,262, 807    1,821, 597
+walker         255         532, 293      187, 380
+reader         116         446, 494      307, 516
+ROB            1,064       804, 675      647, 686
+crossbar       299         1,601, 902    1,235, 875
+aligner 0-3    516         1,774-2,134,  1,575-1,750,
+                           796-837       622-663
+output select  265         2,262, 807    1,819, 618
 =============  ==========  ============  ===========
 
-Positions are those of trial C1. The crossbar's registers are placed in the
-lower ROB channel, next to the read-data registers. Clock power is bounded at
-6.0 mW as in the base.
+The tree builder reports a skew of 216 ps and a latency of 2.85 to 3.07 ns at
+the slow corner (base 215 ps and 2.26 to 2.47 ns), and counts the skew against
+its 200 ps bound with its own allowance. Seven of the eight ROB memory leaves
+hang on the net below the ROB's unit gate root buffer and one on a leaf, and
+the bank gates move two stages up, as in the base. The compact's single
+grade does not need the early memory clock: its SRAM read stage has 1.16 ns
+(*Budgets*).
 
 Spare cells
 ~~~~~~~~~~~
@@ -770,9 +792,11 @@ covering the placed cells with circles of 85 um, a top-up after
 legalization, after the tree and after repair, and the 100 um reach. The
 count follows the area that the logic covers, not its density: the rows add
 up to 1.29 mm\ :sup:`2` against 1.95 mm\ :sup:`2` in the base, but the
-channels and strips are narrow, so circles overlap more. Trial C1 needed 146
-groups (138 at placement, 5 after the tree, 3 after repair), against 149 on
-the base.
+channels and strips are narrow, so circles overlap more. The layout has 133
+groups (126 at placement, 4 after the tree, 3 after repair), against 149 on
+the base. The top-ups count the ports as cells, and west of the ROB no row
+pair lies near the AXI pins, so some groups aimed there land in the east
+strip, where they serve little.
 
 Budgets
 -------
@@ -791,6 +815,10 @@ SRAM read to capture register   1.16 ns    0.14 ns    see below
 ``out_ready`` to farthest       2.5 ns     1.9 ns     period - 40% - 0.22, less the
 clock-gate enable                                     gate's setup (0.25 ns) and its
                                                       early clock (1.4 ns)
+``out_ready`` to the ROB SRAM    3.1 ns     2.5 ns     period - 40% - 0.22, less the
+read enables                                          enable's setup (about 0.55 ns)
+                                                      and the memory clock's lead
+                                                      (about 0.5 ns)
 Output register to ``out_*``    4.1 ns     3.5 ns     period - 40% - 0.22
 Memory round trip at full rate  250        250        ``16 IDS - 6`` at 16 IDs (Credit),
                                 cycles     cycles     11 cycles over the planned
