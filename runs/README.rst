@@ -77,6 +77,14 @@ L11   222bbc6   release   +1.06     0.00      +0.038  0         0    600,180    
 X7    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
 X8    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
 X9    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
+C1    620848d   routed    +0.54     0.00      +0.064  6         0    594,806     65.3%  ``compact-01.rst`` [#]_
+C2    a3eb8b1+  routed    +0.67     0.00      +0.035  8         0    593,920     65.2%  ``compact-01.rst``
+C3    a3eb8b1+  routed    +1.04     0.00      +0.034  9         0    597,041     65.3%  ``compact-01.rst``
+C4    a3eb8b1+  placed    --        --        --      --        --   --          --     ``compact-01.rst``
+C5    a3eb8b1+  routed    +0.98     0.00      +0.055  6         0    596,573     65.3%  ``compact-01.rst``
+C6    a3eb8b1+  routed    +0.51     0.00      +0.040  5         0    590,473     65.1%  ``compact-01.rst``
+C7    a3eb8b1+  routed    +0.78     0.00      +0.021  8         0    591,355     65.1%  ``compact-01.rst``
+C8    a3eb8b1+  global    --        --        --      21        --   --          --     ``compact-01.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -121,3 +129,10 @@ X9    222bbc6   DRC       --        --        --      --        0    --         
    137.5 MHz, ``roe_160`` (L9) at 160 MHz. X7 (base), X8 (output-pin
    revision) and X9 (metal-only revision) are the kit's extra DRC rules alone
    on the same GDS files.
+.. [#] C runs built the compact derivative in a folder of their own from the
+   named commit, with the working tree's changes of the record (+), and give
+   the flow's own figures after routing at 137.5 MHz; hold is the worst of the
+   flow's three corners and overflow the global route's edges over the
+   adjusted capacity. C1 also ran the whole sign-off, the others its power
+   item, whose figures are in the record. C4 stopped at spare placement and C8
+   at global route.
