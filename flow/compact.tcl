@@ -19,3 +19,7 @@ set pins_after_placement 1
 # clock tree: with no output-pin revision the buf_8 stages below the unit
 # gates are not needed
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
+
+# spare groups: west of the ROB rows stand only at the channels' heights, so a
+# group aimed there may take rows up to 100 um above or below its aim
+set spare_row_band 100.0

@@ -98,7 +98,7 @@ $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.odb ;
 
 route: $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.odb $(FLOW_SDC) flow/route.tcl flow/spares.tcl flow/report.tcl flow/parasitics.tcl
+$(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.odb $(FLOW_SDC) flow/route.tcl flow/spares.tcl flow/report.tcl flow/parasitics.tcl $(FLOORPLAN_SETTINGS)
 	$(flow_stamp)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha256
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; false)

@@ -22,6 +22,13 @@ set spare_reach 100.0
 # groups are chosen for a smaller distance, which leaves room for legalization and later cells
 set spare_aim 85.0
 
+# a group's rows lie within this distance of its aim, across; a derivative's
+# settings file may widen it where macros leave no rows beside the edge
+set spare_row_band 40.0
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
+
 # group sites: greedy cover of the given cell centers, counted in bins
 proc spare_sites {block aim centers} {
   set dbu [$block getDbUnitsPerMicron]
@@ -138,7 +145,7 @@ proc spare_sites {block aim centers} {
 
 # one group: two abutting row pieces about the site, fixed so that legalization moves the logic
 proc spare_group {block index x y} {
-  global spare_mix spare_tie spare_tie_fanout spare_boxes
+  global spare_mix spare_tie spare_tie_fanout spare_boxes spare_row_band
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -184,7 +191,7 @@ proc spare_group {block index x y} {
   set best {}
   foreach lower $rows {
     lassign $lower lower_y lower_left lower_right lower_orient lower_top
-    if {abs($lower_y - $target_y) > round(40 * $dbu)} continue
+    if {abs($lower_y - $target_y) > round($spare_row_band * $dbu)} continue
     foreach upper $rows {
       lassign $upper upper_y upper_left upper_right upper_orient
       if {$upper_y != $lower_top} continue
