@@ -164,7 +164,7 @@ through each channel against its tracks, the longest wires against the
 137.5 MHz budgets, and the clock, grid and spare plans. Each case was then
 checked on the first trial layout, C1, and its whole sign-off run. Runs C1 to
 C8 are the trials of *Compact derivative: closing the slot*, and K1 is the
-whole sign-off with the own checks on the derivative's committed layout (C6's).
+whole sign-off with the own checks on the derivative's committed layout (C9's).
 
 =====  ========  ==========================  ===========================  ==========================
 Item   Severity  Failing case                Change                       Covered by
@@ -215,11 +215,11 @@ CR-9   low       ``out_ready`` reaches the   Budget row added for the     K1 sla
                  ROB SRAM read enables,      read enables
                  which the budget table
                  left out (+0.79 ns in C1)
-CR-10  low       Spare top-ups aim at the    None in the flow, whose      Own spare-reach check on
-                 west-edge ports and land    spare step the base shares;  K1's layout
-                 in the east strip; 10 of    listed as a weakness
-                 146 groups served little
-                 in C1
+CR-10  low       Spare top-ups aim at the    Groups may take rows up to   Own spare-reach check on
+                 west-edge ports and land    100 um from their aim in     K1's layout (C6 failed it
+                 in the east strip; 10 of    the derivative (40 um in     with nine cells out of
+                 146 groups served little    the base); two still land    reach); floorplan check
+                 in C1                       far and are listed           in CI
 CR-11  low       Each bank's periphery       None: IR drop 0.17%; the     K1 grid and ir
                  supply is reached by one    base has the same grid
                  Metal5 strap

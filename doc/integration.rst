@@ -426,3 +426,79 @@ Ports                       Clock     Input (ns)      Output (ns)
 ==========================  ========  ==============  ===============
 ``out_*`` (revision)        ``clk``   4.00            4.00
 ==========================  ========  ==============  ===============
+
+Compact derivative
+------------------
+
+The compact derivative serves the acquisition ASIC whose slot for the engine
+is at most 1,850 x 1,480 um. It is the same netlist, with the same ports,
+clocks, modes and port budgets, laid out again (*Compact derivative* in
+*ROE specification*). It is signed off at 137.5 MHz only, and has neither
+the 160 MHz grade nor the output-pin or metal-only revision. Its views carry
+the same block name, ``roe``, so a top level takes one product's views as a
+set and never mixes them with the base's:
+
+============================  ================================
+File                          Compact derivative
+============================  ================================
+abstract                      ``views/roe_compact/roe.lef``
+timing models, one a corner   ``views/roe_compact/roe_*.lib``
+plain constraints             ``views/roe_compact/roe.sdc``
+netlist, parasitics and GDS   ``build/compact/views/``
+                              (``make compact-views``)
+============================  ================================
+
+The plain constraints are written from ``constraints/roe_func.sdc``, as the
+base's 137.5 MHz grade, and the shift mode takes ``constraints/roe_shift.sdc``.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Die                             1,849.92 x 1,477.98 um
+Core                            (10.08, 11.34) to (1,839.84, 1,466.64) um
+Rows                            385 of 3.78 um, 3,812 sites of 0.48 um
+Signal pins                     as the base's
+Obstructions                    Metal1 to TopMetal1 over the whole outline
+==============================  ==============================================
+
+==============================  =====  =======  ===========================
+Ports                           Edge   Layer    Position (um)
+==============================  =====  =======  ===========================
+``rst_n``                       west   Metal3   125.28
+``clk``                         west   Metal3   253.92
+``axi_*``                       west   Metal3   2.40 to 1,474.08
+``apb_*``                       south  Metal2   2.10 to 211.26
+``scan_*``                      south  Metal2   3.78 to 118.86
+``presetn``                     south  Metal2   86.94
+``pclk``                        south  Metal2   131.46
+``seg_*``                       south  Metal2   165.90 to 249.06
+``out_*``                       east   Metal3   363.36 to 1,035.36
+==============================  =====  =======  ===========================
+
+The south pins stop west of the segment table, whose SRAMs begin at
+x = 259.50 um, and some stand in the margin west of the core. ``VDD`` has 24
+full-height TopMetal1 straps from x = 60.38 um and ``VSS`` 25 from
+x = 22.58 um, 2.2 um wide at a pitch of 75.6 um, with six short ``VDD`` pieces
+and three short ``VSS`` pieces beside the reorder-buffer SRAMs. TopMetal2 is
+left to the top level, as in the base.
+
+The derivative's clock tree is built from smaller buffers than the base's,
+so its clock arrives later, and its outputs leave later:
+
+==================  =========  ==============  =========  ==============  ==============
+Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
+                    minimum    latency (ns)    minimum    latency (ns)    ``out_valid``
+                    period                     period                     (ns)
+                    (ns)                       (ns)
+==================  =========  ==============  =========  ==============  ==============
+compact, slow       6.423      1.726 to 3.134  3.456      0.724 to 0.814  3.619 to 3.732
+compact, typical    3.901      1.075 to 1.921  2.188      0.448 to 0.509  2.174 to 2.256
+compact, fast       2.587      0.703 to 1.231  1.482      0.295 to 0.339  1.375 to 1.416
+==================  =========  ==============  =========  ==============  ==============
+
+These are the committed models' figures, read as for the base. Against the
+base's (1.395 to 2.382 ns and 2.909 to 2.972 ns at the slow corner), the
+``clk`` latency is up to 0.75 ns longer and ``out_valid`` leaves about 0.75 ns
+later, which the 40% output budget still covers because the budgets count
+from the mean arrival at the block's registers. A top level built for the
+base must balance its clock to the derivative's models.

@@ -734,7 +734,8 @@ trial C1 (67%), against 376 in the base's channel, which routed. It stays
 The column gap of 40 um between the ROB columns is the only north-south route
 between the ROB pairs west of the east strip and keeps the base's reason for
 its width. The global route's congestion map of the layout
-(``make compact-pictures``) shows it as the most crowded place on the die:
+(``make compact-pictures``) shows it and the lower channel's east end as the
+most crowded places on the die:
 
 .. image:: congestion_compact.png
    :alt: global-route usage per gcell of the compact derivative, worse direction
@@ -776,7 +777,7 @@ aligner 0-3    516         1,774-2,134,  1,575-1,750,
 output select  265         2,262, 807    1,819, 618
 =============  ==========  ============  ===========
 
-The tree builder reports a skew of 216 ps and a latency of 2.85 to 3.07 ns at
+The tree builder reports a skew of 211 ps and a latency of 2.73 to 2.94 ns at
 the slow corner (base 215 ps and 2.26 to 2.47 ns), and counts the skew against
 its 200 ps bound with its own allowance. Seven of the eight ROB memory leaves
 hang on the net below the ROB's unit gate root buffer and one on a leaf, and
@@ -794,9 +795,12 @@ count follows the area that the logic covers, not its density: the rows add
 up to 1.29 mm\ :sup:`2` against 1.95 mm\ :sup:`2` in the base, but the
 channels and strips are narrow, so circles overlap more. The layout has 133
 groups (126 at placement, 4 after the tree, 3 after repair), against 149 on
-the base. The top-ups count the ports as cells, and west of the ROB no row
-pair lies near the AXI pins, so some groups aimed there land in the east
-strip, where they serve little.
+the base. West of the ROB rows stand only at the channels' heights, so a group there
+may take a row pair up to 100 um above or below its aim (40 um in the base);
+with 40 um the groups aimed at the AXI pins landed in the east strip and left
+nine cells out of reach (trial C6). The top-ups count the ports as cells, and
+two groups aimed at the ports beside the upper ROB pair still land in the
+east strip, where they serve little.
 
 Budgets
 -------

@@ -85,6 +85,7 @@ C5    a3eb8b1+  routed    +0.98     0.00      +0.055  6         0    596,573    
 C6    a3eb8b1+  routed    +0.51     0.00      +0.040  5         0    590,473     65.1%  ``compact-01.rst``
 C7    a3eb8b1+  routed    +0.78     0.00      +0.021  8         0    591,355     65.1%  ``compact-01.rst``
 C8    a3eb8b1+  global    --        --        --      21        --   --          --     ``compact-01.rst``
+C9    ea0ebc1+  routed    +0.84     0.00      +0.027  8         0    596,725     65.3%  ``compact-01.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.

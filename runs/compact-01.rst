@@ -25,6 +25,7 @@ C5    C2, tree of buf_2 and buf_4         +0.976  +0.055  6      2.668      5.89
 C6    C5, pins placed after placement     +0.507  +0.040  5      2.633      5.370  72.74
 C7    C2, pins placed after placement     +0.783  +0.021  8      2.592      5.857  73.31
 C8    C7, crossbar held east of the ROB   --      --      21     --         --     --
+C9    C6, spare rows up to 100 um away    +0.843  +0.027  8      2.634      5.326  72.95
 ====  ==================================  ======  ======  =====  =========  =====  =====
 
 C4 stopped at spare placement and C8 at global route. Every routed trial had
@@ -83,12 +84,24 @@ cells can't be reached from a candidate site``). The crossbar held in the east
 strip beside the ROB (C8) overflowed global routing at the strip's south end
 (21 edges, ``Tightest area (1814.4, 316.8) (1849.9, 345.6) um: 123%``).
 
+Spare reach. C6's whole sign-off passed, but the own spare-reach check failed
+on its layout: 9 cells, the first a buffer at (40, 688) um in the corner below
+the ROB's west flank, lay more than 100 um from a group. Groups aimed at the
+AXI ports west of the ROB look for rows within 40 um above or below their aim,
+and there the rows stand only at the channels' heights, so they landed in the
+east strip, 1.5 mm away. With 100 um allowed in the derivative's settings
+(C9) the groups take the rows of the middle band's top edge, every cell lies
+within 92.7 um of a group, and the placed design passes the floorplan check.
+C9 is the committed layout. Two groups aimed at ports beside the upper ROB
+pair (y = 1,046 and 1,386 um) still land in the east strip and serve little.
+
 Open points. The tree of ``buf_2`` and ``buf_4`` cost 0.12 mW with C2's
 placement (C5) and saved 0.49 mW with pins placed after placement (C6 against
 C7), so a placement change alone moves power by about 0.5 mW: the margin of
 C6 (0.76 mW) is of that size. The runs repeat exactly at four threads. The
-crossbar still sits in the lower ROB channel and the column gap is the most
-crowded place on the die (one gcell over 100% in the congestion map of
-``make compact-pictures``); detailed routing finished clean. The clock tree
-of ``buf_2`` and ``buf_4`` is slower: latency 2.85 to 3.07 ns at the slow
-corner after the tree (base 2.26 to 2.47 ns).
+crossbar still sits in the lower ROB channel, whose east end and the column
+gap are the most crowded places on the die (C9: no gcell over 100%, 843
+vertical gcells over 90%, in the congestion map of ``make compact-pictures``);
+detailed routing finished clean. The clock tree of ``buf_2`` and ``buf_4`` is
+slower: latency 2.73 to 2.94 ns at the slow corner after the tree in C9 (base
+2.26 to 2.47 ns).
