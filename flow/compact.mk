@@ -4,7 +4,7 @@ COMPACT_DIR ?= $(BUILD)/compact
 COMPACT_SDC ?= constraints/roe_func.sdc
 COMPACT_SETTINGS ?= flow/compact.tcl
 COMPACT_VARS = FLOW_DIR=$(COMPACT_DIR) FLOW_SYNTH_DIR=$(FLOW_DIR) FLOW_SDC=$(COMPACT_SDC) \
-  GRADE_SDC=$(COMPACT_SDC) FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS)
+  GRADE_SDC=$(COMPACT_SDC) FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) FLOW_HOLD_SDC=constraints/roe_shift.sdc
 
 .PHONY: compact-pictures signoff-compact compact-regions compact-floorplan-check-fails compact compact-place compact-views compact-own-checks compact-floorplan-check compact-early compact-equiv
 compact: synth

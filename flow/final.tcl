@@ -2,7 +2,7 @@ define_corners slow typ fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(TYP_LIB_FILES) { read_liberty -corner typ $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
-read_db $::env(RESULTS_DIR)/route.odb
+read_db $::env(ROUTED_DB)
 set reports $::env(REPORTS_DIR)
 source [file dirname [info script]]/report.tcl
 set final $::env(RESULTS_DIR)/final

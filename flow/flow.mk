@@ -106,10 +106,20 @@ $(FLOW_DIR)/route.def: $(FLOW_DIR)/route.odb ;
 
 final: $(FLOW_DIR)/final/$(FLOW_DESIGN).gds $(FLOW_DIR)/reports/final.png
 
-$(FLOW_DIR)/final.sha256: flow-force $(FLOW_DIR)/route.odb $(FLOW_SDC) flow/final.tcl flow/report.tcl flow/parasitics.tcl
+# a layout that names a second mode's constraints (FLOW_HOLD_SDC) has its hold
+# repaired in that mode on the routed database before the final stage
+FLOW_HOLD_SDC ?=
+FLOW_ROUTED = $(if $(FLOW_HOLD_SDC),$(FLOW_DIR)/route_hold.odb,$(FLOW_DIR)/route.odb)
+
+$(FLOW_DIR)/hold.sha256: flow-force $(FLOW_DIR)/route.odb $(FLOW_HOLD_SDC) flow/hold.tcl flow/report.tcl flow/parasitics.tcl tools/tools.mk
+	$(flow_stamp)
+$(FLOW_DIR)/route_hold.odb: $(FLOW_DIR)/hold.sha256
+	$(FLOW_ENV) $(FLOW_CORNER_ENV) SDC_FILE=$(FLOW_HOLD_SDC) HOLD_EXTRA_ARGS="$(PLACE_ROUTE_HOLD_ARGS)" $(PLACE_ROUTE) flow/hold.tcl > $(FLOW_DIR)/hold.log 2>&1 || (tail -20 $(FLOW_DIR)/hold.log; false)
+
+$(FLOW_DIR)/final.sha256: flow-force $(FLOW_ROUTED) $(FLOW_SDC) flow/final.tcl flow/report.tcl flow/parasitics.tcl
 	$(flow_stamp)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256
-	$(FLOW_ENV) $(FLOW_CORNER_ENV) $(PLACE_ROUTE) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; false)
+	$(FLOW_ENV) $(FLOW_CORNER_ENV) ROUTED_DB=$(FLOW_ROUTED) $(PLACE_ROUTE) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; false)
 $(FLOW_DIR)/final/$(FLOW_DESIGN).def $(FLOW_DIR)/final/$(FLOW_DESIGN).v: $(FLOW_DIR)/final.odb ;
 
 # GDS merge
