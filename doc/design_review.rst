@@ -171,13 +171,13 @@ Item   Severity  Failing case                Change                       Covere
 =====  ========  ==========================  ===========================  ==========================
 CR-1   high      C1 drew 73.72 mW against    Bins to 65%, pins placed     Trials C1 to C8 (power
                  73.5 (base 71.89): the      again after a first global   item each); K1 goals
-                 output register stood up    placement, tree of buf_2     (72.74 mW)
+                 output register stood up    placement, tree of buf_2     (72.96 mW)
                  to 767 um from its pins,    and buf_4; a crossbar held
                  the crossbar in the lower   east of the ROB overflowed
                  ROB channel, wire 4.3%      global routing (C8) and was
                  over the base's             dropped
 CR-2   medium    Clock network 5.82 of       Tree of buf_2 and buf_4      Own clock-power check on
-                 6.0 mW; buf_8 stays in the  below the root, since the    K1's layout (5.37 mW)
+                 6.0 mW; buf_8 stays in the  below the root, since the    K1's layout (5.33 mW)
                  base's tree only for the    derivative has no such
                  output-pin revision         revision
 CR-3   low       C1's tree had 301 ps of     The specification gives the  Own clock report on K1's

@@ -86,6 +86,7 @@ C6    a3eb8b1+  routed    +0.51     0.00      +0.040  5         0    590,473    
 C7    a3eb8b1+  routed    +0.78     0.00      +0.021  8         0    591,355     65.1%  ``compact-01.rst``
 C8    a3eb8b1+  global    --        --        --      21        --   --          --     ``compact-01.rst``
 C9    ea0ebc1+  routed    +0.84     0.00      +0.027  8         0    596,725     65.3%  ``compact-01.rst``
+K1    825cc57   sign-off  +0.86     0.00      +0.044  8         0    596,822     65.3%  ``compact-01.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -136,4 +137,5 @@ C9    ea0ebc1+  routed    +0.84     0.00      +0.027  8         0    596,725    
    flow's three corners and overflow the global route's edges over the
    adjusted capacity. C1 also ran the whole sign-off, the others its power
    item, whose figures are in the record. C4 stopped at spare placement and C8
-   at global route.
+   at global route. K1 is the whole sign-off and the own checks of the
+   committed layout, C9's with the shift-mode hold stage.

@@ -26,6 +26,7 @@ C6    C5, pins placed after placement     +0.507  +0.040  5      2.633      5.37
 C7    C2, pins placed after placement     +0.783  +0.021  8      2.592      5.857  73.31
 C8    C7, crossbar held east of the ROB   --      --      21     --         --     --
 C9    C6, spare rows up to 100 um away    +0.843  +0.027  8      2.634      5.326  72.95
+K1    C9, hold stage in the shift mode    +0.857  +0.044  8      2.635      5.326  72.96
 ====  ==================================  ======  ======  =====  =========  =====  =====
 
 C4 stopped at spare placement and C8 at global route. Every routed trial had
@@ -92,8 +93,20 @@ and there the rows stand only at the channels' heights, so they landed in the
 east strip, 1.5 mm away. With 100 um allowed in the derivative's settings
 (C9) the groups take the rows of the middle band's top edge, every cell lies
 within 92.7 um of a group, and the placed design passes the floorplan check.
-C9 is the committed layout. Two groups aimed at ports beside the upper ROB
+C9, with the hold stage below, is the committed layout. Two groups aimed at ports beside the upper ROB
 pair (y = 1,046 and 1,386 um) still land in the east strip and serve little.
+
+Shift-mode hold. The pre-release run on C9's layout failed the sign-off's
+slack check in the shift mode: ``scan_in[1] to
+u_rob.fifo_entry[1][0]$_DFFE_PN0P_/SCD`` missed hold by 0.027, 0.053 and
+0.067 ns at the slow, typical and fast corners. The routed stage repairs hold
+with the functional constraints, where the scan inputs have none, and this
+chain's first flop is clocked late in the derivative's slower tree. A stage
+on the routed database now reads the shift mode's constraints, repairs the
+ends that miss 0.05 ns and routes the changed nets again (``flow/hold.tcl``):
+12 hold cells, 3 resized cells and 30 nets. K1, the whole sign-off with the
+own checks on the resulting layout, passed every check but the record, which
+the release run renews; its setup and hold figures are the sign-off's.
 
 Open points. The tree of ``buf_2`` and ``buf_4`` cost 0.12 mW with C2's
 placement (C5) and saved 0.49 mW with pins placed after placement (C6 against

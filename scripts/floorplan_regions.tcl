@@ -35,7 +35,8 @@ foreach row [$block getRows] {
   }
 }
 
-# cells by unit and by region, fill and decap left out
+# cells by unit, by kind and by region, fill and decap left out
+array set kind_count {}
 array set unit_area {}
 array set unit_count {}
 array set region_area {}
@@ -60,6 +61,30 @@ foreach inst [$block getInsts] {
   set unit_area($unit) [expr {[info exists unit_area($unit)] ? $unit_area($unit) + $area : $area}]
   incr unit_count($unit)
 
+  set master_name [$master getName]
+  if {[string match "spare_*" $name]} {
+    set kind spares
+  } elseif {[string match "sg13g2_sdf*" $master_name] || [string match "sg13g2_dll*" $master_name]} {
+    set kind registers
+  } elseif {$master_name eq "sg13g2_slgcp_1"} {
+    set kind "clock gates"
+  } elseif {[regexp {^clk(buf|load)} $name]} {
+    set kind "clock buffers"
+  } elseif {[string match "hold*" $name]} {
+    set kind "hold cells"
+  } elseif {[regexp {^(input|output)[0-9]} $name]} {
+    set kind "port buffers"
+  } elseif {[regexp {^(rebuffer|split|fanout|load_slew|max_cap|wire)[0-9]} $name]} {
+    set kind "repair buffers"
+  } elseif {[string match "sg13g2_tie*" $master_name]} {
+    set kind ties
+  } elseif {[string match "sg13g2_antenna*" $master_name]} {
+    set kind antenna
+  } else {
+    set kind logic
+  }
+  incr kind_count($kind)
+
   set box [$inst getBBox]
   set x [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2}]
   set y [expr {[um [expr {[$box yMin] + [$box yMax]}]] / 2}]
@@ -76,6 +101,9 @@ foreach inst [$block getInsts] {
 
 foreach unit [lsort [array names unit_area]] {
   puts [format "unit %-16s %6d cells %9.0f um2" $unit $unit_count($unit) $unit_area($unit)]
+}
+foreach kind [lsort [array names kind_count]] {
+  puts [format "kind %-16s %6d cells" $kind $kind_count($kind)]
 }
 foreach {name x0 y0 x1 y1} $regions {
   set area [expr {[info exists region_area($name)] ? $region_area($name) : 0.0}]
