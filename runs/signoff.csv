@@ -43,19 +43,19 @@ roe_compact,bench_cycles,4291
 roe_compact,bench_idle_end_ns,31199
 roe_compact,bench_idle_start_ns,29200
 roe_compact,bench_throughput_pct,100
-roe_compact,cell_area_um2,596725
+roe_compact,cell_area_um2,596821
 roe_compact,core_area_um2,2.66285e+06
 roe_compact,die_area_um2,2.73414e+06
 roe_compact,excepted_endpoints,11967
 roe_compact,exceptions,24
-roe_compact,hold_slack_ns,-0.067303
+roe_compact,hold_slack_ns,0.043758
 roe_compact,max_delays_ns,30.9
 roe_compact,period_ns,7.27
-roe_compact,power_mw,72.9495
+roe_compact,power_mw,72.9548
 roe_compact,setup_slack_ns,0.857344
 roe_compact,synth_cells,24284
 roe_compact,timed_endpoints,32519
-roe_compact,wire_length_um,2.62424e+06
+roe_compact,wire_length_um,2.62441e+06
 roe_eco,bench_busy_end_ns,28912
 roe_eco,bench_busy_start_ns,832
 roe_eco,bench_cycles,4291
