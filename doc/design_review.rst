@@ -207,10 +207,12 @@ CR-7   low       In C1 the ROB memory        None: the read stage has     K1 sla
                  after its register)         of eight ROB memory leaves
                                              hang below the unit gate's
                                              root buffer
-CR-8   medium    Hand-off models passed      See the model check's        Model check on K1's
-                 within 2 ps of the 20 ps    result in *Release 1.4*      layout
-                 tolerance (apb_paddr to
-                 prdata)
+CR-8   medium    Hand-off models passed      None: on K1's layout the     Model check on K1's
+                 within 2 ps of the 20 ps    worst row is +12.6 ps        layout
+                 tolerance (apb_paddr to     (``apb_paddr[11]`` setup),
+                 prdata)                     inside the model writer's
+                                             own offset of up to 16 ps
+                                             (integration notes)
 CR-9   low       ``out_ready`` reaches the   Budget row added for the     K1 slack and sdc
                  ROB SRAM read enables,      read enables
                  which the budget table

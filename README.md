@@ -6,11 +6,58 @@ order, separates 1, 2 or 4 interleaved channels, removes each record's
 sub-word trigger offset and sends the result as a 256-bit valid/ready stream
 with a channel tag and record start and end. It is one flat block in IHP SG13G2
 at 137.5 MHz, with a 160 MHz speed grade on the same layout, and 12 SRAM
-macros, configured over APB.
+macros, configured over APB. A compact derivative lays the same netlist out
+again in a smaller slot for a second acquisition ASIC.
 
 ![routed layout](doc/layout.png)
 
-## Results: release 1.3
+## Results: release 1.4
+
+Release 1.4 adds the compact derivative (`roe_compact`): the base's
+synthesized netlist, clocks, modes, budgets and pin edges in a die of
+1,849.92 x 1,477.98 um, inside the slot of 1,850 x 1,480 um, at 65%
+utilization. It is signed off at 137.5 MHz only and has neither the 160 MHz
+grade nor the output-pin or metal-only revision. The base and its three
+configurations are unchanged: their layouts are byte-identical to release
+1.3's and their figures are release 1.3's, in the table further below.
+Release 1.4 is commit `04f8ed0`. From a clean checkout, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the five configurations and gave SIGNOFF
+PASS with the release bars on for `roe` (run L12), `roe_160` (L13), `roe_eco`
+(L14), `roe_meco` (L15) and `roe_compact` (L16), and the project's own checks
+passed on each layout. The record is `runs/release-1.4.rst`; the
+derivative's plan is the specification's Compact derivative section, its
+review the last section of `doc/design_review.rst`, and its trials
+`runs/compact-01.rst`.
+
+![compact derivative, routed](doc/layout_compact.png)
+
+| Target (specification) | Limit | Compact derivative | Run |
+|---|---|---|---|
+| Outline | die at most 1,850 x 1,480 um and 2,738,000 um2 | 1,849.92 x 1,477.98 um, 2,734,145 um2 | L16 (goals); floorplan check in CI |
+| Utilization, cells and macros over the core | planned 65% | 65.3% (base 52.5%) | L16 |
+| Full-load power at 137.5 MHz, typical corner, workload activity | <= 73.5 mW | 72.96 mW (base 71.89) | L16 (goals) |
+| Clock network power | <= 6.0 mW | 5.326 mW (base 5.631) | own check on L16's layout |
+| Core clock at 137.5 MHz, slow corner with 5% OCV | setup slack >= 0 | +0.857 ns | L16 |
+| Hold, every corner and mode | >= 0 | +0.044 ns (functional and shift, fast) | L16 |
+| AXI, capture, APB and output port budgets | the base's 137.5 MHz budgets | met (sdc and slack checks) | L16 |
+| Throughput, worst interleave mode | 100% | 100.00% | L16 |
+| Static IR drop per rail | <= 3% | 0.11% | L16 |
+| Idle standard-cell power | <= 15% of full load | 1.7% | own check on L16's layout |
+| Flops behind clock gates | >= 95% | 99.2% of 4,945 | own check on L16's layout |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | L16, own check |
+| DRC, LVS | clean | 0 markers, LVS pass | L16 |
+| Scan | 8 chains within 5% | 618 or 619 flops per chain, all shifted | floorplan check in CI, own check |
+| Spare cells | every standard cell within 100 um of a group with two spare flops | 133 groups, worst 92.7 um | floorplan check in CI, own check |
+| Hand-off models against the layout | within 20 ps | within 12.6 ps; plain SDC within 6 ps of the block's own | own check on L16's layout |
+| Hand-off views | rebuilt as committed | every view equal | L16 |
+
+The previous releases are 1.3, commit `222bbc6` (record
+`runs/release-1.3.rst`), 1.2, commit `3728e90` (record
+`runs/release-1.2.rst`), 1.1, commit `5cd2cc4` (record
+`runs/release-1.1.rst`), and 1.0, commit `71f0dd3` (record
+`runs/release-1.0.rst`).
+
+### Base, both grades and the revisions: release 1.3
 
 Release 1.3 adds a faster speed grade, 160 MHz, on the same layout: the base
 is closed at 160 MHz and signed off at both grades, so the two grades ship as
@@ -30,10 +77,8 @@ timing models and the model check keep to the Liberty tables. The record is
 metal-only change is a patch in `eco/`. Neither revision is signed off at
 160 MHz in this release. Known weaknesses are listed at the end.
 
-The previous releases are 1.2, commit `3728e90` (record
-`runs/release-1.2.rst`), 1.1, commit `5cd2cc4` (record
-`runs/release-1.1.rst`), and 1.0, commit `71f0dd3` (record
-`runs/release-1.0.rst`).
+Release 1.4's run repeated every figure below on the same layouts (runs L12 to
+L15).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,10 +121,10 @@ The previous releases are 1.2, commit `3728e90` (record
 | `rtl/` | SystemVerilog RTL, one module per file; top `roe` |
 | `tb/`, `model/` | self-checking testbench and reference model; `model/murphi/` protocol models |
 | `constraints/` | SDC for the modes `func` and `shift`; the functional SDC of each grade and of the output-pin revision is written from `roe_func.sdc.in` by `scripts/grade_sdc.py` |
-| `flow/`, `eco/` | floorplan, power grid, scan, placement with spare cells, clock tree, routing, finishing and view scripts; the output-pin revision; the metal-only revision's patch and script |
+| `flow/`, `eco/` | floorplan, power grid, scan, placement with spare cells, clock tree, routing, hold repair in a second mode, finishing and view scripts, and the compact derivative's settings (`flow/compact.tcl`); the output-pin revision; the metal-only revision's patch and script |
 | `tools/` | the synthesis script and the commands of the four tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations of both grades and the two revisions, and the specification's limits |
-| `views/` | hand-off views of each revision: abstract, timing model per corner, plain SDC, and for the base both grades' models and SDC (`make views-update`) |
+| `signoff/` | sign-off configurations of both grades, the two revisions and the compact derivative, and the specification's limits |
+| `views/` | hand-off views of each revision and of the compact derivative (`views/roe_compact/`): abstract, timing model per corner, plain SDC, and for the base both grades' models and SDC (`make views-update`) |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -92,11 +137,13 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the documents, the grade constraints against their template (and failing against a changed one), sign-off of lock, design, bench, mutants and coverage; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off on the placed DEF; the floorplan check, and that check failing on a layout with misplaced pins |
+| `make ci` | the test command: the documents, the grade constraints against their template (and failing against a changed one), sign-off of lock, design, bench, mutants and coverage; synthesis and the flow through placement, for the base and the compact derivative; equivalence of each placed netlist with the RTL; early sign-off on each placed DEF; the floorplan checks, the base's failing on a layout with misplaced pins or without spares and the derivative's on the base's placement, which exceeds its slot |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make final` | clock tree, routing, the final DEF, netlist, SPEF and GDS |
-| `make signoff` | the views, then the four configurations side by side (`roe`, `roe_160`, `roe_eco`, `roe_meco`), each with the whole sign-off run, its own checks and the model check with the SDC comparison (the base also `make spare-reach`); the release run adds `SIGNOFF_FLAGS=--release` |
+| `make signoff` | the views, then the five configurations side by side (`roe`, `roe_160`, `roe_eco`, `roe_meco`, `roe_compact`), each with the whole sign-off run, its own checks and the model check with the SDC comparison (the base and the derivative also `make spare-reach`); the release run adds `SIGNOFF_FLAGS=--release` |
+| `make compact`, `make compact-place` | the compact derivative from the base's netlist in `build/compact`, to GDS or through placement |
+| `make compact-views`, `make compact-own-checks`, `make compact-pictures`, `make compact-regions` | its views, its own checks, its layout picture and global-route congestion map in `doc/`, and its cell area by unit, kind and floorplan region |
 | `make eco` | the output-pin revision on the routed base layout |
 | `make eco-frozen-update` | rewrites the revision's frozen list of moved base cells from its report, after the base layout changed |
 | `make meco` | the metal-only revision: the patch in `eco/` applied to copies of the sources, the patched RTL synthesized, the change made with spare cells on the routed base |
@@ -134,6 +181,20 @@ own; that check is run on the previous, sourcing form of the file too, and
 must fail there. The sign-off's `rebuilt` check compares the committed views
 with the rebuilt ones.
 
+- The compact derivative is signed off at 137.5 MHz only, with neither the
+  160 MHz grade nor the output-pin or metal-only revision. Its power is
+  72.96 mW against 73.5, a margin of 0.54 mW, and in its trials a placement
+  change alone moved power by about 0.5 mW (`runs/compact-01.rst`). Its tree
+  of `sg13g2_buf_2` and `_4` clocks the registers up to 0.75 ns later than the
+  base's, and `out_valid` leaves about 0.75 ns later; the views carry it, and
+  a top level built for the base must balance its clock again. It has 1,296
+  hold cells against the base's 579, and its hold is +0.044 ns.
+- The derivative's crossbar stands in the lower ROB channel, so the upper
+  channel's read data turn down the 40 um gap between the ROB columns, the
+  most crowded place on its die (congestion map in `doc/`); held east of the
+  ROB the crossbar overflowed global routing. Two of its spare groups, aimed
+  at AXI ports beside the upper ROB pair, land in the east strip and serve
+  little.
 - One mutant survives: window write data bit 31 held at 0 while the window
   request is withdrawn. The register is reloaded by every window write before
   the core reads it, so no test at the ports can see it; the bars (85% and
