@@ -785,6 +785,17 @@ the bank gates move two stages up, as in the base. The compact's single
 grade does not need the early memory clock: its SRAM read stage has 1.16 ns
 (*Budgets*).
 
+Hold in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed stage repairs hold with the functional constraints, in which the
+scan inputs carry no hold check. In the derivative's slower tree a chain's
+first flop can be clocked well after the mean arrival that the shift mode's
+scan input budget counts from, and one missed hold by 0.067 ns at the fast
+corner. The derivative's flow therefore has a stage on the routed database
+that reads the shift mode's constraints and repairs the ends that miss
+0.05 ns, with the changed nets routed again (12 hold cells).
+
 Spare cells
 ~~~~~~~~~~~
 

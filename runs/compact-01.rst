@@ -104,7 +104,9 @@ with the functional constraints, where the scan inputs have none, and this
 chain's first flop is clocked late in the derivative's slower tree. A stage
 on the routed database now reads the shift mode's constraints, repairs the
 ends that miss 0.05 ns and routes the changed nets again (``flow/hold.tcl``):
-12 hold cells, 3 resized cells and 30 nets. K1, the whole sign-off with the
+12 hold cells, 3 resized cells and 30 nets. Its first version repaired
+without the tools setting that limits repair to the missing ends, and put in
+885 hold cells for 15 ends. K1, the whole sign-off with the
 own checks on the resulting layout, passed every check but the record, which
 the release run renews; its setup and hold figures are the sign-off's.
 
