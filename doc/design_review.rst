@@ -171,7 +171,7 @@ Item   Severity  Failing case                Change                       Covere
 =====  ========  ==========================  ===========================  ==========================
 CR-1   high      C1 drew 73.72 mW against    Bins to 65%, pins placed     Trials C1 to C8 (power
                  73.5 (base 71.89): the      again after a first global   item each); K1 goals
-                 output register stood up    placement, tree of buf_2     (72.96 mW)
+                 output register stood up    placement, tree of buf_2     (72.95 mW)
                  to 767 um from its pins,    and buf_4; a crossbar held
                  the crossbar in the lower   east of the ROB overflowed
                  ROB channel, wire 4.3%      global routing (C8) and was

@@ -26,7 +26,7 @@ C6    C5, pins placed after placement     +0.507  +0.040  5      2.633      5.37
 C7    C2, pins placed after placement     +0.783  +0.021  8      2.592      5.857  73.31
 C8    C7, crossbar held east of the ROB   --      --      21     --         --     --
 C9    C6, spare rows up to 100 um away    +0.843  +0.027  8      2.634      5.326  72.95
-K1    C9, hold stage in the shift mode    +0.857  +0.044  8      2.635      5.326  72.96
+K1    C9, hold stage in the shift mode    +0.857  +0.044  8      2.635      5.326  72.95
 ====  ==================================  ======  ======  =====  =========  =====  =====
 
 C4 stopped at spare placement and C8 at global route. Every routed trial had

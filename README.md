@@ -35,7 +35,7 @@ review the last section of `doc/design_review.rst`, and its trials
 |---|---|---|---|
 | Outline | die at most 1,850 x 1,480 um and 2,738,000 um2 | 1,849.92 x 1,477.98 um, 2,734,145 um2 | L16 (goals); floorplan check in CI |
 | Utilization, cells and macros over the core | planned 65% | 65.3% (base 52.5%) | L16 |
-| Full-load power at 137.5 MHz, typical corner, workload activity | <= 73.5 mW | 72.96 mW (base 71.89) | L16 (goals) |
+| Full-load power at 137.5 MHz, typical corner, workload activity | <= 73.5 mW | 72.95 mW (base 71.89) | L16 (goals) |
 | Clock network power | <= 6.0 mW | 5.326 mW (base 5.631) | own check on L16's layout |
 | Core clock at 137.5 MHz, slow corner with 5% OCV | setup slack >= 0 | +0.857 ns | L16 |
 | Hold, every corner and mode | >= 0 | +0.044 ns (functional and shift, fast) | L16 |
@@ -183,7 +183,7 @@ with the rebuilt ones.
 
 - The compact derivative is signed off at 137.5 MHz only, with neither the
   160 MHz grade nor the output-pin or metal-only revision. Its power is
-  72.96 mW against 73.5, a margin of 0.54 mW, and in its trials a placement
+  72.95 mW against 73.5, a margin of 0.55 mW, and in its trials a placement
   change alone moved power by about 0.5 mW (`runs/compact-01.rst`). Its tree
   of `sg13g2_buf_2` and `_4` clocks the registers up to 0.75 ns later than the
   base's, and `out_valid` leaves about 0.75 ns later; the views carry it, and
