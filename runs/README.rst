@@ -87,6 +87,13 @@ C7    a3eb8b1+  routed    +0.78     0.00      +0.021  8         0    591,355    
 C8    a3eb8b1+  global    --        --        --      21        --   --          --     ``compact-01.rst``
 C9    ea0ebc1+  routed    +0.84     0.00      +0.027  8         0    596,725     65.3%  ``compact-01.rst``
 K1    825cc57   sign-off  +0.86     0.00      +0.044  8         0    596,822     65.3%  ``compact-01.rst``
+P2    df51915   sign-off  +1.06     0.00      +0.039  0         0    600,180     52.5%  ``release-1.4.rst`` [#]_
+P3    83a0f73   sign-off  +0.86     0.00      +0.044  8         0    596,821     65.3%  ``release-1.4.rst``
+L12   04f8ed0   release   +1.06     0.00      +0.039  0         0    600,180     52.5%  ``release-1.4.rst`` [#]_
+L13   04f8ed0   release   +0.04     0.00      +0.039  0         0    600,180     52.5%  ``release-1.4.rst``
+L14   04f8ed0   release   +0.03     0.00      +0.041  0         0    600,180     52.5%  ``release-1.4.rst``
+L15   04f8ed0   release   +1.06     0.00      +0.038  0         0    600,180     52.5%  ``release-1.4.rst``
+L16   04f8ed0   release   +0.86     0.00      +0.044  8         0    596,821     65.3%  ``release-1.4.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -139,3 +146,11 @@ K1    825cc57   sign-off  +0.86     0.00      +0.044  8         0    596,822    
    item, whose figures are in the record. C4 stopped at spare placement and C8
    at global route. K1 is the whole sign-off and the own checks of the
    committed layout, C9's with the shift-mode hold stage.
+.. [#] P2 is one ``make signoff SIGNOFF_FLAGS=--record`` of the five
+   configurations on a clean clone; the row gives the 137.5 MHz base, and the
+   compact derivative, then C9's layout, failed there on shift-mode hold. P3
+   is the compact derivative alone with ``--record`` on a clean clone.
+.. [#] L12 to L16 are the five configurations of one ``make signoff`` with the
+   release bars on: ``roe``, ``roe_160`` (L13, 160 MHz), the output-pin and
+   metal-only revisions and the compact derivative (L16). The overflow column
+   gives the global route's edges over capacity in the flow.
