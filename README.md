@@ -26,8 +26,8 @@ PASS with the release bars on for `roe` (run L12), `roe_160` (L13), `roe_eco`
 (L14), `roe_meco` (L15) and `roe_compact` (L16), and the project's own checks
 passed on each layout. The record is `runs/release-1.4.rst`; the
 derivative's plan is the specification's Compact derivative section, its
-review the last section of `doc/design_review.rst`, and its trials
-`runs/compact-01.rst`.
+review the last section of the design review, and its trials the run record
+*Compact derivative: closing the slot*.
 
 ![compact derivative, routed](doc/layout_compact.png)
 
