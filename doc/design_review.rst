@@ -162,25 +162,25 @@ specification, with the floorplan, grid, tree and spare scripts) was reviewed
 by working concrete cases: areas and pin counts against the outline, the buses
 through each channel against its tracks, the longest wires against the
 137.5 MHz budgets, and the clock, grid and spare plans. Each case was then
-checked on the first trial layout, C1, and its whole sign-off run. Runs C1 to
-C8 are the trials of *Compact derivative: closing the slot*, and K1 is the
-whole sign-off with the own checks on the derivative's committed layout (C9's).
+checked on the first trial layout, D1, and its whole sign-off run. Runs D1 to
+D8 are the trials of *Compact derivative: closing the slot*, and K1 is the
+whole sign-off with the own checks on the derivative's committed layout (D9's).
 
 =====  ========  ==========================  ===========================  ==========================
 Item   Severity  Failing case                Change                       Covered by
 =====  ========  ==========================  ===========================  ==========================
-CR-1   high      C1 drew 73.72 mW against    Bins to 65%, pins placed     Trials C1 to C8 (power
+CR-1   high      D1 drew 73.72 mW against    Bins to 65%, pins placed     Trials D1 to D8 (power
                  73.5 (base 71.89): the      again after a first global   item each); K1 goals
                  output register stood up    placement, tree of buf_2     (72.95 mW)
                  to 767 um from its pins,    and buf_4; a crossbar held
                  the crossbar in the lower   east of the ROB overflowed
-                 ROB channel, wire 4.3%      global routing (C8) and was
+                 ROB channel, wire 4.3%      global routing (D8) and was
                  over the base's             dropped
 CR-2   medium    Clock network 5.82 of       Tree of buf_2 and buf_4      Own clock-power check on
                  6.0 mW; buf_8 stays in the  below the root, since the    K1's layout (5.33 mW)
                  base's tree only for the    derivative has no such
                  output-pin revision         revision
-CR-3   low       C1's tree had 301 ps of     The specification gives the  Own clock report on K1's
+CR-3   low       D1's tree had 301 ps of     The specification gives the  Own clock report on K1's
                  skew against the 200 ps     measured skew and latency;   layout; runs table
                  bound, and 926 hold cells   the bound is the builder's
                                              target, counted with its
@@ -188,7 +188,7 @@ CR-3   low       C1's tree had 301 ps of     The specification gives the  Own cl
 CR-4   medium    The lower channel's east    Plan corrected: only the     Congestion map of the
                  mouth carried 316 nets,     channel and gap tracks       layout; K1 routing and
                  not 164; the column gap     count, the crossbar stands   DRC
-                 was 72 to 75% full and      in the lower channel (C8
+                 was 72 to 75% full and      in the lower channel (D8
                  held the only overflow;     failed with it held east)
                  Metal5 over the SRAMs
                  stayed almost unused
@@ -201,7 +201,7 @@ CR-6   low       3,812.2 sites (not          Figures corrected; the pins  Floorp
                  span the die's first        nothing of its corners
                  249.2 um, some in the
                  corner margin
-CR-7   low       In C1 the ROB memory        None: the read stage has     K1 slack
+CR-7   low       In D1 the ROB memory        None: the read stage has     K1 slack
                  clock gave SRAMs 4 to 7     1.16 ns at 137.5 MHz; in
                  no lead (SRAM 6 0.10 ns     the committed layout seven
                  after its register)         of eight ROB memory leaves
@@ -216,12 +216,12 @@ CR-8   medium    Hand-off models passed      None: on K1's layout the     Model 
 CR-9   low       ``out_ready`` reaches the   Budget row added for the     K1 slack and sdc
                  ROB SRAM read enables,      read enables
                  which the budget table
-                 left out (+0.79 ns in C1)
+                 left out (+0.79 ns in D1)
 CR-10  low       Spare top-ups aim at the    Groups may take rows up to   Own spare-reach check on
-                 west-edge ports and land    100 um from their aim in     K1's layout (C6 failed it
+                 west-edge ports and land    100 um from their aim in     K1's layout (D6 failed it
                  in the east strip; 10 of    the derivative (40 um in     with nine cells out of
                  146 groups served little    the base); two still land    reach); floorplan check
-                 in C1                       far and are listed           in CI
+                 in D1                       far and are listed           in CI
 CR-11  low       Each bank's periphery       None: IR drop 0.17%; the     K1 grid and ir
                  supply is reached by one    base has the same grid
                  Metal5 strap

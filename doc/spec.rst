@@ -676,13 +676,13 @@ The output side (crossbar 25,347, aligners 193,635 and output select
 24,857 um\ :sup:`2` in the base) comes to about 304,000 um\ :sup:`2` with its
 share of the tree, repair and spare cells (25% in the base). At the base's
 bin density of 55% the east strip holds 190,000 um\ :sup:`2` of it, and the
-rest spread over the middle band (trial C1). Global placement therefore fills
+rest spread over the middle band (trial D1). Global placement therefore fills
 bins to 65% (225,000 um\ :sup:`2` in the strip), and the pins are placed
 again after a first global placement, once the logic they serve is placed
 (*Compact derivative: closing the slot* in the runs). The crossbar's
 registers are placed in the lower ROB channel next to the read-data
 registers, not in the east strip; held in the strip they overflowed global
-routing at its south end (trial C8). Over all rows the standard cells fill
+routing at its south end (trial D8). Over all rows the standard cells fill
 46% of 1,293,175 um\ :sup:`2`, against 31% of 1,948,856 um\ :sup:`2` in the
 base. ``make compact-regions`` prints each region's cell area and density.
 
@@ -718,7 +718,7 @@ channel and gap tracks count. The two facing pin edges need 736 Metal2 stubs
 per 702.83 um against 1,464 Metal2 tracks, 50%. A channel of 100 um gives
 476 tracks. Placement puts the registers that the SRAM pins feed into the
 channel, and the crossbar into the lower one, so the lower channel's east
-mouth carries both channels' read data (316 nets in trial C1, about two
+mouth carries both channels' read data (316 nets in trial D1, about two
 thirds of its tracks) and the upper channel's read data turn down the column
 gap (118 to 124 nets on 166 tracks). The channels therefore stay 100 um wide,
 the width that the base routed without overflow, and the column gap 40 um.
@@ -728,7 +728,7 @@ A segment-table bank has 344 signal pins on its 784.48 um edge: 203 port nets
 and 141 constant pins. The four banks have 610 distinct port nets, since the
 write data are shared, and all of them leave by the west mouth toward the
 segment-table logic. The channel's 476 tracks carry 313 nets at its middle in
-trial C1 (67%), against 376 in the base's channel, which routed. It stays
+trial D1 (67%), against 376 in the base's channel, which routed. It stays
 100 um wide.
 
 The column gap of 40 um between the ROB columns is the only north-south route
@@ -762,7 +762,7 @@ up after the tree is built. Below the root it uses ``sg13g2_buf_2`` and
 ``_4`` only, since the reason for ``sg13g2_buf_8`` in the base's tree, the
 ``out_ready`` enables of the output-pin revision, does not apply to a
 derivative that has no such revision. With the pins placed after placement
-the smaller buffers saved 0.49 mW of clock network (trials C6 and C7). The
+the smaller buffers saved 0.49 mW of clock network (trials D6 and D7). The
 gates move with the logic:
 
 =============  ==========  ============  ===========
@@ -809,7 +809,7 @@ groups (126 at placement, 4 after the tree, 3 after repair), against 149 on
 the base. West of the ROB rows stand only at the channels' heights, so a group there
 may take a row pair up to 100 um above or below its aim (40 um in the base);
 with 40 um the groups aimed at the AXI pins landed in the east strip and left
-nine cells out of reach (trial C6). The top-ups count the ports as cells, and
+nine cells out of reach (trial D6). The top-ups count the ports as cells, and
 two groups aimed at the ports beside the upper ROB pair still land in the
 east strip, where they serve little.
 

@@ -77,15 +77,15 @@ L11   222bbc6   release   +1.06     0.00      +0.038  0         0    600,180    
 X7    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
 X8    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
 X9    222bbc6   DRC       --        --        --      --        0    --          --     ``release-1.3.rst``
-C1    620848d   routed    +0.54     0.00      +0.064  6         0    594,806     65.3%  ``compact-01.rst`` [#]_
-C2    a3eb8b1+  routed    +0.67     0.00      +0.035  8         0    593,920     65.2%  ``compact-01.rst``
-C3    a3eb8b1+  routed    +1.04     0.00      +0.034  9         0    597,041     65.3%  ``compact-01.rst``
-C4    a3eb8b1+  placed    --        --        --      --        --   --          --     ``compact-01.rst``
-C5    a3eb8b1+  routed    +0.98     0.00      +0.055  6         0    596,573     65.3%  ``compact-01.rst``
-C6    a3eb8b1+  routed    +0.51     0.00      +0.040  5         0    590,473     65.1%  ``compact-01.rst``
-C7    a3eb8b1+  routed    +0.78     0.00      +0.021  8         0    591,355     65.1%  ``compact-01.rst``
-C8    a3eb8b1+  global    --        --        --      21        --   --          --     ``compact-01.rst``
-C9    ea0ebc1+  routed    +0.84     0.00      +0.027  8         0    596,725     65.3%  ``compact-01.rst``
+D1    620848d   routed    +0.54     0.00      +0.064  6         0    594,806     65.3%  ``compact-01.rst`` [#]_
+D2    a3eb8b1+  routed    +0.67     0.00      +0.035  8         0    593,920     65.2%  ``compact-01.rst``
+D3    a3eb8b1+  routed    +1.04     0.00      +0.034  9         0    597,041     65.3%  ``compact-01.rst``
+D4    a3eb8b1+  placed    --        --        --      --        --   --          --     ``compact-01.rst``
+D5    a3eb8b1+  routed    +0.98     0.00      +0.055  6         0    596,573     65.3%  ``compact-01.rst``
+D6    a3eb8b1+  routed    +0.51     0.00      +0.040  5         0    590,473     65.1%  ``compact-01.rst``
+D7    a3eb8b1+  routed    +0.78     0.00      +0.021  8         0    591,355     65.1%  ``compact-01.rst``
+D8    a3eb8b1+  global    --        --        --      21        --   --          --     ``compact-01.rst``
+D9    ea0ebc1+  routed    +0.84     0.00      +0.027  8         0    596,725     65.3%  ``compact-01.rst``
 K1    825cc57   sign-off  +0.86     0.00      +0.044  8         0    596,822     65.3%  ``compact-01.rst``
 P2    df51915   sign-off  +1.06     0.00      +0.039  0         0    600,180     52.5%  ``release-1.4.rst`` [#]_
 P3    83a0f73   sign-off  +0.86     0.00      +0.044  8         0    596,821     65.3%  ``release-1.4.rst``
@@ -138,17 +138,17 @@ L16   04f8ed0   release   +0.86     0.00      +0.044  8         0    596,821    
    137.5 MHz, ``roe_160`` (L9) at 160 MHz. X7 (base), X8 (output-pin
    revision) and X9 (metal-only revision) are the kit's extra DRC rules alone
    on the same GDS files.
-.. [#] C runs built the compact derivative in a folder of their own from the
+.. [#] D runs built the compact derivative in a folder of their own from the
    named commit, with the working tree's changes of the record (+), and give
    the flow's own figures after routing at 137.5 MHz; hold is the worst of the
    flow's three corners and overflow the global route's edges over the
-   adjusted capacity. C1 also ran the whole sign-off, the others its power
-   item, whose figures are in the record. C4 stopped at spare placement and C8
+   adjusted capacity. D1 also ran the whole sign-off, the others its power
+   item, whose figures are in the record. D4 stopped at spare placement and D8
    at global route. K1 is the whole sign-off and the own checks of the
-   committed layout, C9's with the shift-mode hold stage.
+   committed layout, D9's with the shift-mode hold stage.
 .. [#] P2 is one ``make signoff SIGNOFF_FLAGS=--record`` of the five
    configurations on a clean clone; the row gives the 137.5 MHz base, and the
-   compact derivative, then C9's layout, failed there on shift-mode hold. P3
+   compact derivative, then D9's layout, failed there on shift-mode hold. P3
    is the compact derivative alone with ``--record`` on a clean clone.
 .. [#] L12 to L16 are the five configurations of one ``make signoff`` with the
    release bars on: ``roe``, ``roe_160`` (L13, 160 MHz), the output-pin and

@@ -59,7 +59,7 @@ Pre-release runs
 
 P2 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 ``df51915`` in 35 min 31 s. The four configurations of the base passed with
-release 1.3's figures. The compact derivative, then trial C9's layout, failed
+release 1.3's figures. The compact derivative, then trial D9's layout, failed
 the slack check in the shift mode (``scan_in[1]`` to the ROB's first chain
 flop, -0.067 ns at the fast corner), which led to the hold stage in the shift
 mode (*Compact derivative: closing the slot*). P3 built the derivative from a
@@ -113,7 +113,7 @@ Power. The derivative is 0.55 mW under its 73.5 mW bound, 1.06 mW above the
 base. The output side (crossbar, aligners and output select) needs about
 304,000 um\ :sup:`2` and the east strip beside the ROB has 346,000 um\
 :sup:`2` of rows, so it stands in the strip and the east of the middle band,
-and its registers' nets are longer than in the base (trials C1 to C9).
+and its registers' nets are longer than in the base (trials D1 to D9).
 
 Setup. The worst paths are the segment table's bank 3 reads into its value
 registers (``u_segtab.g_bank[3].u_sram.u_macro/A_DOUT[41]`` to
