@@ -137,11 +137,12 @@ CI
 ``make ci`` places the derivative as it places the base: the flow through
 placement in ``build/compact``, equivalence of its placed netlist with the
 RTL, early sign-off on its placed DEF, and the floorplan check on it, which
-must fail on the base's placement. A clean clone of ``d1e2295``, with HOME empty and
-the cache hidden behind an empty mount, passed all 15 steps. That run shared
-the machine with the release run and took 886 s; the derivative's steps took
-30 s (placement), 15 s (equivalence), 115 s (early sign-off), 11 s and 13 s
-(the floorplan check and its failing case).
+must fail on the base's placement. A clean clone of ``2df846b``, with HOME empty and
+the cache hidden behind an empty mount, passed all 15 steps in 292 s on an
+otherwise idle machine; the derivative's steps took 87 s of it: 11 s
+(placement), 5 s (equivalence), 57 s (early sign-off), 6 s and 8 s (the
+floorplan check and its failing case). A clean clone of ``d1e2295`` run
+beside the release run took 886 s.
 
 Not run
 -------
