@@ -605,7 +605,7 @@ Outline
 The margins between core and die are the base's, 21 sites (10.08 um) at the
 sides and 3 rows (11.34 um) at top and bottom. The slot then holds
 ``(1,480 - 2 x 11.34) / 3.78`` = 385.5 rows and ``(1,850 - 2 x 10.08) / 0.48``
-= 3,812.5 sites, so the core is 385 rows by 3,812 sites:
+= 3,812.2 sites, so the core is 385 rows by 3,812 sites:
 
 =====================  =========================  ==============
 Figure                 Compact derivative         Base
@@ -747,9 +747,9 @@ The grid is the base's, cut to the new outline: Metal1 rails, horizontal
 Metal5 straps of 1.2 um every 75.6 um (20 and 19 across the core), vertical
 TopMetal1 straps of 2.2 um every 75.6 um (25 and 24, against 31 and 30 in the
 base), and Metal5 straps of 2.2 um every 25.2 um across each SRAM's Metal4
-supply pins. The pitch is unchanged, so the full-load current (about 61 mA at
-73.5 mW and 1.2 V), which is the base's, flows through about 24% more current
-per TopMetal1 strap. As in the base, each segment-table bank's periphery
+supply pins. The pitch is unchanged and the full-load current is the base's
+(about 61 mA at 73.5 mW and 1.2 V), so each TopMetal1 strap carries about 24%
+more of it. As in the base, each segment-table bank's periphery
 supply is reached by one Metal5 strap. The bound is 3% per rail.
 
 Clock tree
@@ -806,8 +806,8 @@ count follows the area that the logic covers, not its density: the rows add
 up to 1.29 mm\ :sup:`2` against 1.95 mm\ :sup:`2` in the base, but the
 channels and strips are narrow, so circles overlap more. The layout has 133
 groups (126 at placement, 4 after the tree, 3 after repair), against 149 on
-the base. West of the ROB rows stand only at the channels' heights, so a group there
-may take a row pair up to 100 um above or below its aim (40 um in the base);
+the base. West of the ROB rows stand only at the channels' heights, so a
+group there may take a row pair up to 100 um above or below its aim (40 um in the base);
 with 40 um the groups aimed at the AXI pins landed in the east strip and left
 nine cells out of reach (trial D6). The top-ups count the ports as cells, and
 two groups aimed at the ports beside the upper ROB pair still land in the
