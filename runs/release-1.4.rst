@@ -95,13 +95,17 @@ Clock network power                    5.631 mW                    5.326 mW
 ``clk`` latency at the registers,      1.335 to 2.508 ns           1.652 to 3.239 ns
 slow corner
 ``clk`` latency, fast corner           0.578 to 1.064 ns           0.699 to 1.351 ns
+``clk`` skew after the tree, slow      215 ps                      211 ps
+corner (tree builder)
 Spare groups, worst reach              149, 87.1 um                133, 92.7 um
 Static IR drop, VDD and VSS            0.164%, 0.130%              0.113%, 0.098%
 =====================================  ==========================  ==========================
 
 Cell counts by kind are those of ``make floorplan-regions`` and ``make
 compact-regions``, latencies those of the own clock report, whose spread
-includes the memory clock pins that move up the tree. The derivative has 517
+includes the memory clock pins that move up the tree (1.173 ns at the slow
+corner on the base, 1.587 ns on the derivative), and the skew that of the
+tree builder's report in the tree stage's log. The derivative has 517
 fewer repair buffers and 256 fewer spare cells, but 717 more hold cells, most
 of them from the repair on global routes (1,284 before the shift-mode stage
 added 12), and 55 more clock buffers in a tree of smaller buffers.
