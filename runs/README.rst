@@ -94,6 +94,7 @@ L13   04f8ed0   release   +0.04     0.00      +0.039  0         0    600,180    
 L14   04f8ed0   release   +0.03     0.00      +0.041  0         0    600,180     52.5%  ``release-1.4.rst``
 L15   04f8ed0   release   +1.06     0.00      +0.038  0         0    600,180     52.5%  ``release-1.4.rst``
 L16   04f8ed0   release   +0.86     0.00      +0.044  8         0    596,821     65.3%  ``release-1.4.rst``
+X10   04f8ed0   DRC       --        --        --      --        0    --          --     ``release-1.4.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -153,4 +154,5 @@ L16   04f8ed0   release   +0.86     0.00      +0.044  8         0    596,821    
 .. [#] L12 to L16 are the five configurations of one ``make signoff`` with the
    release bars on: ``roe``, ``roe_160`` (L13, 160 MHz), the output-pin and
    metal-only revisions and the compact derivative (L16). The overflow column
-   gives the global route's edges over capacity in the flow.
+   gives the global route's edges over capacity in the flow. X10 is the kit's
+   extra DRC rules alone on L16's GDS.

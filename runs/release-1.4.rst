@@ -148,9 +148,14 @@ otherwise idle machine; the derivative's steps took 87 s of it: 11 s
 floorplan check and its failing case). A clean clone of ``d1e2295`` run
 beside the release run took 886 s.
 
-Not run
--------
+Not run or open
+---------------
 
-The kit's extra DRC rules were not run on the release GDS files, and the
-density rules not at all, as in release 1.3. The SRAMs are black boxes to DRC
-and LVS.
+- The kit's extra DRC rules passed outside the release configuration on the
+  derivative's release GDS (run X10: 862 rules, no marker, 15 min 13 s, with
+  ``[decks] extra_rules = true`` in a copy of its configuration and ``--only
+  drc``). The base's three GDS files are byte-identical to release 1.3's,
+  which passed them (X7 to X9). The density rules were not run, and the SRAMs
+  are black boxes to DRC and LVS.
+- Nothing is pending, and no locked limit was found to misstate the
+  requirements.

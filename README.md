@@ -228,7 +228,8 @@ with the rebuilt ones.
 - The kit's extra DRC rules are left out of a release of this size. They
   passed in separate runs on the GDS files of each release (X1 and X2 for
   release 1.0, X3 and X4 for 1.1, X5 and X6 for 1.2, X7 to X9 for 1.3: base,
-  output-pin and metal-only revision, 862 rules, no marker). The density
+  output-pin and metal-only revision, 862 rules, no marker; release 1.4
+  leaves those three unchanged, and X10 passed on the compact derivative). The density
   rules were not run, since the block has no metal fill, and the SRAM macros
   are black boxes to DRC and LVS.
 - The metal-only revision's configuration and the output-pin revision's frozen
