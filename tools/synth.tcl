@@ -8,8 +8,12 @@ set_thread_count 4
 # slow-corner libraries; the first sets the units, so the macros come last
 # standard cells: the platform's Liberty, which the sign-off times with
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# memories: the base's, or those that SYNTH_MEMORIES names for a derivative
+set memories {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+if {[info exists ::env(SYNTH_MEMORIES)] && $::env(SYNTH_MEMORIES) ne ""} { set memories $::env(SYNTH_MEMORIES) }
+foreach memory $memories {
+  read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 

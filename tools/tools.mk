@@ -1,5 +1,5 @@
 # synthesis
-SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE = SYNTH_MEMORIES="$(FLOW_MEMORIES)" gatesyn tools/synth.tcl
 
 # place and route
 PLACE_ROUTE = laypnr -threads 4 -no_splash -exit
