@@ -10,6 +10,8 @@ $(shell mkdir -p $(BUILD))
 
 include flow/flow.mk
 include flow/compact.mk
+include flow/seg512.mk
+include tests/tests.mk
 include eco/eco.mk
 include eco/meco.mk
 include model/murphi/model.mk
@@ -25,18 +27,20 @@ SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 
 # landing checks
 CI_STEPS := docs-check constraints-check constraints-check-fails bench-signoff place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails \
-  compact-place compact-equiv compact-early compact-floorplan-check compact-floorplan-check-fails
+  compact-place compact-equiv compact-early compact-floorplan-check compact-floorplan-check-fails \
+  seg512-unit seg512-unit-fails seg512-bench-signoff seg512-place seg512-equiv seg512-early seg512-floorplan-check \
+  seg512-floorplan-check-fails
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-# full sign-off, both grades of the base, the two revisions and the compact
-# derivative side by side, each followed by its own checks; releases add
+# full sign-off, both grades of the base, the two revisions and the two
+# derivatives side by side, each followed by its own checks; releases add
 # SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := signoff-base signoff-160 signoff-eco signoff-meco signoff-compact
-signoff: final eco meco views views-160 eco-views meco-views compact-views
+SIGNOFF_RUNS := signoff-base signoff-160 signoff-eco signoff-meco signoff-compact signoff-seg512
+signoff: final eco meco views views-160 eco-views meco-views compact-views seg512-views
 	$(MAKE) -j$(words $(SIGNOFF_RUNS)) $(SIGNOFF_RUNS)
 
 signoff-base:
@@ -73,12 +77,13 @@ own-checks-160:
 
 # committed hand-off views
 .PHONY: views-update
-views-update: views views-160 eco-views meco-views compact-views
-	mkdir -p views/$(TOP) views/$(TOP)_eco views/$(TOP)_meco views/$(TOP)_compact
+views-update: views views-160 eco-views meco-views compact-views seg512-views
+	mkdir -p views/$(TOP) views/$(TOP)_eco views/$(TOP)_meco views/$(TOP)_compact views/$(TOP)_seg512
 	cp $(addprefix $(FLOW_DIR)/views/,$(VIEWS_COMMITTED) $(VIEWS_COMMITTED_160)) views/$(TOP)/
 	cp $(addprefix $(ECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_eco/
 	cp $(addprefix $(MECO_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_meco/
 	cp $(addprefix $(COMPACT_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_compact/
+	cp $(addprefix $(SEG512_DIR)/views/,$(VIEWS_COMMITTED)) views/$(TOP)_seg512/
 
 # README pictures
 layout-picture: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/spares.png

@@ -77,6 +77,7 @@ foreach inst $unit_gates {
 # sg13g2_buf_16, skew and slew bounds from the tool settings. A derivative's
 # settings file may narrow the buffer list.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set memory_hoist {RM_IHPSG13_2P_256x32_c2_bm_bist 8 RM_IHPSG13_1P_256x64_c2_bm_bist 2}
 if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
   source $::env(FLOORPLAN_SETTINGS)
 }
@@ -112,8 +113,8 @@ foreach inst [$block getInsts] {
 # memory's number of stages higher, where a net has room, but never straight
 # from a clock gate's output; buffers left without loads are removed. The ROB
 # memories go as high as their unit gate allows, the segment table's banks,
-# whose inputs have less time to spare, two stages.
-set memory_hoist {RM_IHPSG13_2P_256x32_c2_bm_bist 8 RM_IHPSG13_1P_256x64_c2_bm_bist 2}
+# whose inputs have less time to spare, two stages. A derivative's settings
+# file gives its own stage counts (memory_hoist, set above the tree).
 proc is_memory_pin {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isBlock] && [[$iterm getMTerm] getName] in {A_CLK B_CLK}}]

@@ -23,6 +23,11 @@ set rob_west 60.0
 set column_gap 40.0
 # room east of the segment table for place_macro's shift onto the track grid
 set table_east_margin 0.0
+# segment table: four banks in two facing pairs, or a derivative's banks in
+# one row along the south edge with their pins facing north
+set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_banks 4
+set table_arrangement pairs
 if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
   source $::env(FLOORPLAN_SETTINGS)
 }
@@ -47,7 +52,6 @@ proc snap {value origin pitch direction} {
 
 set block [ord::get_db_block]
 set rob_master RM_IHPSG13_2P_256x32_c2_bm_bist
-set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set rob {}
 set table {}
 foreach inst [$block getInsts] {
@@ -57,8 +61,8 @@ foreach inst [$block getInsts] {
 }
 set rob [lsort -dictionary $rob]
 set table [lsort -dictionary $table]
-if {[llength $rob] != 8 || [llength $table] != 4} {
-  error "expected 8 $rob_master and 4 $table_master, found [llength $rob] and [llength $table]"
+if {[llength $rob] != 8 || [llength $table] != $table_banks} {
+  error "expected 8 $rob_master and $table_banks $table_master, found [llength $rob] and [llength $table]"
 }
 set dbu [$block getDbUnitsPerMicron]
 set rob_master_db [[ord::get_db] findMaster $rob_master]
@@ -89,18 +93,24 @@ foreach pair {1 0} {
 }
 set rob_east [expr {$rob_x1 + $rob_width}]
 
-# segment table: south-east facing pairs
+# segment table: south-east facing pairs, or one row flush with the south edge
 set table_x1 [snap [expr {$core_x1 - $table_east_margin - $table_width}] $core_x0 $site_width down]
 set table_x0 [snap [expr {$table_x1 - $halo - $table_width}] $core_x0 $site_width down]
-set table_upper [snap [expr {$core_y0 + $table_height + $table_channel_width}] $core_y0 $row_height up]
-set table_channel [list [expr {$core_y0 + $table_height}] $table_upper]
-set index 0
-foreach x [list $table_x0 $table_x1] {
-  place_macro -macro_name [lindex $table $index] -location [list $x $core_y0] -orientation MX
-  place_macro -macro_name [lindex $table [expr {$index + 1}]] -location [list $x $table_upper] -orientation R0
-  incr index 2
+if {$table_arrangement eq "row"} {
+  place_macro -macro_name [lindex $table 0] -location [list $table_x0 $core_y0] -orientation MX
+  place_macro -macro_name [lindex $table 1] -location [list $table_x1 $core_y0] -orientation MX
+  set table_top [expr {$core_y0 + $table_height}]
+} else {
+  set table_upper [snap [expr {$core_y0 + $table_height + $table_channel_width}] $core_y0 $row_height up]
+  set table_channel [list [expr {$core_y0 + $table_height}] $table_upper]
+  set index 0
+  foreach x [list $table_x0 $table_x1] {
+    place_macro -macro_name [lindex $table $index] -location [list $x $core_y0] -orientation MX
+    place_macro -macro_name [lindex $table [expr {$index + 1}]] -location [list $x $table_upper] -orientation R0
+    incr index 2
+  }
+  set table_top [expr {$table_upper + $table_height}]
 }
-set table_top [expr {$table_upper + $table_height}]
 
 # halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -112,8 +122,10 @@ foreach span $rob_channels {
   create_blockage -soft -region [list $rob_x0 $bottom [expr {$rob_x0 + $mouth}] $upper]
   create_blockage -soft -region [list [expr {$rob_east - $mouth}] $bottom $rob_east $upper]
 }
-lassign $table_channel bottom upper
-create_blockage -soft -region [list $table_x0 $bottom [expr {$table_x0 + $mouth}] $upper]
+if {$table_arrangement ne "row"} {
+  lassign $table_channel bottom upper
+  create_blockage -soft -region [list $table_x0 $bottom [expr {$table_x0 + $mouth}] $upper]
+}
 
 # pins by interface
 set_io_pin_constraint -region left:* -pin_names [get_ports {clk rst_n axi_*}]

@@ -1,6 +1,8 @@
 FLOW_DIR ?= build/flow
 FLOW_DESIGN ?= roe
-FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# a derivative with RTL of its own names its design file
+FLOW_DESIGN_JSON ?= design.json
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["files"]))')
 # the layout closes at 160 MHz; the 137.5 MHz grade's constraints serve its
 # sign-off, the revisions and the hand-off views
 FLOW_SDC ?= constraints/roe_160_func.sdc

@@ -37,6 +37,11 @@ if {[info exists ::env(FLOORPLAN_SLOT)]} {
   set die_h [um [$die dy]]
   result slot [expr {$die_w <= $slot_w && $die_h <= $slot_h}] \
     [format "die %.2f x %.2f um (%.0f um2) in a slot of %.0f x %.0f um" $die_w $die_h [expr {$die_w * $die_h}] $slot_w $slot_h]
+  # and a die area bound (FLOORPLAN_AREA, um2) where the slot gives one
+  if {[info exists ::env(FLOORPLAN_AREA)]} {
+    set die_area [expr {$die_w * $die_h}]
+    result area [expr {$die_area <= $::env(FLOORPLAN_AREA)}] [format "die %.0f um2, at most %.0f" $die_area $::env(FLOORPLAN_AREA)]
+  }
 } else {
   result aspect [expr {abs($ratio - 1.6) <= 0.016}] [format "core %.1f x %.1f um, ratio %.3f (1.6 within 1%%)" $core_w $core_h $ratio]
 }
@@ -69,18 +74,26 @@ if {[info exists ::env(FLOORPLAN_UTILIZATION)]} {
 }
 result utilization [expr {$utilization >= $low && $utilization <= $high}] [format "%.1f%% (cells %.0f um2, macros %.0f um2; %s to %s%% at this stage)" $utilization $cell_area $macro_area $low $high]
 
-# macro count and pairs
+# macro count and pairs; a derivative names its segment-table macro, bank
+# count and arrangement (FLOORPLAN_TABLE: pairs, or one row)
+set table_macro RM_IHPSG13_1P_256x64
+set table_banks 4
+set table_arrangement pairs
+if {[info exists ::env(FLOORPLAN_TABLE)]} {
+  lassign $::env(FLOORPLAN_TABLE) table_macro table_banks table_arrangement
+}
 set rob {}
 set table {}
 foreach inst $macros {
   set name [[$inst getMaster] getName]
   if {[string match "RM_IHPSG13_2P_256x32*" $name]} {
     lappend rob $inst
-  } elseif {[string match "RM_IHPSG13_1P_256x64*" $name]} {
+  } elseif {[string match "${table_macro}*" $name]} {
     lappend table $inst
   }
 }
-result macro_count [expr {[llength $rob] == 8 && [llength $table] == 4}] "[llength $rob] ROB and [llength $table] segment-table SRAMs (8 and 4)"
+result macro_count [expr {[llength $rob] == 8 && [llength $table] == $table_banks && [llength $macros] == 8 + $table_banks}] \
+  "[llength $rob] ROB and [llength $table] segment-table SRAMs of [llength $macros] macros (8 and $table_banks $table_macro)"
 
 proc check_pairs {label insts} {
   set pairs 0
@@ -111,7 +124,18 @@ proc check_pairs {label insts} {
   result ${label}_pairs [expr {$pairs == $expected && [llength $problems] == 0}] "$pairs facing pairs of $expected [join $problems {; }]"
 }
 check_pairs rob $rob
-check_pairs table $table
+if {$table_arrangement eq "row"} {
+  # one row flush with the south core edge, pins facing north
+  set problems {}
+  foreach inst $table {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "MX"} { lappend problems "[$inst getName] is [$inst getOrient]" }
+    if {[$box yMin] != [$core yMin]} { lappend problems "[$inst getName] stands [um [expr {[$box yMin] - [$core yMin]}]] um above the core edge" }
+  }
+  result table_row [expr {[llength $table] > 0 && [llength $problems] == 0}] "[llength $table] banks in one MX row on the south core edge [join $problems {; }]"
+} else {
+  check_pairs table $table
+}
 
 # macro groups; the ROB columns take about 1,406 of 2,300 um, hence the 0.7.
 # A derivative gives its own bounds (FLOORPLAN_GROUPS: the ROB's east edge and

@@ -1,0 +1,109 @@
+# The derivative with a two-macro segment table, 137.5 MHz: its own RTL (the
+# segment table in two 512x64 banks) and synthesis, laid out in its own slot.
+# The constraints, structure, crossing and macro entries are the base's.
+include = "signoff/roe_seg512.limits.toml"
+design = "design_seg512.json"
+patience = 3
+
+# layout folder; a trial names its own with -D layout=build/NAME
+[vars]
+layout = "build/seg512"
+
+[files]
+synth = "$layout/synth/roe.v"
+def = "$layout/final/roe.def"
+gds = "$layout/final/roe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/roe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/roe_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the outputs low"
+
+# committed hand-off views against the ones just built (make views-update copies them)
+[[rebuilt]]
+committed = "views/roe_seg512/roe.lef"
+built = "$layout/views/roe.lef"
+
+[[rebuilt]]
+committed = "views/roe_seg512/roe_*.lib"
+built = "$layout/views/roe_*.lib"
+
+[[rebuilt]]
+committed = "views/roe_seg512/roe.sdc"
+built = "$layout/views/roe.sdc"
+
+[power]
+workload = "test=workload"
+
+[decks]
+extra_rules = false
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch where chain 7 passes from pclk to clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]"]
+reason = "beat-aligned addresses, bursts of at most 16 beats, 32-byte beats and INCR bursts are fixed by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axi_rlast", "axi_rresp[0]"]
+reason = "registers are word-addressed, beats are placed by their ID's count rather than rlast, and only SLVERR and DECERR (rresp bit 1) are errors"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.start_ack", "u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_walker.active", "u_walker.done", "u_walker.id_err", "u_walker.range_err", "u_walker.resp_err"]
+reason = "four-phase start and window handshakes, the stop level and the status flags, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_seen.first_stage", "u_core_reset_seen.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset, asserted at once and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_seen.first_stage", "u_apb_reset_seen.second_stage", "u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the APB reset, asserted at once and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.mode", "u_regs.base", "u_regs.length", "u_regs.pretrig", "u_regs.first", "u_regs.count"]
+to = ["u_regs.cfg_mode", "u_regs.cfg_base", "u_regs.cfg_length", "u_regs.cfg_pretrig", "u_regs.cfg_first", "u_regs.cfg_count"]
+reason = "configuration held in pclk registers while the synchronized start request copies it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.window_write", "u_regs.window_half", "u_regs.window_index", "u_regs.window_wdata"]
+to = ["u_regs.win_write", "u_regs.win_half", "u_regs.win_index", "u_regs.win_wdata"]
+reason = "window access held in pclk registers while the synchronized window request copies it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.window_rdata_held"]
+to = ["u_regs.prdata"]
+reason = "window read data held in clk registers while the synchronized acknowledge loads it"
+
