@@ -28,7 +28,7 @@ SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 # landing checks
 CI_STEPS := docs-check constraints-check constraints-check-fails bench-signoff place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails \
   compact-place compact-equiv compact-early compact-floorplan-check compact-floorplan-check-fails \
-  seg512-unit seg512-unit-fails seg512-bench-signoff seg512-place seg512-equiv seg512-early seg512-floorplan-check \
+  seg512-unit seg512-unit-fails seg512-unit-mutants seg512-unit-mutants-fails seg512-bench-signoff seg512-place seg512-equiv seg512-early seg512-floorplan-check \
   seg512-floorplan-check-fails
 ci: $(CI_STEPS)
 

@@ -82,6 +82,7 @@ module segtab_banks_tb;
   logic [9:0]  capture_index;
   logic [63:0] capture_value;
   int          acknowledges = 0;
+  logic [31:0] read_data_seen;
 
   // events that the random test must have seen
   int walker_held = 0;
@@ -97,6 +98,10 @@ module segtab_banks_tb;
       walker.state = IDLE;
       window.state = IDLE;
       capture_due = 0;
+      // the first reset starts with no edge of rst_n, so only a later one is checked
+      if (edge_number > 0 && (entry_ack !== 1'b0 || win_done !== 1'b0 || entry_pointer !== '0 || win_rdata !== '0))
+        fail($sformatf("in reset: entry_ack %b, win_done %b, entry_pointer %h, win_rdata %h",
+                       entry_ack, win_done, entry_pointer, win_rdata));
     end else begin
       bit walker_acked;
       bit window_acked;
@@ -130,6 +135,11 @@ module segtab_banks_tb;
                 $sformatf("edge %0d: window read of entry %0d half %0d returned %h, expected %h",
                           edge_number, window.index, window.half, win_rdata, window.expected));
       end
+
+      // read data changes only at the acknowledge of a read
+      if (entry_pointer !== read_data_seen && !walker_acked && !(window_acked && !window.write))
+        fail($sformatf("edge %0d: read data went from %h to %h with no read acknowledged",
+                       edge_number, read_data_seen, entry_pointer));
 
       // new requests
       if (walker.state == IDLE && entry_req) begin
@@ -202,6 +212,7 @@ module segtab_banks_tb;
       capture_index = seg_index;
       capture_value = {seg_timestamp, seg_pointer};
     end
+    read_data_seen = entry_pointer;
   end
 
   // drivers, each entered just after a falling edge
@@ -708,6 +719,61 @@ module segtab_banks_tb;
           $sformatf("window read beside back-to-back walker reads: %h after %0d cycles", rdata, window_cycles));
   endtask
 
+  // resets asserted between edges while a walker read, a window access and
+  // captures are under way, and captures sampled during the reset. The table
+  // keeps its entries, and no access that a reset cut is acknowledged.
+  task automatic test_reset();
+    int          cycles;
+    logic [31:0] data;
+
+    fill_table();
+    for (int stage = 0; stage < 6; stage++) begin
+      for (int write = 0; write < 2; write++) begin
+        walker_read(10'($urandom_range(1023)), cycles, data);
+
+        entry_req = 1;
+        entry_index = 10'($urandom_range(1023));
+        win_req = 1;
+        win_write = write[0];
+        win_half = $urandom_range(1);
+        win_index = 10'($urandom_range(1023));
+        win_wdata = $urandom;
+        seg_valid = 1;
+        seg_index = pick_index();
+        {seg_timestamp, seg_pointer} = random_entry();
+        idle(stage);
+
+        rst_n = 0;
+        entry_req = 0;
+        win_req = 0;
+        repeat (3) begin
+          seg_index = pick_index();
+          {seg_timestamp, seg_pointer} = random_entry();
+          @(negedge clk);
+        end
+        seg_valid = 0;
+        @(negedge clk);
+        rst_n = 1;
+
+        // bank 0 free at the first edge out of reset
+        walker_read(10'd3, cycles, data);
+        check(cycles == ACCESS_EDGES,
+              $sformatf("walker read at the first edge after reset %0d.%0d: acknowledged after %0d cycles", stage, write, cycles));
+        idle(4);
+      end
+    end
+
+    // the model checks every entry read back
+    for (int index = 0; index < 1024; index++) begin
+      walker_read(10'(index), cycles, data);
+      window_access(0, 1, 10'(index), 0, cycles, data);
+    end
+
+    // a capture at 300 holds a read of 100 on two banks
+    schedule_capture(3, 10'd300);
+    scheduled_walker(10'd100, 3, 1);
+  endtask
+
   // random mix
 
   bit stop_random = 0;
@@ -831,6 +897,7 @@ module segtab_banks_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    $display("bench start: test %s, seed %0d", test, seed);
     fork
       begin
         #(WATCHDOG_NS);
@@ -848,6 +915,7 @@ module segtab_banks_tb;
       "window":      test_window();
       "burst":       test_burst();
       "arbitration": test_arbitration();
+      "reset":       test_reset();
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test));
     endcase

@@ -1,7 +1,7 @@
 # segment table of the two-macro derivative, unit bench
 SEG512_UNIT_DIR ?= build/unit_seg512
 SEG512_UNIT_TOP = segtab_banks_tb
-SEG512_UNIT_RUNS = test=edges test=window test=burst test=arbitration \
+SEG512_UNIT_RUNS = test=edges test=window test=burst test=arbitration test=reset \
   test=random+seed=1 test=random+seed=2 test=random+seed=3
 
 SEG512_UNIT_TABLE ?= rtl/seg512/roe_segtab.sv
@@ -45,4 +45,65 @@ seg512-unit-fails:
 	    *) echo "$$(basename $$log .log): NOT FAILED on the four-bank table ($${verdict:-no bench verdict})"; missed=1 ;; \
 	  esac; \
 	done; \
+	exit $$missed
+
+# mutants of the derivative's table and SRAM wrapper, each killed by a run or
+# listed with its reason in tests/seg512_survivors.txt
+SEG512_UNIT_JOBS ?= 4
+SEG512_UNIT_RUN_LIMIT ?= 30
+SEG512_UNIT_MUTANTS = $(SEG512_UNIT_DIR)/mutants
+
+# each folder of SEG512_UNIT_FOLDERS holds one mutated source under its own
+# name, which takes the place of the committed one. Runs stop at the first
+# that fails, and a run that outlives SEG512_UNIT_RUN_LIMIT seconds is stopped
+# with status 124 or 137.
+.PHONY: seg512-unit-mutant seg512-unit-mutants seg512-unit-mutants-fails
+seg512-unit-mutant:
+	@for folder in $(SEG512_UNIT_FOLDERS); do \
+	  for file in $(SEG512_UNIT_FILES); do \
+	    if [ -e $$folder/$$(basename $$file) ]; then echo $$folder/$$(basename $$file); else echo $$file; fi; \
+	  done > $$folder/files.f; \
+	  printf '%s\n' $(SEG512_UNIT_RUNS) > $$folder/runs.txt; \
+	  for run in $(SEG512_UNIT_RUNS); do \
+	    log=$$folder/$$(echo $$run | tr + ,).log; \
+	    timeout --foreground -k 5 $(SEG512_UNIT_RUN_LIMIT) $(call SIM_UNIT,$$folder/files.f,$(SEG512_UNIT_TOP),+$$(echo $$run | sed 's/+/ +/g'),$$log); \
+	    echo $$? > $${log%.log}.status; \
+	    [ "$$(cat $${log%.log}.status) $$(grep '^BENCH ' $$log | tail -n 1)" = "0 BENCH PASS" ] || break; \
+	  done; \
+	done
+
+seg512-unit-mutants:
+	python3 scripts/unit_mutants.py --jobs $(SEG512_UNIT_JOBS) --out $(SEG512_UNIT_MUTANTS) \
+	  --survivors tests/seg512_survivors.txt
+
+# $(call seg512_mutants_expect,NAME,MESSAGE,OPTIONS): the check must fail with
+# MESSAGE and report no other problem
+SEG512_UNIT_FAILS = $(SEG512_UNIT_DIR)/mutants_fails
+define seg512_mutants_expect
+python3 scripts/unit_mutants.py --jobs $(SEG512_UNIT_JOBS) --out $(SEG512_UNIT_FAILS)/$(1) $(3) \
+  > $(SEG512_UNIT_FAILS)/$(1).txt 2>&1; \
+status=$$?; \
+found=$$(grep -c -e '$(2)' $(SEG512_UNIT_FAILS)/$(1).txt); \
+others=$$(grep '^unit_mutants: ' $(SEG512_UNIT_FAILS)/$(1).txt | grep -v -e '$(2)' -e '^unit_mutants: FAIL, ' | wc -l); \
+if [ $$status -ne 0 ] && [ $$found -gt 0 ] && [ $$others -eq 0 ]; then \
+  echo "$(1): fails as it must, $$found x '$(2)'"; \
+else \
+  echo "$(1): NOT FAILED for its reason (exit status $$status, $$found x '$(2)', $$others other problems), see $(SEG512_UNIT_FAILS)/$(1).txt"; \
+  missed=1; \
+fi
+endef
+
+seg512-unit-mutants-fails:
+	@rm -rf $(SEG512_UNIT_FAILS) && mkdir -p $(SEG512_UNIT_FAILS)
+	@: > $(SEG512_UNIT_FAILS)/no_survivors.txt
+	@killed=$$(python3 scripts/unit_mutants.py --list | awk '/ !rst_n -> rst_n$$/ {print $$1; exit}'); \
+	cat tests/seg512_survivors.txt > $(SEG512_UNIT_FAILS)/stale_survivors.txt; \
+	echo "$$killed always in reset" >> $(SEG512_UNIT_FAILS)/stale_survivors.txt; \
+	listed=$$(awk '!/^#/ && NF {print $$1}' tests/seg512_survivors.txt); \
+	missed=0; \
+	$(call seg512_mutants_expect,empty_list,survivor not listed,--only $$listed --survivors $(SEG512_UNIT_FAILS)/no_survivors.txt); \
+	$(call seg512_mutants_expect,stale_list,listed survivor killed,--only $$killed --survivors $(SEG512_UNIT_FAILS)/stale_survivors.txt); \
+	$(call seg512_mutants_expect,one_test,survivor not listed,--runs test=arbitration); \
+	$(call seg512_mutants_expect,bench_broken,the unmutated table does not pass,--runs test=none); \
+	$(call seg512_mutants_expect,time_limit,time limit of 6 s reached,--limit 6); \
 	exit $$missed
