@@ -179,6 +179,100 @@ dict for {key entry} $memory_tops {
   incr hoisted
   puts "memory clock: $key moved from [$old getName] to [$target getName]"
 }
+# a derivative may aim a memory's clock at a lead over the registers that
+# capture its read instead (memory_lead: master and lead in ns at the slow
+# corner): its gate or buffer then takes the net on its way up to the root,
+# with room for a load, whose arrival comes nearest the aim
+if {[info exists memory_lead] && [llength $memory_lead]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  proc rise_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+  }
+  dict for {key entry} $memory_tops {
+    lassign $entry top levels
+    set inst ""
+    set below_top [[$top getInst] findITerm [expr {[[$top getMTerm] getName] eq "CLK" ? "GCLK" : "X"}]]
+    foreach load [clock_sinks [$below_top getNet]] {
+      if {[is_memory_pin $load] && [dict exists $memory_lead [[[$load getInst] getMaster] getName]]} { set inst [$load getInst] }
+    }
+    if {$inst eq ""} continue
+    set lead [dict get $memory_lead [[$inst getMaster] getName]]
+
+    # registers fed by the read data, through buffers and inverters
+    set registers {}
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+    }
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach load [net_loads $net] {
+          set cell [$load getInst]
+          set clock_pin [$cell findITerm CLK]
+          if {$clock_pin ne "NULL" && ![[$cell getMaster] isBlock]} {
+            dict set registers [$cell getName] $clock_pin
+          } elseif {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+            foreach out [$cell getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] } }
+          }
+        }
+      }
+      set frontier $next
+    }
+    if {![dict size $registers]} { error "memory clock: no register captures the read of [$inst getName]" }
+    set sum 0.0
+    dict for {name clock_pin} $registers { set sum [expr {$sum + [rise_arrival $clock_pin]}] }
+    set capture [expr {$sum / [dict size $registers]}]
+
+    # each net on the way up with room for a load is tried, timed with the
+    # memory's gate on it, and the lead nearest the aim is kept
+    proc lead_now {inst registers} {
+      estimate_parasitics -placement
+      set sum 0.0
+      dict for {name clock_pin} $registers { set sum [expr {$sum + [rise_arrival $clock_pin]}] }
+      return [expr {$sum / [dict size $registers] - [rise_arrival [$inst findITerm A_CLK]]}]
+    }
+    set home [$top getNet]
+    set candidates [list $home]
+    set net $home
+    while {1} {
+      set input [driver_input $net]
+      if {$input eq ""} break
+      set net [$input getNet]
+      if {[$net getFirstOutput] eq "NULL"} break
+      if {![string match sg13g2_buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} break
+      if {[llength [net_loads $net]] < 8} { lappend candidates $net }
+    }
+    set best $home
+    set best_lead [lead_now $inst $registers]
+    foreach net [lrange $candidates 1 end] {
+      $top disconnect
+      $top connect $net
+      set trial [lead_now $inst $registers]
+      if {abs($trial - $lead) < abs($best_lead - $lead)} {
+        set best $net
+        set best_lead $trial
+      }
+    }
+    $top disconnect
+    $top connect $best
+    if {$best ne $home} {
+      incr hoisted
+      puts "memory clock: $key moved from [$home getName] to [$best getName]"
+      # the tap's driver now also drives the wire to the memory's gate
+      set driver [[$best getFirstOutput] getInst]
+      if {[[$driver getMaster] getName] ne "sg13g2_buf_8"} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        puts "memory clock: [$driver getName] sized to sg13g2_buf_8"
+      }
+      set best_lead [lead_now $inst $registers]
+    }
+    puts [format "memory clock: %s %.3f ns ahead of its %d read registers (aim %.3f ns, %d nets tried)" \
+      [$inst getName] $best_lead [dict size $registers] $lead [llength $candidates]]
+  }
+}
 set removed 0
 while {1} {
   set idle {}

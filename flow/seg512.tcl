@@ -2,9 +2,13 @@
 set core_rows 375
 set core_sites 3812
 
-# channel widths
+# channel widths; the column gap, the most crowded place of the compact and
+# of trial G1, is 60 um, since with 40 and 45 um global routing overflowed
+# there after repair (G4, G6), and 44 to 50 um left the power grid's
+# TopMetal1 pieces beside it closer than their spacing (G5)
 set channel 100.0
 set table_channel_width 100.0
+set column_gap 60.0
 
 # segment table: two 512x64 banks in one row along the south edge, pins north;
 # place_macro moves a macro onto the track grid by up to 0.36 um, so the east
@@ -21,12 +25,12 @@ set pins_after_placement 1
 # clock tree: no output-pin revision, so no buf_8 below the unit gates
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 
-# the 512x64 bank reads its output 6.4 ns after its clock at the slow corner,
-# so the bank gates go five stages up the tree, about 0.8 ns ahead of the
-# bank read registers
-set memory_hoist {RM_IHPSG13_2P_256x32_c2_bm_bist 8 RM_IHPSG13_1P_512x64_c2_bm_bist 5}
+# the 512x64 bank reads its output 6.4 ns after its clock at the slow corner:
+# its gate takes the tree net that clocks the bank about 0.8 ns ahead of the
+# bank's read registers, in place of a count of stages
+set memory_hoist {RM_IHPSG13_2P_256x32_c2_bm_bist 8 RM_IHPSG13_1P_512x64_c2_bm_bist 0}
+set memory_lead {RM_IHPSG13_1P_512x64_c2_bm_bist 0.8}
 
-# spare groups: in the column gap rows that hold a group stand only in the
-# channels, whose nearest row pair lies 152 um from a group aimed between the
-# ROB pairs
-set spare_row_band 160.0
+# spare groups: west of the ROB rows stand only at the channels' heights, so
+# a group aimed there may take rows up to 100 um above or below its aim
+set spare_row_band 100.0
