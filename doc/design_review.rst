@@ -231,3 +231,62 @@ CR-12  low       The grid's wording (the     Wording and region table     None
                  24%) and the crossbar's
                  region were wrong
 =====  ========  ==========================  ===========================  ==========================
+
+Review of the two-bank derivative's plan
+----------------------------------------
+
+The plan of the two-bank derivative (*Two-bank derivative* in the
+specification, with its settings, floorplan, tree and spare scripts and its
+segment table) was reviewed by working concrete cases against the outline,
+the tracks along the bank pin edges and through the channels, the table read
+against the period, and the clock, grid, power and spare plans, each checked
+on trial G1 and its whole sign-off run. Runs G1 to G7 are the trials of
+*Two-bank derivative: closing the table read*. G7 is the committed layout, and
+L22 is its release run (*Release 1.5*).
+
+=====  ========  ==========================  ===========================  ==========================
+Item   Severity  Failing case                Change                       Covered by
+=====  ========  ==========================  ===========================  ==========================
+SR-1   high      The bank gates moved four   Each bank gate is tried on   G7 sign-off: leads 0.66
+                 stages up gave bank 1 a     the nets above it and kept   and 0.73 ns, reads
+                 lead of 0.285 ns and a      where its lead over its 64   +0.722 and +0.747 ns,
+                 read slack of +0.220 ns in  read registers comes         inputs +1.21 ns; L22
+                 G1, while its inputs kept   nearest 0.8 ns; the plan
+                 +1.445 ns; the plan's four  names the capture data to
+                 stages at 0.35 ns did not   ``A_DIN`` as the input
+                 agree with its 0.8 ns aim,  limit
+                 and left out the gate and
+                 its buffer (0.43 ns)
+SR-2   medium    The tap net, driven by one  The tap's driver is sized    G7 sign-off slack (worst
+                 ``sg13g2_buf_2``, carried   to ``sg13g2_buf_8``          setup +0.722 ns, the
+                 136 fF at a 0.437 ns slew                                table reads); L22
+                 and clocked the table's
+                 read-data register late:
+                 read data to the walker
+                 +0.435 ns in G1
+SR-3   high      Shift-mode hold into a ROB  None in the flow: the        G7 sign-off (+0.042 ns);
+                 SRAM's data input was       sign-off passes at           L22; listed as a weakness
+                 +0.003 ns in G1, while the  +0.042 ns in G7 and +0.046
+                 flow's extraction read      to +0.049 ns in G2 and G3.
+                 +0.052 ns on the same path  The plan states the
+                                             measured hold, and the
+                                             difference of the two
+                                             extractions stays open
+SR-4   medium    The spare band of 150 um    The band went to 160 um      G3 (group in the upper
+                 was not applied and would   (G3); with the 60 um gap of  channel), G7 (every group
+                 not reach a channel row     G7 the gap's rows hold a     within 60 um of its aim);
+                 pair (152 um away); the     group, and the band is the   own spare-reach check on
+                 compact lost three groups   compact's 100 um again; the  G7's layout
+                 to the east strip, not two  compact's count is
+                                             corrected
+SR-5   medium    No views, model check or    Views committed in           Model check and own checks
+                 own checks for G1           ``views/roe_seg512/``, the   on G7's layout; L22
+                                             own checks and model check
+                                             run for it in ``make
+                                             signoff``
+SR-6   low       The tree builder reported   None: the bound is the       Own clock report on G7's
+                 305 ps of skew against its  builder's aim, counted with  layout
+                 200 ps bound (211 ps in     its own allowance; the
+                 the compact)                latencies stand in the
+                                             integration notes
+=====  ========  ==========================  ===========================  ==========================

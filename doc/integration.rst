@@ -502,3 +502,81 @@ base's (1.395 to 2.382 ns and 2.909 to 2.972 ns at the slow corner), the
 later, which the 40% output budget still covers because the budgets count
 from the mean arrival at the block's registers. A top level built for the
 base must balance its clock to the derivative's models.
+
+Two-bank derivative
+-------------------
+
+The two-bank derivative serves the compact ASIC's second memory option, with
+the segment table in two single-port 512x64 SRAMs
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``) instead of four 256x64, beside the
+ROB's eight two-port 256x32 SRAMs (*Two-bank derivative* in *ROE
+specification*). Its ports, clocks, modes and port budgets are the base's,
+and its function is the base's, with the table's bank the entry index's bit
+9. It has its own synthesis and netlist, is signed off at 137.5 MHz only, and
+has neither the 160 MHz grade nor the output-pin or metal-only revision. Its
+views carry the block name ``roe``, so a top level takes one product's views
+as a set:
+
+============================  ================================
+File                          Two-bank derivative
+============================  ================================
+abstract                      ``views/roe_seg512/roe.lef``
+timing models, one a corner   ``views/roe_seg512/roe_*.lib``
+plain constraints             ``views/roe_seg512/roe.sdc``
+netlist, parasitics and GDS   ``build/seg512/views/``
+                              (``make seg512-views``)
+============================  ================================
+
+The plain constraints are written from ``constraints/roe_func.sdc``, and the
+shift mode takes ``constraints/roe_shift.sdc``, as for the compact derivative.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Die                             1,849.92 x 1,440.18 um (2,664,219 um\ :sup:`2`)
+Core                            (10.08, 11.34) to (1,839.84, 1,428.84) um
+Rows                            375 of 3.78 um, 3,812 sites of 0.48 um
+SRAMs                           8 x 2P 256x32 (ROB), 2 x 1P 512x64 (table)
+Signal pins                     as the base's
+Obstructions                    Metal1 to TopMetal1 over the whole outline
+==============================  ==============================================
+
+==============================  =====  =======  ===========================
+Ports                           Edge   Layer    Position (um)
+==============================  =====  =======  ===========================
+``rst_n``                       west   Metal3   240.48
+``clk``                         west   Metal3   299.04
+``axi_*``                       west   Metal3   2.40 to 1,269.60
+``apb_*``                       south  Metal2   2.94 to 249.06
+``scan_*``                      south  Metal2   3.78 to 120.54
+``presetn``                     south  Metal2   65.94
+``pclk``                        south  Metal2   122.22
+``seg_*``                       south  Metal2   138.18 to 231.42
+``out_*``                       east   Metal3   245.28 to 806.88
+==============================  =====  =======  ===========================
+
+The south pins stop west of bank 0, which begins at x = 259.50 um. ``VDD``
+has 24 full-height TopMetal1 straps from x = 61.48 um and ``VSS`` 25 from
+x = 23.68 um, 2.2 um wide at a pitch of 75.6 um, with short pieces of both
+beside the ROB SRAMs and the column gap. TopMetal2 is left to the top level.
+
+The models give the following figures (committed views, the layout of trial
+G7, read as for the base):
+
+==================  =========  ==============  =========  ==============  ==============
+Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
+                    minimum    latency (ns)    minimum    latency (ns)    ``out_valid``
+                    period                     period                     (ns)
+                    (ns)                       (ns)
+==================  =========  ==============  =========  ==============  ==============
+two-bank, slow      6.548      1.220 to 2.526  4.009      0.708 to 0.786  3.559 to 3.716
+two-bank, typical   3.985      0.771 to 1.556  2.526      0.440 to 0.497  2.132 to 2.243
+two-bank, fast      2.618      0.510 to 1.006  1.675      0.286 to 0.334  1.351 to 1.403
+==================  =========  ==============  =========  ==============  ==============
+
+Against the compact derivative's models the ``clk`` latency is up to 0.61 ns
+shorter at the slow corner and ``out_valid`` leaves within 0.06 ns of the
+compact's, about 0.7 ns after the base's. Its lower end is a segment-table
+bank's clock pin, which the tree clocks about 0.7 ns ahead of the bank's read
+registers. A top level built for the base or the compact must balance its
+clock to these models.

@@ -810,8 +810,260 @@ the base. West of the ROB rows stand only at the channels' heights, so a
 group there may take a row pair up to 100 um above or below its aim (40 um in the base);
 with 40 um the groups aimed at the AXI pins landed in the east strip and left
 nine cells out of reach (trial D6). The top-ups count the ports as cells, and
-two groups aimed at the ports beside the upper ROB pair still land in the
-east strip, where they serve little.
+three groups aimed at the ports beside the ROB pairs, at (25.1, 1,046.3) um,
+still land in the east strip, where they serve little (two in the release
+1.4 record, which miscounted).
+
+Two-bank derivative
+-------------------
+
+The compact ASIC has a second memory option, in which the segment table's
+1,024 entries stand in two single-port 512x64 SRAMs
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``) instead of four 256x64. The two-bank
+derivative (configuration ``roe_seg512``) has the base's function, ports,
+clocks, modes, budgets and pin edges and the ROB's eight two-port SRAMs. Only
+the segment table and its SRAM wrapper differ (``rtl/seg512/``), so the
+derivative has its own synthesis. It is laid out in the compact's slot less
+the macro area saved, at most 1,850 x 1,480 um and 2,665,000 um\ :sup:`2` of
+die, and signed off at 137.5 MHz only, with neither the output-pin nor the
+metal-only revision. The base and the compact derivative do not change.
+
+Memory set
+~~~~~~~~~~
+
+==========================  =====  ===============  ====================  ====================
+SRAM                        Count  Size (um)        Two-bank derivative   Compact derivative
+==========================  =====  ===============  ====================  ====================
+ROB, 2P 256x32              8      702.83 x 136.97  770,133 um\ :sup:`2`  770,133 um\ :sup:`2`
+Segment table, 1P 512x64    2      784.48 x 191.34  300,205 um\ :sup:`2`  --
+Segment table, 1P 256x64    4      784.48 x 118.78  --                    372,722 um\ :sup:`2`
+Total                                               1,070,338             1,142,855
+==========================  =====  ===============  ====================  ====================
+
+Bank mapping
+~~~~~~~~~~~~
+
+Bank ``index[9]`` holds the entry at address ``index[8:0]``, so bank 0 holds
+entries 0 to 511 and bank 1 entries 512 to 1,023. The rules of the segment
+table are unchanged: a capture always wins its bank, the walker goes before the
+window, and walker and window accesses of a bank that a capture holds wait.
+With two banks a capture holds half of the table instead of a quarter, so a
+walker read waits for a capture at any index of its half (a capture at 300
+delays a read of entry 100, which the base's banks 1 and 0 would not), and a
+burst of captures at consecutive indices holds one bank for up to 512 cycles.
+Entry reads still take the base's three cycles from the cycle that starts
+them, and the walker reads the entry of its next record while the current one
+is requested, as in the base.
+
+Table read at 137.5 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's slow-corner Liberty gives the 512x64 SRAM a clock-to-output of 6.42
+to 6.73 ns over its slew and load range, against 5.15 to 5.46 ns for the
+256x64, out of the 7.27 ns period. At placement with ideal clocks (trial G1)
+the read from bank 1 to its read register misses by 0.161 ns: 6.801 ns in the
+SRAM, 0.089 ns of wire and buffers, 0.321 ns of setup and 0.22 ns of
+uncertainty. The paths into the banks have room. The worst, the walker's
+request through the arbitration to ``A_WEN`` of bank 1, has 1.791 ns of slack
+against the SRAM's 0.605 ns setup, and the bank clock gates' enables have
+2.95 ns.
+
+The read therefore closes by clocking the banks ahead of their read
+registers, not by a second cycle. A lead of L ns adds L to the read and takes
+it from the inputs, so any lead between 0.16 and 1.79 ns meets both at
+placement, and the plan aims at about 0.8 ns, which leaves each side about
+0.6 ns for the tree's skew and the routed wires. After the tree is built,
+each bank gate is tried on every net of the tree on its way up to the root
+that has room for a load, timed there with placement parasitics, and left on
+the one whose lead over the bank's 64 read registers comes nearest 0.8 ns.
+The driver of that net, which then also drives the wire to the gate, is sized
+to ``sg13g2_buf_8``. A count of stages does not serve, since the delay of a
+stage depends on its load: four stages gave a lead of 0.29 ns in trial G1 and
+five stages 0.66 ns in G2 but 0.17 ns in G3, where the tap's ``sg13g2_buf_2``
+drove 211 fF to the gates with a slew of 0.67 ns (*Two-bank derivative:
+closing the table read* in the runs). In the committed layout (trial G7) the
+sign-off measures leads of 0.66 and 0.73 ns, read slacks of +0.722 and
++0.747 ns, and +1.21 ns on the worst path into a bank. Routed, that path is
+the capture data to bank 1's ``A_DIN[61]``, whose write data run along both
+banks, not the walker's request that binds at placement.
+
+A read register holds all 64 bits of its
+bank, and the half and bank select run in the next cycle, which has more than
+5 ns to spare. This takes the select gate (0.19 ns in the compact's worst
+read path) out of the SRAM read stage, for 64 more flops than four banks of
+32-bit registers would need with two banks. Two banks of 64 flops equal the
+base's four banks of 32.
+
+A two-cycle read was not chosen. It would need the bank's output to hold for
+a second cycle, and a capture in that cycle, which always wins its bank,
+would change it. Since the read keeps its single cycle, no record length
+delays the read sequence that would not in the base.
+
+Outline
+~~~~~~~
+
+The width is the compact's, 3,812 sites, and the rows follow from the area:
+``(2,665,000 / 1,849.92 - 2 x 11.34) / 3.78`` = 375.1, so the core is 375
+rows by 3,812 sites:
+
+=====================  =========================  ==========================
+Figure                 Two-bank derivative        Compact derivative
+=====================  =========================  ==========================
+Core                   1,829.76 x 1,417.50 um     1,829.76 x 1,455.30 um
+Die                    1,849.92 x 1,440.18 um     1,849.92 x 1,477.98 um
+Die area               2,664,219 um\ :sup:`2`     2,734,145 um\ :sup:`2`
+Core area              2,593,685 um\ :sup:`2`     2,662,850 um\ :sup:`2`
+Utilization (planned)  64%                        65%
+=====================  =========================  ==========================
+
+The planned utilization counts the compact's 596,821 um\ :sup:`2` of
+standard cells less the 7,751 um\ :sup:`2` that two fewer banks take from the
+segment table's logic, and the 1,070,338 um\ :sup:`2` of macros. The width is
+kept because the ROB's two columns with their west margin and gap take
+1,525.66 um, and the east strip beside them holds most of the output side.
+The ten rows come out of the middle band, which the compact left 39% full.
+The committed layout (trial G7) fills the core to 63.4%.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The ROB is the compact's, ten rows lower and with a column gap of 60 um
+(*Channels*). The two banks stand in one row on
+the south core edge, flush with the east core edge as in the compact, each
+mirrored (``MX``) so that its pin edge faces north into the middle band. The
+table band is 191.34 um tall against the compact's 337.56 um of two bank rows
+and their channel. The banks need no channel of their own, since no other
+macro faces them.
+
+==================  ================  ========  ===========  =======
+SRAM                x (um)            y (um)    Orientation  Channel
+==================  ================  ========  ===========  =======
+ROB 0, 2            70.34, 833.48     1,288.98  ``R0``       upper
+ROB 1, 3            70.34, 833.48     1,050.84  ``MX``       upper
+ROB 4, 6            70.34, 833.48     903.42    ``R0``       lower
+ROB 5, 7            70.34, 833.48     665.28    ``MX``       lower
+Segment table 0, 1  259.50, 1,054.14  11.34     ``MX``       --
+==================  ================  ========  ===========  =======
+
+The regions for standard cells, with the logic of the committed layout (G7)
+in them, are (``make seg512-regions``):
+
+=================  ===============  ==============  ==========================
+Region             Size (um)        Row area        Planned logic, and its
+                                    (um\ :sup:`2`)  density in G7
+=================  ===============  ==============  ==========================
+Middle band        1,536 x 443      674,391         ROB control under the ROB,
+                                                    walker and reader in the
+                                                    west, segment-table logic
+                                                    along the bank pins,
+                                                    aligners in the east (49%)
+East strip         294 x 1,216      356,009         crossbar, aligners, output
+                                                    select and register (33%)
+ROB channels       2 x 1,486 x 101  237,648         R input and read-data
+                                                    registers, memory ties
+                                                    (53% and 35%)
+West of the table  239 x 201        48,128          capture register, APB
+                                                    registers, south ports
+                                                    (28%)
+West strip,        50 x 774,        72,738          AXI port buffers, nets
+column gap         60 x 774                         through the gap (22%, 5%)
+=================  ===============  ==============  ==========================
+
+Pins
+~~~~
+
+The pin edges and orders are the base's. The west edge carries ``clk``,
+``rst_n`` and the 316 AXI pins over 1,440 um (3,429 Metal3 tracks). The east
+edge carries the 262 ``out_`` pins above the segment table, between 212.68 um
+and the die's top edge (2,922 tracks). The 176 south pins stop 10 um short of
+bank 0, in the die's first 249.50 um, where the pin placer's 0.84 um
+minimum needs 148 um.
+
+Channels
+~~~~~~~~
+
+The ROB channels keep the compact's 100 um. The column gap between the ROB
+columns, the most crowded place of the compact and of trials G1 to G3, is
+60 um instead of 40 um, and the east strip 20 um narrower. With 40 and 45 um
+global routing overflowed there after repair, beside ROB 5 and 7 (30 and 59
+edges, trials G4 and G6), and 44 to 50 um put the grid's TopMetal1 pieces
+beside the gap within spacing of each other (two faults after routing in
+G5). With 60 um the global route keeps 10 edges over the adjusted capacity,
+all with free tracks, and detailed routing ends clean. A segment-table bank has 348 signal pins on its 784.48 um
+pin edge: 204 port nets (9 address, 64 data in, 64 mask, 64 data out, enable,
+write and read), the clock and 143 constant pins. The edge faces the middle
+band directly. Its 1,634 Metal2 tracks carry the pins' stubs (21%), and the
+write data and masks, which run along both banks, take the band's horizontal
+tracks, 476 in its first 100 um (Metal3 and Metal5 at 0.42 um). In the
+compact all four banks' nets passed the west mouth of one 100 um channel.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the compact's, cut to 375 rows: Metal1 rails, horizontal Metal5
+straps of 1.2 um and vertical TopMetal1 straps of 2.2 um every 75.6 um, and
+Metal5 straps of 2.2 um every 25.2 um across each SRAM's Metal4 supply pins.
+The pitch is unchanged and the full-load current is the base's, so the bound
+of 3% per rail holds as in the compact.
+
+Clock tree
+~~~~~~~~~~
+
+The tree follows the compact's plan: unit gates at the median of their sinks,
+leaves of at most eight sinks, ``sg13g2_buf_2`` and ``_4`` below an
+``sg13g2_buf_8`` root, and the ROB's memory branches moved up as far as their
+unit gate allows. The bank gates take the net that gives their banks a lead
+of about 0.8 ns over their read registers (*Table read at 137.5 MHz*).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare plan is the compact's, with groups taking rows up to 100 um above or
+below their aim. The 60 um column gap has rows 40 um wide, which hold a group,
+and every group of the committed layout stands within 60 um of its aim. With
+the 40 um gap (trials G1 to G3) a group aimed between the ROB pairs found no
+row pair nearer than 152 um, since the gap's own rows were 20 um wide, and it
+landed in the east strip, 731 um from its aim, unless its band was widened
+to 160 um.
+
+What the compact taught
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Empty area. The compact's middle band held 196,026 um\ :sup:`2` of cells on
+499,416 um\ :sup:`2` of rows (39%) and left an empty area between the walker
+and the output side. Here the rows that the lower table band frees join that
+band, and the die gives back no more than the macros' area, so the band is
+larger, not fuller. The output side is not held to the east strip (bins fill
+to 65% as in the compact), and it spreads west into the band, which is 49%
+full in the committed layout against an east strip at 33% (53% in the
+compact). The area left between the walker and the aligners is the slot's
+margin. No net needs to cross it, since the walker and the output side share
+none but those of the ROB's control, which stands under the ROB.
+
+Spare groups. The compact lost three groups to the east strip, not two as
+its record says: all three aimed at the AXI ports beside the ROB pairs. Here
+the west strip's rows hold them, and the group aimed into the column gap
+stands in the gap (*Spare cells*).
+
+Hold cells. The compact's repairs put 1,296 hold cells in front of the ROB's
+R input and hold registers, the ROB SRAMs' data inputs and scan chain
+neighbours, against the base's 579. Its tree, up to 0.75 ns longer, clocks
+those registers well after the mean arrival that the port budgets count
+from. The derivative keeps the tree's plan and the hold margin of 0.05 ns.
+The count follows the tree that the builder makes of the placement: 584 hold
+cells in trial G2 with latencies of 2.14 to 2.45 ns at the slow corner by the
+builder's count, 1,621 in G3 with 2.94 to 3.11 ns, and 917 in the committed
+layout with 2.29 to 2.56 ns (2.73 to 2.94 ns in the compact).
+
+Power. The compact's full-load power was 72.95 mW against 73.5 mW. The
+512x64 SRAM takes 26% more energy a write than the 256x64 (80.0 against
+63.4 at the typical corner), but the workload writes the table rarely (its
+banks drew 5 uW in the compact), and the two-bank table has 961 cells in the
+committed layout against the compact's 1,747. The committed layout draws
+72.36 mW, with 5.46 mW in the clock network. The tree remains the largest
+unknown: in G3 a tree of 17 levels instead of 11, with nothing changed but
+the spare placement, added 1.2 mW (*Two-bank derivative: closing the table
+read*).
 
 Budgets
 -------

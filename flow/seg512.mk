@@ -75,3 +75,11 @@ seg512-pictures: seg512
 	$(MAKE) congestion-map $(SEG512_VARS)
 	convert $(SEG512_DIR)/reports/final.png -resize 720x -colors 64 -strip doc/layout_seg512.png
 	convert $(SEG512_DIR)/reports/congestion.png -resize 720x -strip doc/congestion_seg512.png
+
+# regions of the specification's two-bank floorplan (die coordinates, um)
+SEG512_REGIONS = middle 10.08 212.68 1546.31 655.28 east 1546.31 212.68 1839.84 1428.84 \
+  rob_upper 60.34 1187.81 1546.31 1288.98 rob_lower 60.34 802.25 1546.31 903.42 \
+  west_table 10.08 11.34 249.50 212.68 west 10.08 655.28 60.34 1428.84 gap 773.17 655.28 833.48 1428.84
+seg512-regions:
+	$(MAKE) floorplan-regions REGIONS_DEF=$(SEG512_DIR)/final/$(FLOW_DESIGN).def REGIONS="$(SEG512_REGIONS)" \
+	  FLOW_MEMORIES="$(SEG512_MEMORIES)"

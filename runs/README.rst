@@ -95,6 +95,13 @@ L14   04f8ed0   release   +0.03     0.00      +0.041  0         0    600,180    
 L15   04f8ed0   release   +1.06     0.00      +0.038  0         0    600,180     52.5%  ``release-1.4.rst``
 L16   04f8ed0   release   +0.86     0.00      +0.044  8         0    596,821     65.3%  ``release-1.4.rst``
 X10   04f8ed0   DRC       --        --        --      --        0    --          --     ``release-1.4.rst``
+G1    4f3fabc+  sign-off  +0.22     0.00      +0.003  2         0    585,465     63.8%  ``seg512-01.rst`` [#]_
+G2    4f3fabc+  sign-off  +0.37     0.00      +0.049  6         0    584,080     63.8%  ``seg512-01.rst``
+G3    4f3fabc   sign-off  +0.21     0.00      +0.046  --        0    589,610     64.0%  ``seg512-01.rst``
+G4    11f54c1+  global    --        --        --      30        --   --          --     ``seg512-01.rst``
+G5    11f54c1+  routed    --        --        --      3         2    --          --     ``seg512-01.rst``
+G6    11f54c1+  global    --        --        --      59        --   --          --     ``seg512-01.rst``
+G7    11f54c1   sign-off  +0.72     0.00      +0.042  10        0    575,170     63.4%  ``seg512-01.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -156,3 +163,10 @@ X10   04f8ed0   DRC       --        --        --      --        0    --         
    metal-only revisions and the compact derivative (L16). The overflow column
    gives the global route's edges over capacity in the flow. X10 is the kit's
    extra DRC rules alone on L16's GDS.
+.. [#] G runs built the two-bank derivative, with its own synthesis, in a
+   folder of its own from the named commit, with the working tree's settings
+   changes of the record (+): G1 and G2 moved the bank gates four and five
+   stages up, G4 to G6 set the column gap to 40, 50 and 45 um. The overflow
+   column gives the global route's edges over the adjusted capacity after
+   repair; G3's flow logs were overwritten by G4, which reused its folder.
+   G4 and G6 stopped at global route and G5 after detailed routing.
