@@ -95,3 +95,22 @@ roe_meco,setup_slack_ns,1.05903
 roe_meco,synth_cells,24311
 roe_meco,timed_endpoints,32539
 roe_meco,wire_length_um,2.64014e+06
+roe_seg512,bench_busy_end_ns,28912
+roe_seg512,bench_busy_start_ns,832
+roe_seg512,bench_cycles,4291
+roe_seg512,bench_idle_end_ns,31199
+roe_seg512,bench_idle_start_ns,29200
+roe_seg512,bench_throughput_pct,100
+roe_seg512,cell_area_um2,575167
+roe_seg512,core_area_um2,2.59368e+06
+roe_seg512,die_area_um2,2.66422e+06
+roe_seg512,excepted_endpoints,11953
+roe_seg512,exceptions,24
+roe_seg512,hold_slack_ns,0.041912
+roe_seg512,max_delays_ns,30.9
+roe_seg512,period_ns,7.27
+roe_seg512,power_mw,72.3576
+roe_seg512,setup_slack_ns,0.722396
+roe_seg512,synth_cells,23518
+roe_seg512,timed_endpoints,31922
+roe_seg512,wire_length_um,2.4585e+06
