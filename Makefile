@@ -36,12 +36,14 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 # full sign-off, both grades of the base, the two revisions and the two
-# derivatives side by side, each followed by its own checks; releases add
-# SIGNOFF_FLAGS=--release
+# derivatives, each followed by its own checks; releases add
+# SIGNOFF_FLAGS=--release. Four run side by side: six took more than the
+# build machine's 47 GB, and one was killed.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := signoff-base signoff-160 signoff-eco signoff-meco signoff-compact signoff-seg512
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUNS := signoff-seg512 signoff-compact signoff-base signoff-160 signoff-eco signoff-meco
 signoff: final eco meco views views-160 eco-views meco-views compact-views seg512-views
-	$(MAKE) -j$(words $(SIGNOFF_RUNS)) $(SIGNOFF_RUNS)
+	$(MAKE) -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS)
 
 signoff-base:
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
