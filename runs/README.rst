@@ -102,6 +102,14 @@ G4    11f54c1+  global    --        --        --      30        --   --         
 G5    11f54c1+  routed    --        --        --      3         2    --          --     ``seg512-01.rst``
 G6    11f54c1+  global    --        --        --      59        --   --          --     ``seg512-01.rst``
 G7    11f54c1   sign-off  +0.72     0.00      +0.042  10        0    575,170     63.4%  ``seg512-01.rst``
+P5    3bebdde   sign-off  +0.72     0.00      +0.042  10        0    575,167     63.4%  ``release-1.5.rst``
+L17   3218c6a   release   +1.06     0.00      +0.039  0         0    600,180     52.5%  ``release-1.5.rst`` [#]_
+L18   3218c6a   release   +0.04     0.00      +0.039  0         0    600,180     52.5%  ``release-1.5.rst``
+L19   3218c6a   release   +0.03     0.00      +0.041  0         0    600,180     52.5%  ``release-1.5.rst``
+L20   3218c6a   release   +1.06     0.00      +0.038  0         0    600,180     52.5%  ``release-1.5.rst``
+L21   3218c6a   release   +0.86     0.00      +0.044  8         0    596,821     65.3%  ``release-1.5.rst``
+L22   3218c6a   release   +0.72     0.00      +0.042  10        0    575,167     63.4%  ``release-1.5.rst``
+X11   3218c6a   DRC       --        --        --      --        0    --          --     ``release-1.5.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -170,3 +178,9 @@ G7    11f54c1   sign-off  +0.72     0.00      +0.042  10        0    575,170    
    column gives the global route's edges over the adjusted capacity after
    repair; G3's flow logs were overwritten by G4, which reused its folder.
    G4 and G6 stopped at global route and G5 after detailed routing.
+.. [#] P5 is the two-bank derivative's sign-off alone with ``--record`` on a
+   clean clone. L17 to L22 are the six configurations of one ``make signoff``
+   with the release bars on, four at a time: ``roe``, ``roe_160`` (L18,
+   160 MHz), the output-pin and metal-only revisions, the compact derivative
+   (L21) and the two-bank derivative (L22). X11 is the kit's extra DRC rules
+   alone on L22's GDS.

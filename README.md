@@ -7,11 +7,73 @@ sub-word trigger offset and sends the result as a 256-bit valid/ready stream
 with a channel tag and record start and end. It is one flat block in IHP SG13G2
 at 137.5 MHz, with a 160 MHz speed grade on the same layout, and 12 SRAM
 macros, configured over APB. A compact derivative lays the same netlist out
-again in a smaller slot for a second acquisition ASIC.
+again in a smaller slot for a second acquisition ASIC, and a two-bank
+derivative, for that ASIC's second memory option, holds the segment table in
+two 512x64 SRAMs in a slot smaller again.
 
 ![routed layout](doc/layout.png)
 
-## Results: release 1.4
+## Results: release 1.5
+
+Release 1.5 adds the two-bank derivative (`roe_seg512`) for the compact
+ASIC's second memory option: the segment table's 1,024 entries in two
+single-port 512x64 SRAMs (`RM_IHPSG13_1P_512x64_c2_bm_bist`, bank = index
+bit 9) instead of four 256x64, beside the ROB's eight two-port 256x32 SRAMs.
+Its function, ports, clocks, modes, budgets and pin edges are the base's;
+only the segment table and its SRAM wrapper differ (`rtl/seg512/`,
+`design_seg512.json`), so it has its own synthesis. It is laid out in a die
+of 1,849.92 x 1,440.18 um (2,664,219 um2, within the slot's 1,850 x 1,480 um
+and 2,665,000 um2) and is signed off at 137.5 MHz only, with neither the
+160 MHz grade nor the output-pin or metal-only revision. The base, its
+revisions and the compact derivative are unchanged: their layouts are
+byte-identical to release 1.4's. Release 1.5 is commit `3218c6a`. From a
+clean checkout, `make signoff SIGNOFF_FLAGS=--release` rebuilt the six
+configurations and gave SIGNOFF PASS with the release bars on for `roe`
+(run L17), `roe_160` (L18), `roe_eco` (L19), `roe_meco` (L20), `roe_compact`
+(L21) and `roe_seg512` (L22), and the project's own checks passed on each
+layout. The record is `runs/release-1.5.rst`; the derivative's plan is the
+specification's Two-bank derivative section, its review the last section of
+the design review, and its trials the run record *Two-bank derivative:
+closing the table read*.
+
+The 512x64 SRAM takes 6.78 ns from its clock to its output at the slow
+corner, of the 7.27 ns period. The read keeps its single cycle: the tree step
+clocks each bank about 0.7 ns ahead of the register that takes its read, and
+that register holds all 64 bits, so the half select runs a cycle later.
+
+![two-bank derivative, routed](doc/layout_seg512.png)
+
+| Target (specification) | Limit | Two-bank derivative | Run |
+|---|---|---|---|
+| Outline | die at most 1,850 x 1,480 um and 2,665,000 um2 | 1,849.92 x 1,440.18 um, 2,664,219 um2 | L22 (goals); floorplan check in CI |
+| Utilization, cells and macros over the core | about 65% | 63.4% (compact 65.3%) | L22, own clock report |
+| Memory set | 8 ROB SRAMs 2P 256x32, 2 table SRAMs 1P 512x64 | 1,070,338 um2 of macros (compact 1,142,855) | L22 (macros) |
+| Full-load power at 137.5 MHz, typical corner, workload activity | <= 73.5 mW | 72.36 mW (compact 72.95) | L22 (goals) |
+| Clock network power | <= 6.0 mW | 5.461 mW (compact 5.326) | own check on L22's layout |
+| Core clock at 137.5 MHz, slow corner with 5% OCV | setup slack >= 0 | +0.722 ns, on the table read of bank 0 | L22 |
+| Table read, SRAM to its read register | setup slack >= 0 | +0.722 and +0.747 ns with the banks clocked 0.66 and 0.73 ns ahead | L22 |
+| Hold, every corner and mode | >= 0 | +0.042 ns (shift, fast) | L22 |
+| AXI, capture, APB and output port budgets | the base's 137.5 MHz budgets | met (sdc and slack checks) | L22 |
+| Throughput, worst interleave mode | 100% | 100.00% | L22 |
+| Static IR drop per rail | <= 3% | 0.11% (VDD), 0.10% (VSS) | L22 |
+| Idle standard-cell power | <= 15% of full load | 1.9% | own check on L22's layout |
+| Flops behind clock gates | >= 95% | 99.2% of 4,939 | own check on L22's layout |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | L22, own check |
+| DRC, LVS | clean | 0 markers, LVS pass | L22 |
+| Scan | 8 chains within 5% | 617 or 618 flops per chain, all shifted | floorplan check in CI, own check |
+| Spare cells | every standard cell within 100 um of a group with two spare flops | 120 groups, worst 85.6 um | floorplan check in CI, own check |
+| Hand-off models against the layout | within 20 ps | within 11.8 ps | own check on L22's layout |
+| Hand-off views | rebuilt as committed | every view equal | L22 |
+| Segment table, two-bank mapping | the base's rules on two banks | unit bench: 8 runs pass, and fail on the base's four-bank table; 230 mutants of the changed units, 188 killed and 42 listed with their reasons | CI (`seg512-unit`, `seg512-unit-mutants`) |
+
+The previous releases are 1.4, commit `04f8ed0` (record
+`runs/release-1.4.rst`), 1.3, commit `222bbc6` (record
+`runs/release-1.3.rst`), 1.2, commit `3728e90` (record
+`runs/release-1.2.rst`), 1.1, commit `5cd2cc4` (record
+`runs/release-1.1.rst`), and 1.0, commit `71f0dd3` (record
+`runs/release-1.0.rst`).
+
+### Compact derivative: release 1.4
 
 Release 1.4 adds the compact derivative (`roe_compact`): the base's
 synthesized netlist, clocks, modes, budgets and pin edges in a die of
@@ -51,11 +113,8 @@ review the last section of the design review, and its trials the run record
 | Hand-off models against the layout | within 20 ps | within 12.6 ps; plain SDC within 6 ps of the block's own | own check on L16's layout |
 | Hand-off views | rebuilt as committed | every view equal | L16 |
 
-The previous releases are 1.3, commit `222bbc6` (record
-`runs/release-1.3.rst`), 1.2, commit `3728e90` (record
-`runs/release-1.2.rst`), 1.1, commit `5cd2cc4` (record
-`runs/release-1.1.rst`), and 1.0, commit `71f0dd3` (record
-`runs/release-1.0.rst`).
+Release 1.5's run repeated the compact derivative's figures on the same
+layout (run L21).
 
 ### Base, both grades and the revisions: release 1.3
 
@@ -77,8 +136,8 @@ timing models and the model check keep to the Liberty tables. The record is
 metal-only change is a patch in `eco/`. Neither revision is signed off at
 160 MHz in this release. Known weaknesses are listed at the end.
 
-Release 1.4's run repeated every figure below on the same layouts (runs L12 to
-L15).
+Release 1.4's and 1.5's runs repeated every figure below on the same layouts
+(runs L12 to L15 and L17 to L20).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -118,13 +177,14 @@ L15).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; top `roe` |
+| `rtl/` | SystemVerilog RTL, one module per file; top `roe`; `rtl/seg512/` holds the two-bank derivative's segment table and SRAM wrapper, listed with the rest in `design_seg512.json` |
 | `tb/`, `model/` | self-checking testbench and reference model; `model/murphi/` protocol models |
+| `tests/` | the two-bank segment table's unit bench, its make targets and the survivors of its mutants with their reasons |
 | `constraints/` | SDC for the modes `func` and `shift`; the functional SDC of each grade and of the output-pin revision is written from `roe_func.sdc.in` by `scripts/grade_sdc.py` |
-| `flow/`, `eco/` | floorplan, power grid, scan, placement with spare cells, clock tree, routing, hold repair in a second mode, finishing and view scripts, and the compact derivative's settings (`flow/compact.tcl`); the output-pin revision; the metal-only revision's patch and script |
+| `flow/`, `eco/` | floorplan, power grid, scan, placement with spare cells, clock tree, routing, hold repair in a second mode, finishing and view scripts, and the two derivatives' settings (`flow/compact.tcl`, `flow/seg512.tcl`) and make targets; the output-pin revision; the metal-only revision's patch and script |
 | `tools/` | the synthesis script and the commands of the four tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations of both grades, the two revisions and the compact derivative, and the specification's limits |
-| `views/` | hand-off views of each revision and of the compact derivative (`views/roe_compact/`): abstract, timing model per corner, plain SDC, and for the base both grades' models and SDC (`make views-update`) |
+| `signoff/` | sign-off configurations of both grades, the two revisions and the two derivatives, and the specification's limits |
+| `views/` | hand-off views of each revision and of the two derivatives (`views/roe_compact/`, `views/roe_seg512/`): abstract, timing model per corner, plain SDC, and for the base both grades' models and SDC (`make views-update`) |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -137,13 +197,15 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the documents, the grade constraints against their template (and failing against a changed one), sign-off of lock, design, bench, mutants and coverage; synthesis and the flow through placement, for the base and the compact derivative; equivalence of each placed netlist with the RTL; early sign-off on each placed DEF; the floorplan checks, the base's failing on a layout with misplaced pins or without spares and the derivative's on the base's placement, which exceeds its slot |
+| `make ci` | the test command: the documents, the grade constraints against their template (and failing against a changed one), sign-off of lock, design, bench, mutants and coverage; synthesis and the flow through placement, for the base and both derivatives; equivalence of each placed netlist with its RTL; early sign-off on each placed DEF; the floorplan checks, the base's failing on a layout with misplaced pins or without spares, the compact's on the base's placement, which exceeds its slot, and the two-bank derivative's on the compact's, which exceeds its area; for the two-bank derivative also the locked bench, coverage and mutants on its RTL, its segment table's unit bench (failing on the base's four-bank table) and the mutants of its changed units (failing on a bad survivor list or bench) |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make final` | clock tree, routing, the final DEF, netlist, SPEF and GDS |
-| `make signoff` | the views, then the five configurations side by side (`roe`, `roe_160`, `roe_eco`, `roe_meco`, `roe_compact`), each with the whole sign-off run, its own checks and the model check with the SDC comparison (the base and the derivative also `make spare-reach`); the release run adds `SIGNOFF_FLAGS=--release` |
+| `make signoff` | the views, then the six configurations, four at a time (`SIGNOFF_JOBS`; `roe`, `roe_160`, `roe_eco`, `roe_meco`, `roe_compact`, `roe_seg512`), each with the whole sign-off run, its own checks and the model check with the SDC comparison (the base and the derivatives also `make spare-reach`); the release run adds `SIGNOFF_FLAGS=--release` |
 | `make compact`, `make compact-place` | the compact derivative from the base's netlist in `build/compact`, to GDS or through placement |
 | `make compact-views`, `make compact-own-checks`, `make compact-pictures`, `make compact-regions` | its views, its own checks, its layout picture and global-route congestion map in `doc/`, and its cell area by unit, kind and floorplan region |
+| `make seg512`, `make seg512-place`, `make seg512-views`, `make seg512-own-checks`, `make seg512-pictures`, `make seg512-regions` | the two-bank derivative from its own RTL and synthesis in `build/seg512`, to GDS or through placement, and as for the compact |
+| `make seg512-unit`, `make seg512-unit-mutants` | the two-bank segment table's unit bench, and its mutants, each killed or listed in `tests/seg512_survivors.txt` |
 | `make eco` | the output-pin revision on the routed base layout |
 | `make eco-frozen-update` | rewrites the revision's frozen list of moved base cells from its report, after the base layout changed |
 | `make meco` | the metal-only revision: the patch in `eco/` applied to copies of the sources, the patched RTL synthesized, the change made with spare cells on the routed base |
@@ -192,9 +254,24 @@ with the rebuilt ones.
 - The derivative's crossbar stands in the lower ROB channel, so the upper
   channel's read data turn down the 40 um gap between the ROB columns, the
   most crowded place on its die (congestion map in `doc/`); held east of the
-  ROB the crossbar overflowed global routing. Two of its spare groups, aimed
-  at AXI ports beside the upper ROB pair, land in the east strip and serve
-  little.
+  ROB the crossbar overflowed global routing. Three of its spare groups
+  (two in release 1.4's notes, which miscounted), aimed at AXI ports beside
+  the ROB pairs, land in the east strip and serve little.
+- The two-bank derivative is signed off at 137.5 MHz only, with neither the
+  160 MHz grade nor the output-pin or metal-only revision. Its table read
+  closes only because the tree step clocks each bank about 0.7 ns ahead of
+  its read register (+0.722 ns at worst). Its power is 72.36 mW against 73.5,
+  and in its trials the tree builder's depth, which follows the placement,
+  moved power by 1.2 mW with nothing else changed (`runs/seg512-01.rst`). Its
+  column gap is 60 um, since 40 and 45 um overflowed global routing and 44 to
+  50 um put the power grid's TopMetal1 pieces within spacing; the gap is
+  still its most crowded place. Its shift-mode hold is +0.042 ns at the fast
+  corner, into a ROB SRAM's data input, where the flow's own extraction reads
+  about 0.05 ns more slack than the sign-off's.
+- The two-bank segment table's unit bench and mutants cover the changed units
+  only; 42 of their 230 mutants survive and are listed with their reasons
+  (capture registers read only when loaded, clock enables forced on, SRAM
+  pins that the kit's model ignores).
 - One mutant survives: window write data bit 31 held at 0 while the window
   request is withdrawn. The register is reloaded by every window write before
   the core reads it, so no test at the ports can see it; the bars (85% and
@@ -228,8 +305,9 @@ with the rebuilt ones.
 - The kit's extra DRC rules are left out of a release of this size. They
   passed in separate runs on the GDS files of each release (X1 and X2 for
   release 1.0, X3 and X4 for 1.1, X5 and X6 for 1.2, X7 to X9 for 1.3: base,
-  output-pin and metal-only revision, 862 rules, no marker; release 1.4
-  leaves those three unchanged, and X10 passed on the compact derivative). The density
+  output-pin and metal-only revision, 862 rules, no marker; releases 1.4 and
+  1.5 leave those three unchanged, X10 passed on the compact derivative, and
+  X11 on the two-bank derivative). The density
   rules were not run, since the block has no metal fill, and the SRAM macros
   are black boxes to DRC and LVS.
 - The metal-only revision's configuration and the output-pin revision's frozen
