@@ -47,11 +47,9 @@ module roe #(
   output logic [7:0]   scan_out
 );
 
-  // resets and their indicators in the other domain
+  // resets; each domain sees the other's through the register block
   logic core_rst_n;
   logic apb_rst_n;
-  logic apb_reset_seen_n;
-  logic core_reset_seen_n;
 
   roe_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -65,20 +63,6 @@ module roe #(
     .reset_in_n  (presetn),
     .scan_mode   (scan_mode),
     .reset_out_n (apb_rst_n)
-  );
-
-  roe_reset_sync u_apb_reset_seen (
-    .clk         (clk),
-    .reset_in_n  (presetn),
-    .scan_mode   (scan_mode),
-    .reset_out_n (apb_reset_seen_n)
-  );
-
-  roe_reset_sync u_core_reset_seen (
-    .clk         (pclk),
-    .reset_in_n  (rst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (core_reset_seen_n)
   );
 
   // configuration copies and control in the clk domain
@@ -110,10 +94,8 @@ module roe #(
   roe_regs u_regs (
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
-    .core_reset_seen_n (core_reset_seen_n),
     .clk               (clk),
     .core_rst_n        (core_rst_n),
-    .apb_reset_seen_n  (apb_reset_seen_n),
     .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),

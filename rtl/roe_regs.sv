@@ -1,10 +1,8 @@
 module roe_regs (
   input  logic         pclk,
   input  logic         apb_rst_n,
-  input  logic         core_reset_seen_n,
   input  logic         clk,
   input  logic         core_rst_n,
-  input  logic         apb_reset_seen_n,
   input  logic         scan_en,
 
   input  logic         apb_psel,
@@ -42,59 +40,97 @@ module roe_regs (
   input  logic [31:0]  win_rdata
 );
 
-  // status from the core
-  logic busy_sync;
-  logic done_sync;
-  logic resp_err_sync;
-  logic id_err_sync;
-  logic range_err_sync;
-  logic start_ack_sync;
-  logic window_ack_sync;
+  // status from the core: one snapshot of every flag crosses at a time
+  //
+  // The core holds a snapshot in status_held and flips status_toggle; the
+  // toggle crosses through a synchronizer, pclk loads the held snapshot into
+  // status_copy and returns the toggle as status_seen, and only then may the
+  // core take the next snapshot. Every STATUS read therefore shows one state
+  // that the core had at one clk edge. The start acknowledge is part of the
+  // snapshot, so the start stops counting as crossing only in a snapshot taken
+  // after the core acted on it or dropped it.
+  //
+  // The pclk side of the status and the core-reset indicator are not reset by
+  // presetn, so the slave answers with the core's state from its first access
+  // after an APB reset; they follow the core's reset through the indicator.
+  localparam int STATUS_BITS = 6;
 
-  logic start_ack;
-  logic window_ack;
+  logic                   start_ack;
+  logic                   window_ack;
+  logic                   window_ack_sync;
 
-  roe_sync u_busy_sync (
-    .clk   (pclk),
-    .rst_n (apb_rst_n),
-    .d     (busy),
-    .q     (busy_sync)
+  logic [STATUS_BITS-1:0] status_now;
+  logic [STATUS_BITS-1:0] status_held;
+  logic [STATUS_BITS-1:0] status_copy;
+  logic                   status_toggle;
+  logic                   status_toggle_sync;
+  logic                   status_seen;
+  logic                   status_seen_sync;
+  logic                   status_send;
+  logic                   status_load;
+  logic                   status_held_clk;
+  logic                   status_copy_clk;
+
+  // core-reset indicator: the core's own synchronized reset, taken at pclk edges
+  logic                   core_up;
+  logic                   core_down;
+
+  roe_sync_noreset u_core_up_sync (
+    .clk (pclk),
+    .d   (core_rst_n),
+    .q   (core_up)
   );
 
-  roe_sync u_done_sync (
-    .clk   (pclk),
-    .rst_n (apb_rst_n),
-    .d     (done),
-    .q     (done_sync)
+  assign core_down = !core_up;
+
+  assign status_now = {start_ack, range_err, id_err, resp_err, done, busy};
+  assign status_send = (status_toggle == status_seen_sync) && (status_now != status_held);
+
+  roe_sync u_status_seen_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (status_seen),
+    .q     (status_seen_sync)
   );
 
-  roe_sync u_resp_err_sync (
-    .clk   (pclk),
-    .rst_n (apb_rst_n),
-    .d     (resp_err),
-    .q     (resp_err_sync)
+  roe_clock_gate u_status_held_gate (
+    .clk         (clk),
+    .enable      (status_send),
+    .test_enable (scan_en),
+    .gated_clk   (status_held_clk)
   );
 
-  roe_sync u_id_err_sync (
-    .clk   (pclk),
-    .rst_n (apb_rst_n),
-    .d     (id_err),
-    .q     (id_err_sync)
+  always_ff @(posedge status_held_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_held <= '0;
+      status_toggle <= 1'b0;
+    end else begin
+      status_held <= status_now;
+      status_toggle <= !status_toggle;
+    end
+  end
+
+  roe_sync_noreset u_status_toggle_sync (
+    .clk (pclk),
+    .d   (status_toggle),
+    .q   (status_toggle_sync)
   );
 
-  roe_sync u_range_err_sync (
-    .clk   (pclk),
-    .rst_n (apb_rst_n),
-    .d     (range_err),
-    .q     (range_err_sync)
+  // the copy is cleared while the core is in reset and reloaded from the
+  // first snapshot after it
+  assign status_load = status_toggle_sync != status_seen;
+
+  roe_clock_gate u_status_copy_gate (
+    .clk         (pclk),
+    .enable      (status_load || core_down),
+    .test_enable (scan_en),
+    .gated_clk   (status_copy_clk)
   );
 
-  roe_sync u_start_ack_sync (
-    .clk   (pclk),
-    .rst_n (apb_rst_n),
-    .d     (start_ack),
-    .q     (start_ack_sync)
-  );
+  always_ff @(posedge status_copy_clk) begin
+    status_copy <= status_held & {STATUS_BITS{core_up}};
+    status_seen <= status_toggle_sync && core_up;
+  end
 
   roe_sync u_window_ack_sync (
     .clk   (pclk),
@@ -155,15 +191,23 @@ module roe_regs (
   logic        pslverr;
   logic [31:0] prdata;
 
-  logic        core_down;
   logic        start_req;
   logic        stop_req;
   logic        status_busy;
   logic        start_crossing;
+  logic        copy_start_ack;
 
-  assign core_down = !core_reset_seen_n;
-  assign start_crossing = start_req || start_ack_sync;
-  assign status_busy = core_reset_seen_n && (start_crossing || busy_sync);
+  assign copy_start_ack = status_copy[5];
+  assign start_crossing = start_req || copy_start_ack;
+  assign status_busy = core_up && (start_crossing || status_copy[0]);
+
+  // a STATUS read takes the core's state one edge into the access phase, so
+  // a read that begins after rst_n falls sees the core in reset through the
+  // indicator's two stages
+  logic core_access;
+  logic core_wait;
+
+  assign core_access = select_status && !apb_pwrite;
 
   // a configuration write waits while a start crosses, so the core never copies a changing field
   logic config_hold;
@@ -175,10 +219,10 @@ module roe_regs (
   logic write_commit;
 
   assign config_hold = apb_pwrite && select_config && start_req;
-  assign register_ready = apb_psel && !select_window && !pready && !config_hold;
+  assign register_ready = apb_psel && !select_window && !pready && !config_hold && (!core_access || core_wait);
   assign window_error = apb_psel && select_window && !pready && core_down;
-  assign window_complete = window_req && window_ack_sync && core_reset_seen_n;
-  assign window_raise = apb_psel && select_window && !pready && !window_req && !window_ack_sync && core_reset_seen_n;
+  assign window_complete = window_req && window_ack_sync && core_up;
+  assign window_raise = apb_psel && select_window && !pready && !window_req && !window_ack_sync && core_up;
   assign start_error = register_ready && apb_pwrite && select_ctrl && apb_pwdata[0] && core_down;
   assign write_commit = apb_psel && apb_penable && pready && apb_pwrite && !pslverr;
 
@@ -187,7 +231,7 @@ module roe_regs (
   logic [5:0]  status;
   logic [3:0]  flags;
 
-  assign flags = {range_err_sync, id_err_sync, resp_err_sync, done_sync} & {4{core_reset_seen_n && !start_crossing}};
+  assign flags = status_copy[4:1] & {4{core_up && !start_crossing}};
   assign status = {core_down, flags, status_busy};
 
   always_comb begin
@@ -223,10 +267,12 @@ module roe_regs (
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
+      core_wait <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
+      core_wait <= apb_psel && core_access && !pready && !core_wait;
       pready <= register_ready || window_error || window_complete;
       pslverr <= start_error || window_error;
       if (register_ready && !apb_pwrite) begin
@@ -311,7 +357,7 @@ module roe_regs (
         start_req <= 1'b0;
       end else if (start_write) begin
         start_req <= 1'b1;
-      end else if (start_ack_sync) begin
+      end else if (copy_start_ack) begin
         start_req <= 1'b0;
       end
       stop_req <= status_busy && (stop_req || stop_write);
@@ -319,10 +365,17 @@ module roe_regs (
   end
 
   // core side of the start
+  //
+  // presetn clears start_req, and the core acts on a start two cycles after
+  // taking it only if the request still stands, so a start hit by presetn
+  // before the copy is dropped
   logic start_req_sync;
   logic start_take;
   logic start_taken;
+  logic start_checked;
   logic copy_clk;
+  logic stop_sync;
+  logic stop_held;
 
   roe_sync u_start_req_sync (
     .clk   (clk),
@@ -335,10 +388,10 @@ module roe_regs (
     .clk   (clk),
     .rst_n (core_rst_n),
     .d     (stop_req),
-    .q     (stop)
+    .q     (stop_sync)
   );
 
-  // a running readout keeps its copies; this also covers a start written just after presetn
+  // a running readout keeps its copies
   assign start_take = start_req_sync && !start_ack && !busy;
 
   roe_clock_gate u_copy_gate (
@@ -366,23 +419,32 @@ module roe_regs (
     end
   end
 
-  // a request is acted on one cycle after it is taken, and dropped if presetn came in that cycle
+  // a STOP is kept in the core until the readout ends, so a later presetn
+  // does not undo it
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       start_ack <= 1'b0;
       start_taken <= 1'b0;
+      start_checked <= 1'b0;
       start <= 1'b0;
+      stop_held <= 1'b0;
     end else begin
       start_ack <= start_req_sync;
       start_taken <= start_take;
-      start <= start_taken && apb_reset_seen_n;
+      start_checked <= start_taken && start_req_sync;
+      start <= start_checked && start_req_sync;
+      stop_held <= busy && (stop_held || stop_sync);
     end
   end
 
-  // core side of the window
+  assign stop = stop_sync || stop_held;
+
+  // core side of the window, acted on as the start; a request that fell
+  // before the core did it is not acknowledged
   logic window_req_sync;
   logic window_take;
   logic window_taken;
+  logic window_checked;
   logic window_copy_clk;
   logic window_read_clk;
 
@@ -393,7 +455,7 @@ module roe_regs (
     .q     (window_req_sync)
   );
 
-  assign window_take = window_req_sync && !window_ack && !window_taken && !win_req;
+  assign window_take = window_req_sync && !window_ack && !window_taken && !window_checked && !win_req;
 
   roe_clock_gate u_window_copy_gate (
     .clk         (clk),
@@ -419,12 +481,14 @@ module roe_regs (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       window_taken <= 1'b0;
+      window_checked <= 1'b0;
       win_req <= 1'b0;
       window_ack <= 1'b0;
     end else begin
       window_taken <= window_take;
-      win_req <= (window_taken && apb_reset_seen_n) || (win_req && !win_done);
-      window_ack <= (win_req && win_done) || (window_ack && window_req_sync);
+      window_checked <= window_taken && window_req_sync;
+      win_req <= (window_checked && window_req_sync) || (win_req && !win_done);
+      window_ack <= window_req_sync && ((win_req && win_done) || window_ack);
     end
   end
 
@@ -435,12 +499,10 @@ module roe_regs (
     .gated_clk   (window_read_clk)
   );
 
-  always_ff @(posedge window_read_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      window_rdata_held <= '0;
-    end else begin
-      window_rdata_held <= win_rdata;
-    end
+  // no reset: a read that the core finished before rst_n fell may complete
+  // from it while the indicator crosses
+  always_ff @(posedge window_read_clk) begin
+    window_rdata_held <= win_rdata;
   end
 
 endmodule

@@ -1611,6 +1611,79 @@ module roe_tb;
     disarm();
   endtask
 
+  // stop across presetn
+
+  // wait for BUSY to fall and count the records whose first burst was requested
+  task automatic records_begun(input longint since, output int begun);
+    bit [31:0] status;
+    do
+      reg_read(STATUS, status);
+    while (status[BUSY] && cycle - since < 40000);
+    begun = 0;
+    foreach (expect_ref.records[k])
+      if (burst_index > expect_ref.records[k].first_burst)
+        begun = k + 1;
+  endtask
+
+  // kind 0: STOP, then presetn before the record boundary
+  // kind 1: presetn, then STOP in the first cycle after the slave leaves reset
+  // kind 2: presetn, then a STATUS read in that cycle, which must see the readout
+  task automatic stop_across_presetn();
+    config_t   c;
+    bit [31:0] value;
+    int        begun;
+    longint    since;
+
+    mem_policy = 1;
+    mem_latency_min = 10;
+    mem_latency_max = 60;
+    mem_idle_pct = 10;
+    ready_pct = 100;
+
+    for (int n = 0; n < 9; n++) begin
+      int kind = n % 3;
+      c = make_config($urandom_range(0, 2), {$urandom()} & ~32'h1f, 1024,
+                      $urandom_range(0, 16383), $urandom_range(0, 1023), 4);
+      fill_segments(c, 0);
+      run(c);
+      while (burst_index <= expect_ref.records[0].first_burst + 2)
+        @(posedge clk);
+      since = cycle;
+      if (kind == 0) begin
+        reg_write(CTRL, 2);
+        wait_cycles(20);
+        @(negedge pclk);
+        pulse_apb(60);
+        repeat (4) @(posedge pclk);
+      end else begin
+        @(negedge pclk);
+        pulse_apb(60);
+        @(posedge pclk);
+        if (kind == 1) begin
+          reg_write(CTRL, 2);
+        end else begin
+          reg_read(STATUS, value);
+          if (!value[BUSY])
+            fail($sformatf("STATUS %h in the first access after presetn, with a readout running", value));
+        end
+      end
+      reg_read(MODE, value);
+      if (kind == 2) begin
+        finish();
+      end else begin
+        records_begun(since, begun);
+        $display("STOP %s presetn: %0d of %0d records begun", kind == 0 ? "before" : "after", begun,
+                 c.count);
+        if (begun != 1)
+          fail($sformatf("STOP %s presetn during record 0 left %0d records begun, expected 1",
+                         kind == 0 ? "before" : "after", begun));
+        expect_ref.truncate(begun);
+        finish();
+      end
+      disarm();
+    end
+  endtask
+
   task automatic test_resets();
     config_t   c;
     bit [31:0] value;
@@ -1862,6 +1935,9 @@ module roe_tb;
       finish();
       disarm();
     end
+
+    // STOP and STATUS across presetn
+    stop_across_presetn();
 
     small_readout(c);
     run(c);

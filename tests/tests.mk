@@ -107,3 +107,50 @@ seg512-unit-mutants-fails:
 	$(call seg512_mutants_expect,bench_broken,the unmutated table does not pass,--runs test=none); \
 	$(call seg512_mutants_expect,time_limit,time limit of 6 s reached,--limit 6); \
 	exit $$missed
+
+# register block, every STATUS read against the core's state, unit bench with
+# a synchronizer model that takes a change one edge late at random
+REGS_UNIT_DIR ?= build/unit_regs
+REGS_UNIT_TOP = regs_status_tb
+REGS_UNIT_RUNS = seed=1 seed=2 seed=3
+REGS_UNIT_MODELS = rtl/roe_clock_gate.sv tb/sg13g2_slgcp_1.v tests/regs_sync_model.sv
+REGS_UNIT_FILES = $(REGS_UNIT_MODELS) rtl/roe_regs.sv tests/regs_status_tb.sv
+
+# the block with one synchronizer per status bit, on which the bench must fail
+REGS_UNIT_SEPARATE_FILES = +define+REGS_SEPARATE_SYNC $(REGS_UNIT_MODELS) tests/regs_separate_sync.sv \
+  tests/regs_status_tb.sv
+
+# $(call regs_unit_runs,FOLDER,FILES)
+define regs_unit_runs
+rm -rf $(1) && mkdir -p $(1)
+printf '%s\n' $(2) > $(1)/files.f
+for run in $(REGS_UNIT_RUNS); do \
+  $(call SIM_UNIT,$(1)/files.f,$(REGS_UNIT_TOP),+$$run,$(1)/$$run.log); \
+  echo $$? > $(1)/$$run.status; \
+done
+endef
+
+.PHONY: regs-unit regs-unit-fails
+regs-unit:
+	$(call regs_unit_runs,$(REGS_UNIT_DIR)/snapshot,$(REGS_UNIT_FILES))
+	@failed=0; \
+	for log in $(REGS_UNIT_DIR)/snapshot/*.log; do \
+	  python3 scripts/bench_runs.py result $$log $$(cat $${log%.log}.status) || failed=1; \
+	done; \
+	exit $$failed
+
+regs-unit-fails:
+	$(call regs_unit_runs,$(REGS_UNIT_DIR)/separate_sync,$(REGS_UNIT_SEPARATE_FILES))
+	@missed=0; \
+	both_low=0; \
+	for log in $(REGS_UNIT_DIR)/separate_sync/*.log; do \
+	  verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	  found=$$(grep -c 'CHECK FAILED.*BUSY 0 with DONE 0' $$log); \
+	  both_low=$$((both_low + found)); \
+	  case "$$verdict" in \
+	    "BENCH FAIL"*) echo "$$(basename $$log .log): fails with one synchronizer per bit as it must ($$verdict, $$found x BUSY 0 with DONE 0 printed)" ;; \
+	    *) echo "$$(basename $$log .log): NOT FAILED with one synchronizer per bit ($${verdict:-no bench verdict})"; missed=1 ;; \
+	  esac; \
+	done; \
+	if [ $$both_low -eq 0 ]; then echo "no run read BUSY 0 with DONE 0"; missed=1; fi; \
+	exit $$missed

@@ -1,0 +1,446 @@
+module roe_regs (
+  input  logic         pclk,
+  input  logic         apb_rst_n,
+  input  logic         core_reset_seen_n,
+  input  logic         clk,
+  input  logic         core_rst_n,
+  input  logic         apb_reset_seen_n,
+  input  logic         scan_en,
+
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0]  apb_paddr,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+
+  output logic         start,
+  output logic         stop,
+  output logic [1:0]   cfg_mode,
+  output logic [31:5]  cfg_base,
+  output logic [23:6]  cfg_length,
+  output logic [27:0]  cfg_pretrig,
+  output logic [9:0]   cfg_first,
+  output logic [10:0]  cfg_count,
+
+  input  logic         busy,
+  input  logic         done,
+  input  logic         resp_err,
+  input  logic         id_err,
+  input  logic         range_err,
+
+  output logic         win_req,
+  output logic         win_write,
+  output logic         win_half,
+  output logic [9:0]   win_index,
+  output logic [31:0]  win_wdata,
+  input  logic         win_done,
+  input  logic [31:0]  win_rdata
+);
+
+  // status from the core
+  logic busy_sync;
+  logic done_sync;
+  logic resp_err_sync;
+  logic id_err_sync;
+  logic range_err_sync;
+  logic start_ack_sync;
+  logic window_ack_sync;
+
+  logic start_ack;
+  logic window_ack;
+
+  roe_sync u_busy_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (busy),
+    .q     (busy_sync)
+  );
+
+  roe_sync u_done_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (done),
+    .q     (done_sync)
+  );
+
+  roe_sync u_resp_err_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (resp_err),
+    .q     (resp_err_sync)
+  );
+
+  roe_sync u_id_err_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (id_err),
+    .q     (id_err_sync)
+  );
+
+  roe_sync u_range_err_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (range_err),
+    .q     (range_err_sync)
+  );
+
+  roe_sync u_start_ack_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (start_ack),
+    .q     (start_ack_sync)
+  );
+
+  roe_sync u_window_ack_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (window_ack),
+    .q     (window_ack_sync)
+  );
+
+  // apb decode
+  logic       apb_clk;
+  logic [9:0] word;
+  logic       select_ctrl;
+  logic       select_mode;
+  logic       select_base;
+  logic       select_length;
+  logic       select_pretrig;
+  logic       select_first;
+  logic       select_count;
+  logic       select_status;
+  logic       select_window_index;
+  logic       select_window;
+  logic       select_config;
+
+  roe_clock_gate u_apb_gate (
+    .clk         (pclk),
+    .enable      (apb_psel),
+    .test_enable (scan_en),
+    .gated_clk   (apb_clk)
+  );
+
+  assign word = apb_paddr[11:2];
+  assign select_ctrl = word == 10'd0;
+  assign select_mode = word == 10'd1;
+  assign select_base = word == 10'd2;
+  assign select_length = word == 10'd3;
+  assign select_pretrig = word == 10'd4;
+  assign select_first = word == 10'd5;
+  assign select_count = word == 10'd6;
+  assign select_status = word == 10'd7;
+  assign select_window_index = word == 10'd8;
+  assign select_window = (word == 10'd9) || (word == 10'd10);
+  assign select_config = select_mode || select_base || select_length || select_pretrig || select_first || select_count;
+
+  // configuration and window registers
+  logic [1:0]  mode;
+  logic [31:5] base;
+  logic [23:6] length;
+  logic [27:0] pretrig;
+  logic [9:0]  first;
+  logic [10:0] count;
+  logic [9:0]  window_index;
+  logic [31:0] window_wdata;
+  logic        window_write;
+  logic        window_half;
+  logic        window_req;
+
+  logic        pready;
+  logic        pslverr;
+  logic [31:0] prdata;
+
+  logic        core_down;
+  logic        start_req;
+  logic        stop_req;
+  logic        status_busy;
+  logic        start_crossing;
+
+  assign core_down = !core_reset_seen_n;
+  assign start_crossing = start_req || start_ack_sync;
+  assign status_busy = core_reset_seen_n && (start_crossing || busy_sync);
+
+  // a configuration write waits while a start crosses, so the core never copies a changing field
+  logic config_hold;
+  logic register_ready;
+  logic window_raise;
+  logic window_complete;
+  logic window_error;
+  logic start_error;
+  logic write_commit;
+
+  assign config_hold = apb_pwrite && select_config && start_req;
+  assign register_ready = apb_psel && !select_window && !pready && !config_hold;
+  assign window_error = apb_psel && select_window && !pready && core_down;
+  assign window_complete = window_req && window_ack_sync && core_reset_seen_n;
+  assign window_raise = apb_psel && select_window && !pready && !window_req && !window_ack_sync && core_reset_seen_n;
+  assign start_error = register_ready && apb_pwrite && select_ctrl && apb_pwdata[0] && core_down;
+  assign write_commit = apb_psel && apb_penable && pready && apb_pwrite && !pslverr;
+
+  // read multiplexer
+  logic [31:0] read_value;
+  logic [5:0]  status;
+  logic [3:0]  flags;
+
+  assign flags = {range_err_sync, id_err_sync, resp_err_sync, done_sync} & {4{core_reset_seen_n && !start_crossing}};
+  assign status = {core_down, flags, status_busy};
+
+  always_comb begin
+    read_value = '0;
+    if (select_mode) begin
+      read_value[1:0] = mode;
+    end
+    if (select_base) begin
+      read_value[31:5] = base;
+    end
+    if (select_length) begin
+      read_value[23:6] = length;
+    end
+    if (select_pretrig) begin
+      read_value[27:0] = pretrig;
+    end
+    if (select_first) begin
+      read_value[9:0] = first;
+    end
+    if (select_count) begin
+      read_value[10:0] = count;
+    end
+    if (select_status) begin
+      read_value[5:0] = status;
+    end
+    if (select_window_index) begin
+      read_value[9:0] = window_index;
+    end
+  end
+
+  // transfer response
+  logic [31:0] window_rdata_held;
+
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
+    end else begin
+      pready <= register_ready || window_error || window_complete;
+      pslverr <= start_error || window_error;
+      if (register_ready && !apb_pwrite) begin
+        prdata <= read_value;
+      end else if (window_complete && !window_write) begin
+        prdata <= window_rdata_held;
+      end else begin
+        prdata <= '0;
+      end
+    end
+  end
+
+  assign apb_pready = pready;
+  assign apb_pslverr = pslverr;
+  assign apb_prdata = prdata;
+
+  // register writes
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      mode <= '0;
+      base <= '0;
+      length <= '0;
+      pretrig <= '0;
+      first <= '0;
+      count <= '0;
+      window_index <= '0;
+    end else if (write_commit) begin
+      if (select_mode) begin
+        mode <= {apb_pwdata[1], apb_pwdata[0] && !apb_pwdata[1]};
+      end
+      if (select_base) begin
+        base <= apb_pwdata[31:5];
+      end
+      if (select_length) begin
+        length <= apb_pwdata[23:6];
+      end
+      if (select_pretrig) begin
+        pretrig <= apb_pwdata[27:0];
+      end
+      if (select_first) begin
+        first <= apb_pwdata[9:0];
+      end
+      if (select_count) begin
+        count <= apb_pwdata[10:0];
+      end
+      if (select_window_index) begin
+        window_index <= apb_pwdata[9:0];
+      end
+    end
+  end
+
+  // window request, held in pclk registers until the core acknowledges
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      window_req <= 1'b0;
+      window_write <= 1'b0;
+      window_half <= 1'b0;
+      window_wdata <= '0;
+    end else if (window_error || window_complete) begin
+      window_req <= 1'b0;
+    end else if (window_raise) begin
+      window_req <= 1'b1;
+      window_write <= apb_pwrite;
+      window_half <= word[1];
+      window_wdata <= apb_pwdata;
+    end
+  end
+
+  // start and stop run on the free clock because the core answers while psel is low
+  logic start_write;
+  logic stop_write;
+
+  assign start_write = write_commit && select_ctrl && apb_pwdata[0] && !status_busy;
+  assign stop_write = write_commit && select_ctrl && apb_pwdata[1] && status_busy;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      start_req <= 1'b0;
+      stop_req <= 1'b0;
+    end else begin
+      if (core_down) begin
+        start_req <= 1'b0;
+      end else if (start_write) begin
+        start_req <= 1'b1;
+      end else if (start_ack_sync) begin
+        start_req <= 1'b0;
+      end
+      stop_req <= status_busy && (stop_req || stop_write);
+    end
+  end
+
+  // core side of the start
+  logic start_req_sync;
+  logic start_take;
+  logic start_taken;
+  logic copy_clk;
+
+  roe_sync u_start_req_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (start_req),
+    .q     (start_req_sync)
+  );
+
+  roe_sync u_stop_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (stop_req),
+    .q     (stop)
+  );
+
+  // a running readout keeps its copies; this also covers a start written just after presetn
+  assign start_take = start_req_sync && !start_ack && !busy;
+
+  roe_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (start_take),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_mode <= '0;
+      cfg_base <= '0;
+      cfg_length <= '0;
+      cfg_pretrig <= '0;
+      cfg_first <= '0;
+      cfg_count <= '0;
+    end else begin
+      cfg_mode <= mode;
+      cfg_base <= base;
+      cfg_length <= length;
+      cfg_pretrig <= pretrig;
+      cfg_first <= first;
+      cfg_count <= count;
+    end
+  end
+
+  // a request is acted on one cycle after it is taken, and dropped if presetn came in that cycle
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      start_ack <= 1'b0;
+      start_taken <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      start_ack <= start_req_sync;
+      start_taken <= start_take;
+      start <= start_taken && apb_reset_seen_n;
+    end
+  end
+
+  // core side of the window
+  logic window_req_sync;
+  logic window_take;
+  logic window_taken;
+  logic window_copy_clk;
+  logic window_read_clk;
+
+  roe_sync u_window_req_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (window_req),
+    .q     (window_req_sync)
+  );
+
+  assign window_take = window_req_sync && !window_ack && !window_taken && !win_req;
+
+  roe_clock_gate u_window_copy_gate (
+    .clk         (clk),
+    .enable      (window_take),
+    .test_enable (scan_en),
+    .gated_clk   (window_copy_clk)
+  );
+
+  always_ff @(posedge window_copy_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      win_write <= 1'b0;
+      win_half <= 1'b0;
+      win_index <= '0;
+      win_wdata <= '0;
+    end else begin
+      win_write <= window_write;
+      win_half <= window_half;
+      win_index <= window_index;
+      win_wdata <= window_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_taken <= 1'b0;
+      win_req <= 1'b0;
+      window_ack <= 1'b0;
+    end else begin
+      window_taken <= window_take;
+      win_req <= (window_taken && apb_reset_seen_n) || (win_req && !win_done);
+      window_ack <= (win_req && win_done) || (window_ack && window_req_sync);
+    end
+  end
+
+  roe_clock_gate u_window_read_gate (
+    .clk         (clk),
+    .enable      (win_done),
+    .test_enable (scan_en),
+    .gated_clk   (window_read_clk)
+  );
+
+  always_ff @(posedge window_read_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_rdata_held <= '0;
+    end else begin
+      window_rdata_held <= win_rdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,532 @@
+`timescale 1ns/1ps
+
+module regs_status_tb;
+
+  localparam real CLK_PERIOD_NS = 7.27;
+  localparam real PCLK_PERIOD_NS = 20.0;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h01c;
+
+  localparam int READ_LIMIT = 100;
+  localparam int WAIT_LIMIT = 50;
+  localparam int PRINT_LIMIT = 10;
+  localparam int RESET_EVERY = 100;
+  localparam int RESET_READS = 40;
+  localparam real WATCHDOG_NS = 3000000.0;
+
+  // results
+
+  int seed = 1;
+  int readouts_wanted = 2000;
+  int errors = 0;
+  int readouts = 0;
+  int reads = 0;
+  int core_resets = 0;
+  int resets_clock_stopped = 0;
+  int resets_acknowledged = 0;
+  int resets_seen = 0;
+  int resets_begun = 0;
+
+  typedef enum {BOTH_LOW, BOTH_HIGH, EARLY_END, WRONG_FLAGS, FOREIGN_FLAG, BUSY_AGAIN, NO_END, IN_RESET, AFTER_RESET, OTHER_BITS, TRANSFER} rule_t;
+
+  int broken [rule_t];
+
+  function automatic string rule_text(rule_t rule);
+    case (rule)
+      BOTH_LOW:     return "BUSY 0 with DONE 0";
+      BOTH_HIGH:    return "BUSY 1 with DONE 1";
+      EARLY_END:    return "BUSY 0 before the readout ended";
+      WRONG_FLAGS:  return "flags differ from the core's at the end";
+      FOREIGN_FLAG: return "error flag not set in this readout";
+      BUSY_AGAIN:   return "BUSY 1 after a read with BUSY 0";
+      NO_END:       return "BUSY never read 0";
+      IN_RESET:     return "flag read 1 while CORE_RESET reads 1";
+      AFTER_RESET:  return "BUSY or a flag read 1 after a core reset, before a new START";
+      OTHER_BITS:   return "unexpected bits or counts";
+      default:      return "APB transfer";
+    endcase
+  endfunction
+
+  function automatic int unsigned draw(inout int state, input int unsigned range);
+    return $unsigned($random(state)) % range;
+  endfunction
+
+  // clocks
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  bit   clk_running = 1;
+  int   pclk_phase_ps;
+
+  // a stopped clk is held low and restarts on its own edge grid
+  always #(CLK_PERIOD_NS / 2.0) clk = clk_running ? ~clk : 1'b0;
+
+  // pclk edges are kept off the 5 ps grid of the clk edges, so the two
+  // clocks never share an edge and no sample is a race
+  initial begin
+    int state;
+
+    void'($value$plusargs("seed=%d", seed));
+    state = seed * 104729 + 3;
+    pclk_phase_ps = 500 + 5 * draw(state, 3800) + 1 + draw(state, 4);
+    #(pclk_phase_ps * 1ps);
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  // reset pins and their synchronizers
+
+  logic       presetn = 1'b0;
+  logic       rst_n = 1'b0;
+  logic [1:0] apb_reset_stages = '0;
+  logic [1:0] core_reset_stages = '0;
+  logic [1:0] core_seen_stages = '0;
+  logic [1:0] apb_seen_stages = '0;
+  logic       apb_rst_n;
+  logic       core_rst_n;
+  logic       core_reset_seen_n;
+  logic       apb_reset_seen_n;
+
+  always @(posedge pclk or negedge presetn)
+    if (!presetn)
+      apb_reset_stages <= '0;
+    else
+      apb_reset_stages <= {apb_reset_stages[0], 1'b1};
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      core_reset_stages <= '0;
+    else
+      core_reset_stages <= {core_reset_stages[0], 1'b1};
+
+  always @(posedge pclk or negedge rst_n)
+    if (!rst_n)
+      core_seen_stages <= '0;
+    else
+      core_seen_stages <= {core_seen_stages[0], 1'b1};
+
+  always @(posedge clk or negedge presetn)
+    if (!presetn)
+      apb_seen_stages <= '0;
+    else
+      apb_seen_stages <= {apb_seen_stages[0], 1'b1};
+
+  assign apb_rst_n = apb_reset_stages[1];
+  assign core_rst_n = core_reset_stages[1];
+  assign core_reset_seen_n = core_seen_stages[1];
+  assign apb_reset_seen_n = apb_seen_stages[1];
+
+  // design
+
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic        start;
+  logic        stop;
+  logic [1:0]  cfg_mode;
+  logic [31:5] cfg_base;
+  logic [23:6] cfg_length;
+  logic [27:0] cfg_pretrig;
+  logic [9:0]  cfg_first;
+  logic [10:0] cfg_count;
+
+  logic        busy = 1'b0;
+  logic        done = 1'b0;
+  logic        resp_err = 1'b0;
+  logic        id_err = 1'b0;
+  logic        range_err = 1'b0;
+
+  logic        win_req;
+  logic        win_write;
+  logic        win_half;
+  logic [9:0]  win_index;
+  logic [31:0] win_wdata;
+
+  roe_regs dut (
+    .pclk              (pclk),
+    .apb_rst_n         (apb_rst_n),
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+`ifdef REGS_SEPARATE_SYNC
+    .core_reset_seen_n (core_reset_seen_n),
+    .apb_reset_seen_n  (apb_reset_seen_n),
+`endif
+    .scan_en           (1'b0),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .start             (start),
+    .stop              (stop),
+    .cfg_mode          (cfg_mode),
+    .cfg_base          (cfg_base),
+    .cfg_length        (cfg_length),
+    .cfg_pretrig       (cfg_pretrig),
+    .cfg_first         (cfg_first),
+    .cfg_count         (cfg_count),
+    .busy              (busy),
+    .done              (done),
+    .resp_err          (resp_err),
+    .id_err            (id_err),
+    .range_err         (range_err),
+    .win_req           (win_req),
+    .win_write         (win_write),
+    .win_half          (win_half),
+    .win_index         (win_index),
+    .win_wdata         (win_wdata),
+    .win_done          (1'b0),
+    .win_rdata         ('0)
+  );
+
+  // core status, as the walker sets it
+
+  int         core_state;
+  int         remaining = 0;
+  int         begun = 0;
+  int         ended = 0;
+  int         ignored_starts = 0;
+  int         single_cycle = 0;
+  int         error_at_end = 0;
+  logic [4:1] end_flags [int];
+  realtime    end_time [int];
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      resp_err <= 1'b0;
+      id_err <= 1'b0;
+      range_err <= 1'b0;
+    end else if (start && !busy) begin
+      begun++;
+      busy <= 1'b1;
+      done <= 1'b0;
+      resp_err <= 1'b0;
+      id_err <= 1'b0;
+      range_err <= draw(core_state, 4) == 0;
+      case (draw(core_state, 4))
+        0: remaining = 0;
+        1: remaining = 1 + draw(core_state, 8);
+        default: remaining = draw(core_state, 61);
+      endcase
+      if (remaining == 0)
+        single_cycle++;
+    end else if (busy) begin
+      if (remaining == 0) begin
+        logic resp_err_end;
+
+        resp_err_end = resp_err || draw(core_state, 4) == 0;
+        if (resp_err_end && !resp_err)
+          error_at_end++;
+        busy <= 1'b0;
+        done <= 1'b1;
+        resp_err <= resp_err_end;
+        ended++;
+        end_flags[ended] = {range_err, id_err, resp_err_end, 1'b1};
+        end_time[ended] = $realtime;
+      end else begin
+        remaining--;
+        if (draw(core_state, 16) == 0)
+          resp_err <= 1'b1;
+        if (draw(core_state, 32) == 0)
+          id_err <= 1'b1;
+        if (draw(core_state, 32) == 0)
+          range_err <= 1'b1;
+      end
+    end else if (start) begin
+      ignored_starts++;
+    end
+  end
+
+  // the core as it was at the last pclk edge, where a read takes its value
+  typedef struct {
+    logic       busy;
+    logic       done;
+    logic [2:0] flags;
+    int         begun;
+    int         ended;
+  } core_t;
+
+  core_t sampled;
+
+  always @(posedge pclk)
+    sampled <= '{busy, done, {range_err, id_err, resp_err}, begun, ended};
+
+  // apb master
+
+  int master_state;
+
+  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output logic error);
+    int cycles = 0;
+
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+      cycles++;
+    end while (apb_pready !== 1'b1 && cycles < WAIT_LIMIT);
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_penable <= 1'b0;
+    if (apb_pready !== 1'b1) begin
+      report(TRANSFER, $sformatf("%s of 0x%03h not completed after %0d cycles",
+                                 write ? "write" : "read", address, cycles));
+      $display("BENCH FAIL: %0d checks failed", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  // checks
+
+  function automatic void report(rule_t rule, string message);
+    errors++;
+    broken[rule]++;
+    if (broken[rule] <= PRINT_LIMIT)
+      $display("CHECK FAILED [%0.3f ns]: %s, %s", $realtime, rule_text(rule), message);
+  endfunction
+
+  function automatic string core_seen();
+    return $sformatf("core at the edge that took the value: busy %b done %b flags (range, id, resp) %03b, readouts begun %0d ended %0d",
+                     sampled.busy, sampled.done, sampled.flags, sampled.begun, sampled.ended);
+  endfunction
+
+  // a read completes one pclk edge after the edge that took its value
+  function automatic void check_status(logic [31:0] value, logic error, int index, bit idle_seen);
+    logic       busy_read = value[0];
+    logic       done_read = value[1];
+    logic [2:0] flags_read = value[4:2];
+    logic [2:0] flags_allowed;
+    string      read = $sformatf("read %0d after START %0d: STATUS 0x%02h taken at %0.3f ns",
+                                 index, readouts, value, $realtime - PCLK_PERIOD_NS);
+
+    if (error !== 1'b0 || value[31:5] !== '0)
+      report(OTHER_BITS, $sformatf("%s, pslverr %b; %s",
+                                   read, error, core_seen()));
+
+    if (busy_read === 1'b1 && done_read === 1'b1)
+      report(BOTH_HIGH, $sformatf("%s; %s", read, core_seen()));
+
+    if (busy_read === 1'b0 && done_read === 1'b0)
+      report(BOTH_LOW, $sformatf("%s; %s", read, core_seen()));
+
+    if (busy_read === 1'b1) begin
+      if (idle_seen)
+        report(BUSY_AGAIN, $sformatf("%s; %s", read, core_seen()));
+      flags_allowed = sampled.begun == readouts ? sampled.flags : 3'b000;
+      if ((flags_read & ~flags_allowed) !== 3'b000)
+        report(FOREIGN_FLAG, $sformatf("%s; %s", read, core_seen()));
+    end else if (sampled.ended < readouts) begin
+      report(EARLY_END, $sformatf("%s; %s", read, core_seen()));
+    end else if (value[4:1] !== end_flags[readouts]) begin
+      report(WRONG_FLAGS, $sformatf("%s, expected 0x%02h (ended at %0.3f ns); %s",
+                                    read, {end_flags[readouts], 1'b0}, end_time[readouts], core_seen()));
+    end
+  endfunction
+
+  // core reset while a start crosses
+
+  // a read counts as after the reset once CORE_RESET has read 1, or if it
+  // began with the core out of reset. The indicator can be missed by back to
+  // back reads when its synchronizer takes the fall one edge late.
+  function automatic void check_reset_status(logic [31:0] value, logic error, int index, bit core_out,
+                                             inout bit reset_seen, inout int after);
+    string read = $sformatf("read %0d from the core reset after START %0d: STATUS 0x%02h taken at %0.3f ns",
+                            index, readouts + 1, value, $realtime - PCLK_PERIOD_NS);
+
+    if (error !== 1'b0 || value[31:6] !== '0)
+      report(OTHER_BITS, $sformatf("%s, pslverr %b", read, error));
+
+    if (value[5] === 1'b1) begin
+      if (after > 0)
+        report(OTHER_BITS, $sformatf("%s, CORE_RESET 1 again after %0d reads with 0", read, after));
+      if (value[4:1] !== '0)
+        report(IN_RESET, read);
+      reset_seen = 1;
+    end else if (reset_seen || core_out) begin
+      after++;
+      if (value[4:0] !== '0)
+        report(AFTER_RESET, $sformatf("%s, read %0d with CORE_RESET 0; %s", read, after, core_seen()));
+    end
+  endfunction
+
+  // rst_n falls at a random phase of the handshake, often with the start
+  // acknowledged, and with clk either running or held low until after rst_n
+  // rises. Both rst_n edges lie between pclk edges and off the 5 ps grid of
+  // the clk edges, so no synchronizer samples a race.
+  task automatic core_reset_at_start(input bit clock_stop);
+    logic [31:0] value;
+    logic        error;
+    int          index = 0;
+    int          after = 0;
+    bit          reset_seen = 0;
+    int          begun_before = begun;
+
+    idle(draw(master_state, 4));
+    transfer(1, CTRL, 32'h1, value, error);
+    if (error !== 1'b0)
+      report(TRANSFER, $sformatf("START before core reset %0d ended with pslverr; %s", core_resets + 1, core_seen()));
+    idle(0);
+
+    #(10 * draw(master_state, 16) + 1 + draw(master_state, 9));
+    if (clock_stop) begin
+      clk_running = 0;
+      #(CLK_PERIOD_NS);
+    end
+    resets_acknowledged += dut.start_ack;
+    rst_n = 1'b0;
+
+    fork
+      begin
+        #(60 + 10 * draw(master_state, 6));
+        rst_n = 1'b1;
+        if (clock_stop) begin
+          #(draw(master_state, 100));
+          clk_running = 1;
+        end
+      end
+      while (index < READ_LIMIT && after < RESET_READS) begin
+        bit core_out = rst_n === 1'b1 && core_rst_n === 1'b1;
+
+        transfer(0, STATUS, '0, value, error);
+        index++;
+        reads++;
+        check_reset_status(value, error, index, core_out, reset_seen, after);
+      end
+    join
+
+    if (after < RESET_READS)
+      report(OTHER_BITS, $sformatf("CORE_RESET still 1 after %0d reads in core reset %0d", index, core_resets + 1));
+
+    core_resets++;
+    resets_seen += reset_seen;
+    resets_clock_stopped += clock_stop;
+    resets_begun += begun - begun_before;
+
+    // a readout that began is abandoned, so the counts restart level
+    readouts = begun;
+    ended = begun;
+  endtask
+
+  // stimulus
+
+  initial begin
+    int          state;
+    logic [31:0] value;
+    logic        error;
+    int          index;
+    int          extra;
+    int          round;
+    bit          idle_seen;
+    real         apb_release;
+    real         core_release;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("readouts=%d", readouts_wanted));
+    state = seed * 15485863 + 11;
+    master_state = draw(state, 1 << 30) + 1;
+    core_state = draw(state, 1 << 30) + 7;
+
+    fork
+      begin
+        #(WATCHDOG_NS);
+        report(TRANSFER, "watchdog expired");
+        $display("BENCH FAIL: %0d checks failed", errors);
+        $finish;
+      end
+    join_none
+
+    // both pins low for at least 60 ns, released apart
+    apb_release = 60.0 + draw(state, 60);
+    core_release = 60.0 + draw(state, 60);
+    fork
+      #(apb_release) presetn = 1'b1;
+      #(core_release) rst_n = 1'b1;
+    join
+    wait (apb_rst_n === 1'b1);
+    @(posedge pclk);
+    idle(2);
+
+    round = 0;
+    index = 0;
+    do begin
+      transfer(0, STATUS, '0, value, error);
+      index++;
+    end while (value[5] !== 1'b0 && index < READ_LIMIT);
+    if (value[5] !== 1'b0)
+      report(OTHER_BITS, "CORE_RESET still 1 after the core left reset");
+    $display("bench start: seed %0d, pclk phase %0.3f ns, core out of reset at %0.3f ns",
+             seed, pclk_phase_ps / 1000.0, $realtime);
+
+    while (readouts < readouts_wanted && errors < 1000) begin
+      round++;
+      if (round % RESET_EVERY == RESET_EVERY / 2)
+        core_reset_at_start(core_resets % 2 == 0);
+
+      idle(draw(master_state, 4));
+      transfer(1, CTRL, 32'h1, value, error);
+      if (error !== 1'b0) begin
+        report(TRANSFER, $sformatf("START %0d ended with pslverr; %s", readouts + 1, core_seen()));
+        continue;
+      end
+      readouts++;
+
+      // back to back until BUSY reads 0, then a few more
+      idle_seen = 0;
+      extra = 0;
+      index = 0;
+      while (index < READ_LIMIT && !(idle_seen && extra == 0)) begin
+        transfer(0, STATUS, '0, value, error);
+        index++;
+        reads++;
+        check_status(value, error, index, idle_seen);
+        if (idle_seen)
+          extra--;
+        else if (value[0] === 1'b0) begin
+          idle_seen = 1;
+          extra = 1 + draw(master_state, 3);
+        end
+      end
+      if (!idle_seen)
+        report(NO_END, $sformatf("%0d reads after START %0d; %s", index, readouts, core_seen()));
+    end
+    idle(4);
+
+    if (begun != readouts || ignored_starts != 0)
+      report(OTHER_BITS, $sformatf("%0d STARTs accepted, %0d readouts begun, %0d starts while busy",
+                                   readouts, begun, ignored_starts));
+    $display("regs status: %0d readouts, %0d STATUS reads checked, %0d single-cycle readouts, %0d with RESP_ERR set at the end",
+             readouts, reads, single_cycle, error_at_end);
+    $display("regs status: %0d core resets after a START, %0d with clk stopped, %0d with the start acknowledged, %0d after the readout began, %0d with CORE_RESET read 1",
+             core_resets, resets_clock_stopped, resets_acknowledged, resets_begun, resets_seen);
+    foreach (broken[rule])
+      $display("regs status: %0d x %s", broken[rule], rule_text(rule));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed", errors);
+    $finish;
+  end
+
+endmodule
