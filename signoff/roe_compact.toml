@@ -72,22 +72,28 @@ reason = "registers are word-addressed, beats are placed by their ID's count rat
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.start_ack", "u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_walker.active", "u_walker.done", "u_walker.id_err", "u_walker.range_err", "u_walker.resp_err"]
-reason = "four-phase start and window handshakes, the stop level and the status flags, each bit through its own two-flop synchronizer"
+from = ["u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_regs.status_toggle", "u_regs.status_seen"]
+reason = "four-phase start and window handshakes, the stop level, and the status snapshot's toggle and its return, each through its own two-flop synchronizer; presetn reaches the core only by clearing the start, stop and window levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_regs.u_core_up_sync.first_stage"]
+reason = "core-reset indicator: the core's synchronized reset, taken at pclk edges through its own two-flop synchronizer before the slave uses it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_seen.first_stage", "u_core_reset_seen.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset, asserted at once and released through a reset synchronizer in each domain"
+reason = "the core reset, asserted at once and released through a reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_seen.first_stage", "u_apb_reset_seen.second_stage", "u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the APB reset, asserted at once and released through a reset synchronizer in each domain"
+reason = "the APB reset, asserted at once and released through a reset synchronizer on pclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -106,4 +112,10 @@ scheme = "qualified"
 from = ["u_regs.window_rdata_held"]
 to = ["u_regs.prdata"]
 reason = "window read data held in clk registers while the synchronized acknowledge loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_held"]
+to = ["u_regs.status_copy"]
+reason = "status snapshot: BUSY, DONE, the error flags and the start acknowledge are held together in clk registers while the synchronized toggle loads them into pclk, and the next snapshot waits until the toggle has come back, so every STATUS read shows the core's state at one clk edge"
 

@@ -65,22 +65,28 @@ reason = "registers are word-addressed, beats are placed by their ID's count rat
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.start_ack", "u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_walker.active", "u_walker.done", "u_walker.id_err", "u_walker.range_err", "u_walker.resp_err"]
-reason = "four-phase start and window handshakes, the stop level and the status flags, each bit through its own two-flop synchronizer"
+from = ["u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_regs.status_toggle", "u_regs.status_seen"]
+reason = "four-phase start and window handshakes, the stop level, and the status snapshot's toggle and its return, each through its own two-flop synchronizer; presetn reaches the core only by clearing the start, stop and window levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_regs.u_core_up_sync.first_stage"]
+reason = "core-reset indicator: the core's synchronized reset, taken at pclk edges through its own two-flop synchronizer before the slave uses it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_seen.first_stage", "u_core_reset_seen.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset, asserted at once and released through a reset synchronizer in each domain"
+reason = "the core reset, asserted at once and released through a reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_seen.first_stage", "u_apb_reset_seen.second_stage", "u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the APB reset, asserted at once and released through a reset synchronizer in each domain"
+reason = "the APB reset, asserted at once and released through a reset synchronizer on pclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,6 +106,12 @@ from = ["u_regs.window_rdata_held"]
 to = ["u_regs.prdata"]
 reason = "window read data held in clk registers while the synchronized acknowledge loads it"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_held"]
+to = ["u_regs.status_copy"]
+reason = "status snapshot: BUSY, DONE, the error flags and the start acknowledge are held together in clk registers while the synchronized toggle loads them into pclk, and the next snapshot waits until the toggle has come back, so every STATUS read shows the core's state at one clk edge"
+
 # the revision against the routed base
 [frozen]
 start = "build/eco/start.def"
@@ -109,39 +121,21 @@ keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outli
 # the list is written by make eco-frozen-update (scripts/frozen_except.py)
 except = [
   "out_*",
-  "hold16888", "hold16899", "hold16900", "hold16905", "hold16908", "hold16910",
-  "hold16915", "hold16916", "hold16918", "hold16919", "hold16920", "hold16921",
-  "hold16923", "hold16924", "hold16925", "hold16928", "hold16930", "hold16933",
-  "hold16934", "input10942", "output11096", "output11097", "output11098", "output11099",
-  "output11100", "output11101", "output11102", "output11103", "output11105", "output11107",
-  "output11109", "output11110", "output11112", "output11113", "output11114", "output11115",
-  "output11116", "output11117", "output11118", "output11119", "output11120", "output11121",
-  "output11122", "output11123", "output11124", "output11125", "output11126", "output11127",
-  "output11128", "output11129", "output11130", "output11131", "output11132", "output11133",
-  "output11134", "output11135", "output11136", "output11137", "output11138", "output11139",
-  "output11141", "output11142", "output11143", "output11144", "output11145", "output11146",
-  "output11147", "output11151", "output11153", "output11154", "output11155", "output11156",
-  "output11157", "output11158", "output11159", "output11160", "output11161", "output11162",
-  "output11164", "output11165", "output11166", "output11167", "output11168", "output11169",
-  "output11170", "output11171", "output11172", "output11173", "output11174", "output11175",
-  "output11176", "output11177", "output11179", "output11180", "output11181", "output11182",
-  "output11183", "output11184", "output11185", "output11186", "output11187", "output11188",
-  "output11189", "output11190", "output11191", "output11192", "output11193", "output11194",
-  "output11195", "output11196", "output11197", "output11198", "output11199", "output11200",
-  "output11201", "output11202", "output11203", "output11204", "output11205", "output11206",
-  "output11207", "output11208", "output11209", "output11210", "output11211", "output11212",
-  "output11213", "output11214", "output11215", "output11216", "output11217", "output11218",
-  "output11219", "output11220", "output11221", "output11222", "output11224", "output11225",
-  "output11226", "output11227", "output11228", "output11229", "output11230", "output11231",
-  "output11232", "output11235", "output11236", "output11237", "output11238", "output11240",
-  "output11241", "output11242", "output11243", "output11244", "output11245", "output11246",
-  "output11247", "output11248", "output11249", "output11251", "output11252", "output11253",
-  "output11254", "output11255", "output11256", "output11257", "output11258", "output11259",
-  "output11260", "output11261", "output11262", "output11263", "output11264", "output11265",
-  "output11266", "output11267", "output11268", "output11269", "output11270", "output11271",
-  "output11272", "output11273", "output11274", "output11275", "output11276", "output11277",
-  "output11278", "output11279", "output11280", "output11281", "output11282", "output11283",
-  "output11284", "output11285", "output11286", "output11287", "output11289", "output11292",
+  "input11050", "output11204", "output11205", "output11206", "output11207", "output11208",
+  "output11209", "output11210", "output11211", "output11212", "output11213", "output11214",
+  "output11215", "output11216", "output11217", "output11218", "output11219", "output11220",
+  "output11221", "output11222", "output11223", "output11224", "output11225", "output11226",
+  "output11227", "output11228", "output11229", "output11230", "output11231", "output11232",
+  "output11233", "output11234", "output11235", "output11236", "output11237", "output11238",
+  "output11239", "output11240", "output11241", "output11242", "output11243", "output11244",
+  "output11245", "output11246", "output11247", "output11248", "output11249", "output11250",
+  "output11251", "output11252", "output11253", "output11254", "output11255", "output11256",
+  "output11257", "output11258", "output11259", "output11260", "output11261", "output11262",
+  "output11263", "output11264", "output11265", "output11266", "output11267", "output11268",
+  "output11269", "output11270", "output11271", "output11272", "output11273", "output11274",
+  "output11275", "output11276", "output11277", "output11278", "output11279", "output11280",
+  "output11281", "output11282", "output11283", "output11284", "output11285", "output11286",
+  "output11287", "output11288", "output11289", "output11290", "output11291", "output11292",
   "output11293", "output11294", "output11295", "output11296", "output11297", "output11298",
   "output11299", "output11300", "output11301", "output11302", "output11303", "output11304",
   "output11305", "output11306", "output11307", "output11308", "output11309", "output11310",
@@ -152,7 +146,25 @@ except = [
   "output11335", "output11336", "output11337", "output11338", "output11339", "output11340",
   "output11341", "output11342", "output11343", "output11344", "output11345", "output11346",
   "output11347", "output11348", "output11349", "output11350", "output11351", "output11352",
-  "output11353", "output11354", "output11355", "output11356"
+  "output11353", "output11354", "output11355", "output11356", "output11357", "output11358",
+  "output11359", "output11360", "output11361", "output11362", "output11363", "output11364",
+  "output11365", "output11366", "output11367", "output11368", "output11369", "output11370",
+  "output11371", "output11372", "output11373", "output11374", "output11375", "output11376",
+  "output11377", "output11378", "output11379", "output11380", "output11381", "output11382",
+  "output11383", "output11384", "output11385", "output11386", "output11387", "output11388",
+  "output11389", "output11390", "output11391", "output11392", "output11393", "output11394",
+  "output11395", "output11396", "output11397", "output11398", "output11399", "output11400",
+  "output11401", "output11402", "output11403", "output11404", "output11405", "output11406",
+  "output11407", "output11408", "output11409", "output11410", "output11411", "output11412",
+  "output11413", "output11414", "output11415", "output11416", "output11417", "output11418",
+  "output11419", "output11420", "output11421", "output11422", "output11423", "output11424",
+  "output11425", "output11426", "output11427", "output11428", "output11429", "output11430",
+  "output11431", "output11432", "output11433", "output11434", "output11435", "output11436",
+  "output11437", "output11438", "output11439", "output11440", "output11441", "output11442",
+  "output11443", "output11444", "output11445", "output11446", "output11447", "output11448",
+  "output11449", "output11450", "output11451", "output11452", "output11453", "output11454",
+  "output11455", "output11456", "output11457", "output11458", "output11459", "output11460",
+  "output11461", "output11462", "output11463", "output11464"
 ]
 reason = "the output stream and out_ready move from the east edge to the north edge, the cell on each of their port nets moves with its pin, and cells resized by the repair round shift in legalization"
 
