@@ -113,7 +113,7 @@ final: $(FLOW_DIR)/final/$(FLOW_DESIGN).gds $(FLOW_DIR)/reports/final.png
 FLOW_HOLD_SDC ?=
 FLOW_ROUTED = $(if $(FLOW_HOLD_SDC),$(FLOW_DIR)/route_hold.odb,$(FLOW_DIR)/route.odb)
 
-$(FLOW_DIR)/hold.sha256: flow-force $(FLOW_DIR)/route.odb $(FLOW_HOLD_SDC) flow/hold.tcl flow/report.tcl flow/parasitics.tcl tools/tools.mk
+$(FLOW_DIR)/hold.sha256: flow-force $(FLOW_DIR)/route.odb $(FLOW_HOLD_SDC) flow/hold.tcl flow/report.tcl flow/parasitics.tcl tools/tools.mk $(FLOORPLAN_SETTINGS)
 	$(flow_stamp)
 $(FLOW_DIR)/route_hold.odb: $(FLOW_DIR)/hold.sha256
 	$(FLOW_ENV) $(FLOW_CORNER_ENV) SDC_FILE=$(FLOW_HOLD_SDC) HOLD_EXTRA_ARGS="$(PLACE_ROUTE_HOLD_ARGS)" $(PLACE_ROUTE) flow/hold.tcl > $(FLOW_DIR)/hold.log 2>&1 || (tail -20 $(FLOW_DIR)/hold.log; false)

@@ -22,9 +22,16 @@ proc extracted_slacks {stage} {
   read_extracted $::env(RESULTS_DIR)/route_hold.spef {slow fast}
   return [report_corners $stage]
 }
+# the repair's aim, and the slack under which it runs; a derivative whose
+# sign-off reads less hold slack than this extraction raises both
+set hold_margin 0.05
+set hold_repair_below 0.0
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
 set missed 0
 foreach {corner check slack} [extracted_slacks hold_before] {
-  if {$check eq "hold" && $slack < 0} { set missed 1 }
+  if {$check eq "hold" && $slack < $hold_repair_below} { set missed 1 }
 }
 
 # hold repair on the routed layout; wires of changed nets are dropped so the
@@ -48,7 +55,7 @@ if {$missed} {
   global_route -start_incremental
   set hold_options {}
   if {[info exists ::env(HOLD_EXTRA_ARGS)]} { set hold_options $::env(HOLD_EXTRA_ARGS) }
-  repair_timing -hold -hold_margin 0.05 {*}$hold_options
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   detailed_placement
   set touched 0
   dict for {name pins} [net_states] {
