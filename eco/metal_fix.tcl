@@ -175,8 +175,11 @@ set spares_used {}
 set split_buffers {}
 
 # walker side
+# the group nearest the walker's clock leaf that has room for the flop, so its clock wire stays short
 set walker_point [center [register u_walker.issue_state\[0\]]]
-set near_group [spare_group_near $walker_point]
+set walker_flop [register u_walker.done]
+set walker_leaf [with_room [pin_net $walker_flop CLK] $walker_point 1 CLK]
+set near_group [spare_group_near [center [[$walker_leaf getFirstOutput] getInst]]]
 set far_group [spare_group_near $walker_point]
 set split_buffers [list [list $near_group buf] [list $far_group buf]]
 set stopped_flop [spare $near_group flop0]
@@ -187,7 +190,28 @@ set prep0 [with_room [pin_net [register u_walker.prep_state\[0\]] Q] $here]
 set prep1 [with_room [pin_net [register u_walker.prep_state\[1\]] Q] $here]
 set prep2 [with_room [pin_net [register u_walker.prep_state\[2\]] Q] $here 2]
 set waiting [with_room [pin_net [register u_walker.next_valid] Q] $here]
-set stop [with_room [pin_net [register u_regs.u_stop_sync.q] Q] $here]
+# the walker's stop: the OR of the synchronized level and the level kept in the core
+proc common_load {first second} {
+  set others [copies $second]
+  foreach net [copies $first] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] in $others} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { return [$output getNet] }
+          }
+        }
+      }
+    }
+  }
+  error "metal fix: no gate takes both [$first getName] and [$second getName]"
+}
+set stop_net [common_load [pin_net [register u_regs.u_stop_sync.q] Q] [pin_net [register u_regs.stop_held] Q]]
+puts "metal fix: stop [$stop_net getName]"
+set stop [with_room $stop_net $here]
 set start [with_room [pin_net [register u_regs.start] Q] $here]
 set stopped [new_net u_walker.stopped]
 
@@ -270,33 +294,34 @@ hook $stopped_flop D $stopped_next
 output $stopped_flop $stopped
 
 # clock from a leaf of the walker's gated tree, reset as the walker's registers
-set walker_flop [register u_walker.done]
 hook $stopped_flop CLK [with_room [pin_net $walker_flop CLK] $here 1 CLK]
 hook $stopped_flop RESET_B [with_room [pin_net $walker_flop RESET_B] $here 1 RESET_B]
 
-# register side: the synchronizer on the free pclk, reset as the other status synchronizers
-set sync_flop [register u_regs.u_done_sync.q]
-set regs_point [center $sync_flop]
+# register side: the bit joins the status snapshot on its gated clk and the
+# copy on its gated pclk, cleared with the copy while the core is in reset
+set held_ref [register u_regs.status_held\[1\]]
+set copy_ref [register u_regs.status_copy\[1\]]
+set regs_point [center $copy_ref]
 set regs_group [spare_group_near $regs_point]
-lappend split_buffers [list $regs_group buf]
-set first_stage [spare $regs_group flop0]
-set second_stage [spare $regs_group flop1]
-set here [center $first_stage]
-set sync_clock [with_room [pin_net $sync_flop CLK] $here 2 CLK]
-set sync_reset [with_room [pin_net $sync_flop RESET_B] $here 2 RESET_B]
-set stopped_first [new_net u_regs.u_stopped_sync.first_stage]
-set stopped_sync [new_net u_regs.u_stopped_sync.q]
-foreach flop [list $first_stage $second_stage] {
-  hook $flop CLK $sync_clock
-  hook $flop RESET_B $sync_reset
-}
-hook $first_stage D $stopped
-output $first_stage $stopped_first
-hook $second_stage D $stopped_first
-output $second_stage $stopped_sync
+set clear_group [spare_group_near $regs_point]
+lappend split_buffers [list $regs_group buf] [list $clear_group buf]
+set held_flop [spare $regs_group flop0]
+set copy_flop [spare $regs_group flop1]
+set here [center $held_flop]
+hook $held_flop CLK [with_room [pin_net $held_ref CLK] $here 1 CLK]
+hook $held_flop RESET_B [with_room [pin_net $held_ref RESET_B] $here 1 RESET_B]
+hook $held_flop D $stopped
+set stopped_held [output $held_flop [new_net u_regs.eco_stopped_held]]
+hook $copy_flop CLK [with_room [pin_net $copy_ref CLK] $here 1 CLK]
+hook $copy_flop RESET_B [with_room [pin_net $copy_ref RESET_B] $here 1 RESET_B]
+set cell [spare $clear_group and2]
+hook $cell A $stopped_held
+hook $cell B [with_room [pin_net [register u_regs.u_core_up_sync.q] Q] [center $cell]]
+hook $copy_flop D [output $cell [new_net u_regs.eco_stopped_next]]
+set stopped_copy [output $copy_flop [new_net u_regs.eco_stopped_copy]]
 
-# STATUS bit 6: DONE's qualified read term AND the synchronized bit, into prdata[6]. The term is
-# found on the path from the synchronized DONE to prdata[1]: at each gate, the other inputs that
+# STATUS bit 6: DONE's qualified read term AND the copied bit, into prdata[6]. The term is
+# found on the path from DONE's copy to prdata[1]: at each gate, the other inputs that
 # must be 1 for DONE to force the gate's output, ANDed together
 set bit1_data [pin_net [register u_regs.prdata\[1\]] D]
 proc cell_value {master pins} {
@@ -376,7 +401,7 @@ proc gate_path {net target depth} {
   }
   return {}
 }
-set done_net [pin_net $sync_flop Q]
+set done_net [pin_net $copy_ref Q]
 set path [lindex [gate_path $done_net $bit1_data 6] 0]
 if {![llength $path]} { error "metal fix: no gate path from DONE into prdata\[1\]" }
 set status_terms {}
@@ -447,7 +472,7 @@ output $cell $done_read
 set not_data [new_net u_regs.eco_not_read_bit6]
 set cell [spare $regs_group a21oi]
 hook $cell A1 $done_read
-hook $cell A2 $stopped_sync
+hook $cell A2 $stopped_copy
 hook $cell B1 $old_data
 output $cell $not_data
 set new_data [new_net u_regs.eco_read_bit6]
@@ -505,7 +530,8 @@ proc join_chain {flops domain} {
   puts "metal fix: [join [lmap flop $flops { $flop getName }] { and }] between [$previous getName] and [$next_inst getName]"
 }
 join_chain [list $stopped_flop] clk
-join_chain [list $first_stage $second_stage] pclk
+join_chain [list $held_flop] clk
+join_chain [list $copy_flop] pclk
 
 # nothing left on a tie: every input of a used spare is driven by logic
 foreach inst $spares_used {
@@ -519,8 +545,8 @@ foreach inst $spares_used {
 }
 set file [open $reports/metal_fix_registers.txt w]
 puts $file "stopped [$stopped_flop getName]"
-puts $file "stopped_first [$first_stage getName]"
-puts $file "stopped_sync [$second_stage getName]"
+puts $file "stopped_held [$held_flop getName]"
+puts $file "stopped_copy [$copy_flop getName]"
 close $file
 set file [open $reports/metal_fix_cells.txt w]
 foreach inst [lsort -unique $spares_used] {

@@ -13,26 +13,31 @@
    "spec": "doc/spec.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -142,11 +142,15 @@
- 3    ``ID_ERR``      a beat came on an ID with no outstanding beat
- 4    ``RANGE_ERR``   ``PRETRIG`` or a pointer was not below ``16 L``
+@@ -153,13 +153,18 @@
+ 4    ``RANGE_ERR``   ``PRETRIG``, or the pointer of a record that began,
+                      was not below ``16 L``
  5    ``CORE_RESET``  the core is in reset
 +6    ``STOPPED``     the last readout ended because ``STOP`` arrived while
 +                     at least one of its ``COUNT`` records had not begun
  ===  ==============  ======================================================
  
--Bits 1 to 4 come from the core through synchronizers and are 0 while the core
--is in reset. They are cleared when a readout starts, and read 0 while a start
--is crossing. A beat on an ID with no outstanding beat sets ``ID_ERR`` also
-+Bits 1 to 4 and 6 come from the core through synchronizers and are 0 while
-+the core is in reset. They are cleared when a readout starts, and read 0 while
-+a start is crossing. ``STOPPED`` reads 1 only together with ``DONE``. A
+-Bits 0 to 4 come from the core as one snapshot, so a read never combines
+-flags from different moments. After a ``START``, no read shows ``BUSY`` 0 with
+-``DONE`` 0, and none shows both 1. A change in the core reaches ``STATUS``
+-within eight ``pclk`` periods. Bits 1 to 4 are cleared when a readout starts,
+-read 0 while a start is crossing and read 0 while ``CORE_RESET`` is 1.
++Bits 0 to 4 and 6 come from the core as one snapshot, so a read never
++combines flags from different moments. After a ``START``, no read shows
++``BUSY`` 0 with ``DONE`` 0, and none shows both 1. A change in the core
++reaches ``STATUS`` within eight ``pclk`` periods. Bits 1 to 4 and 6 are
++cleared when a readout starts, read 0 while a start is crossing and read 0
++while ``CORE_RESET`` is 1. ``STOPPED`` reads 1 only together with ``DONE``. A
 +``STOP`` after the last record has begun leaves it 0, so a readout that read
-+every record reads ``DONE`` alone. A beat on an ID with no outstanding beat sets ``ID_ERR`` also
- while no readout runs.
- 
- Window accesses
-@@ -175,7 +179,9 @@
++every record reads ``DONE`` alone.
+ ``CORE_RESET`` is 1 from the second ``pclk`` edge after ``rst_n`` falls (the
+ third if the indicator's first stage resolves late) to the second after the
+ core leaves reset. The slave takes ``STATUS`` one edge into the access phase,
+@@ -197,7 +202,9 @@
                                               count
  ``START`` while ``BUSY``                     ignored, with no error
  ``STOP`` during a readout                    records already begun complete;
@@ -40,9 +45,9 @@
 +                                             no new record begins; ``DONE``,
 +                                             and ``STOPPED`` if a record had
 +                                             not begun
- ``STOP`` while idle                          no effect
- Window access or ``START`` while the core    ends at once with ``apb_pslverr``;
- is in reset                                  no effect
+ ``STOP`` while ``BUSY`` reads 0, the core    no effect, without an error
+ in reset included
+ ``START`` and ``STOP`` in one write while    the readout starts; the ``STOP``
 --- a/model/roe_ref_pkg.sv
 +++ b/model/roe_ref_pkg.sv
 @@ -100,6 +100,7 @@
@@ -75,7 +80,7 @@
  
 --- a/rtl/roe.sv
 +++ b/rtl/roe.sv
-@@ -97,6 +97,7 @@
+@@ -81,6 +81,7 @@
    logic         resp_err;
    logic         id_err;
    logic         range_err;
@@ -83,7 +88,7 @@
  
    // segment-table window in the clk domain
    logic         win_req;
-@@ -133,6 +134,7 @@
+@@ -115,6 +116,7 @@
      .cfg_count         (cfg_count),
      .busy              (busy),
      .done              (done),
@@ -91,7 +96,7 @@
      .resp_err          (resp_err),
      .id_err            (id_err),
      .range_err         (range_err),
-@@ -226,6 +228,7 @@
+@@ -208,6 +210,7 @@
      .active        (active),
      .busy          (busy),
      .done          (done),
@@ -101,7 +106,7 @@
      .range_err     (range_err)
 --- a/rtl/roe_regs.sv
 +++ b/rtl/roe_regs.sv
-@@ -29,6 +29,7 @@
+@@ -27,6 +27,7 @@
  
    input  logic         busy,
    input  logic         done,
@@ -109,29 +114,29 @@
    input  logic         resp_err,
    input  logic         id_err,
    input  logic         range_err,
-@@ -45,6 +46,7 @@
-   // status from the core
-   logic busy_sync;
-   logic done_sync;
-+  logic stopped_sync;
-   logic resp_err_sync;
-   logic id_err_sync;
-   logic range_err_sync;
-@@ -68,6 +70,13 @@
-     .q     (done_sync)
-   );
+@@ -53,7 +54,7 @@
+   // The pclk side of the status and the core-reset indicator are not reset by
+   // presetn, so the slave answers with the core's state from its first access
+   // after an APB reset; they follow the core's reset through the indicator.
+-  localparam int STATUS_BITS = 6;
++  localparam int STATUS_BITS = 7;
  
-+  roe_sync u_stopped_sync (
-+    .clk   (pclk),
-+    .rst_n (apb_rst_n),
-+    .d     (stopped),
-+    .q     (stopped_sync)
-+  );
-+
-   roe_sync u_resp_err_sync (
-     .clk   (pclk),
-     .rst_n (apb_rst_n),
-@@ -184,11 +193,14 @@
+   logic                   start_ack;
+   logic                   window_ack;
+@@ -83,8 +84,10 @@
+ 
+   assign core_down = !core_up;
+ 
+-  assign status_now = {start_ack, range_err, id_err, resp_err, done, busy};
+-  assign status_send = (status_toggle == status_seen_sync) && (status_now != status_held);
++  // stopped changes only while a readout runs, at or before the edge that
++  // ends it, so the snapshot of that edge carries it without a compare
++  assign status_now = {stopped, start_ack, range_err, id_err, resp_err, done, busy};
++  assign status_send = (status_toggle == status_seen_sync) && (status_now[5:0] != status_held[5:0]);
+ 
+   roe_sync u_status_seen_sync (
+     .clk   (clk),
+@@ -228,11 +231,13 @@
  
    // read multiplexer
    logic [31:0] read_value;
@@ -140,15 +145,14 @@
    logic [3:0]  flags;
 +  logic        stopped_flag;
  
-+  // stopped reads 1 only with done, whose synchronizer it never trails
-   assign flags = {range_err_sync, id_err_sync, resp_err_sync, done_sync} & {4{core_reset_seen_n && !start_crossing}};
+   assign flags = status_copy[4:1] & {4{core_up && !start_crossing}};
 -  assign status = {core_down, flags, status_busy};
-+  assign stopped_flag = stopped_sync && flags[0];
++  assign stopped_flag = status_copy[6] && flags[0];
 +  assign status = {stopped_flag, core_down, flags, status_busy};
  
    always_comb begin
      read_value = '0;
-@@ -211,7 +223,7 @@
+@@ -255,7 +260,7 @@
        read_value[10:0] = count;
      end
      if (select_status) begin
@@ -238,7 +242,7 @@
      foreach (outstanding[i])
        if (outstanding[i] != 0)
          fail($sformatf("%0d beats of id %0d never returned", outstanding[i], i));
-@@ -1636,7 +1652,7 @@
+@@ -1709,7 +1725,7 @@
      rst_n = 0;
      #120;
      reg_read(STATUS, status);
@@ -247,7 +251,7 @@
        fail($sformatf("STATUS %h with the core in reset", status));
      reg_write(WIN_INDEX, 100);
      apb(0, WIN_PTR, 0, value, slverr, waits, aborted);
-@@ -1869,6 +1885,341 @@
+@@ -1945,6 +1961,341 @@
      disarm();
    endtask
  
@@ -589,7 +593,7 @@
    // run selection
  
    initial begin
-@@ -1896,6 +2247,7 @@
+@@ -1972,6 +2323,7 @@
        "control":   test_control();
        "capture":   test_capture();
        "resets":    test_resets();

@@ -65,22 +65,28 @@ reason = "registers are word-addressed, beats are placed by their ID's count rat
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.start_ack", "u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_walker.active", "u_walker.done", "spare_33_flop0", "u_walker.id_err", "u_walker.range_err", "u_walker.resp_err"]
-reason = "four-phase start and window handshakes, the stop level and the status flags, each bit through its own two-flop synchronizer"
+from = ["u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_regs.status_toggle", "u_regs.status_seen"]
+reason = "four-phase start and window handshakes, the stop level, and the status snapshot's toggle and its return, each through its own two-flop synchronizer; presetn reaches the core only by clearing the start, stop and window levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_regs.u_core_up_sync.first_stage"]
+reason = "core-reset indicator: the core's synchronized reset, taken at pclk edges through its own two-flop synchronizer before the slave uses it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_seen.first_stage", "u_core_reset_seen.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset, asserted at once and released through a reset synchronizer in each domain"
+reason = "the core reset, asserted at once and released through a reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_seen.first_stage", "u_apb_reset_seen.second_stage", "u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the APB reset, asserted at once and released through a reset synchronizer in each domain"
+reason = "the APB reset, asserted at once and released through a reset synchronizer on pclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,6 +106,12 @@ from = ["u_regs.window_rdata_held"]
 to = ["u_regs.prdata"]
 reason = "window read data held in clk registers while the synchronized acknowledge loads it"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_held", "spare_12_flop0"]
+to = ["u_regs.status_copy", "spare_12_flop1"]
+reason = "status snapshot: BUSY, DONE, STOPPED, the error flags and the start acknowledge are held together in clk registers while the synchronized toggle loads them into pclk, and the next snapshot waits until the toggle has come back, so every STATUS read shows the core's state at one clk edge"
+
 # full-load power, typical corner, workload activity, as the base
 [[goal]]
 figure = "power_mw"
@@ -110,9 +122,10 @@ max = 73.5
 start = "build/meco/start.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
-# the new registers' clock pins join leaves of the walker's gated clock and of the free pclk;
+# the new registers' clock pins join leaves of the walker's gated clock and of the status
+# snapshot's gated clk and pclk;
 # the list is written by make meco-config-update (scripts/frozen_except.py)
 except = [
-  "spare_33_flop0", "spare_20_flop0", "spare_20_flop1"
+  "spare_94_flop0", "spare_12_flop0", "spare_12_flop1"
 ]
-reason = "the STOPPED register and its synchronizer are spare flip-flops whose clock pins move from their tie cells to existing clock leaves"
+reason = "the STOPPED register and its bits in the status snapshot and copy are spare flip-flops whose clock pins move from their tie cells to existing clock leaves"
