@@ -65,7 +65,8 @@ Port                Dir   Width  Description
 ==================  ====  =====  ==========================================
 
 The port has no ready. A capture can arrive in every cycle, and every capture
-sampled while the core is out of reset is stored.
+sampled while the core is out of reset is stored, except one sampled at the
+last ``clk`` edge before ``rst_n`` falls, which is dropped.
 
 APB slave (``pclk``)
 ~~~~~~~~~~~~~~~~~~~~
@@ -84,12 +85,19 @@ Port              Dir   Width  Description
 ``apb_pslverr``   out   1      with ``apb_pready``, see below
 ================  ====  =====  ============================================
 
-Register accesses complete in the access phase's first cycle, with two
-exceptions. Window accesses wait for the core and take about 10 ``pclk``
-cycles. A write to ``MODE`` to ``COUNT`` while a start is crossing waits until
-the core has copied the configuration (about 3 ``pclk`` cycles), so the copy
-is never torn. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come
-straight from flops.
+Register accesses complete in the access phase's first cycle, with three
+exceptions. A ``STATUS`` read completes in the second, because the slave takes
+the core's state one edge into the access phase. Window accesses wait for the
+core and take about 10 ``pclk`` cycles. A write to ``MODE`` to ``COUNT`` while
+a start is crossing waits until the core has copied the configuration (about
+5 ``pclk`` cycles with ``clk`` at 137.5 MHz), so the copy is never torn. ``apb_prdata``, ``apb_pready``
+and ``apb_pslverr`` come straight from flops.
+
+After ``presetn`` the slave accepts an access from the first ``pclk`` cycle
+after it leaves reset, and answers it with the core's state. ``STATUS`` and
+the slave's view of a core reset are not reset by ``presetn``, so ``BUSY``
+reads 1 in that first access if a readout runs, and a ``STOP`` written there
+takes effect.
 
 Output stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,7 +129,9 @@ Offset   Name           Access  Reset  Fields
                                        a write of 3 stores 2
 0x008    ``BASE``       RW      0      bits 31:5 byte address of segment 0's
                                        buffer
-0x00C    ``LENGTH``     RW      0      bits 23:6 record length ``L`` in beats
+0x00C    ``LENGTH``     RW      0      bits 23:6 record length ``L`` in
+                                       beats; the register holds ``L``
+                                       itself, a multiple of 64
 0x010    ``PRETRIG``    RW      0      bits 27:0 pretrigger in samples
 0x014    ``FIRST``      RW      0      bits 9:0 first segment
 0x018    ``COUNT``      RW      0      bits 10:0 number of records, 0 to 1024
@@ -140,14 +150,21 @@ Bit  Name            Meaning
 1    ``DONE``        the last readout has ended
 2    ``RESP_ERR``    a beat came with SLVERR or DECERR
 3    ``ID_ERR``      a beat came on an ID with no outstanding beat
-4    ``RANGE_ERR``   ``PRETRIG`` or a pointer was not below ``16 L``
+4    ``RANGE_ERR``   ``PRETRIG``, or the pointer of a record that began,
+                     was not below ``16 L``
 5    ``CORE_RESET``  the core is in reset
 ===  ==============  ======================================================
 
-Bits 1 to 4 come from the core through synchronizers and are 0 while the core
-is in reset. They are cleared when a readout starts, and read 0 while a start
-is crossing. A beat on an ID with no outstanding beat sets ``ID_ERR`` also
-while no readout runs.
+Bits 0 to 4 come from the core as one snapshot, so a read never combines
+flags from different moments. After a ``START``, no read shows ``BUSY`` 0 with
+``DONE`` 0, and none shows both 1. A change in the core reaches ``STATUS``
+within eight ``pclk`` periods. Bits 1 to 4 are cleared when a readout starts,
+read 0 while a start is crossing and read 0 while ``CORE_RESET`` is 1.
+``CORE_RESET`` is 1 from the second ``pclk`` edge after ``rst_n`` falls (the
+third if the indicator's first stage resolves late) to the second after the
+core leaves reset. The slave takes ``STATUS`` one edge into the access phase,
+so a read that begins after the fall normally shows it. A beat on an ID with no outstanding
+beat sets ``ID_ERR`` also while no readout runs.
 
 Window accesses
 ~~~~~~~~~~~~~~~
@@ -164,6 +181,11 @@ Case                                        Outcome
 ==========================================  ===================================
 Capture and walker read on one bank          the capture is written first;
                                              the walker waits one cycle
+Capture to the entry of record *k* during    used if written before record
+a readout                                    *k* - 2 begins (for records 0 and
+                                             1, before the start); not used if
+                                             written after record *k* begins;
+                                             either in between
 Capture and window access on one bank        the capture first; the window
                                              waits
 Walker and window access on one bank         the walker first
@@ -176,13 +198,20 @@ Beats of several IDs                         any order and interleaving across
 ``START`` while ``BUSY``                     ignored, with no error
 ``STOP`` during a readout                    records already begun complete;
                                              no new record begins; ``DONE``
-``STOP`` while idle                          no effect
-Window access or ``START`` while the core    ends at once with ``apb_pslverr``;
-is in reset                                  no effect
+``STOP`` while ``BUSY`` reads 0, the core    no effect, without an error
+in reset included
+``START`` and ``STOP`` in one write while    the readout starts; the ``STOP``
+``BUSY`` reads 0                             is ignored
+Window access or ``START`` while             ends at once with ``apb_pslverr``;
+``CORE_RESET`` reads 1                       no effect
+``START`` completed just before              dropped; ``BUSY`` reads 0 after the
+``CORE_RESET`` reads 1                       core reset
 Window access waiting when ``rst_n``         ends with ``apb_pslverr``; a write
 falls                                        may or may not have been done
 ``presetn`` while a start or window          the request is dropped; the core
 request is crossing                          acts on none of it
+``presetn`` after a ``STOP``                 the ``STOP`` stands; no new record
+                                             begins
 ``presetn`` after the core has acted on a    the access completes in the core
 window request                               from its own copies
 AXI ``rresp`` SLVERR or DECERR               the beat is used as returned;

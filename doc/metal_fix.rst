@@ -43,17 +43,18 @@ Core (``roe_walker``, ``clk``)
   at least one ``clk`` cycle before ``done``.
 
 Crossing
-  ``stopped`` crosses to ``pclk`` through its own two-flop synchronizer on the
-  free ``pclk``, reset by the APB reset, like the other status flags.
+  ``stopped`` joins the status snapshot (*ROE specification*, Registers and
+  crossings) as a seventh bit, held in ``clk`` with the others and copied into
+  ``pclk`` with them. It takes no part in the snapshot's compare: it changes
+  only while a readout runs, at or before the edge that ends it, and it is
+  cleared at the start edge, where ``BUSY`` changes too, so the snapshot taken
+  for that edge carries it.
 
 Registers (``roe_regs``, ``pclk``)
-  ``STATUS`` bit 6 is the synchronized ``stopped`` AND the synchronized
-  ``done`` AND the qualifier of bits 1 to 4 (core not in reset, no start
-  crossing). With ``done`` in the term, the bit reads 1 only together with
-  ``DONE``: ``stopped`` changes at least one ``clk`` cycle (7.27 ns) before
-  ``done`` rises, so at a ``pclk`` edge that sees ``done`` the ``stopped``
-  value has been stable for 7.27 ns and is taken cleanly, and its
-  synchronizer's output is never later than ``done``'s.
+  ``STATUS`` bit 6 is the copied ``stopped`` AND the copied ``done`` AND the
+  qualifier of bits 1 to 4 (core not in reset, no start crossing). Both come
+  from one snapshot, so the bit reads 1 only together with ``DONE`` and never
+  trails it.
 
 Read path
   ``apb_prdata`` is the registered read value. Bit 6 of the read value gains
@@ -83,10 +84,7 @@ Core reset (``rst_n`` alone)                the core register is cleared at
                                             once; reads 0 while the core is in
                                             reset and after it (until a later
                                             stopped readout)
-APB reset (``presetn`` alone)               the synchronizer is cleared; the
-                                            bit follows the core's register
-                                            again two ``pclk`` edges after the
-                                            release, as bits 1 to 4 do
+APB reset (``presetn`` alone)               kept, as bits 1 to 4 are
 Abort at start (``LENGTH`` or ``COUNT`` 0,  0
 ``PRETRIG`` over)
 ==========================================  ===================================
@@ -116,18 +114,20 @@ Next state         ``NOR2(start, AOI21(NEXT AND stop, record left, stopped))``
 Record left        ``OR2(OR2(prep_state[0], prep_state[1]), MUX2)``, the MUX2
                    with its select on ``prep_state[2]`` and on one input, so that
                    it gives ``prep_state[2] OR next_valid``
-Synchronizer       two spare flops near the registers, on a leaf of the free
-                   ``pclk`` tree and the APB reset tree of the other status
-                   synchronizers
-Read path          ``INV(AOI21(AND2(t, done_sync), stopped_sync, d6))`` into
+Snapshot bit       spare flop near the registers, on a leaf of the snapshot's
+                   gated ``clk`` and of its reset tree, fed by ``stopped``
+Copy bit           spare flop of the same group, on a leaf of the copy's gated
+                   ``pclk``, with its tie-high reset pin; its data is
+                   ``AND2(snapshot bit, core_up)``, cleared with the copy while
+                   the core is in reset
+Read path          ``INV(AOI21(AND2(t, done_copy), stopped_copy, d6))`` into
                    ``prdata[6]``, where ``d6`` is the base's data net of that
                    register and ``t`` is the base's read term of ``DONE`` (read
                    strobe, ``STATUS`` select, core out of reset, no start
-                   crossing), the partner of the synchronized ``DONE`` in the
-                   gate that feeds ``prdata[1]``
-Scan               ``stopped`` joins its chain after ``issue_state[0]``; the two
-                   synchronizer flops join chain 7 inside its ``pclk`` part,
-                   between a status synchronizer's two stages
+                   crossing), the partner of the copied ``DONE`` in the gate
+                   that feeds ``prdata[1]``
+Scan               each new flop joins the chain of its nearest neighbour in
+                   its clock domain
 =================  ===============================================================
 
 Every net that gains a load is taken from a buffered copy or tree leaf that

@@ -18,7 +18,9 @@ aligned address and holds 16 samples, sample *i* in bits ``16i+15:16i``.
 Each segment owns a circular buffer of ``L`` beats (``Ls = 16 L`` samples) in
 DDR. The buffer of segment *s* starts at byte address ``BASE + 32 L s``
 (modulo 2\ :sup:`32`). ``L`` is a multiple of 64 beats, so a buffer always holds
-a whole number of 1,024-sample blocks.
+a whole number of 1,024-sample blocks. The addresses of a buffer's beats are
+also taken modulo 2\ :sup:`32`, so a buffer can run past the top of the
+address space. Its burst is cut there, because the top is a 4 KB boundary.
 
 With ``N`` interleaved channels (1, 2 or 4), memory sample *m* of a buffer
 belongs to channel ``m mod N`` and to time point ``m / N``.
@@ -61,10 +63,12 @@ order, with no gap but the one that alignment needs.
 Out-of-range values
 ~~~~~~~~~~~~~~~~~~~
 
-* ``LENGTH = 0`` or ``COUNT = 0``: the readout ends at once with no output,
-  and ``DONE`` is set.
-* ``PRETRIG >= Ls``: the readout ends at once with no output, and ``DONE`` and
-  ``RANGE_ERR`` are set.
+* ``LENGTH = 0``: the readout ends at once with no output, and ``DONE`` alone
+  is set.
+* ``PRETRIG >= Ls`` with ``LENGTH`` not 0: the readout ends at once with no
+  output, and ``DONE`` and ``RANGE_ERR`` are set, also when ``COUNT`` is 0.
+* ``COUNT = 0`` with ``PRETRIG`` below ``Ls``: the readout ends at once with
+  no output, and ``DONE`` is set.
 * A segment whose pointer is ``Ls`` or more: its record is read with
   ``s0 = 0`` (start of its buffer, no offset), and ``RANGE_ERR`` is set.
 * ``FIRST + COUNT`` beyond 1,024: the segment index wraps to 0, and so does the
@@ -84,11 +88,10 @@ pipeline and the channel mode never changes within the pipeline.
 Writing ``STOP`` while ``BUSY`` is 1 ends the readout at the next record
 boundary: the records whose first read has been issued complete on the output,
 no later record begins, and ``BUSY`` then falls and ``DONE`` is set. ``STOP``
-while ``BUSY`` is 0 has no effect.
-
-A ``START`` that reaches the core while a readout still runs (possible only
-just after a ``presetn``, while ``BUSY`` is being synchronized again) is
-acknowledged and ignored, and the running readout keeps its copies.
+while ``BUSY`` is 0 has no effect. The core keeps a ``STOP`` until the readout
+ends, so a ``presetn`` after it does not cancel it. ``BUSY`` and the rest of
+``STATUS`` survive a ``presetn``, so ``START`` and ``STOP`` are judged by the
+core's state also in the first access after it.
 
 ``DONE`` is set when a readout ends and cleared when the next one starts.
 The error flags (``RESP_ERR``, ``ID_ERR``, ``RANGE_ERR``) are cleared when a
@@ -272,8 +275,8 @@ window accesses of that bank wait. Between the walker and the window, the
 walker goes first. A window write and a capture of the same entry in the same
 cycle leave the window's value, because the window write waits.
 
-The walker reads the entry of its next record while the current record is
-being requested, so entry reads never delay the read sequence.
+The walker reads the entry of record *k* once record *k* - 2 has begun, so
+entry reads never delay the read sequence.
 
 Registers and crossings
 -----------------------
@@ -286,16 +289,36 @@ the edge that takes the start and runs from the copies, so a ``presetn`` alone
 lets a running readout finish.
 
 A ``presetn`` that arrives while a start is crossing clears the configuration
-under the copy. The core therefore keeps a ``pclk``-reset indicator (``presetn``
-through a reset synchronizer in the ``clk`` domain, asserted at once) and
-acts on a copied start or window request one cycle after taking it, only if
-the indicator was not asserted in that cycle. A request hit by ``presetn``
-is dropped.
+under the copy, and it clears the request too. The core acts on a copied start
+or window request two cycles after taking it, and only if the synchronized
+request still stands, so a request hit by ``presetn`` before the copy is
+dropped. The core has no ``presetn`` indicator of its own: it learns of an APB
+reset only through the start, stop and window levels that the reset clears.
+The ``STOP`` level is kept in a ``clk`` register until the readout ends.
 
-Status returns through two-flop synchronizers, one per flag. The segment-table
-window uses a four-phase request and acknowledge, with the address, data and
-direction held in ``pclk`` registers during the request and the read data
-held in ``clk`` registers during the acknowledge.
+Status crosses as one snapshot. The core holds ``BUSY``, ``DONE``, the three
+error flags and the start acknowledge in ``clk`` registers and flips a toggle.
+The toggle crosses through a two-flop synchronizer, ``pclk`` loads the held
+snapshot into its copy and returns the toggle through another synchronizer,
+and only then may the core take the next snapshot. Each ``STATUS`` read
+therefore shows the core's state at one ``clk`` edge, and a change in the core
+reaches ``STATUS`` within eight ``pclk`` periods. Because the start
+acknowledge travels in the snapshot, a start counts as crossing until a
+snapshot taken after the core acted on it or dropped it.
+
+The ``pclk`` side learns of a core reset through an indicator, the core's
+synchronized reset taken through a two-flop synchronizer on ``pclk``. The
+copy is cleared while the indicator shows the core in reset and refills from
+the first snapshot after it. Neither the copy nor the indicator is reset by
+``presetn``, so the slave answers with the core's state from its first access
+after an APB reset. A ``STATUS`` read takes its value one edge into the access
+phase, so a read that begins after ``rst_n`` falls sees ``CORE_RESET``.
+
+The segment-table window uses a four-phase request and acknowledge, with the
+address, data and direction held in ``pclk`` registers during the request and
+the read data held in ``clk`` registers during the acknowledge. Those data
+registers are not reset, so a read that the core finished before ``rst_n``
+fell can complete from them while the indicator crosses.
 
 Clocks, resets and modes
 ------------------------
@@ -306,6 +329,10 @@ Clock     Port      Period               Domain
 ``clk``   ``clk``   7.27 ns (137.5 MHz)  everything except the APB slave
 ``pclk``  ``pclk``  20 ns (50 MHz)       ``roe_regs``, asynchronous to clk
 ========  ========  ===================  ==================================
+
+``pclk`` may stop between APB transfers without effect on a readout.
+``STATUS`` follows the core again from the eighth ``pclk`` edge after the
+clock restarts.
 
 A faster speed grade runs ``clk`` at 6.25 ns (160 MHz) on the same layout.
 Every core budget is the same share of the period at both grades (see
@@ -335,9 +362,14 @@ stopped, because the flops are reset asynchronously. While ``scan_mode`` is 1
 the synchronizers are bypassed.
 
 Each reset must be held low for at least 60 ns (three ``pclk`` periods, eight
-``clk`` periods). That length resets every flop, and the other domain sees
-the reset through an indicator that is asserted at once and released two of
-its own edges after the reset pin rises, so it cannot miss a short one.
+``clk`` periods). That length resets every flop. The other domain takes each
+reset edge at one of its own clock edges, through a synchronizer, before any
+logic uses it. ``pclk`` sees the core's synchronized reset, which stays low
+for at least three ``pclk`` periods, through the core-reset indicator; it
+shows the core in reset from the second ``pclk`` edge after ``rst_n`` falls
+(the third if its first stage resolves late) to the second after the core
+leaves reset. ``clk`` sees ``presetn`` only through the request levels that it
+clears (*Registers and crossings*).
 
 ========================  ============================================
 Reset                     Effect
@@ -346,15 +378,26 @@ Reset                     Effect
                           abandoned, the pipeline and status are cleared
                           and ``axi_arvalid``, ``axi_rready`` and
                           ``out_valid`` are low. A window access that is
-                          waiting, or one made while the core is in
-                          reset, ends with ``apb_pslverr``, and a
+                          waiting, or one made while ``CORE_RESET``
+                          reads 1, ends with ``apb_pslverr``, and a
                           ``START`` written then also ends with
-                          ``apb_pslverr`` and has no effect. The
+                          ``apb_pslverr`` and has no effect. A
+                          ``START`` that completes before the
+                          indicator shows the reset is dropped. The
                           configuration registers keep their values.
+                          The segment table keeps its entries, but a
+                          write in the ``clk`` cycle in which ``rst_n``
+                          falls can leave one entry of its bank
+                          undefined.
 ``presetn`` alone         The APB registers return to their reset
                           values and ``apb_pready`` is low. A running
-                          readout finishes from its copies. A start or
+                          readout finishes from its copies, and a
+                          ``STOP`` written before the reset still ends
+                          it at the next record boundary. A start or
                           window request that is crossing is dropped.
+                          ``STATUS`` and the core-reset indicator are
+                          kept, so the first access after the slave
+                          leaves reset sees the core's state.
 both                      Everything returns to its reset state.
 ========================  ============================================
 
@@ -852,8 +895,8 @@ walker read waits for a capture at any index of its half (a capture at 300
 delays a read of entry 100, which the base's banks 1 and 0 would not), and a
 burst of captures at consecutive indices holds one bank for up to 512 cycles.
 Entry reads still take the base's three cycles from the cycle that starts
-them, and the walker reads the entry of its next record while the current one
-is requested, as in the base.
+them, and the walker reads each entry as early as in the base (*Segment
+table*).
 
 Table read at 137.5 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~
