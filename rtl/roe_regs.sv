@@ -63,6 +63,8 @@ module roe_regs (
   logic [STATUS_BITS-1:0] status_held;
   logic [STATUS_BITS-1:0] status_copy;
   logic                   status_toggle;
+  logic                   status_fresh;
+  logic [2:0]             status_warm;
   logic                   status_toggle_sync;
   logic                   status_seen;
   logic                   status_seen_sync;
@@ -84,7 +86,11 @@ module roe_regs (
   assign core_down = !core_up;
 
   assign status_now = {start_ack, range_err, id_err, resp_err, done, busy};
-  assign status_send = (status_toggle == status_seen_sync) && (status_now != status_held);
+  // the first snapshot after a core reset is sent even if it equals the
+  // reset value, so a copy that pclk missed the reset for is renewed; it waits
+  // until the returned toggle has passed its synchronizer, whose reset value
+  // may not be the one that pclk holds
+  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh);
 
   roe_sync u_status_seen_sync (
     .clk   (clk),
@@ -107,6 +113,16 @@ module roe_regs (
     end else begin
       status_held <= status_now;
       status_toggle <= !status_toggle;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_warm <= '0;
+      status_fresh <= 1'b0;
+    end else begin
+      status_warm <= {status_warm[1:0], 1'b1};
+      status_fresh <= status_fresh || status_send;
     end
   end
 
@@ -366,13 +382,14 @@ module roe_regs (
 
   // core side of the start
   //
-  // presetn clears start_req, and the core acts on a start two cycles after
-  // taking it only if the request still stands, so a start hit by presetn
-  // before the copy is dropped
+  // presetn clears start_req, and the core acts on a start three cycles after
+  // taking it only if the request still stands one edge after the copy, so a
+  // start hit by presetn before the copy is dropped
   logic start_req_sync;
   logic start_take;
   logic start_taken;
   logic start_checked;
+  logic start_confirmed;
   logic copy_clk;
   logic stop_sync;
   logic stop_held;
@@ -426,13 +443,15 @@ module roe_regs (
       start_ack <= 1'b0;
       start_taken <= 1'b0;
       start_checked <= 1'b0;
+      start_confirmed <= 1'b0;
       start <= 1'b0;
       stop_held <= 1'b0;
     end else begin
       start_ack <= start_req_sync;
       start_taken <= start_take;
       start_checked <= start_taken && start_req_sync;
-      start <= start_checked && start_req_sync;
+      start_confirmed <= start_checked && start_req_sync;
+      start <= start_confirmed && start_req_sync;
       stop_held <= busy && (stop_held || stop_sync);
     end
   end
@@ -445,6 +464,7 @@ module roe_regs (
   logic window_take;
   logic window_taken;
   logic window_checked;
+  logic window_confirmed;
   logic window_copy_clk;
   logic window_read_clk;
 
@@ -455,7 +475,7 @@ module roe_regs (
     .q     (window_req_sync)
   );
 
-  assign window_take = window_req_sync && !window_ack && !window_taken && !window_checked && !win_req;
+  assign window_take = window_req_sync && !window_ack && !window_taken && !window_checked && !window_confirmed && !win_req;
 
   roe_clock_gate u_window_copy_gate (
     .clk         (clk),
@@ -482,12 +502,14 @@ module roe_regs (
     if (!core_rst_n) begin
       window_taken <= 1'b0;
       window_checked <= 1'b0;
+      window_confirmed <= 1'b0;
       win_req <= 1'b0;
       window_ack <= 1'b0;
     end else begin
       window_taken <= window_take;
       window_checked <= window_taken && window_req_sync;
-      win_req <= (window_checked && window_req_sync) || (win_req && !win_done);
+      window_confirmed <= window_checked && window_req_sync;
+      win_req <= (window_confirmed && window_req_sync) || (win_req && !win_done);
       window_ack <= window_req_sync && ((win_req && win_done) || window_ack);
     end
   end

@@ -6,6 +6,12 @@ module regs_status_tb;
   localparam real PCLK_PERIOD_NS = 20.0;
 
   localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] MODE = 12'h004;
+  localparam logic [11:0] BASE = 12'h008;
+  localparam logic [11:0] LENGTH = 12'h00c;
+  localparam logic [11:0] PRETRIG = 12'h010;
+  localparam logic [11:0] FIRST = 12'h014;
+  localparam logic [11:0] COUNT = 12'h018;
   localparam logic [11:0] STATUS = 12'h01c;
 
   localparam int READ_LIMIT = 100;
@@ -13,6 +19,9 @@ module regs_status_tb;
   localparam int PRINT_LIMIT = 10;
   localparam int RESET_EVERY = 100;
   localparam int RESET_READS = 40;
+  localparam int RESTART_PERIODS = 10;
+  localparam int RESTART_READS = 6;
+  localparam int CLK_HALF_PS = 3635;
   localparam real WATCHDOG_NS = 3000000.0;
 
   // results
@@ -27,8 +36,14 @@ module regs_status_tb;
   int resets_acknowledged = 0;
   int resets_seen = 0;
   int resets_begun = 0;
+  int stopped_resets = 0;
+  int stopped_toggle [2] = '{0, 0};
+  int apb_resets = 0;
+  int apb_resets_aimed = 0;
+  int apb_resets_acted = 0;
 
-  typedef enum {BOTH_LOW, BOTH_HIGH, EARLY_END, WRONG_FLAGS, FOREIGN_FLAG, BUSY_AGAIN, NO_END, IN_RESET, AFTER_RESET, OTHER_BITS, TRANSFER} rule_t;
+  typedef enum {BOTH_LOW, BOTH_HIGH, EARLY_END, WRONG_FLAGS, FOREIGN_FLAG, BUSY_AGAIN, NO_END, IN_RESET, AFTER_RESET,
+                STALE_STATUS, START_LOST, WRONG_CONFIG, OTHER_BITS, TRANSFER} rule_t;
 
   int broken [rule_t];
 
@@ -43,6 +58,9 @@ module regs_status_tb;
       NO_END:       return "BUSY never read 0";
       IN_RESET:     return "flag read 1 while CORE_RESET reads 1";
       AFTER_RESET:  return "BUSY or a flag read 1 after a core reset, before a new START";
+      STALE_STATUS: return "STATUS not 0 ten pclk periods after pclk restarted from a core reset";
+      START_LOST:   return "START began no readout after a core reset with pclk stopped";
+      WRONG_CONFIG: return "start acted on with a configuration other than the one written before START";
       OTHER_BITS:   return "unexpected bits or counts";
       default:      return "APB transfer";
     endcase
@@ -57,9 +75,10 @@ module regs_status_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   bit   clk_running = 1;
+  bit   pclk_running = 1;
   int   pclk_phase_ps;
 
-  // a stopped clk is held low and restarts on its own edge grid
+  // a stopped clock is held low and restarts on its own edge grid
   always #(CLK_PERIOD_NS / 2.0) clk = clk_running ? ~clk : 1'b0;
 
   // pclk edges are kept off the 5 ps grid of the clk edges, so the two
@@ -71,7 +90,7 @@ module regs_status_tb;
     state = seed * 104729 + 3;
     pclk_phase_ps = 500 + 5 * draw(state, 3800) + 1 + draw(state, 4);
     #(pclk_phase_ps * 1ps);
-    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = pclk_running ? ~pclk : 1'b0;
   end
 
   // reset pins and their synchronizers
@@ -195,6 +214,7 @@ module regs_status_tb;
   int         begun = 0;
   int         ended = 0;
   int         ignored_starts = 0;
+  int         lengthen = 0;
   int         single_cycle = 0;
   int         error_at_end = 0;
   logic [4:1] end_flags [int];
@@ -219,6 +239,7 @@ module regs_status_tb;
         1: remaining = 1 + draw(core_state, 8);
         default: remaining = draw(core_state, 61);
       endcase
+      remaining += lengthen;
       if (remaining == 0)
         single_cycle++;
     end else if (busy) begin
@@ -261,6 +282,29 @@ module regs_status_tb;
 
   always @(posedge pclk)
     sampled <= '{busy, done, {range_err, id_err, resp_err}, begun, ended};
+
+  // configuration of the last START, which the core must use if it acts
+
+  typedef struct packed {
+    logic [1:0]  mode;
+    logic [31:5] base;
+    logic [23:6] length;
+    logic [27:0] pretrig;
+    logic [9:0]  first;
+    logic [10:0] count;
+  } config_t;
+
+  config_t config_written = '0;
+  config_t config_started = '0;
+
+  always @(posedge clk)
+    if (start === 1'b1 && core_rst_n === 1'b1) begin
+      config_t used;
+
+      used = '{cfg_mode, cfg_base, cfg_length, cfg_pretrig, cfg_first, cfg_count};
+      if (used !== config_started)
+        report(WRONG_CONFIG, $sformatf("core took 0x%h, START written with 0x%h", used, config_started));
+    end
 
   // apb master
 
@@ -384,6 +428,7 @@ module regs_status_tb;
     int          begun_before = begun;
 
     idle(draw(master_state, 4));
+    config_started = config_written;
     transfer(1, CTRL, 32'h1, value, error);
     if (error !== 1'b0)
       report(TRANSFER, $sformatf("START before core reset %0d ended with pslverr; %s", core_resets + 1, core_seen()));
@@ -429,6 +474,232 @@ module regs_status_tb;
     ended = begun;
   endtask
 
+  // back to back until BUSY reads 0, then a few more
+  task automatic follow_readout();
+    logic [31:0] value;
+    logic        error;
+    int          index = 0;
+    int          extra = 0;
+    bit          idle_seen = 0;
+
+    while (index < READ_LIMIT && !(idle_seen && extra == 0)) begin
+      transfer(0, STATUS, '0, value, error);
+      index++;
+      reads++;
+      check_status(value, error, index, idle_seen);
+      if (idle_seen)
+        extra--;
+      else if (value[0] === 1'b0) begin
+        idle_seen = 1;
+        extra = 1 + draw(master_state, 3);
+      end
+    end
+    if (!idle_seen)
+      report(NO_END, $sformatf("%0d reads after START %0d; %s", index, readouts, core_seen()));
+  endtask
+
+  // core reset with pclk stopped
+
+  // The reset lies wholly in the stop, so the indicator never shows it and
+  // only a snapshot sent after the reset can clear the copy of the running
+  // readout. Times are whole ns from a pclk edge, and the restart half a ns
+  // off, so no edge of rst_n or of the restart meets a clock edge.
+  task automatic core_reset_pclk_stopped();
+    logic [31:0] value;
+    logic        error;
+    int          index = 0;
+    int          late_reads = 0;
+    int          extra;
+    int          begun_before;
+    realtime     restart;
+    realtime     taken;
+    logic        returned = 1'bx;
+
+    // The readout is lengthened so that it still runs at the reset, and pclk
+    // stops only once the acknowledge has had eight periods to clear the
+    // request. A request still standing would be taken again after the reset.
+    idle(draw(master_state, 4));
+    lengthen = 100 + draw(master_state, 50);
+    config_started = config_written;
+    transfer(1, CTRL, 32'h1, value, error);
+    if (error !== 1'b0)
+      report(TRANSFER, $sformatf("START before stopped pclk %0d ended with pslverr; %s", stopped_resets + 1, core_seen()));
+    readouts++;
+
+    begun_before = begun;
+    extra = 4 + draw(master_state, 4);
+    do begin
+      transfer(0, STATUS, '0, value, error);
+      index++;
+      reads++;
+      check_status(value, error, index, 0);
+      if (begun != begun_before)
+        extra--;
+    end while (extra > 0 && index < READ_LIMIT);
+    lengthen = 0;
+    idle(draw(master_state, 3));
+
+    pclk_running = 0;
+    #(20 + draw(master_state, 80));
+`ifndef REGS_SEPARATE_SYNC
+    returned = dut.status_seen;
+    stopped_toggle[returned]++;
+`endif
+    rst_n = 1'b0;
+    #(60 + draw(master_state, 61));
+    rst_n = 1'b1;
+    #(30 + draw(master_state, 300) + 0.5);
+    restart = $realtime;
+    pclk_running = 1;
+
+    // the copy may hold the old state for a while, then every read is 0
+    index = 0;
+    while (late_reads < RESTART_READS && index < READ_LIMIT) begin
+      transfer(0, STATUS, '0, value, error);
+      index++;
+      reads++;
+      taken = $realtime - PCLK_PERIOD_NS;
+      if (error !== 1'b0 || value[31:5] !== '0)
+        report(OTHER_BITS, $sformatf("read %0d after pclk restarted at %0.3f ns: STATUS 0x%02h, pslverr %b",
+                                     index, restart, value, error));
+      if (taken >= restart + RESTART_PERIODS * PCLK_PERIOD_NS) begin
+        late_reads++;
+        if (value[4:0] !== '0)
+          report(STALE_STATUS, $sformatf("read %0d after pclk restarted at %0.3f ns: STATUS 0x%02h taken at %0.3f ns, returned toggle %b",
+                                         index, restart, value, taken, returned));
+      end
+    end
+
+    stopped_resets++;
+    readouts = begun;
+    ended = begun;
+
+    // the idle core must take the next START
+    begun_before = begun;
+    idle(draw(master_state, 4));
+    config_started = config_written;
+    transfer(1, CTRL, 32'h1, value, error);
+    if (error !== 1'b0)
+      report(TRANSFER, $sformatf("START after stopped pclk %0d ended with pslverr; %s", stopped_resets, core_seen()));
+    readouts++;
+    idle(0);
+    for (int cycle = 0; cycle < 20 && begun == begun_before; cycle++)
+      @(posedge pclk);
+
+    // a stuck copy is cleared by a core reset that pclk sees
+    if (begun == begun_before) begin
+      report(START_LOST, $sformatf("START after stopped pclk %0d (restart at %0.3f ns, returned toggle %b); %s",
+                                   stopped_resets, restart, returned, core_seen()));
+      #3 rst_n = 1'b0;
+      #80 rst_n = 1'b1;
+      idle(20);
+      readouts = begun;
+      ended = begun;
+    end else begin
+      follow_readout();
+    end
+  endtask
+
+  // presetn while a start crosses
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // presetn edges are placed on the 5 ps grid, which pclk edges never meet,
+  // and moved off the clk edges
+  task automatic wait_until_ps(longint target);
+    if (target % CLK_HALF_PS == 0)
+      target += 5;
+    #((target - now_ps()) * 1ps);
+  endtask
+
+  // Either presetn falls 5 ps to 3 ns before the edge that copies the start,
+  // or anywhere in the eight clk periods after the START. The request
+  // synchronizer takes the fall one edge late, the worst case for the copy.
+  task automatic apb_reset_at_copy(input bit aimed);
+    logic [31:0] value;
+    logic        error;
+    config_t     wanted;
+    logic [11:0] fields [6] = '{MODE, BASE, LENGTH, PRETRIG, FIRST, COUNT};
+    logic [31:0] words [6];
+    int          index = 0;
+    int          begun_before;
+    longint      fall;
+
+    wanted.mode = 2'(1 + draw(master_state, 2));
+    wanted.base = 27'(draw(master_state, 1 << 27) | 1);
+    wanted.length = 18'(draw(master_state, 1 << 18) | 1);
+    wanted.pretrig = 28'(draw(master_state, 1 << 28) | 1);
+    wanted.first = 10'(draw(master_state, 1 << 10) | 1);
+    wanted.count = 11'(1 + draw(master_state, 1024));
+    words = '{32'(wanted.mode), {wanted.base, 5'b0}, 32'({wanted.length, 6'b0}), 32'(wanted.pretrig),
+              32'(wanted.first), 32'(wanted.count)};
+
+    idle(draw(master_state, 4));
+    foreach (fields[field]) begin
+      transfer(1, fields[field], words[field], value, error);
+      if (error !== 1'b0)
+        report(TRANSFER, $sformatf("write of 0x%03h before presetn %0d ended with pslverr", fields[field], apb_resets + 1));
+    end
+    config_written = wanted;
+
+    idle(draw(master_state, 4));
+    begun_before = begun;
+    config_started = config_written;
+    transfer(1, CTRL, 32'h1, value, error);
+    if (error !== 1'b0)
+      report(TRANSFER, $sformatf("START before presetn %0d ended with pslverr; %s", apb_resets + 1, core_seen()));
+    idle(0);
+
+    if (aimed) begin
+      fork
+        begin
+          fork
+            wait (dut.start_take === 1'b1);
+            #(20 * CLK_PERIOD_NS);
+          join_any
+          disable fork;
+        end
+      join
+      fall = now_ps() + 2 * CLK_HALF_PS - 5 * (1 + draw(master_state, 600));
+    end else begin
+      @(posedge clk);
+      fall = now_ps() + 5 * (1 + draw(master_state, 16 * CLK_HALF_PS / 5));
+    end
+    wait_until_ps(fall);
+    presetn = 1'b0;
+    dut.u_start_req_sync.force_late = 1;
+    @(posedge clk);
+    wait_until_ps(now_ps() + 1000);
+    dut.u_start_req_sync.force_late = 0;
+    wait_until_ps(fall + 60000 + 5 * draw(master_state, 12000));
+    presetn = 1'b1;
+    config_written = '0;
+
+    wait (apb_rst_n === 1'b1);
+    @(posedge pclk);
+    idle(1);
+
+    // whatever the core did with the start, BUSY must fall
+    do begin
+      transfer(0, STATUS, '0, value, error);
+      index++;
+      reads++;
+      if (error !== 1'b0 || value[31:5] !== '0)
+        report(OTHER_BITS, $sformatf("read %0d after presetn %0d: STATUS 0x%02h, pslverr %b",
+                                     index, apb_resets + 1, value, error));
+    end while (value[0] !== 1'b0 && index < READ_LIMIT);
+    if (value[0] !== 1'b0)
+      report(NO_END, $sformatf("%0d reads after presetn %0d; %s", index, apb_resets + 1, core_seen()));
+
+    apb_resets++;
+    apb_resets_aimed += aimed;
+    apb_resets_acted += begun - begun_before;
+    readouts = begun;
+    ended = begun;
+  endtask
+
   // stimulus
 
   initial begin
@@ -436,9 +707,7 @@ module regs_status_tb;
     logic [31:0] value;
     logic        error;
     int          index;
-    int          extra;
     int          round;
-    bit          idle_seen;
     real         apb_release;
     real         core_release;
 
@@ -483,33 +752,20 @@ module regs_status_tb;
       round++;
       if (round % RESET_EVERY == RESET_EVERY / 2)
         core_reset_at_start(core_resets % 2 == 0);
+      else if (round % RESET_EVERY == RESET_EVERY / 4)
+        core_reset_pclk_stopped();
+      else if (round % RESET_EVERY == 3 * RESET_EVERY / 4)
+        apb_reset_at_copy(apb_resets % 2 == 0);
 
       idle(draw(master_state, 4));
+      config_started = config_written;
       transfer(1, CTRL, 32'h1, value, error);
       if (error !== 1'b0) begin
         report(TRANSFER, $sformatf("START %0d ended with pslverr; %s", readouts + 1, core_seen()));
         continue;
       end
       readouts++;
-
-      // back to back until BUSY reads 0, then a few more
-      idle_seen = 0;
-      extra = 0;
-      index = 0;
-      while (index < READ_LIMIT && !(idle_seen && extra == 0)) begin
-        transfer(0, STATUS, '0, value, error);
-        index++;
-        reads++;
-        check_status(value, error, index, idle_seen);
-        if (idle_seen)
-          extra--;
-        else if (value[0] === 1'b0) begin
-          idle_seen = 1;
-          extra = 1 + draw(master_state, 3);
-        end
-      end
-      if (!idle_seen)
-        report(NO_END, $sformatf("%0d reads after START %0d; %s", index, readouts, core_seen()));
+      follow_readout();
     end
     idle(4);
 
@@ -520,6 +776,10 @@ module regs_status_tb;
              readouts, reads, single_cycle, error_at_end);
     $display("regs status: %0d core resets after a START, %0d with clk stopped, %0d with the start acknowledged, %0d after the readout began, %0d with CORE_RESET read 1",
              core_resets, resets_clock_stopped, resets_acknowledged, resets_begun, resets_seen);
+    $display("regs status: %0d core resets with pclk stopped, %0d with the returned toggle at 0, %0d at 1",
+             stopped_resets, stopped_toggle[0], stopped_toggle[1]);
+    $display("regs status: %0d presetn while a start crosses, %0d just before the copy, %0d starts acted on",
+             apb_resets, apb_resets_aimed, apb_resets_acted);
     foreach (broken[rule])
       $display("regs status: %0d x %s", broken[rule], rule_text(rule));
     if (errors == 0)

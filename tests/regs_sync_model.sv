@@ -27,6 +27,10 @@ module roe_sync (
   logic late = 1'b0;
   int   state;
 
+  // a bench may set force_late to have a change taken late for certain; the
+  // draw is made all the same, so the sequence does not depend on it
+  bit   force_late = 0;
+
   initial state = regs_sync_random::instance_seed($sformatf("%m"));
 
   always @(posedge clk or negedge rst_n) begin
@@ -35,7 +39,7 @@ module roe_sync (
       late <= 1'b0;
       q <= 1'b0;
     end else begin
-      if (d !== first_stage && !late && ($random(state) & 1)) begin
+      if (d !== first_stage && !late && (($random(state) & 1) || force_late)) begin
         late <= 1'b1;
       end else begin
         first_stage <= d;
