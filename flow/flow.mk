@@ -108,9 +108,9 @@ $(FLOW_DIR)/route.def: $(FLOW_DIR)/route.odb ;
 
 final: $(FLOW_DIR)/final/$(FLOW_DESIGN).gds $(FLOW_DIR)/reports/final.png
 
-# a layout that names a second mode's constraints (FLOW_HOLD_SDC) has its hold
-# repaired in that mode on the routed database before the final stage
-FLOW_HOLD_SDC ?=
+# the shift mode's hold is repaired on the routed database before the final
+# stage; a layout that names no second mode's constraints skips the stage
+FLOW_HOLD_SDC ?= constraints/roe_shift.sdc
 FLOW_ROUTED = $(if $(FLOW_HOLD_SDC),$(FLOW_DIR)/route_hold.odb,$(FLOW_DIR)/route.odb)
 
 $(FLOW_DIR)/hold.sha256: flow-force $(FLOW_DIR)/route.odb $(FLOW_HOLD_SDC) flow/hold.tcl flow/report.tcl flow/parasitics.tcl tools/tools.mk $(FLOORPLAN_SETTINGS)

@@ -22,10 +22,11 @@ proc extracted_slacks {stage} {
   read_extracted $::env(RESULTS_DIR)/route_hold.spef {slow fast}
   return [report_corners $stage]
 }
-# the repair's aim, and the slack under which it runs; a derivative whose
-# sign-off reads less hold slack than this extraction raises both
-set hold_margin 0.05
-set hold_repair_below 0.0
+# the repair's aim, and the slack under which it runs: the sign-off read scan
+# inputs up to 0.075 ns below this extraction, so both stand at 0.12 ns; a
+# derivative's settings file may set its own
+set hold_margin 0.12
+set hold_repair_below 0.12
 if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
   source $::env(FLOORPLAN_SETTINGS)
 }

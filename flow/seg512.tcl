@@ -34,8 +34,3 @@ set memory_lead {RM_IHPSG13_1P_512x64_c2_bm_bist 0.8}
 # spare groups: west of the ROB rows stand only at the channels' heights, so
 # a group aimed there may take rows up to 100 um above or below its aim
 set spare_row_band 100.0
-
-# routed hold repair in the shift mode: the sign-off read a scan input 0.075 ns
-# under this extraction, so the repair aims at 0.12 ns
-set hold_margin 0.12
-set hold_repair_below 0.12
