@@ -104,6 +104,10 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc route_changes {stage} {
   set reports $::env(REPORTS_DIR)
   file delete $reports/eco_congestion_$stage.rpt
+
+  # the base's own route may leave markers, which the report would repeat as this route's
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
   global_route -end_incremental -congestion_report_file $reports/eco_congestion_$stage.rpt
   stop_on_overflow $reports/eco_congestion_$stage.rpt
   repair_antennas sg13g2_antennanp -ratio_margin 30

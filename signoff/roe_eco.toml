@@ -121,50 +121,50 @@ keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outli
 # the list is written by make eco-frozen-update (scripts/frozen_except.py)
 except = [
   "out_*",
-  "input11050", "output11204", "output11205", "output11206", "output11207", "output11208",
-  "output11209", "output11210", "output11211", "output11212", "output11213", "output11214",
-  "output11215", "output11216", "output11217", "output11218", "output11219", "output11220",
-  "output11221", "output11222", "output11223", "output11224", "output11225", "output11226",
-  "output11227", "output11228", "output11229", "output11230", "output11231", "output11232",
-  "output11233", "output11234", "output11235", "output11236", "output11237", "output11238",
-  "output11239", "output11240", "output11241", "output11242", "output11243", "output11244",
-  "output11245", "output11246", "output11247", "output11248", "output11249", "output11250",
-  "output11251", "output11252", "output11253", "output11254", "output11255", "output11256",
-  "output11257", "output11258", "output11259", "output11260", "output11261", "output11262",
-  "output11263", "output11264", "output11265", "output11266", "output11267", "output11268",
-  "output11269", "output11270", "output11271", "output11272", "output11273", "output11274",
-  "output11275", "output11276", "output11277", "output11278", "output11279", "output11280",
-  "output11281", "output11282", "output11283", "output11284", "output11285", "output11286",
-  "output11287", "output11288", "output11289", "output11290", "output11291", "output11292",
-  "output11293", "output11294", "output11295", "output11296", "output11297", "output11298",
-  "output11299", "output11300", "output11301", "output11302", "output11303", "output11304",
-  "output11305", "output11306", "output11307", "output11308", "output11309", "output11310",
-  "output11311", "output11312", "output11313", "output11314", "output11315", "output11316",
-  "output11317", "output11318", "output11319", "output11320", "output11321", "output11322",
-  "output11323", "output11324", "output11325", "output11326", "output11327", "output11328",
-  "output11329", "output11330", "output11331", "output11332", "output11333", "output11334",
-  "output11335", "output11336", "output11337", "output11338", "output11339", "output11340",
-  "output11341", "output11342", "output11343", "output11344", "output11345", "output11346",
-  "output11347", "output11348", "output11349", "output11350", "output11351", "output11352",
-  "output11353", "output11354", "output11355", "output11356", "output11357", "output11358",
-  "output11359", "output11360", "output11361", "output11362", "output11363", "output11364",
-  "output11365", "output11366", "output11367", "output11368", "output11369", "output11370",
-  "output11371", "output11372", "output11373", "output11374", "output11375", "output11376",
-  "output11377", "output11378", "output11379", "output11380", "output11381", "output11382",
-  "output11383", "output11384", "output11385", "output11386", "output11387", "output11388",
-  "output11389", "output11390", "output11391", "output11392", "output11393", "output11394",
-  "output11395", "output11396", "output11397", "output11398", "output11399", "output11400",
-  "output11401", "output11402", "output11403", "output11404", "output11405", "output11406",
-  "output11407", "output11408", "output11409", "output11410", "output11411", "output11412",
-  "output11413", "output11414", "output11415", "output11416", "output11417", "output11418",
-  "output11419", "output11420", "output11421", "output11422", "output11423", "output11424",
-  "output11425", "output11426", "output11427", "output11428", "output11429", "output11430",
-  "output11431", "output11432", "output11433", "output11434", "output11435", "output11436",
-  "output11437", "output11438", "output11439", "output11440", "output11441", "output11442",
-  "output11443", "output11444", "output11445", "output11446", "output11447", "output11448",
-  "output11449", "output11450", "output11451", "output11452", "output11453", "output11454",
-  "output11455", "output11456", "output11457", "output11458", "output11459", "output11460",
-  "output11461", "output11462", "output11463", "output11464"
+  "hold17655", "hold17664", "hold17671", "hold17675", "hold17679", "hold17681",
+  "hold17682", "hold17685", "hold17686", "hold17688", "hold17690", "hold17691",
+  "hold17692", "hold17693", "hold17694", "hold17695", "hold17696", "hold17697",
+  "hold17698", "hold17699", "hold17700", "hold17701", "hold17702", "hold17703",
+  "hold17704", "hold17707", "hold17709", "hold17710", "hold17711", "hold17712",
+  "hold17713", "hold17714", "hold17715", "hold17716", "hold17717", "hold17718",
+  "hold17719", "hold17720", "hold17721", "hold17722", "hold17724", "hold17726",
+  "hold17727", "hold17728", "hold17729", "hold17730", "hold17732", "hold17733",
+  "hold17734", "hold17735", "hold17736", "hold17737", "hold17739", "hold17740",
+  "hold17741", "hold17742", "hold17743", "hold17744", "hold17745", "hold17792",
+  "hold17793", "hold17794", "hold17796", "hold17797", "hold17799", "hold17800",
+  "hold17801", "hold17802", "hold17803", "hold17806", "hold17808", "hold17809",
+  "hold17810", "hold17811", "hold17817", "hold17818", "hold17820", "hold17821",
+  "hold17824", "hold17825", "hold17826", "hold17827", "hold17828", "hold17829",
+  "hold17831", "hold17832", "hold17833", "hold17836", "hold17838", "hold17841",
+  "hold17844", "hold17845", "hold17846", "hold17847", "hold17849", "hold17850",
+  "hold17851", "hold17852", "hold17855", "hold17857", "hold17858", "hold17860",
+  "hold17862", "hold17863", "hold17865", "hold17866", "hold17867", "hold17869",
+  "hold17870", "hold17871", "hold17872", "hold17873", "hold17874", "hold17876",
+  "hold17877", "hold17879", "hold17881", "hold17882", "hold17883", "hold17884",
+  "hold17885", "hold17886", "hold17887", "hold17888", "hold17889", "hold17890",
+  "hold17891", "hold17892", "hold17893", "hold17894", "hold17895", "hold17896",
+  "hold17897", "hold17898", "hold17899", "hold17900", "hold17902", "hold17903",
+  "hold17904", "hold17905", "hold17906", "hold17907", "hold17908", "hold17909",
+  "hold17911", "hold17912", "hold17913", "hold17915", "hold17916", "hold17917",
+  "hold17918", "hold17920", "hold17921", "hold17922", "hold17923", "hold17924",
+  "hold17926", "hold17927", "hold17928", "hold17929", "hold17930", "hold17931",
+  "hold17932", "hold17934", "hold17937", "hold17939", "hold17940", "hold17941",
+  "hold17944", "hold17945", "hold17946", "hold17947", "hold17949", "hold17950",
+  "hold17951", "hold17954", "hold17956", "hold17958", "hold17959", "hold17960",
+  "hold17962", "hold17963", "hold17964", "hold17965", "hold17966", "hold17968",
+  "hold17970", "hold17971", "hold17972", "hold17973", "hold17974", "hold17975",
+  "hold17976", "hold17977", "hold17978", "hold17979", "hold17980", "hold17981",
+  "hold17982", "hold17983", "hold17984", "hold17985", "hold17986", "hold17987",
+  "hold17988", "hold17989", "hold17990", "hold17991", "hold17992", "hold17993",
+  "hold17994", "hold17995", "hold17996", "hold17997", "hold17998", "hold17999",
+  "hold18000", "hold18001", "hold18002", "hold18003", "hold18004", "hold18005",
+  "hold18006", "hold18007", "hold18008", "hold18009", "hold18010", "hold18011",
+  "hold18012", "hold18013", "hold18014", "hold18015", "hold18016", "hold18017",
+  "hold18018", "hold18019", "hold18020", "hold18021", "hold18022", "hold18023",
+  "hold18024", "hold18025", "hold18026", "hold18027", "hold18028", "hold18029",
+  "hold18030", "hold18031", "hold18032", "input10993", "output11186", "output11189",
+  "output11226", "output11260", "output11270", "output11327", "output11338", "output11360",
+  "output11367", "output11368", "output11369", "output11407"
 ]
 reason = "the output stream and out_ready move from the east edge to the north edge, the cell on each of their port nets moves with its pin, and cells resized by the repair round shift in legalization"
 
