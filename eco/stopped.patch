@@ -123,20 +123,25 @@
  
    logic                   start_ack;
    logic                   window_ack;
-@@ -83,8 +84,10 @@
+@@ -85,12 +86,15 @@
  
    assign core_down = !core_up;
  
 -  assign status_now = {start_ack, range_err, id_err, resp_err, done, busy};
--  assign status_send = (status_toggle == status_seen_sync) && (status_now != status_held);
 +  // stopped changes only while a readout runs, at or before the edge that
 +  // ends it, so the snapshot of that edge carries it without a compare
 +  assign status_now = {stopped, start_ack, range_err, id_err, resp_err, done, busy};
-+  assign status_send = (status_toggle == status_seen_sync) && (status_now[5:0] != status_held[5:0]);
++
+   // the first snapshot after a core reset is sent even if it equals the
+   // reset value, so a copy that pclk missed the reset for is renewed; it waits
+   // until the returned toggle has passed its synchronizer, whose reset value
+   // may not be the one that pclk holds
+-  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh);
++  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[5:0] != status_held[5:0]) || !status_fresh);
  
    roe_sync u_status_seen_sync (
      .clk   (clk),
-@@ -228,11 +231,13 @@
+@@ -244,11 +248,13 @@
  
    // read multiplexer
    logic [31:0] read_value;
@@ -152,7 +157,7 @@
  
    always_comb begin
      read_value = '0;
-@@ -255,7 +260,7 @@
+@@ -271,7 +277,7 @@
        read_value[10:0] = count;
      end
      if (select_status) begin
