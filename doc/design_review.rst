@@ -290,3 +290,74 @@ SR-6   low       The tree builder reported   None: the bound is the       Own cl
                  the compact)                latencies stand in the
                                              integration notes
 =====  ========  ==========================  ===========================  ==========================
+
+Review of the register block's crossings
+----------------------------------------
+
+The register block's repaired crossings (*Registers and crossings* and
+*Resets* in the specification, and the interface's STATUS and outcomes) were
+reviewed by working concrete sequences of clock and reset edges through the
+plan, with every synchronizer allowed to resolve one edge late. The review
+read the plan alone. Two faults changed the RTL; the unit bench of the
+register block (``make regs-unit``) covers both, and fails on the block as
+it was before.
+
+=====  ========  ==========================  ===========================  ==========================
+Item   Severity  Failing case                Change                       Covered by
+=====  ========  ==========================  ===========================  ==========================
+RR-1   high      The plan said the block's   Wording: only the APB        Crossing check; unit
+                 clock is gated by           registers and response       bench stops ``pclk``
+                 ``apb_psel``; then no       flops are on the gated       between transfers
+                 crossing would advance      clock, the synchronizers
+                 between transfers           and the copy run free
+RR-2   high      ``presetn`` just before     The core acts three cycles   Unit bench: ``presetn``
+                 the copy edge, with the     after the copy, on the       swept over the copy edge
+                 request's first stage       request as sampled one edge  with the request's
+                 late: the core acted two    after it (window request     synchronizer forced late
+                 cycles later on a cleared   likewise)
+                 or torn copy
+RR-3   high      ``presetn`` after the core  None: listed as a weakness.  None
+                 acted on a START but        The window closes when the
+                 before its snapshot         snapshot arrives, within
+                 reached ``pclk``: the       ten ``pclk`` periods of the
+                 first access after the      START
+                 reset reads ``BUSY`` 0
+RR-4   high      A START dropped by          None: listed as a weakness   None
+                 ``presetn`` after the core
+                 acknowledged it leaves a
+                 stale acknowledge in
+                 flight, which can clear a
+                 second START written in
+                 the first ``pclk`` periods
+                 after the reset
+RR-5   high      A START that completes      Documented: the indicator    None; the locked bench
+                 within two ``pclk`` edges   clears the request, and the  covers a START well inside
+                 of ``rst_n`` falling ends   outcome table gives the      a core reset
+                 OKAY                        drop
+RR-6   medium    A read that begins just     Wording: both documents      Locked bench resets run,
+                 after ``rst_n`` misses      give the exception           without a late stage
+                 ``CORE_RESET`` if the
+                 indicator resolves late
+RR-7   medium    A configuration write       Outcome row added: it        None
+                 waiting on a crossing       completes when the
+                 start when ``rst_n``        indicator clears the start
+                 falls
+RR-8   medium    ``presetn`` within a few    Outcome row bounded to four  Locked bench resets run
+                 ``clk`` cycles after a      ``clk`` cycles after the     (STOP 20 ``clk`` cycles
+                 STOP clears the level       STOP                         before ``presetn``)
+                 before the core sees it
+RR-9   medium    Both forward crossings      Wording: ten ``pclk``        None
+                 late give 189 ns, not       periods
+                 eight periods
+RR-10  high      A core reset while          The first snapshot after a   Unit bench: ``pclk``
+                 ``pclk`` is stopped left    core reset is always sent,   stopped over a core reset
+                 the copy stale; with equal  once the returned toggle     at both toggle parities,
+                 toggle parity no snapshot   has passed its               then STATUS and a START
+                 followed, and ``BUSY``      synchronizer
+                 stayed 1
+RR-11  low       A late release adds one     Wording: second or third     None
+                 edge to each reset's end    edge
+RR-12  low       A dropped START leaves      Wording: the claim names a   Unit bench (starts that
+                 ``BUSY`` 0 with ``DONE``    START that the core takes    the core takes)
+                 0
+=====  ========  ==========================  ===========================  ==========================

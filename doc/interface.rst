@@ -155,16 +155,18 @@ Bit  Name            Meaning
 5    ``CORE_RESET``  the core is in reset
 ===  ==============  ======================================================
 
-Bits 0 to 4 come from the core as one snapshot, so a read never combines
-flags from different moments. After a ``START``, no read shows ``BUSY`` 0 with
-``DONE`` 0, and none shows both 1. A change in the core reaches ``STATUS``
-within eight ``pclk`` periods. Bits 1 to 4 are cleared when a readout starts,
-read 0 while a start is crossing and read 0 while ``CORE_RESET`` is 1.
-``CORE_RESET`` is 1 from the second ``pclk`` edge after ``rst_n`` falls (the
-third if the indicator's first stage resolves late) to the second after the
-core leaves reset. The slave takes ``STATUS`` one edge into the access phase,
-so a read that begins after the fall normally shows it. A beat on an ID with no outstanding
-beat sets ``ID_ERR`` also while no readout runs.
+Bits 0 to 4 come from the core as one snapshot, so a read never combines flags
+from different moments. After a ``START`` that the core takes, no read shows
+``BUSY`` 0 with ``DONE`` 0, and none shows both 1; a ``START`` dropped by a
+reset leaves the state it found, or the reset state. A change in the core
+reaches ``STATUS`` within ten ``pclk`` periods. Bits 1 to 4 are cleared when a
+readout starts, read 0 while a start is crossing and read 0 while
+``CORE_RESET`` is 1. ``CORE_RESET`` is 1 from the second ``pclk`` edge after
+``rst_n`` falls (the third if the indicator's first stage resolves late) to the
+second (or third) after the core leaves reset. The slave takes ``STATUS`` one
+edge into the access phase, so a read that begins after the fall normally shows
+it. A beat on an ID with no outstanding beat sets ``ID_ERR`` also while no
+readout runs.
 
 Window accesses
 ~~~~~~~~~~~~~~~
@@ -206,12 +208,14 @@ Window access or ``START`` while             ends at once with ``apb_pslverr``;
 ``CORE_RESET`` reads 1                       no effect
 ``START`` completed just before              dropped; ``BUSY`` reads 0 after the
 ``CORE_RESET`` reads 1                       core reset
+Write of ``MODE`` to ``COUNT`` waiting on    completes when ``CORE_RESET`` reads
+a crossing start when ``rst_n`` falls        1, which drops the start
 Window access waiting when ``rst_n``         ends with ``apb_pslverr``; a write
 falls                                        may or may not have been done
 ``presetn`` while a start or window          the request is dropped; the core
 request is crossing                          acts on none of it
-``presetn`` after a ``STOP``                 the ``STOP`` stands; no new record
-                                             begins
+``presetn`` four ``clk`` cycles or more     the ``STOP`` stands; no new record
+after a ``STOP`` completes                   begins
 ``presetn`` after the core has acted on a    the access completes in the core
 window request                               from its own copies
 AXI ``rresp`` SLVERR or DECERR               the beat is used as returned;

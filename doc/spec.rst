@@ -281,7 +281,9 @@ entry reads never delay the read sequence.
 Registers and crossings
 -----------------------
 
-``roe_regs`` runs on ``pclk``. Its clock is gated by ``apb_psel``. The
+``roe_regs`` runs on ``pclk``. The clock of its APB registers and response
+flops is gated by ``apb_psel``; the synchronizers, the status copy and the
+request flops run on the free ``pclk``. The
 configuration registers cross to ``clk`` as held data, qualified by a start
 request that crosses through a synchronizer. The start is a four-phase
 request and acknowledge. The core copies every field into its own registers at
@@ -290,9 +292,10 @@ lets a running readout finish.
 
 A ``presetn`` that arrives while a start is crossing clears the configuration
 under the copy, and it clears the request too. The core acts on a copied start
-or window request two cycles after taking it, and only if the synchronized
-request still stands, so a request hit by ``presetn`` before the copy is
-dropped. The core has no ``presetn`` indicator of its own: it learns of an APB
+or window request three cycles after taking it, and only if the synchronized
+request still stood one edge after the copy, so a request hit by ``presetn``
+before the copy is dropped even where the request's synchronizer resolves
+late. The core-reset indicator clears a start request too. The core has no ``presetn`` indicator of its own: it learns of an APB
 reset only through the start, stop and window levels that the reset clears.
 The ``STOP`` level is kept in a ``clk`` register until the readout ends.
 
@@ -302,7 +305,10 @@ The toggle crosses through a two-flop synchronizer, ``pclk`` loads the held
 snapshot into its copy and returns the toggle through another synchronizer,
 and only then may the core take the next snapshot. Each ``STATUS`` read
 therefore shows the core's state at one ``clk`` edge, and a change in the core
-reaches ``STATUS`` within eight ``pclk`` periods. Because the start
+reaches ``STATUS`` within ten ``pclk`` periods. After every core reset the
+core sends one snapshot even if its state equals the reset value, once the
+returned toggle has passed its synchronizer, so a copy that ``pclk`` kept
+through a core reset during which it was stopped is renewed. Because the start
 acknowledge travels in the snapshot, a start counts as crossing until a
 snapshot taken after the core acted on it or dropped it.
 
@@ -312,7 +318,8 @@ copy is cleared while the indicator shows the core in reset and refills from
 the first snapshot after it. Neither the copy nor the indicator is reset by
 ``presetn``, so the slave answers with the core's state from its first access
 after an APB reset. A ``STATUS`` read takes its value one edge into the access
-phase, so a read that begins after ``rst_n`` falls sees ``CORE_RESET``.
+phase, so a read that begins after ``rst_n`` falls sees ``CORE_RESET`` unless
+the indicator's first stage resolves late.
 
 The segment-table window uses a four-phase request and acknowledge, with the
 address, data and direction held in ``pclk`` registers during the request and
@@ -331,7 +338,7 @@ Clock     Port      Period               Domain
 ========  ========  ===================  ==================================
 
 ``pclk`` may stop between APB transfers without effect on a readout.
-``STATUS`` follows the core again from the eighth ``pclk`` edge after the
+``STATUS`` follows the core again within ten ``pclk`` periods after the
 clock restarts.
 
 A faster speed grade runs ``clk`` at 6.25 ns (160 MHz) on the same layout.
@@ -357,7 +364,7 @@ Resets
 ``rst_n`` resets the core and ``presetn`` the APB slave. Each is asserted
 asynchronously and released through a two-flop reset synchronizer in its own
 domain, so the domain leaves reset at the second edge of its clock after the
-reset pin rises. A reset also clears its domain while that domain's clock is
+reset pin rises (the third if the first stage resolves late). A reset also clears its domain while that domain's clock is
 stopped, because the flops are reset asynchronously. While ``scan_mode`` is 1
 the synchronizers are bypassed.
 
