@@ -23,3 +23,7 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 # spare groups: west of the ROB rows stand only at the channels' heights, so a
 # group aimed there may take rows up to 100 um above or below its aim
 set spare_row_band 100.0
+
+# electrical repair before the tree: one buffer's routed load reached 302.4 fF
+# against 300, so the repair keeps 15% in hand
+set repair_cap_margin 15

@@ -19,7 +19,18 @@ set dbu [$block getDbUnitsPerMicron]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 estimate_parasitics -placement
-repair_design
+
+# a derivative whose routed loads outgrow the placement's estimate repairs with
+# a capacitance margin (percent), from its settings file
+set repair_cap_margin 0
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
+if {$repair_cap_margin > 0} {
+  repair_design -cap_margin $repair_cap_margin
+} else {
+  repair_design
+}
 
 # clock sinks below a net, through clock gates and buffers: {inst pin} pairs
 proc clock_sinks {net} {
