@@ -84,30 +84,36 @@ therefore -7.5 to +16.0 ps, and the check fails any row over 20 ps. It fails
 as it must with the fast model against the slow layout. The figures of each
 release are in its record.
 
-The models give the following figures (release 1.3, run P1). Latencies are
-the models' clock-tree-path arcs at a sharp clock edge, and clock-to-output is
-that of ``out_valid`` with no load, early to late. The 160 MHz models differ
-from the 137.5 MHz ones only in the constraints they were written with, and
-the metal-only revision's figures equal the base's within 3 ps.
+The models give the following figures (the committed views of the register
+block repair, run P7). Latencies are the models' clock-tree-path arcs at a
+sharp clock edge, and clock-to-output is that of ``out_valid`` with no load,
+early to late. The 160 MHz models differ from the 137.5 MHz ones only in the
+constraints they were written with. The metal-only revision's latencies,
+``clk`` minimum periods and clock-to-output equal the base's within 1 ps, but
+its ``pclk`` minimum periods are longer.
 
-==================  =========  ==============  =========  ==============  ==============
-Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
-                    minimum    latency (ns)    minimum    latency (ns)    ``out_valid``
-                    period                     period                     (ns)
-                    (ns)                       (ns)
-==================  =========  ==============  =========  ==============  ==============
-base, slow          6.213      1.395 to 2.382  3.879      0.689 to 0.769  2.909 to 2.972
-base, typical       3.763      0.875 to 1.470  2.365      0.427 to 0.486  1.798 to 1.841
-base, fast          2.442      0.579 to 0.964  1.546      0.279 to 0.327  1.181 to 1.204
-revision, slow      6.211      1.395 to 2.382  3.879      0.689 to 0.769  3.239 to 3.352
-revision, typical   3.763      0.875 to 1.470  2.365      0.427 to 0.486  1.977 to 2.058
-revision, fast      2.442      0.579 to 0.964  1.546      0.279 to 0.327  1.287 to 1.328
-==================  =========  ==============  =========  ==============  ==============
+====================  =========  ==============  =========  ==============  ==============
+Corner                ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
+                      minimum    latency (ns)    minimum    latency (ns)    ``out_valid``
+                      period                     period                     (ns)
+                      (ns)                       (ns)
+====================  =========  ==============  =========  ==============  ==============
+base, slow            6.248      1.521 to 2.619  4.229      0.675 to 0.742  3.042 to 3.112
+base, typical         3.809      0.952 to 1.602  2.646      0.417 to 0.468  1.855 to 1.903
+base, fast            2.440      0.636 to 1.042  1.758      0.278 to 0.316  1.198 to 1.223
+output-pin, slow      6.249      1.522 to 2.619  4.229      0.675 to 0.742  3.538 to 3.688
+output-pin, typical   3.809      0.952 to 1.602  2.646      0.417 to 0.468  2.125 to 2.235
+output-pin, fast      2.440      0.636 to 1.042  1.758      0.278 to 0.316  1.357 to 1.412
+metal-only, slow      6.248      1.521 to 2.619  4.751      0.675 to 0.742  3.042 to 3.112
+metal-only, typical   3.809      0.952 to 1.602  2.880      0.418 to 0.468  1.855 to 1.903
+metal-only, fast      2.441      0.636 to 1.042  1.866      0.278 to 0.316  1.198 to 1.223
+====================  =========  ==============  =========  ==============  ==============
 
 Release 1.3 clocks the memories from higher in the tree and closes the layout
-at 160 MHz. At the slow corner the ``clk`` latency now spans 1.395 to 2.382 ns
-(release 1.2: 1.785 to 2.518 ns), its lower end a memory clock pin, and
-``out_valid`` leaves 2.909 to 2.972 ns after the clock (2.796 to 2.860 ns).
+at 160 MHz, and the layouts of the register block repair keep its tree
+settings. At the slow corner the ``clk`` latency now spans 1.521 to 2.619 ns
+(release 1.3: 1.395 to 2.382 ns), its lower end a memory clock pin, and
+``out_valid`` leaves 3.042 to 3.112 ns after the clock (2.909 to 2.972 ns).
 The models are written with the layout tool's joint-input speed-up off, so
 their early figures keep to the Liberty tables (*Tools*, the tools notes). A top
 level balanced to an earlier release's views must be balanced again.
@@ -142,12 +148,13 @@ once more on the previous form of the file, which must fail (it reports the
 Spare cells and metal fixes
 ---------------------------
 
-From release 1.2 the base revision carries 146 groups of spare cells, each with
-two scan flops with reset and one each of an inverter, a buffer, NAND2, NOR2,
-AND2, OR2, MUX2, XOR2, AOI21 and OAI21, placed so that every standard cell
-lies within 100 um of a group (the specification's Spare cells section). Their
-inputs sit on their own tie cells, their outputs are open, and the flops'
-clock pins are tied, so the spares draw only leakage and add no clock load.
+From release 1.2 the base revision carries groups of spare cells, 151 on the
+layout of the register block repair, each with two scan flops with reset and
+one each of an inverter, a buffer, NAND2, NOR2, AND2, OR2, MUX2, XOR2, AOI21
+and OAI21, placed so that every standard cell lies within 100 um of a group
+(the specification's Spare cells section). Their inputs sit on their own tie
+cells, their outputs are open, and the flops' clock pins are tied, so the
+spares draw only leakage and add no clock load.
 They are marked do-not-touch in the database. The hand-off views carry them as
 ordinary cells: the netlist has them, the models have no arc through them, and
 the abstract's obstructions cover them.
@@ -169,8 +176,8 @@ with spares alone, so only metal and via masks change:
    ports, pins, pin order, outline, the clock tree and the grid on TopMetal1,
    and prove the netlist equal to the patched RTL and to its synthesis.
 
-``roe_meco`` is such a revision: ``STATUS`` bit 6 ``STOPPED`` from 13 spare
-cells and 42 rerouted nets (*Metal-only revision: the STOPPED status bit*).
+``roe_meco`` is such a revision: ``STATUS`` bit 6 ``STOPPED`` from 14 spare
+cells and 47 rerouted nets (*Metal-only revision: the STOPPED status bit*).
 Its GDS differs from the base's on Metal1 to Metal5 and Via1 to Via4 only
 (``make mask-diff``). Its views are in ``views/roe_meco``; its ports, pins and
 budgets are the base's.
@@ -198,15 +205,15 @@ or left end.
 ==============================  =====  =======  ===========================
 Ports                           Edge   Layer    Position (um)
 ==============================  =====  =======  ===========================
-``rst_n``                       west   Metal3   48.48
-``clk``                         west   Metal3   230.88
-``axi_*``                       west   Metal3   2.40 to 1,292.64
-``apb_*``                       south  Metal2   2.10 to 690.06
+``rst_n``                       west   Metal3   125.28
+``clk``                         west   Metal3   295.20
+``axi_*``                       west   Metal3   2.40 to 1,300.32
+``apb_*``                       south  Metal2   2.10 to 698.46
 ``scan_*``                      south  Metal2   3.78 to 724.50
-``presetn``                     south  Metal2   623.70
-``pclk``                        south  Metal2   630.42
-``seg_*``                       south  Metal2   642.18 to 723.66
-``out_*``                       east   Metal3   551.52 to 1,083.36
+``presetn``                     south  Metal2   594.30
+``pclk``                        south  Metal2   608.58
+``seg_*``                       south  Metal2   615.30 to 723.66
+``out_*``                       east   Metal3   573.60 to 1,073.76
 ==============================  =====  =======  ===========================
 
 The south pins stop west of the segment table, whose SRAMs begin at
@@ -304,10 +311,10 @@ Scan
 ----
 
 Full scan uses 8 chains of ``sg13g2_sdfrbpq_1`` flops. Chain *k* runs from
-``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold 618 flops each, and
-chain 7 holds 619, starting with the ``pclk`` flops and continuing into
-``clk`` flops through a lockup latch (4,945 flops in all, traced in the final
-netlist). Both clocks shift at 25 MHz, so a full load takes 619 cycles.
+``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds 619 flops, and chains 1 to 7
+hold 620 each. Chain 7 starts with the ``pclk`` flops and continues into
+``clk`` flops through a lockup latch (4,959 flops in all, traced in the final
+netlist). Both clocks shift at 25 MHz, so a full load takes 620 cycles.
 
 ==============  ======================================  ==================
 Port            Function                                Functional mode
@@ -369,9 +376,9 @@ port of the final database and the die's size, signal pins on Metal2 and
 Metal3, supply pins on TopMetal1 only and nothing on TopMetal2. Each model must
 be read by OpenSTA and have every port of the final netlist with its
 direction, and the three models must give ``out_valid`` a clock-to-output that
-grows from the fast to the slow corner. Each model holds 1,468 timing groups:
+grows from the fast to the slow corner. Each model holds 1,466 timing groups:
 680 clock-to-output (early and late for each of the 340 outputs that are not
-constant), 396 setup, 384 hold, and two each of minimum period, minimum pulse
+constant), 394 setup, 384 hold, and two each of minimum period, minimum pulse
 width and early and late clock latency.
 
 Sign-off times the top level by the block's models as given. It does not
@@ -408,7 +415,7 @@ to ``build/eco/views/`` with the same files as above, from
 ==============================  =====  =======  ===========================
 Ports                           Edge   Layer    Position (um)
 ==============================  =====  =======  ===========================
-``out_*``                       north  Metal4   1,972.32 to 2,314.08
+``out_*``                       north  Metal4   1,825.92 to 2,298.24
 ==============================  =====  =======  ===========================
 
 All other ports, the supply pins on TopMetal1 and the rule that the block has
@@ -418,8 +425,10 @@ takes the revision's views as a set and never mixes them with the base
 revision's.
 
 The stream pins stand in the order of the output register's flops beneath
-them, from west to east, and ``out_ready`` stands beside ``out_valid`` at the
-west end. The stage writes the order to ``build/eco/reports/eco_pin_order.txt``.
+them, from west to east, with ``out_valid`` at the west end. ``out_ready`` is
+placed at the mean position of the cells it feeds, which on this layout puts
+it at the east end, 1.92 um east of the last stream pin. The stage writes the
+order to ``build/eco/reports/eco_pin_order.txt``.
 
 ==========================  ========  ==============  ===============
 Ports                       Clock     Input (ns)      Output (ns)
@@ -464,15 +473,15 @@ Obstructions                    Metal1 to TopMetal1 over the whole outline
 ==============================  =====  =======  ===========================
 Ports                           Edge   Layer    Position (um)
 ==============================  =====  =======  ===========================
-``rst_n``                       west   Metal3   125.28
-``clk``                         west   Metal3   253.92
+``rst_n``                       west   Metal3   124.32
+``clk``                         west   Metal3   300.00
 ``axi_*``                       west   Metal3   2.40 to 1,474.08
-``apb_*``                       south  Metal2   2.10 to 211.26
-``scan_*``                      south  Metal2   3.78 to 118.86
-``presetn``                     south  Metal2   86.94
-``pclk``                        south  Metal2   131.46
-``seg_*``                       south  Metal2   165.90 to 249.06
-``out_*``                       east   Metal3   363.36 to 1,035.36
+``apb_*``                       south  Metal2   2.10 to 225.54
+``scan_*``                      south  Metal2   3.78 to 120.54
+``presetn``                     south  Metal2   124.74
+``pclk``                        south  Metal2   139.86
+``seg_*``                       south  Metal2   149.94 to 249.06
+``out_*``                       east   Metal3   360.48 to 1,047.84
 ==============================  =====  =======  ===========================
 
 The south pins stop west of the segment table, whose SRAMs begin at
@@ -491,16 +500,17 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-compact, slow       6.423      1.726 to 3.134  3.456      0.724 to 0.814  3.619 to 3.732
-compact, typical    3.901      1.075 to 1.921  2.188      0.448 to 0.509  2.174 to 2.256
-compact, fast       2.587      0.703 to 1.231  1.482      0.295 to 0.339  1.375 to 1.416
+compact, slow       7.259      1.690 to 3.012  4.377      0.669 to 0.864  3.969 to 4.080
+compact, typical    4.398      1.059 to 1.846  2.698      0.410 to 0.536  2.391 to 2.470
+compact, fast       2.793      0.700 to 1.198  1.760      0.264 to 0.355  1.515 to 1.555
 ==================  =========  ==============  =========  ==============  ==============
 
-These are the committed models' figures, read as for the base. Against the
-base's (1.395 to 2.382 ns and 2.909 to 2.972 ns at the slow corner), the
-``clk`` latency is up to 0.75 ns longer and ``out_valid`` leaves about 0.75 ns
-later, which the 40% output budget still covers because the budgets count
-from the mean arrival at the block's registers. A top level built for the
+These are the figures of the committed views of the register block repair
+(run P9), read as for the base. Against the base's (1.521 to 2.619 ns and
+3.042 to 3.112 ns at the slow corner), the ``clk`` latency is up to 0.39 ns
+longer and ``out_valid`` leaves about 0.95 ns later, which the 40% output
+budget still covers because the budgets count from the mean arrival at the
+block's registers. A top level built for the
 base must balance its clock to the derivative's models.
 
 Two-bank derivative
@@ -533,7 +543,7 @@ shift mode takes ``constraints/roe_shift.sdc``, as for the compact derivative.
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Die                             1,849.92 x 1,440.18 um (2,664,219 um\ :sup:`2`)
+Die                             1,849.92 x 1,440.18 um (2,664,218 um\ :sup:`2`)
 Core                            (10.08, 11.34) to (1,839.84, 1,428.84) um
 Rows                            375 of 3.78 um, 3,812 sites of 0.48 um
 SRAMs                           8 x 2P 256x32 (ROB), 2 x 1P 512x64 (table)
@@ -544,24 +554,24 @@ Obstructions                    Metal1 to TopMetal1 over the whole outline
 ==============================  =====  =======  ===========================
 Ports                           Edge   Layer    Position (um)
 ==============================  =====  =======  ===========================
-``rst_n``                       west   Metal3   240.48
-``clk``                         west   Metal3   299.04
-``axi_*``                       west   Metal3   2.40 to 1,269.60
-``apb_*``                       south  Metal2   2.94 to 249.06
-``scan_*``                      south  Metal2   3.78 to 120.54
-``presetn``                     south  Metal2   65.94
-``pclk``                        south  Metal2   122.22
-``seg_*``                       south  Metal2   138.18 to 231.42
-``out_*``                       east   Metal3   245.28 to 806.88
+``rst_n``                       west   Metal3   226.08
+``clk``                         west   Metal3   331.68
+``axi_*``                       west   Metal3   2.40 to 1,253.28
+``apb_*``                       south  Metal2   2.10 to 249.06
+``scan_*``                      south  Metal2   3.78 to 118.86
+``presetn``                     south  Metal2   96.18
+``pclk``                        south  Metal2   133.98
+``seg_*``                       south  Metal2   142.38 to 247.38
+``out_*``                       east   Metal3   246.24 to 821.28
 ==============================  =====  =======  ===========================
 
 The south pins stop west of bank 0, which begins at x = 259.50 um. ``VDD``
-has 24 full-height TopMetal1 straps from x = 61.48 um and ``VSS`` 25 from
-x = 23.68 um, 2.2 um wide at a pitch of 75.6 um, with short pieces of both
+has 24 full-height TopMetal1 straps from x = 60.38 um and ``VSS`` 25 from
+x = 22.58 um, 2.2 um wide at a pitch of 75.6 um, with short pieces of both
 beside the ROB SRAMs and the column gap. TopMetal2 is left to the top level.
 
-The models give the following figures (committed views, the layout of trial
-G7, read as for the base):
+The models give the following figures (the committed views of the register
+block repair, run P7, read as for the base):
 
 ==================  =========  ==============  =========  ==============  ==============
 Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
@@ -569,14 +579,14 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-two-bank, slow      6.548      1.220 to 2.526  4.009      0.708 to 0.786  3.559 to 3.716
-two-bank, typical   3.985      0.771 to 1.556  2.526      0.440 to 0.497  2.132 to 2.243
-two-bank, fast      2.618      0.510 to 1.006  1.675      0.286 to 0.334  1.351 to 1.403
+two-bank, slow      6.796      1.460 to 2.821  3.775      0.661 to 0.837  3.414 to 3.469
+two-bank, typical   4.138      0.918 to 1.730  2.350      0.408 to 0.525  2.084 to 2.119
+two-bank, fast      2.692      0.604 to 1.115  1.572      0.267 to 0.347  1.343 to 1.358
 ==================  =========  ==============  =========  ==============  ==============
 
-Against the compact derivative's models the ``clk`` latency is up to 0.61 ns
-shorter at the slow corner and ``out_valid`` leaves within 0.06 ns of the
-compact's, about 0.7 ns after the base's. Its lower end is a segment-table
-bank's clock pin, which the tree clocks about 0.7 ns ahead of the bank's read
-registers. A top level built for the base or the compact must balance its
+Against the compact derivative's models the ``clk`` latency is up to 0.23 ns
+shorter at the slow corner and ``out_valid`` leaves 0.55 to 0.61 ns before the
+compact's, about 0.4 ns after the base's. Its lower end is a ROB SRAM's clock
+pin. The tree clocks each segment-table bank about 0.7 ns ahead of the bank's
+read registers. A top level built for the base or the compact must balance its
 clock to these models.

@@ -137,7 +137,8 @@ pins changed lose their wires, and the router connects them again on the
 routed base. The revision's frozen table holds the ports, pins, pin order,
 outline, the clock tree and the base layers, with the grid on TopMetal1 as a
 frozen layer; the three new clock sinks are its only exceptions. The
-revision's figures are in *Release 1.2*.
+revision's figures on the present base are in *Register block repair:
+sign-off of the final layouts*.
 
 Tests
 -----
