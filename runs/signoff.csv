@@ -43,19 +43,19 @@ roe_compact,bench_cycles,3920
 roe_compact,bench_idle_end_ns,28502
 roe_compact,bench_idle_start_ns,26503
 roe_compact,bench_throughput_pct,100
-roe_compact,cell_area_um2,611126
+roe_compact,cell_area_um2,599226
 roe_compact,core_area_um2,2.66285e+06
 roe_compact,die_area_um2,2.73414e+06
-roe_compact,excepted_endpoints,11668
+roe_compact,excepted_endpoints,11670
 roe_compact,exceptions,24
-roe_compact,hold_slack_ns,0.092529
+roe_compact,hold_slack_ns,0.088265
 roe_compact,max_delays_ns,30.9
 roe_compact,period_ns,7.27
-roe_compact,power_mw,68.6964
-roe_compact,setup_slack_ns,0.396358
+roe_compact,power_mw,68.514
+roe_compact,setup_slack_ns,0.024643
 roe_compact,synth_cells,24220
 roe_compact,timed_endpoints,32522
-roe_compact,wire_length_um,2.6824e+06
+roe_compact,wire_length_um,2.60572e+06
 roe_eco,bench_busy_end_ns,26212
 roe_eco,bench_busy_start_ns,852
 roe_eco,bench_cycles,3920
