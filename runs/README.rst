@@ -110,6 +110,32 @@ L20   3218c6a   release   +1.06     0.00      +0.038  0         0    600,180    
 L21   3218c6a   release   +0.86     0.00      +0.044  8         0    596,821     65.3%  ``release-1.5.rst``
 L22   3218c6a   release   +0.72     0.00      +0.042  10        0    575,167     63.4%  ``release-1.5.rst``
 X11   3218c6a   DRC       --        --        --      --        0    --          --     ``release-1.5.rst``
+C1    1f3eab0+  sign-off  +1.23     0.00      +0.061  0         0    601,700     52.6%  ``regs-01.rst`` [#]_
+C2    1f3eab0+  sign-off  +0.21     0.00      +0.061  0         0    601,700     52.6%  ``regs-01.rst``
+C3    1f3eab0+  sign-off  +0.02     0.00      +0.061  0         0    601,700     52.6%  ``regs-01.rst``
+C4    1f3eab0+  sign-off  +1.10     0.00      +0.061  0         0    601,700     52.6%  ``regs-01.rst``
+C5    1f3eab0+  sign-off  +0.73     0.00      +0.009  7         0    599,559     65.4%  ``regs-01.rst``
+C6    1f3eab0+  sign-off  +0.65     0.00      -0.025  0         0    584,279     63.8%  ``regs-01.rst``
+C7    1f3eab0+  partial   +0.65     0.00      +0.065  0         --   --          --     ``regs-01.rst``
+W1    1f3eab0+  partial   +0.10     --        +0.082  --        --   --          --     ``regs-01.rst``
+W2    1f3eab0+  partial   +0.06     --        -0.189  --        --   --          --     ``regs-01.rst``
+W3    1f3eab0+  partial   +0.09     --        -0.032  --        --   --          --     ``regs-01.rst``
+W4    1f3eab0+  partial   +0.01     --        -0.008  --        --   --          --     ``regs-01.rst``
+W5    1f3eab0+  partial   +0.16     --        +0.046  --        --   --          --     ``regs-01.rst``
+W6    1f3eab0+  partial   -0.31     --        -0.012  --        --   --          --     ``regs-01.rst``
+W7    1f3eab0+  partial   -0.08     --        -0.142  --        --   --          --     ``regs-01.rst``
+P6    bc3b461   sign-off  +1.23     0.00      +0.061  0         0    601,700     52.6%  ``regs-02.rst``
+C8    8329ea4+  partial   +0.01     0.00      -0.045  --        --   --          --     ``regs-01.rst``
+C9    f4a37a5   partial   +0.01     0.00      +0.077  --        --   --          --     ``regs-01.rst``
+C10   f4a37a5   partial   +0.40     0.00      +0.093  --        --   --          --     ``regs-01.rst``
+C11   f4a37a5   partial   +0.47     0.00      +0.086  --        --   --          --     ``regs-01.rst``
+C12   82a06b1   partial   +0.18     0.00      +0.077  --        --   --          --     ``regs-01.rst``
+P7    03a7a90   sign-off  +1.03     0.00      +0.077  0         0    614,084     52.9%  ``regs-02.rst``
+C13   f1c9619+  partial   +0.02     0.00      +0.088  --        --   --          --     ``regs-01.rst``
+P8    f1c9619   sign-off  +1.03     0.00      +0.077  0         0    614,084     52.9%  ``regs-02.rst``
+P9    58636c5   sign-off  +0.02     0.00      +0.088  --        0    599,226     65.4%  ``regs-02.rst``
+C14   58636c5+  partial   +0.73     0.00      +0.036  --        --   --          --     ``regs-01.rst``
+C15   58636c5+  partial   +0.83     0.00      +0.074  --        --   --          --     ``regs-01.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -184,3 +210,27 @@ X11   3218c6a   DRC       --        --        --      --        0    --         
    160 MHz), the output-pin and metal-only revisions, the compact derivative
    (L21) and the two-bank derivative (L22). X11 is the kit's extra DRC rules
    alone on L22's GDS.
+
+.. [#] C1 to C6 are the first whole sign-off of each configuration after the
+   register block's repair, on the working tree of ``1f3eab0`` (+): ``roe``,
+   ``roe_160`` (C2, 160 MHz), the output-pin and metal-only revisions, the
+   compact derivative (C5) and the two-bank derivative (C6). C7 ran the
+   two-bank derivative's slack, power and clock checks after its hold repair
+   was raised. W runs are the 160 MHz grade's power trials, each a base layout
+   in a folder of its own judged by the power, goals and slack checks; their
+   power is in the record. P6 is one ``make -k signoff SIGNOFF_FLAGS=--record``
+   of the six configurations on a clean clone; the row gives ``roe``, and
+   ``roe_160`` failed its power goal there. The overflow column gives the
+   congested edges of the global route's report. C8 to C12 ran the slack
+   checks (C12 also clocks) on the layouts of the register block's second
+   change: C8 and C9 the base at 160 MHz before and after its shift-mode hold
+   stage, C10 the compact derivative, C11 the two-bank derivative and C12 the
+   output-pin revision; the commit named is the one whose content they ran.
+   P7 is one ``make -k signoff SIGNOFF_FLAGS=--record`` of the six
+   configurations on a clean clone, P8 the sign-off of all but the compact
+   derivative on a clean clone and P9 the compact derivative's with
+   ``--record``; the P7 and P8 rows give ``roe``, the P9 row the compact
+   derivative, and C13 is the compact's electrical, slack, power and clock
+   checks after its capacitance margin, C14 and C15 its tree trials (with
+   its own clock network check). No configuration passed in P7 to P9:
+   the locked bench's ready run with seed 2 failed or stood pending.

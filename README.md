@@ -13,7 +13,69 @@ two 512x64 SRAMs in a slot smaller again.
 
 ![routed layout](doc/layout.png)
 
-## Results: release 1.5
+## Results: register block repair
+
+The register block now carries STATUS across the clock boundary as one
+snapshot, keeps a `STOP` in the core until the readout ends, answers with
+the core's state from its first access after `presetn`, and takes each reset
+of the other domain through a synchronizer before any logic uses it
+(*ROE interface*, APB slave and STATUS; *ROE specification*, Registers and
+crossings and Resets). The RTL change reaches every configuration, so each
+was laid out again from its synthesis. Against release 1.5's flow, every
+layout now repairs shift-mode hold on the routed database aiming at 0.12 ns,
+and the compact derivative repairs loads with a 15% capacitance margin. The
+output-pin revision is the same script on the new base, and the metal-only
+revision's patch and spare-cell script were renewed, so that `STOPPED`
+travels in the status snapshot with `DONE`.
+
+This state is not a release; release 1.5 (commit `3218c6a`) remains the last
+one. No configuration reaches SIGNOFF PASS:
+
+- The locked testbench's ready run with seed 2 fails its own stall-load
+  check on every configuration. Its random `out_ready` low runs, drawn in the
+  run's first half, survive into the stall load and hold `out_ready` low for
+  up to 400 cycles while the check allows 200; with the design's present
+  timing the draw lands there, and `out_valid` stays high throughout. The
+  run, and with it coverage, mutants and the gate-level runs, which need
+  every run to pass, stand in `tb/pending`, so each sign-off ends OPEN.
+- The 160 MHz grade (`roe_160`) fails its power goal: 87.26 mW against
+  85.5 mW.
+
+Every other check of the sign-off passed on the six layouts (runs P8 and P9
+on clean clones: crossings with the core-reset indicator's synchronizer and
+the status snapshot, equivalence, timing, electrical, DRC, LVS, IR drop,
+power at 137.5 MHz, frozen layers of both revisions). The project's own
+checks passed on each but the compact derivative, whose clock network takes
+6.142 mW against the 6.0 mW bound; the 160 MHz grade's did not run, since
+its sign-off failed. The runs are recorded in *Register block repair: sign-off of
+the final layouts* (`runs/regs-02.rst`), the layout work, the review's faults
+and the power trials in *Register block repair: layouts and sign-off*
+(`runs/regs-01.rst`).
+
+| Target (specification) | Limit | `roe` | `roe_160` | `roe_eco` | `roe_meco` | `roe_compact` | `roe_seg512` |
+|---|---|---|---|---|---|---|---|
+| Full-load power, typical corner, workload activity | <= 73.5 mW (160 MHz: 85.5) | 68.27 | **87.26, fails** | 69.53 | 68.28 | 68.51 | 68.69 |
+| Setup slack, slow corner with 5% OCV | >= 0 | +1.031 ns | +0.011 ns | +0.175 ns | +1.031 ns | +0.025 ns | +0.474 ns |
+| Hold slack, every corner and mode | >= 0 | +0.077 ns | +0.077 ns | +0.077 ns | +0.075 ns | +0.088 ns | +0.086 ns |
+| Utilization, cells and macros over the core | 52% (derivatives about 65%) | 52.9% | as `roe` | 52.9% | 52.9% | 65.4% | 63.6% |
+| Static IR drop per rail | <= 3% | 0.12% | 0.15% | 0.12% | 0.12% | 0.14% | 0.10% |
+| Own checks (clock network, idle power, gated flops, scan, spares, models) | each its bound | pass; clock network 5.851 mW | not run | pass; 5.882 mW | pass; 5.854 mW | **clock network 6.142 mW, fails** | pass; 5.603 mW |
+| Crossings, equivalence, DRC, LVS | verified, proved, clean | pass | pass | pass | pass | pass | pass |
+| Locked bench, coverage, mutants, gate-level runs | pass | pending | pending | pending | pending | pending | pending |
+
+The 160 MHz grade's power follows the workload that the bench draws. The
+bench draws its record lengths at random, and the draws follow the design's
+cycle timing, which the repair changed: at 160 MHz it drew 256, 256 and 192
+beats. Half of the power is the ROB memories' reads and writes, one each per
+beat, and seven trials of the flow's settings found at most 0.12 mW
+(`runs/regs-01.rst`).
+
+## Earlier releases
+
+The sections below describe the layouts of releases 1.3 to 1.5, which the
+repair has replaced; their figures are those releases' runs.
+
+### Two-bank derivative: release 1.5
 
 Release 1.5 adds the two-bank derivative (`roe_seg512`) for the compact
 ASIC's second memory option: the segment table's 1,024 entries in two
@@ -178,10 +240,10 @@ Release 1.4's and 1.5's runs repeated every figure below on the same layouts
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `roe`; `rtl/seg512/` holds the two-bank derivative's segment table and SRAM wrapper, listed with the rest in `design_seg512.json` |
-| `tb/`, `model/` | self-checking testbench and reference model; `model/murphi/` protocol models |
-| `tests/` | the two-bank segment table's unit bench, its make targets and the survivors of its mutants with their reasons |
+| `tb/`, `model/` | self-checking testbench and reference model (both locked); `tb/pending` lists the sign-off items that wait on the bench's own fault, with the reason; `model/murphi/` protocol models |
+| `tests/` | unit benches of the register block (with a synchronizer model that takes a change one edge late at random, and the previous register block as the input on which it must fail) and of the two-bank segment table, their make targets, and the survivors of the table's mutants with their reasons |
 | `constraints/` | SDC for the modes `func` and `shift`; the functional SDC of each grade and of the output-pin revision is written from `roe_func.sdc.in` by `scripts/grade_sdc.py` |
-| `flow/`, `eco/` | floorplan, power grid, scan, placement with spare cells, clock tree, routing, hold repair in a second mode, finishing and view scripts, and the two derivatives' settings (`flow/compact.tcl`, `flow/seg512.tcl`) and make targets; the output-pin revision; the metal-only revision's patch and script |
+| `flow/`, `eco/` | floorplan, power grid, scan, placement with spare cells, clock tree, routing, hold repair in a second mode, finishing and view scripts, and the two derivatives' settings (`flow/compact.tcl`, `flow/seg512.tcl`) and make targets; the output-pin revision; the metal-only revision's patch and script, and in `eco/release-1.5/` the script, patch and configuration updater that made that revision on release 1.5's base (they run only at commit `3218c6a`, outside the build and CI) |
 | `tools/` | the synthesis script and the commands of the four tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations of both grades, the two revisions and the two derivatives, and the specification's limits |
 | `views/` | hand-off views of each revision and of the two derivatives (`views/roe_compact/`, `views/roe_seg512/`): abstract, timing model per corner, plain SDC, and for the base both grades' models and SDC (`make views-update`) |
@@ -197,7 +259,7 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the documents, the grade constraints against their template (and failing against a changed one), sign-off of lock, design, bench, mutants and coverage; synthesis and the flow through placement, for the base and both derivatives; equivalence of each placed netlist with its RTL; early sign-off on each placed DEF; the floorplan checks, the base's failing on a layout with misplaced pins or without spares, the compact's on the base's placement, which exceeds its slot, and the two-bank derivative's on the compact's, which exceeds its area; for the two-bank derivative also the locked bench, coverage and mutants on its RTL, its segment table's unit bench (failing on the base's four-bank table) and the mutants of its changed units (failing on a bad survivor list or bench) |
+| `make ci` | the test command: the documents, the grade constraints against their template (and failing against a changed one), sign-off of lock, design, bench, mutants and coverage; the register block's unit bench, and the same bench failing on the previous register block; synthesis and the flow through placement, for the base and both derivatives; equivalence of each placed netlist with its RTL; early sign-off on each placed DEF; the floorplan checks, the base's failing on a layout with misplaced pins or without spares, the compact's on the base's placement, which exceeds its slot, and the two-bank derivative's on the compact's, which exceeds its area; for the two-bank derivative also the locked bench, coverage and mutants on its RTL, its segment table's unit bench (failing on the base's four-bank table) and the mutants of its changed units (failing on a bad survivor list or bench) |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make final` | clock tree, routing, the final DEF, netlist, SPEF and GDS |
@@ -205,6 +267,7 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`.
 | `make compact`, `make compact-place` | the compact derivative from the base's netlist in `build/compact`, to GDS or through placement |
 | `make compact-views`, `make compact-own-checks`, `make compact-pictures`, `make compact-regions` | its views, its own checks, its layout picture and global-route congestion map in `doc/`, and its cell area by unit, kind and floorplan region |
 | `make seg512`, `make seg512-place`, `make seg512-views`, `make seg512-own-checks`, `make seg512-pictures`, `make seg512-regions` | the two-bank derivative from its own RTL and synthesis in `build/seg512`, to GDS or through placement, and as for the compact |
+| `make regs-unit`, `make regs-unit-fails` | the register block's unit bench, which checks every `STATUS` read against the core's state and core resets in each phase of the start handshake, and the same bench on the previous register block, where it must fail |
 | `make seg512-unit`, `make seg512-unit-mutants` | the two-bank segment table's unit bench, and its mutants, each killed or listed in `tests/seg512_survivors.txt` |
 | `make eco` | the output-pin revision on the routed base layout |
 | `make eco-frozen-update` | rewrites the revision's frozen list of moved base cells from its report, after the base layout changed |
@@ -243,57 +306,76 @@ own; that check is run on the previous, sourcing form of the file too, and
 must fail there. The sign-off's `rebuilt` check compares the committed views
 with the rebuilt ones.
 
+- The locked testbench's ready run with seed 2 fails its own stall-load check
+  (an `out_ready` low run from the run's first half survives into the stall
+  load), so the bench, coverage, mutants and gate-level checks stand pending
+  on every configuration and were not judged on the final RTL. On the first
+  repair's RTL (run P6), with other draws, all of them passed.
+- The 160 MHz grade fails its power goal on the repaired layout: 87.26 mW
+  against 85.5 mW. The figure follows the bench's random draw of record
+  lengths, which follows the design's timing; on release 1.5's RTL the same
+  goal passed at 82.06 mW with another draw. A change of the ROB that avoids
+  memory accesses, or a workload that the bench does not draw at random, is
+  outside this repair. Its setup slack is +0.011 ns, on a segment table
+  bank's read.
+- The 137.5 MHz configurations keep 4.0 to 5.2 mW of power margin on the
+  present draw; release 1.5's draw gave 71.89 mW on the base, so the margin
+  moves with the draw by several milliwatts.
+- Two races around `presetn` stay open (the design review's RR-3 and RR-4):
+  a `presetn` within about ten `pclk` periods after a START that the core
+  has taken can leave `BUSY` 0 in the first access after the reset, and a
+  second START written in the first `pclk` periods after such a reset can be
+  lost.
 - The compact derivative is signed off at 137.5 MHz only, with neither the
-  160 MHz grade nor the output-pin or metal-only revision. Its power is
-  72.95 mW against 73.5, a margin of 0.55 mW, and in its trials a placement
-  change alone moved power by about 0.5 mW (`runs/compact-01.rst`). Its tree
-  of `sg13g2_buf_2` and `_4` clocks the registers up to 0.75 ns later than the
-  base's, and `out_valid` leaves about 0.75 ns later; the views carry it, and
-  a top level built for the base must balance its clock again. It has 1,296
-  hold cells against the base's 579, and its hold is +0.044 ns.
+  160 MHz grade nor the output-pin or metal-only revision. Its setup slack
+  is +0.025 ns after the repair's capacitance margin (it was +0.396 ns
+  without it, with one buffer 2.4 fF over its load limit). Its clock network
+  takes 6.142 mW, over the own check's bound of 6.0 mW (5.814 mW on the first
+  repair's layout); trees with `sg13g2_buf_8` in the list took 6.405 and
+  6.734 mW, so the miss stays open. Its tree of `sg13g2_buf_2` and `_4` clocks the registers later than the
+  base's, and `out_valid` leaves later; the views carry it, and a top level
+  built for the base must balance its clock again.
 - The derivative's crossbar stands in the lower ROB channel, so the upper
   channel's read data turn down the 40 um gap between the ROB columns, the
-  most crowded place on its die (congestion map in `doc/`); held east of the
-  ROB the crossbar overflowed global routing. Three of its spare groups
-  (two in release 1.4's notes, which miscounted), aimed at AXI ports beside
-  the ROB pairs, land in the east strip and serve little.
+  most crowded place on its die (congestion map in `doc/`). Three of its
+  spare groups, aimed at AXI ports beside the ROB pairs, land in the east
+  strip and serve little.
 - The two-bank derivative is signed off at 137.5 MHz only, with neither the
   160 MHz grade nor the output-pin or metal-only revision. Its table read
-  closes only because the tree step clocks each bank about 0.7 ns ahead of
-  its read register (+0.722 ns at worst). Its power is 72.36 mW against 73.5,
-  and in its trials the tree builder's depth, which follows the placement,
-  moved power by 1.2 mW with nothing else changed (`runs/seg512-01.rst`). Its
-  column gap is 60 um, since 40 and 45 um overflowed global routing and 44 to
-  50 um put the power grid's TopMetal1 pieces within spacing; the gap is
-  still its most crowded place. Its shift-mode hold is +0.042 ns at the fast
-  corner, into a ROB SRAM's data input, where the flow's own extraction reads
-  about 0.05 ns more slack than the sign-off's.
+  closes only because the tree step clocks each bank ahead of its read
+  register (+0.474 ns at worst). Its column gap is 60 um, since 40 and 45 um
+  overflowed global routing and 44 to 50 um put the power grid's TopMetal1
+  pieces within spacing.
+- Every layout's routed hold repair aims at 0.12 ns in the shift mode,
+  because the sign-off read scan inputs up to 0.075 ns below the flow's
+  extraction.
+- The register block's status crosses as a snapshot under a handshake, so a
+  change in the core reaches `STATUS` up to ten `pclk` periods later, and a
+  `STATUS` read takes one wait state. The snapshot register is reset
+  asynchronously by the core's reset while `pclk` may be loading it; a load in
+  that instant can take a mix of the old state and the reset state, in the
+  two `pclk` edges before the core-reset indicator masks the flags. The
+  synchronizer model of the unit bench covers one late edge per change, not a
+  metastable value.
 - The two-bank segment table's unit bench and mutants cover the changed units
   only; 42 of their 230 mutants survive and are listed with their reasons
   (capture registers read only when loaded, clock enables forced on, SRAM
   pins that the kit's model ignores).
-- One mutant survives: window write data bit 31 held at 0 while the window
-  request is withdrawn. The register is reloaded by every window write before
-  the core reads it, so no test at the ports can see it; the bars (85% and
-  70%) are met at 29 of 30 and 20 of 20, on the base and on the patched copy.
-  Two scratch mutants of the `STOPPED` logic, the new registers without their
-  resets, cannot be seen at the pins because `DONE` masks the bit.
-- The spares are 5.4% of the other standard cells, not the plan's guide of
-  about 2%: the 100 um rule needs 149 groups on this floorplan, and 2% would
-  leave fewer cells a group than two flops and one gate of each kind. As in
-  release 1.2, a few groups stand side by side where the SRAMs cut the rows,
-  east of the ROB and on the west edge beside it (`doc/spares.png`).
-- The 160 MHz grade meets setup by +0.040 ns, on one path: the segment
-  table's `entry_waiting` register to bank 3's address pins, which the bank's
-  early clock shortens; the next path has +0.144 ns. The output-pin revision
-  meets setup by +0.030 ns at 137.5 MHz. Hold has +0.039 ns in the shift mode
-  at the fast corner (a scan input into the segment table) and +0.079 ns in
-  the functional mode, repaired to the flow's 0.05 ns margin. No margin was
-  added.
-- The mean clock arrival fell from 2.26 to 2.17 ns at the slow corner, and the
-  memories are now clocked 0.3 to 0.8 ns before the registers that capture
-  their reads; the views carry both. A top level balanced to release 1.2's
-  views must be balanced again.
+- On the first repair's RTL (run P6) the command's mutant draw left one
+  survivor on the base and the metal-only revision: `start_ack` without its
+  reset. It shows only after a core reset with `clk` stopped while a start is
+  acknowledged; the register block's unit bench kills it on every seed. The
+  bars (85% and 70%) were met at 29 of 30 and 20 of 20. On the final RTL the
+  mutants did not run (pending).
+- The spares are about 5% of the other standard cells, not the plan's guide
+  of about 2%: the 100 um rule needs 158 groups on the repaired base (149 in
+  release 1.3), and 2% would leave fewer cells a group than two flops and one
+  gate of each kind. A few groups stand side by side where the SRAMs cut the
+  rows, east of the ROB and on the west edge beside it (`doc/spares.png`).
+- The memories are clocked 0.3 to 0.8 ns before the registers that capture
+  their reads, and every layout of this repair has a clock tree of its own;
+  the views carry both. A top level balanced to release 1.5's views must be
+  balanced again to the views in `views/`.
 - The layout tool's own timer reads early delays below the Liberty tables where
   a gate's inputs carry one signal (its joint-input setting), so the flow's
   hold repair is pessimistic by up to about 20 ps against the sign-off; the
@@ -307,7 +389,8 @@ with the rebuilt ones.
   release 1.0, X3 and X4 for 1.1, X5 and X6 for 1.2, X7 to X9 for 1.3: base,
   output-pin and metal-only revision, 862 rules, no marker; releases 1.4 and
   1.5 leave those three unchanged, X10 passed on the compact derivative, and
-  X11 on the two-bank derivative). The density
+  X11 on the two-bank derivative). They were not run on the repaired
+  layouts. The density
   rules were not run, since the block has no metal fill, and the SRAM macros
   are black boxes to DRC and LVS.
 - The metal-only revision's configuration and the output-pin revision's frozen
