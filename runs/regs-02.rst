@@ -8,7 +8,7 @@ second change, each from a plain build folder beside the locked limits:
   configurations four at a time, 34 min 46 s.
 - P8, commit ``f1c9619``: the layouts, views and the sign-off of ``roe``,
   ``roe_160``, ``roe_eco``, ``roe_meco`` and ``roe_seg512`` with their own
-  checks (``make -k -j3`` on the five sign-off targets), about 50 minutes.
+  checks (``make -k -j3`` on the five sign-off targets), 60 min 19 s.
 - P9, commit ``58636c5``: the compact derivative with its capacitance margin,
   ``make signoff-compact SIGNOFF_FLAGS=--record``, about 30 minutes.
 
@@ -69,7 +69,8 @@ each kind, the verdicts and the power goal's failure)::
 Own checks
 ----------
 
-The project's own checks ran after each sign-off that did not fail:
+The project's own checks ran after each sign-off that did not fail. P8's make
+exited 2 because of ``roe_160``'s failure; every other target finished:
 
 ==================  =======  ===========  =====  =======  ===================
 Configuration       Scan     Gated flops  Idle   Clock    Other
@@ -83,7 +84,9 @@ Configuration       Scan     Gated flops  Idle   Clock    Other
 ``roe_eco``         4,959    99.25%       2.1%   5.882    models within
                                                           16.0 ps
 ``roe_meco``        4,959    99.25%       2.1%   5.854    masks: metal and
-                                                          via layers only
+                                                          via layers only;
+                                                          models within
+                                                          16.0 ps
 ``roe_seg512``      4,953    99.25%       1.9%   5.603    spares 123 groups,
                                                           worst 83.3 um;
                                                           models within
