@@ -5,6 +5,7 @@
     "rtl/roe_sram_tp256x32.sv",
     "rtl/roe_clock_gate.sv",
     "rtl/roe_sync.sv",
+    "rtl/roe_sync_noreset.sv",
     "rtl/roe_reset_sync.sv",
     "rtl/roe_regs.sv",
     "rtl/roe_segtab.sv",

@@ -85,9 +85,11 @@ Port              Dir   Width  Description
 ``apb_pslverr``   out   1      with ``apb_pready``, see below
 ================  ====  =====  ============================================
 
-Register accesses complete in the access phase's first cycle, with three
+Register accesses complete in the access phase's first cycle, with four
 exceptions. A ``STATUS`` read completes in the second, because the slave takes
-the core's state one edge into the access phase. Window accesses wait for the
+the core's state one edge into the access phase. After ``presetn`` a
+``STATUS`` read or a ``CTRL`` write waits until the slave's copy of the status
+has been renewed (see below). Window accesses wait for the
 core and take about 10 ``pclk`` cycles. A write to ``MODE`` to ``COUNT`` while
 a start is crossing waits until the core has copied the configuration (about
 5 ``pclk`` cycles with ``clk`` at 137.5 MHz), so the copy is never torn. ``apb_prdata``, ``apb_pready``
@@ -95,9 +97,14 @@ and ``apb_pslverr`` come straight from flops.
 
 After ``presetn`` the slave accepts an access from the first ``pclk`` cycle
 after it leaves reset, and answers it with the core's state. ``STATUS`` and
-the slave's view of a core reset are not reset by ``presetn``, so ``BUSY``
-reads 1 in that first access if a readout runs, and a ``STOP`` written there
-takes effect.
+the slave's view of a core reset are not reset by ``presetn``. A ``STATUS``
+read or a ``CTRL`` write waits until the core has sent its state from after
+the reset, and completes at most 13 ``pclk`` cycles after the slave leaves
+reset (at once while ``CORE_RESET`` reads 1). ``BUSY`` therefore reads 1 in
+that first access if a readout runs, also one that the core started just
+before ``presetn``, a ``STOP`` written there takes effect, and a ``START``
+written there starts a readout if ``BUSY`` would read 0. Other accesses do
+not wait.
 
 Output stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -122,8 +122,8 @@ Registers       ``roe_regs``            APB slave in ``pclk``, configuration,
 ==============  ======================  ========================================
 
 The wrappers ``roe_sram_sp256x64``, ``roe_sram_tp256x32``, ``roe_clock_gate``,
-``roe_sync`` and ``roe_reset_sync`` are the only modules that instantiate kit
-cells and macros.
+``roe_sync``, ``roe_sync_noreset`` and ``roe_reset_sync`` are the only modules
+that instantiate kit cells and macros or hold synchronizers.
 
 Reads and the reorder buffer
 ----------------------------
@@ -316,8 +316,15 @@ The ``pclk`` side learns of a core reset through an indicator, the core's
 synchronized reset taken through a two-flop synchronizer on ``pclk``. The
 copy is cleared while the indicator shows the core in reset and refills from
 the first snapshot after it. Neither the copy nor the indicator is reset by
-``presetn``, so the slave answers with the core's state from its first access
-after an APB reset. A ``STATUS`` read takes its value one edge into the access
+``presetn``. The copy can still predate an APB reset, for example when the
+core acted on a start just before ``presetn`` or acknowledged a start that
+``presetn`` then dropped. ``presetn`` therefore sets a renewal request, a
+``pclk`` level that crosses to the core through a two-flop synchronizer.
+While it stands, the core sends a snapshot every round trip whether or not
+its state changed, and the level falls when two snapshots have been loaded
+since the slave left reset. The core took the second after the reset. Until
+then a ``STATUS`` read or a ``CTRL`` write waits. Neither waits while the
+indicator shows the core in reset, since the copy is then cleared. A ``STATUS`` read takes its value one edge into the access
 phase, so a read that begins after ``rst_n`` falls sees ``CORE_RESET`` unless
 the indicator's first stage resolves late.
 
@@ -376,7 +383,7 @@ for at least three ``pclk`` periods, through the core-reset indicator; it
 shows the core in reset from the second ``pclk`` edge after ``rst_n`` falls
 (the third if its first stage resolves late) to the second after the core
 leaves reset. ``clk`` sees ``presetn`` only through the request levels that it
-clears (*Registers and crossings*).
+clears or sets (*Registers and crossings*).
 
 ========================  ============================================
 Reset                     Effect
@@ -403,8 +410,11 @@ Reset                     Effect
                           it at the next record boundary. A start or
                           window request that is crossing is dropped.
                           ``STATUS`` and the core-reset indicator are
-                          kept, so the first access after the slave
-                          leaves reset sees the core's state.
+                          kept, and a ``STATUS`` read or ``CTRL``
+                          write waits until a snapshot taken after
+                          the reset has arrived, so the first access
+                          after the slave leaves reset sees the core's
+                          state.
 both                      Everything returns to its reset state.
 ========================  ============================================
 

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -63,7 +63,9 @@
+@@ -64,7 +64,9 @@
        "+test=control",
        "+test=control +seed=2",
        "+test=capture",
@@ -13,7 +13,7 @@
    "spec": "doc/spec.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -153,20 +153,24 @@
+@@ -160,20 +160,24 @@
  4    ``RANGE_ERR``   ``PRETRIG``, or the pointer of a record that began,
                       was not below ``16 L``
  5    ``CORE_RESET``  the core is in reset
@@ -50,7 +50,7 @@
  
  Window accesses
  ~~~~~~~~~~~~~~~
-@@ -199,7 +203,9 @@
+@@ -206,7 +210,9 @@
                                               count
  ``START`` while ``BUSY``                     ignored, with no error
  ``STOP`` during a readout                    records already begun complete;
@@ -127,16 +127,16 @@
    input  logic         resp_err,
    input  logic         id_err,
    input  logic         range_err,
-@@ -53,7 +54,7 @@
+@@ -52,7 +53,7 @@
+   //
    // The pclk side of the status and the core-reset indicator are not reset by
-   // presetn, so the slave answers with the core's state from its first access
-   // after an APB reset; they follow the core's reset through the indicator.
+   // presetn; they follow the core's reset through the indicator.
 -  localparam int STATUS_BITS = 6;
 +  localparam int STATUS_BITS = 7;
  
    logic                   start_ack;
    logic                   window_ack;
-@@ -85,12 +86,15 @@
+@@ -86,13 +87,16 @@
  
    assign core_down = !core_up;
  
@@ -148,13 +148,14 @@
    // the first snapshot after a core reset is sent even if it equals the
    // reset value, so a copy that pclk missed the reset for is renewed; it waits
    // until the returned toggle has passed its synchronizer, whose reset value
-   // may not be the one that pclk holds
--  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh);
-+  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[5:0] != status_held[5:0]) || !status_fresh);
+   // may not be the one that pclk holds. While pclk asks for it after presetn,
+   // every round sends a snapshot.
+-  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh || status_stale_sync);
++  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[5:0] != status_held[5:0]) || !status_fresh || status_stale_sync);
  
-   roe_sync u_status_seen_sync (
+   roe_sync u_status_stale_sync (
      .clk   (clk),
-@@ -244,11 +248,13 @@
+@@ -274,11 +278,13 @@
  
    // read multiplexer
    logic [31:0] read_value;
@@ -170,7 +171,7 @@
  
    always_comb begin
      read_value = '0;
-@@ -271,7 +277,7 @@
+@@ -301,7 +307,7 @@
        read_value[10:0] = count;
      end
      if (select_status) begin

@@ -51,8 +51,7 @@ module roe_regs (
   // after the core acted on it or dropped it.
   //
   // The pclk side of the status and the core-reset indicator are not reset by
-  // presetn, so the slave answers with the core's state from its first access
-  // after an APB reset; they follow the core's reset through the indicator.
+  // presetn; they follow the core's reset through the indicator.
   localparam int STATUS_BITS = 6;
 
   logic                   start_ack;
@@ -68,6 +67,8 @@ module roe_regs (
   logic                   status_toggle_sync;
   logic                   status_seen;
   logic                   status_seen_sync;
+  logic [1:0]             status_stale;
+  logic                   status_stale_sync;
   logic                   status_send;
   logic                   status_load;
   logic                   status_held_clk;
@@ -89,8 +90,16 @@ module roe_regs (
   // the first snapshot after a core reset is sent even if it equals the
   // reset value, so a copy that pclk missed the reset for is renewed; it waits
   // until the returned toggle has passed its synchronizer, whose reset value
-  // may not be the one that pclk holds
-  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh);
+  // may not be the one that pclk holds. While pclk asks for it after presetn,
+  // every round sends a snapshot.
+  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh || status_stale_sync);
+
+  roe_sync u_status_stale_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (status_stale[1]),
+    .q     (status_stale_sync)
+  );
 
   roe_sync u_status_seen_sync (
     .clk   (clk),
@@ -147,6 +156,23 @@ module roe_regs (
     status_copy <= status_held & {STATUS_BITS{core_up}};
     status_seen <= status_toggle_sync && core_up;
   end
+
+  // After presetn the copy may predate the reset, so pclk asks the core for a
+  // snapshot every round until two have been loaded; the core took the second
+  // after the reset. The copy of a core in reset is exact.
+  logic status_current;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      status_stale <= 2'b11;
+    end else if (core_down) begin
+      status_stale <= 2'b00;
+    end else if (status_load) begin
+      status_stale <= {status_stale[0], 1'b0};
+    end
+  end
+
+  assign status_current = !status_stale[1] || core_down;
 
   roe_sync u_window_ack_sync (
     .clk   (pclk),
@@ -222,8 +248,12 @@ module roe_regs (
   // indicator's two stages
   logic core_access;
   logic core_wait;
+  logic status_access;
 
   assign core_access = select_status && !apb_pwrite;
+
+  // a STATUS read or a CTRL write waits after presetn until the copy is current
+  assign status_access = core_access || (select_ctrl && apb_pwrite);
 
   // a configuration write waits while a start crosses, so the core never copies a changing field
   logic config_hold;
@@ -235,7 +265,7 @@ module roe_regs (
   logic write_commit;
 
   assign config_hold = apb_pwrite && select_config && start_req;
-  assign register_ready = apb_psel && !select_window && !pready && !config_hold && (!core_access || core_wait);
+  assign register_ready = apb_psel && !select_window && !pready && !config_hold && (!core_access || core_wait) && (!status_access || status_current);
   assign window_error = apb_psel && select_window && !pready && core_down;
   assign window_complete = window_req && window_ack_sync && core_up;
   assign window_raise = apb_psel && select_window && !pready && !window_req && !window_ack_sync && core_up;

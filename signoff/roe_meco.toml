@@ -65,8 +65,8 @@ reason = "registers are word-addressed, beats are placed by their ID's count rat
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_regs.status_toggle", "u_regs.status_seen"]
-reason = "four-phase start and window handshakes, the stop level, and the status snapshot's toggle and its return, each through its own two-flop synchronizer; presetn reaches the core only by clearing the start, stop and window levels"
+from = ["u_regs.start_req", "u_regs.stop_req", "u_regs.window_ack", "u_regs.window_req", "u_regs.status_toggle", "u_regs.status_seen", "u_regs.status_stale"]
+reason = "four-phase start and window handshakes, the stop level, and the status snapshot's toggle, its return and the renewal request that presetn sets, each through its own two-flop synchronizer; presetn reaches the core only by clearing the start, stop and window levels and by setting the renewal request"
 
 [[crossing]]
 scheme = "synchroniser"
