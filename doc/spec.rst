@@ -295,8 +295,15 @@ under the copy, and it clears the request too. The core acts on a copied start
 or window request three cycles after taking it, and only if the synchronized
 request still stood one edge after the copy, so a request hit by ``presetn``
 before the copy is dropped even where the request's synchronizer resolves
-late. The core-reset indicator clears a start request too. The core has no ``presetn`` indicator of its own: it learns of an APB
-reset only through the start, stop and window levels that the reset clears.
+late. The core-reset indicator clears a start request too. After a core
+reset the core takes a start only once its request synchronizer, refilled
+after the reset, has shown the request low. With ``rst_n`` at its minimum
+length and the indicator resolving late, the core can leave reset before
+``pclk`` clears a ``START`` written just before ``rst_n`` fell, and that
+``START`` must be dropped without a trace in ``STATUS``. The core has no
+``presetn`` indicator of its own. It learns of an APB reset only through the
+start, stop and window levels that the reset clears and through the renewal
+request that it sets.
 The ``STOP`` level is kept in a ``clk`` register until the readout ends.
 
 Status crosses as one snapshot. The core holds ``BUSY``, ``DONE``, the three

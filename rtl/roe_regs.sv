@@ -438,8 +438,14 @@ module roe_regs (
     .q     (stop_sync)
   );
 
+  // After a core reset a request counts only once the refilled synchronizer
+  // has shown it low. With rst_n at its minimum and the indicator late, the
+  // core can leave reset before pclk clears a START written just before it,
+  // which must be dropped.
+  logic start_armed;
+
   // a running readout keeps its copies
-  assign start_take = start_req_sync && !start_ack && !busy;
+  assign start_take = start_req_sync && start_armed && !start_ack && !busy;
 
   roe_clock_gate u_copy_gate (
     .clk         (clk),
@@ -470,6 +476,7 @@ module roe_regs (
   // does not undo it
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      start_armed <= 1'b0;
       start_ack <= 1'b0;
       start_taken <= 1'b0;
       start_checked <= 1'b0;
@@ -477,7 +484,8 @@ module roe_regs (
       start <= 1'b0;
       stop_held <= 1'b0;
     end else begin
-      start_ack <= start_req_sync;
+      start_armed <= start_armed || (status_warm[1] && !start_req_sync);
+      start_ack <= start_req_sync && start_armed;
       start_taken <= start_take;
       start_checked <= start_taken && start_req_sync;
       start_confirmed <= start_checked && start_req_sync;
