@@ -22,6 +22,12 @@ module regs_status_tb;
   localparam int RESTART_PERIODS = 10;
   localparam int RESTART_READS = 6;
   localparam int CLK_HALF_PS = 3635;
+  localparam int FIRST_ACCESS_EVERY = 8;
+  localparam int HANDSHAKE_EVERY = 16;
+  localparam int FIRST_ACCESS_CYCLES = 13;
+  localparam int AFTER_START_CYCLES = 8;
+  localparam int HANDSHAKE_CYCLES = 3;
+  localparam int START_CYCLES = 20;
   localparam real WATCHDOG_NS = 3000000.0;
 
   // results
@@ -41,9 +47,19 @@ module regs_status_tb;
   int apb_resets = 0;
   int apb_resets_aimed = 0;
   int apb_resets_acted = 0;
+  int first_status = 0;
+  int first_stop = 0;
+  int first_mode = 0;
+  int handshake_resets = 0;
+  int handshake_dropped = 0;
+  int handshake_acted = 0;
+  int first_waits [2] = '{0, 0};
+  int first_waited = 0;
+  int first_longest [2] = '{0, 0};
 
   typedef enum {BOTH_LOW, BOTH_HIGH, EARLY_END, WRONG_FLAGS, FOREIGN_FLAG, BUSY_AGAIN, NO_END, IN_RESET, AFTER_RESET,
-                STALE_STATUS, START_LOST, WRONG_CONFIG, OTHER_BITS, TRANSFER} rule_t;
+                STALE_STATUS, START_LOST, WRONG_CONFIG, BUSY_HIDDEN, STOP_LOST, START_MISSED, LATE_ACCESS,
+                MODE_WAITED, OTHER_BITS, TRANSFER} rule_t;
 
   int broken [rule_t];
 
@@ -61,6 +77,11 @@ module regs_status_tb;
       STALE_STATUS: return "STATUS not 0 ten pclk periods after pclk restarted from a core reset";
       START_LOST:   return "START began no readout after a core reset with pclk stopped";
       WRONG_CONFIG: return "start acted on with a configuration other than the one written before START";
+      BUSY_HIDDEN:  return "BUSY read 0 in the first access after presetn while a readout ran";
+      STOP_LOST:    return "STOP written first after presetn never reached the running readout";
+      START_MISSED: return "START written first after presetn began no readout with the core idle";
+      LATE_ACCESS:  return "STATUS read or CTRL write first after presetn completed more than 13 pclk cycles after the slave left reset";
+      MODE_WAITED:  return "MODE read first after presetn did not complete in the access phase's first cycle";
       OTHER_BITS:   return "unexpected bits or counts";
       default:      return "APB transfer";
     endcase
@@ -700,6 +721,205 @@ module regs_status_tb;
     ended = begun;
   endtask
 
+  // presetn with the status copy behind the core
+
+  typedef enum {FIRST_STATUS, FIRST_STOP, FIRST_MODE} first_t;
+
+  bit stop_reached = 0;
+
+  always @(posedge clk)
+    if (stop === 1'b1 && busy === 1'b1)
+      stop_reached = 1;
+
+  // Half the pulses are the shortest allowed, which leaves the least time for
+  // the copy to be renewed before the slave leaves reset. The task returns at
+  // the pclk edge where the slave leaves reset, so the caller's access begins
+  // in the first cycle.
+  task automatic apb_reset_pulse(input longint fall, output realtime out_of_reset);
+    longint rise = fall + 60000;
+
+    if (draw(master_state, 2) != 0)
+      rise += 5 * draw(master_state, 4000);
+    wait_until_ps(fall);
+    presetn = 1'b0;
+    wait_until_ps(rise);
+    presetn = 1'b1;
+    config_written = '0;
+    wait (apb_rst_n === 1'b1);
+    out_of_reset = $realtime;
+  endtask
+
+  // counted from the edge where the slave left reset to the edge that
+  // completed the access
+  function automatic int cycles_since(realtime out_of_reset);
+    return int'(($realtime - out_of_reset) / PCLK_PERIOD_NS);
+  endfunction
+
+  function automatic void check_first_wait(logic write, int cycles, realtime out_of_reset, string access);
+    first_waits[write]++;
+    if (cycles > first_longest[write])
+      first_longest[write] = cycles;
+    if (cycles > (write ? 2 : 3))
+      first_waited++;
+    if (cycles > FIRST_ACCESS_CYCLES)
+      report(LATE_ACCESS, $sformatf("%s completed %0d pclk cycles after the slave left reset at %0.3f ns",
+                                    access, cycles, out_of_reset));
+  endfunction
+
+  // presetn falls in the eight clk periods after the core's start pulse,
+  // while the snapshot showing the readout may still be crossing
+  task automatic apb_reset_after_start(input first_t first);
+    logic [31:0] value;
+    logic        error;
+    int          cycles;
+    longint      acted;
+    longint      fall;
+    realtime     out_of_reset;
+    realtime     completed;
+    string       access;
+
+    idle(draw(master_state, 4));
+    lengthen = 150 + draw(master_state, 50);
+    config_started = config_written;
+    transfer(1, CTRL, 32'h1, value, error);
+    if (error !== 1'b0)
+      report(TRANSFER, $sformatf("START %0d before presetn ended with pslverr; %s", readouts + 1, core_seen()));
+    readouts++;
+    idle(0);
+
+    fork
+      begin
+        fork
+          wait (start === 1'b1);
+          #(40 * CLK_PERIOD_NS);
+        join_any
+        disable fork;
+      end
+    join
+    if (start !== 1'b1) begin
+      report(OTHER_BITS, $sformatf("START %0d not acted on after 40 clk periods; %s", readouts, core_seen()));
+      lengthen = 0;
+      readouts = begun;
+      return;
+    end
+    acted = now_ps();
+    stop_reached = 0;
+
+    fall = acted + 5 * (1 + draw(master_state, 2 * AFTER_START_CYCLES * CLK_HALF_PS / 5));
+    apb_reset_pulse(fall, out_of_reset);
+    lengthen = 0;
+    access = $sformatf("first access after presetn fell %0.3f ns after the start pulse of readout %0d",
+                       (fall - acted) / 1000.0, readouts);
+
+    case (first)
+      FIRST_STATUS: begin
+        transfer(0, STATUS, '0, value, error);
+        cycles = cycles_since(out_of_reset);
+        reads++;
+        first_status++;
+        check_first_wait(0, cycles, out_of_reset, {"STATUS read as ", access});
+        if (value[0] !== 1'b1 && sampled.ended < readouts)
+          report(BUSY_HIDDEN, $sformatf("%s: STATUS 0x%02h taken at %0.3f ns, slave out of reset at %0.3f ns; %s",
+                                        access, value, $realtime - PCLK_PERIOD_NS, out_of_reset, core_seen()));
+        else
+          check_status(value, error, 1, 0);
+      end
+      FIRST_STOP: begin
+        transfer(1, CTRL, 32'h2, value, error);
+        cycles = cycles_since(out_of_reset);
+        completed = $realtime;
+        first_stop++;
+        check_first_wait(1, cycles, out_of_reset, {"STOP as ", access});
+        if (error !== 1'b0)
+          report(TRANSFER, $sformatf("STOP as %s ended with pslverr; %s", access, core_seen()));
+        wait (stop_reached || busy !== 1'b1);
+        if (!stop_reached)
+          report(STOP_LOST, $sformatf("STOP as %s, completed at %0.3f ns, slave out of reset at %0.3f ns, readout ended at %0.3f ns",
+                                      access, completed, out_of_reset, $realtime));
+      end
+      FIRST_MODE: begin
+        transfer(0, MODE, '0, value, error);
+        cycles = cycles_since(out_of_reset);
+        first_mode++;
+        if (cycles != 2)
+          report(MODE_WAITED, $sformatf("MODE read as %s completed %0d pclk cycles after the slave left reset at %0.3f ns",
+                                        access, cycles, out_of_reset));
+        if (error !== 1'b0 || value !== '0)
+          report(OTHER_BITS, $sformatf("MODE read as %s: 0x%08h, pslverr %b", access, value, error));
+      end
+    endcase
+
+    follow_readout();
+    readouts = begun;
+  endtask
+
+  // presetn falls between the core's acknowledge and its start pulse, so the
+  // start may be dropped, and a START is the first access after the reset
+  task automatic apb_reset_in_handshake();
+    logic [31:0] value;
+    logic        error;
+    int          cycles;
+    int          begun_before = begun;
+    longint      acknowledged;
+    longint      fall;
+    realtime     out_of_reset;
+    realtime     completed;
+    string       access;
+
+    idle(draw(master_state, 4));
+    lengthen = 150 + draw(master_state, 50);
+    config_started = config_written;
+    transfer(1, CTRL, 32'h1, value, error);
+    if (error !== 1'b0)
+      report(TRANSFER, $sformatf("START before presetn in handshake %0d ended with pslverr; %s",
+                                 handshake_resets + 1, core_seen()));
+    idle(0);
+
+    fork
+      begin
+        fork
+          wait (dut.start_ack === 1'b1);
+          #(20 * CLK_PERIOD_NS);
+        join_any
+        disable fork;
+      end
+    join
+    acknowledged = now_ps();
+    if (dut.start_ack !== 1'b1)
+      report(OTHER_BITS, $sformatf("START before presetn in handshake %0d not acknowledged after 20 clk periods; %s",
+                                   handshake_resets + 1, core_seen()));
+
+    fall = acknowledged + 5 * (1 + draw(master_state, 2 * HANDSHAKE_CYCLES * CLK_HALF_PS / 5));
+    apb_reset_pulse(fall, out_of_reset);
+    lengthen = 0;
+    access = $sformatf("first access after presetn fell %0.3f ns after the start acknowledge", (fall - acknowledged) / 1000.0);
+
+    config_started = config_written;
+    transfer(1, CTRL, 32'h1, value, error);
+    cycles = cycles_since(out_of_reset);
+    completed = $realtime;
+    handshake_resets++;
+    check_first_wait(1, cycles, out_of_reset, {"START as ", access});
+    if (error !== 1'b0) begin
+      report(TRANSFER, $sformatf("START as %s ended with pslverr; %s", access, core_seen()));
+    end else if (busy === 1'b1) begin
+      handshake_acted++;
+    end else begin
+      int begun_idle = begun;
+
+      handshake_dropped++;
+      for (int cycle = 0; cycle < START_CYCLES && begun == begun_idle; cycle++)
+        @(posedge pclk);
+      if (begun == begun_idle)
+        report(START_MISSED, $sformatf("START as %s, completed at %0.3f ns, slave out of reset at %0.3f ns, %0d readouts begun since the acknowledge",
+                                       access, completed, out_of_reset, begun - begun_before));
+    end
+
+    readouts = begun;
+    if (begun != begun_before)
+      follow_readout();
+  endtask
+
   // stimulus
 
   initial begin
@@ -756,6 +976,10 @@ module regs_status_tb;
         core_reset_pclk_stopped();
       else if (round % RESET_EVERY == 3 * RESET_EVERY / 4)
         apb_reset_at_copy(apb_resets % 2 == 0);
+      else if (round % HANDSHAKE_EVERY == 0)
+        apb_reset_in_handshake();
+      else if (round % FIRST_ACCESS_EVERY == FIRST_ACCESS_EVERY / 2)
+        apb_reset_after_start(first_t'(round / FIRST_ACCESS_EVERY % 3));
 
       idle(draw(master_state, 4));
       config_started = config_written;
@@ -780,6 +1004,12 @@ module regs_status_tb;
              stopped_resets, stopped_toggle[0], stopped_toggle[1]);
     $display("regs status: %0d presetn while a start crosses, %0d just before the copy, %0d starts acted on",
              apb_resets, apb_resets_aimed, apb_resets_acted);
+    $display("regs status: %0d presetn after the core's start pulse, first access a STATUS read in %0d, a STOP in %0d, a MODE read in %0d",
+             first_status + first_stop + first_mode, first_status, first_stop, first_mode);
+    $display("regs status: %0d presetn in the start handshake with a START first after it, %0d with the start acted on before, %0d with the core idle",
+             handshake_resets, handshake_acted, handshake_dropped);
+    $display("regs status: %0d STATUS reads and %0d CTRL writes first after presetn, %0d of them waited, longest %0d and %0d pclk cycles after the slave left reset",
+             first_waits[0], first_waits[1], first_waited, first_longest[0], first_longest[1]);
     foreach (broken[rule])
       $display("regs status: %0d x %s", broken[rule], rule_text(rule));
     if (errors == 0)
