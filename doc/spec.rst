@@ -297,17 +297,21 @@ request still stood one edge after the copy, so a request hit by ``presetn``
 before the copy is dropped even where the request's synchronizer resolves
 late. The core-reset indicator clears a start request too. After a core
 reset the core takes a start only once its request synchronizer, refilled
-after the reset, has shown the request low. With ``rst_n`` at its minimum
-length and the indicator resolving late, the core can leave reset before
-``pclk`` clears a ``START`` written just before ``rst_n`` fell, and that
-``START`` must be dropped without a trace in ``STATUS``. The core has no
+after the reset, has shown the request low. A request that it finds standing
+is refused: the refusal travels in the status snapshot, ``pclk`` clears the
+request when it loads it, and a ``CTRL`` write waits while the copy shows
+it. This drops a ``START`` written just before ``rst_n`` fell without a trace
+in ``STATUS``, both where the core leaves a minimum-length reset before the
+late indicator lets ``pclk`` clear the request and where ``pclk`` was stopped
+over the whole core reset. The core has no
 ``presetn`` indicator of its own. It learns of an APB reset only through the
 start, stop and window levels that the reset clears and through the renewal
 request that it sets.
 The ``STOP`` level is kept in a ``clk`` register until the readout ends.
 
 Status crosses as one snapshot. The core holds ``BUSY``, ``DONE``, the three
-error flags and the start acknowledge in ``clk`` registers and flips a toggle.
+error flags, the start acknowledge and the start refusal in ``clk`` registers
+and flips a toggle.
 The toggle crosses through a two-flop synchronizer, ``pclk`` loads the held
 snapshot into its copy and returns the toggle through another synchronizer,
 and only then may the core take the next snapshot. Each ``STATUS`` read

@@ -127,23 +127,23 @@
    input  logic         resp_err,
    input  logic         id_err,
    input  logic         range_err,
-@@ -52,7 +53,7 @@
+@@ -53,7 +54,7 @@
    //
    // The pclk side of the status and the core-reset indicator are not reset by
    // presetn; they follow the core's reset through the indicator.
--  localparam int STATUS_BITS = 6;
-+  localparam int STATUS_BITS = 7;
+-  localparam int STATUS_BITS = 7;
++  localparam int STATUS_BITS = 8;
  
    logic                   start_ack;
-   logic                   window_ack;
-@@ -86,13 +87,16 @@
+   logic                   start_refused;
+@@ -88,13 +89,16 @@
  
    assign core_down = !core_up;
  
--  assign status_now = {start_ack, range_err, id_err, resp_err, done, busy};
+-  assign status_now = {start_refused, start_ack, range_err, id_err, resp_err, done, busy};
 +  // stopped changes only while a readout runs, at or before the edge that
 +  // ends it, so the snapshot of that edge carries it without a compare
-+  assign status_now = {stopped, start_ack, range_err, id_err, resp_err, done, busy};
++  assign status_now = {stopped, start_refused, start_ack, range_err, id_err, resp_err, done, busy};
 +
    // the first snapshot after a core reset is sent even if it equals the
    // reset value, so a copy that pclk missed the reset for is renewed; it waits
@@ -151,11 +151,11 @@
    // may not be the one that pclk holds. While pclk asks for it after presetn,
    // every round sends a snapshot.
 -  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh || status_stale_sync);
-+  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[5:0] != status_held[5:0]) || !status_fresh || status_stale_sync);
++  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[6:0] != status_held[6:0]) || !status_fresh || status_stale_sync);
  
    roe_sync u_status_stale_sync (
      .clk   (clk),
-@@ -274,11 +278,13 @@
+@@ -285,11 +289,13 @@
  
    // read multiplexer
    logic [31:0] read_value;
@@ -166,12 +166,12 @@
  
    assign flags = status_copy[4:1] & {4{core_up && !start_crossing}};
 -  assign status = {core_down, flags, status_busy};
-+  assign stopped_flag = status_copy[6] && flags[0];
++  assign stopped_flag = status_copy[7] && flags[0];
 +  assign status = {stopped_flag, core_down, flags, status_busy};
  
    always_comb begin
      read_value = '0;
-@@ -301,7 +307,7 @@
+@@ -312,7 +318,7 @@
        read_value[10:0] = count;
      end
      if (select_status) begin

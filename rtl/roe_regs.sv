@@ -48,13 +48,15 @@ module roe_regs (
   // core take the next snapshot. Every STATUS read therefore shows one state
   // that the core had at one clk edge. The start acknowledge is part of the
   // snapshot, so the start stops counting as crossing only in a snapshot taken
-  // after the core acted on it or dropped it.
+  // after the core acted on it or dropped it. So is the refusal of a start
+  // request that the core finds standing after its own reset.
   //
   // The pclk side of the status and the core-reset indicator are not reset by
   // presetn; they follow the core's reset through the indicator.
-  localparam int STATUS_BITS = 6;
+  localparam int STATUS_BITS = 7;
 
   logic                   start_ack;
+  logic                   start_refused;
   logic                   window_ack;
   logic                   window_ack_sync;
 
@@ -86,7 +88,7 @@ module roe_regs (
 
   assign core_down = !core_up;
 
-  assign status_now = {start_ack, range_err, id_err, resp_err, done, busy};
+  assign status_now = {start_refused, start_ack, range_err, id_err, resp_err, done, busy};
   // the first snapshot after a core reset is sent even if it equals the
   // reset value, so a copy that pclk missed the reset for is renewed; it waits
   // until the returned toggle has passed its synchronizer, whose reset value
@@ -238,8 +240,10 @@ module roe_regs (
   logic        status_busy;
   logic        start_crossing;
   logic        copy_start_ack;
+  logic        copy_start_refused;
 
   assign copy_start_ack = status_copy[5];
+  assign copy_start_refused = status_copy[6];
   assign start_crossing = start_req || copy_start_ack;
   assign status_busy = core_up && (start_crossing || status_copy[0]);
 
@@ -248,12 +252,19 @@ module roe_regs (
   // indicator's two stages
   logic core_access;
   logic core_wait;
+  logic control_write;
   logic status_access;
+  logic control_hold;
 
   assign core_access = select_status && !apb_pwrite;
+  assign control_write = select_ctrl && apb_pwrite;
 
   // a STATUS read or a CTRL write waits after presetn until the copy is current
-  assign status_access = core_access || (select_ctrl && apb_pwrite);
+  assign status_access = core_access || control_write;
+
+  // a CTRL write waits while the copy shows a refused start, because that
+  // copy clears the start request
+  assign control_hold = control_write && copy_start_refused;
 
   // a configuration write waits while a start crosses, so the core never copies a changing field
   logic config_hold;
@@ -265,7 +276,7 @@ module roe_regs (
   logic write_commit;
 
   assign config_hold = apb_pwrite && select_config && start_req;
-  assign register_ready = apb_psel && !select_window && !pready && !config_hold && (!core_access || core_wait) && (!status_access || status_current);
+  assign register_ready = apb_psel && !select_window && !pready && !config_hold && (!core_access || core_wait) && (!status_access || status_current) && !control_hold;
   assign window_error = apb_psel && select_window && !pready && core_down;
   assign window_complete = window_req && window_ack_sync && core_up;
   assign window_raise = apb_psel && select_window && !pready && !window_req && !window_ack_sync && core_up;
@@ -403,7 +414,7 @@ module roe_regs (
         start_req <= 1'b0;
       end else if (start_write) begin
         start_req <= 1'b1;
-      end else if (copy_start_ack) begin
+      end else if (copy_start_ack || copy_start_refused) begin
         start_req <= 1'b0;
       end
       stop_req <= status_busy && (stop_req || stop_write);
@@ -439,10 +450,13 @@ module roe_regs (
   );
 
   // After a core reset a request counts only once the refilled synchronizer
-  // has shown it low. With rst_n at its minimum and the indicator late, the
-  // core can leave reset before pclk clears a START written just before it,
-  // which must be dropped.
+  // has shown it low. A request found standing is refused through the
+  // snapshot, and pclk clears it. With rst_n at its minimum and the indicator
+  // late, the core can leave reset before pclk clears a START written just
+  // before it, and pclk stopped over a core reset cannot clear one at all.
   logic start_armed;
+
+  assign start_refused = status_warm[1] && start_req_sync && !start_armed;
 
   // a running readout keeps its copies
   assign start_take = start_req_sync && start_armed && !start_ack && !busy;
