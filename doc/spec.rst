@@ -295,31 +295,41 @@ under the copy, and it clears the request too. The core acts on a copied start
 or window request three cycles after taking it, and only if the synchronized
 request still stood one edge after the copy, so a request hit by ``presetn``
 before the copy is dropped even where the request's synchronizer resolves
-late. The core-reset indicator clears a start request too. After a core
-reset the core takes a start only once its request synchronizer, refilled
-after the reset, has shown the request low. A request that it finds standing
-is refused: the refusal travels in the status snapshot, ``pclk`` clears the
-request when it loads it, and a ``CTRL`` write waits while the copy shows
-it. This drops a ``START`` written just before ``rst_n`` fell without a trace
-in ``STATUS``, both where the core leaves a minimum-length reset before the
-late indicator lets ``pclk`` clear the request and where ``pclk`` was stopped
-over the whole core reset. The core has no
+late. The core-reset indicator clears a start request too.
+
+After a core reset the core marks its snapshots as sent since the reset
+until ``pclk`` has loaded the second of them (the first can be lost to a
+toggle of the old handshake, see below), and for six ``clk`` cycles more. It
+neither acknowledges nor takes a start while the mark stands. ``pclk`` keeps
+a flag that it has seen a core reset through the indicator, cleared by the
+first unmarked snapshot. A marked snapshot loaded without that flag tells
+``pclk`` of a core reset that the indicator never showed, because ``pclk``
+was stopped over it. ``pclk`` then clears a start request from before the
+reset, and a ``CTRL`` write waits until an unmarked snapshot arrives. A
+``START`` written just before ``rst_n`` fell is therefore dropped without a
+trace in ``STATUS``, also where the core leaves a minimum-length reset before
+the late indicator lets ``pclk`` clear the request, and where ``pclk`` sleeps
+through the reset. A ``START`` written after the indicator showed the reset
+waits in the request until the mark falls, about ten ``pclk`` periods after
+the core leaves reset. The core has no
 ``presetn`` indicator of its own. It learns of an APB reset only through the
 start, stop and window levels that the reset clears and through the renewal
 request that it sets.
 The ``STOP`` level is kept in a ``clk`` register until the readout ends.
 
 Status crosses as one snapshot. The core holds ``BUSY``, ``DONE``, the three
-error flags, the start acknowledge and the start refusal in ``clk`` registers
-and flips a toggle.
+error flags, the start acknowledge and the mark of a core reset in ``clk``
+registers and flips a toggle.
 The toggle crosses through a two-flop synchronizer, ``pclk`` loads the held
 snapshot into its copy and returns the toggle through another synchronizer,
 and only then may the core take the next snapshot. Each ``STATUS`` read
 therefore shows the core's state at one ``clk`` edge, and a change in the core
 reaches ``STATUS`` within ten ``pclk`` periods. After every core reset the
-core sends one snapshot even if its state equals the reset value, once the
+core sends two snapshots even if its state equals the reset value, once the
 returned toggle has passed its synchronizer, so a copy that ``pclk`` kept
-through a core reset during which it was stopped is renewed. Because the start
+through a core reset during which it was stopped is renewed. A toggle of the
+old handshake left in ``pclk``'s synchronizer can return the first unloaded,
+but not the second. Because the start
 acknowledge travels in the snapshot, a start counts as crossing until a
 snapshot taken after the core acted on it or dropped it.
 

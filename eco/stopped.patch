@@ -127,7 +127,7 @@
    input  logic         resp_err,
    input  logic         id_err,
    input  logic         range_err,
-@@ -53,7 +54,7 @@
+@@ -52,7 +53,7 @@
    //
    // The pclk side of the status and the core-reset indicator are not reset by
    // presetn; they follow the core's reset through the indicator.
@@ -135,27 +135,29 @@
 +  localparam int STATUS_BITS = 8;
  
    logic                   start_ack;
-   logic                   start_refused;
-@@ -88,13 +89,16 @@
+   logic                   core_restarted;
+@@ -87,7 +88,10 @@
  
    assign core_down = !core_up;
  
--  assign status_now = {start_refused, start_ack, range_err, id_err, resp_err, done, busy};
+-  assign status_now = {core_restarted, start_ack, range_err, id_err, resp_err, done, busy};
 +  // stopped changes only while a readout runs, at or before the edge that
 +  // ends it, so the snapshot of that edge carries it without a compare
-+  assign status_now = {stopped, start_refused, start_ack, range_err, id_err, resp_err, done, busy};
++  assign status_now = {stopped, core_restarted, start_ack, range_err, id_err, resp_err, done, busy};
 +
-   // the first snapshot after a core reset is sent even if it equals the
-   // reset value, so a copy that pclk missed the reset for is renewed; it waits
-   // until the returned toggle has passed its synchronizer, whose reset value
-   // may not be the one that pclk holds. While pclk asks for it after presetn,
-   // every round sends a snapshot.
--  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh || status_stale_sync);
-+  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[6:0] != status_held[6:0]) || !status_fresh || status_stale_sync);
+   // The first two snapshots after a core reset are sent even if they equal
+   // the reset value, so a copy that pclk missed the reset for is renewed. A
+   // core reset while pclk is stopped can leave a toggle of the old handshake
+@@ -95,7 +99,7 @@
+   // second is loaded. They wait until the returned toggle has passed its
+   // synchronizer. While pclk asks for it after presetn, every round sends a
+   // snapshot.
+-  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh[1] || status_stale_sync);
++  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[6:0] != status_held[6:0]) || !status_fresh[1] || status_stale_sync);
  
    roe_sync u_status_stale_sync (
      .clk   (clk),
-@@ -285,11 +289,13 @@
+@@ -310,11 +314,13 @@
  
    // read multiplexer
    logic [31:0] read_value;
@@ -171,7 +173,7 @@
  
    always_comb begin
      read_value = '0;
-@@ -312,7 +318,7 @@
+@@ -337,7 +343,7 @@
        read_value[10:0] = count;
      end
      if (select_status) begin

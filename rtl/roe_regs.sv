@@ -48,15 +48,14 @@ module roe_regs (
   // core take the next snapshot. Every STATUS read therefore shows one state
   // that the core had at one clk edge. The start acknowledge is part of the
   // snapshot, so the start stops counting as crossing only in a snapshot taken
-  // after the core acted on it or dropped it. So is the refusal of a start
-  // request that the core finds standing after its own reset.
+  // after the core acted on it or dropped it.
   //
   // The pclk side of the status and the core-reset indicator are not reset by
   // presetn; they follow the core's reset through the indicator.
   localparam int STATUS_BITS = 7;
 
   logic                   start_ack;
-  logic                   start_refused;
+  logic                   core_restarted;
   logic                   window_ack;
   logic                   window_ack_sync;
 
@@ -64,7 +63,7 @@ module roe_regs (
   logic [STATUS_BITS-1:0] status_held;
   logic [STATUS_BITS-1:0] status_copy;
   logic                   status_toggle;
-  logic                   status_fresh;
+  logic [1:0]             status_fresh;
   logic [2:0]             status_warm;
   logic                   status_toggle_sync;
   logic                   status_seen;
@@ -88,13 +87,15 @@ module roe_regs (
 
   assign core_down = !core_up;
 
-  assign status_now = {start_refused, start_ack, range_err, id_err, resp_err, done, busy};
-  // the first snapshot after a core reset is sent even if it equals the
-  // reset value, so a copy that pclk missed the reset for is renewed; it waits
-  // until the returned toggle has passed its synchronizer, whose reset value
-  // may not be the one that pclk holds. While pclk asks for it after presetn,
-  // every round sends a snapshot.
-  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh || status_stale_sync);
+  assign status_now = {core_restarted, start_ack, range_err, id_err, resp_err, done, busy};
+  // The first two snapshots after a core reset are sent even if they equal
+  // the reset value, so a copy that pclk missed the reset for is renewed. A
+  // core reset while pclk is stopped can leave a toggle of the old handshake
+  // in pclk's synchronizer, which may return the first one unloaded; the
+  // second is loaded. They wait until the returned toggle has passed its
+  // synchronizer. While pclk asks for it after presetn, every round sends a
+  // snapshot.
+  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh[1] || status_stale_sync);
 
   roe_sync u_status_stale_sync (
     .clk   (clk),
@@ -120,20 +121,24 @@ module roe_regs (
   always_ff @(posedge status_held_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_held <= '0;
-      status_toggle <= 1'b0;
     end else begin
       status_held <= status_now;
-      status_toggle <= !status_toggle;
     end
   end
 
+  // the toggle runs on the free clock, which leaves the held snapshot's gated
+  // leaf one place for a spare flop of a metal-only change
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      status_toggle <= 1'b0;
       status_warm <= '0;
-      status_fresh <= 1'b0;
+      status_fresh <= '0;
     end else begin
+      status_toggle <= status_toggle ^ status_send;
       status_warm <= {status_warm[1:0], 1'b1};
-      status_fresh <= status_fresh || status_send;
+      if (status_send) begin
+        status_fresh <= {status_fresh[0], 1'b1};
+      end
     end
   end
 
@@ -175,6 +180,28 @@ module roe_regs (
   end
 
   assign status_current = !status_stale[1] || core_down;
+
+  // A core reset that the indicator never showed, because pclk was stopped
+  // over it, is learnt from the snapshots that the core marks as sent since
+  // its reset. Such a snapshot clears a start request from before the reset.
+  // A reset that the indicator showed has cleared the request already, so a
+  // START written after it stands.
+  logic reset_noticed;
+  logic status_loaded;
+  logic copy_restarted;
+  logic restart_unseen;
+
+  assign copy_restarted = status_copy[6];
+  assign restart_unseen = copy_restarted && !reset_noticed;
+
+  always_ff @(posedge pclk) begin
+    status_loaded <= status_load;
+    if (core_down) begin
+      reset_noticed <= 1'b1;
+    end else if (status_loaded && !copy_restarted) begin
+      reset_noticed <= 1'b0;
+    end
+  end
 
   roe_sync u_window_ack_sync (
     .clk   (pclk),
@@ -240,10 +267,8 @@ module roe_regs (
   logic        status_busy;
   logic        start_crossing;
   logic        copy_start_ack;
-  logic        copy_start_refused;
 
   assign copy_start_ack = status_copy[5];
-  assign copy_start_refused = status_copy[6];
   assign start_crossing = start_req || copy_start_ack;
   assign status_busy = core_up && (start_crossing || status_copy[0]);
 
@@ -262,9 +287,9 @@ module roe_regs (
   // a STATUS read or a CTRL write waits after presetn until the copy is current
   assign status_access = core_access || control_write;
 
-  // a CTRL write waits while the copy shows a refused start, because that
-  // copy clears the start request
-  assign control_hold = control_write && copy_start_refused;
+  // a CTRL write waits while a core reset that the indicator never showed is
+  // learnt, because the next snapshot clears the start request
+  assign control_hold = control_write && restart_unseen;
 
   // a configuration write waits while a start crosses, so the core never copies a changing field
   logic config_hold;
@@ -414,7 +439,7 @@ module roe_regs (
         start_req <= 1'b0;
       end else if (start_write) begin
         start_req <= 1'b1;
-      end else if (copy_start_ack || copy_start_refused) begin
+      end else if (copy_start_ack || restart_unseen) begin
         start_req <= 1'b0;
       end
       stop_req <= status_busy && (stop_req || stop_write);
@@ -449,17 +474,16 @@ module roe_regs (
     .q     (stop_sync)
   );
 
-  // After a core reset a request counts only once the refilled synchronizer
-  // has shown it low. A request found standing is refused through the
-  // snapshot, and pclk clears it. With rst_n at its minimum and the indicator
-  // late, the core can leave reset before pclk clears a START written just
-  // before it, and pclk stopped over a core reset cannot clear one at all.
-  logic start_armed;
-
-  assign start_refused = status_warm[1] && start_req_sync && !start_armed;
+  // After a core reset the core neither acknowledges nor takes a start until
+  // pclk has loaded a snapshot marked as sent since the reset and cleared a
+  // request from before it, and the clear has had time to cross. With rst_n
+  // at its minimum and the indicator late, the core can leave reset before
+  // pclk clears a START written just before it, and pclk stopped over a core
+  // reset cannot clear one before it restarts.
+  logic [5:0] restart_delay;
 
   // a running readout keeps its copies
-  assign start_take = start_req_sync && start_armed && !start_ack && !busy;
+  assign start_take = start_req_sync && !core_restarted && !start_ack && !busy;
 
   roe_clock_gate u_copy_gate (
     .clk         (clk),
@@ -490,7 +514,8 @@ module roe_regs (
   // does not undo it
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      start_armed <= 1'b0;
+      core_restarted <= 1'b1;
+      restart_delay <= '0;
       start_ack <= 1'b0;
       start_taken <= 1'b0;
       start_checked <= 1'b0;
@@ -498,8 +523,9 @@ module roe_regs (
       start <= 1'b0;
       stop_held <= 1'b0;
     end else begin
-      start_armed <= start_armed || (status_warm[1] && !start_req_sync);
-      start_ack <= start_req_sync && start_armed;
+      restart_delay <= {restart_delay[4:0], status_fresh[1] && (status_toggle == status_seen_sync)};
+      core_restarted <= core_restarted && !restart_delay[5];
+      start_ack <= start_req_sync && !core_restarted;
       start_taken <= start_take;
       start_checked <= start_taken && start_req_sync;
       start_confirmed <= start_checked && start_req_sync;
