@@ -504,22 +504,27 @@ proc successor {inst} {
   }
   return ""
 }
+# the nearest flop of the domain whose scan enable leaf has room for the new flops
 proc join_chain {flops domain} {
   set here [center [lindex $flops 0]]
-  set best ""
+  set candidates {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || [string match spare_* [$inst getName]]} continue
-    set gap [distance [center $inst] $here]
-    if {$best ne "" && $gap >= [lindex $best 0]} continue
+    lappend candidates [list [distance [center $inst] $here] $inst]
+  }
+  set best ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate gap inst
     if {[clock_root $inst] ne $domain} continue
     set next [successor $inst]
     if {$next eq "" || [string match spare_* [[$next getInst] getName]] || [clock_root [$next getInst]] ne $domain} continue
-    set best [list $gap $inst $next]
+    if {[catch {with_room [pin_net $inst SCE] $here [llength $flops] SCE} enable]} continue
+    set best [list $gap $inst $next $enable]
+    break
   }
   if {$best eq ""} { error "metal fix: no $domain chain near [[lindex $flops 0] getName]" }
-  lassign $best gap previous next
+  lassign $best gap previous next enable
   set link [$next getNet]
-  set enable [with_room [pin_net $previous SCE] $here [llength $flops] SCE]
   foreach flop $flops {
     hook $flop SCD $link
     hook $flop SCE $enable
