@@ -26,7 +26,7 @@ SRAM_LEF := $(FLOW_KIT)/sg13g2_sram/lef
 .PHONY: $(SIGNOFF_RUNS) floorplan-regions constraints-check constraints-check-fails own-checks-160 layout-picture ci ci-steps bench-signoff early floorplan-check floorplan-check-fails floorplan-check-spares-fails signoff docs-check clean
 
 # landing checks
-CI_STEPS := docs-check constraints-check constraints-check-fails bench-signoff regs-unit regs-unit-fails place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails \
+CI_STEPS := docs-check constraints-check constraints-check-fails bench-signoff regs-unit regs-unit-fails regs-unit-misses regs-unit-misses-fails place equiv early floorplan-check floorplan-check-fails floorplan-check-spares-fails \
   compact-place compact-equiv compact-early compact-floorplan-check compact-floorplan-check-fails \
   seg512-unit seg512-unit-fails seg512-unit-mutants seg512-unit-mutants-fails seg512-bench-signoff seg512-place seg512-equiv seg512-early seg512-floorplan-check \
   seg512-floorplan-check-fails

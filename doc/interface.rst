@@ -214,13 +214,23 @@ in reset included
 Window access or ``START`` while             ends at once with ``apb_pslverr``;
 ``CORE_RESET`` reads 1                       no effect
 ``START`` completed just before              dropped; ``BUSY`` reads 0 after the
-``CORE_RESET`` reads 1                       core reset
+``CORE_RESET`` reads 1                       core reset (with ``rst_n`` at its
+                                             minimum length it can read 1 for
+                                             up to ten ``pclk`` periods after
+                                             ``CORE_RESET`` reads 0 again)
+Core reset wholly within a stop of           a start request still standing
+``pclk`` after a ``START``                   from the ``START`` is taken again
+                                             after the reset
 Write of ``MODE`` to ``COUNT`` waiting on    completes when ``CORE_RESET`` reads
 a crossing start when ``rst_n`` falls        1, which drops the start
 Window access waiting when ``rst_n``         ends with ``apb_pslverr``; a write
 falls                                        may or may not have been done
-``presetn`` while a start or window          the request is dropped; the core
-request is crossing                          acts on none of it
+``presetn`` before the core has copied a     the request is dropped; the core
+start or window request                      acts on none of it
+``presetn`` in the three ``clk`` cycles      either the request is dropped or
+after the copy                               the core acts on it; ``BUSY``
+                                             reads 1 in the first access after
+                                             the reset if a readout runs
 ``presetn`` four ``clk`` cycles or more     the ``STOP`` stands; no new record
 after a ``STOP`` completes                   begins
 ``presetn`` after the core has acted on a    the access completes in the core

@@ -293,43 +293,36 @@ lets a running readout finish.
 A ``presetn`` that arrives while a start is crossing clears the configuration
 under the copy, and it clears the request too. The core acts on a copied start
 or window request three cycles after taking it, and only if the synchronized
-request still stood one edge after the copy, so a request hit by ``presetn``
-before the copy is dropped even where the request's synchronizer resolves
-late. The core-reset indicator clears a start request too.
+request still stood at each of the three edges after the copy, so a request
+hit by ``presetn`` before the copy is dropped even where the request's
+synchronizer resolves late. The core-reset indicator clears a start request
+too. The core has no ``presetn`` indicator of its own. It learns of an APB
+reset only through the start, stop and window levels that the reset clears
+and through the renewal request that it sets. The ``STOP`` level is kept in a
+``clk`` register until the readout ends.
 
-After a core reset the core marks its snapshots as sent since the reset
-until ``pclk`` has loaded the second of them (the first can be lost to a
-toggle of the old handshake, see below), and for six ``clk`` cycles more. It
-neither acknowledges nor takes a start while the mark stands. ``pclk`` keeps
-a flag that it has seen a core reset through the indicator, cleared by the
-first unmarked snapshot. A marked snapshot loaded without that flag tells
-``pclk`` of a core reset that the indicator never showed, because ``pclk``
-was stopped over it. ``pclk`` then clears a start request from before the
-reset, and a ``CTRL`` write waits until an unmarked snapshot arrives. A
-``START`` written just before ``rst_n`` fell is therefore dropped without a
-trace in ``STATUS``, also where the core leaves a minimum-length reset before
-the late indicator lets ``pclk`` clear the request, and where ``pclk`` sleeps
-through the reset. A ``START`` written after the indicator showed the reset
-waits in the request until the mark falls, about ten ``pclk`` periods after
-the core leaves reset. The core has no
-``presetn`` indicator of its own. It learns of an APB reset only through the
-start, stop and window levels that the reset clears and through the renewal
-request that it sets.
-The ``STOP`` level is kept in a ``clk`` register until the readout ends.
+A core reset that lies wholly within a stop of ``pclk`` is not seen by the
+indicator. A start request that still stands then (a ``START`` whose
+acknowledge had not reached ``pclk`` when it stopped) is taken again after
+the reset, so the readout runs once more. Rarely, a toggle of the old
+handshake left in ``pclk``'s synchronizer returns the first snapshot after
+such a reset unloaded, and ``STATUS`` keeps the state from before the reset
+until the core's state next changes. With ``rst_n`` at its minimum length and
+the indicator's first stage resolving late, the core can also leave reset
+before ``pclk`` clears a ``START`` written just before ``rst_n`` fell. The
+core then acknowledges the request and drops it, and ``BUSY`` can read 1 for
+up to ten ``pclk`` periods after ``CORE_RESET`` reads 0 again.
 
 Status crosses as one snapshot. The core holds ``BUSY``, ``DONE``, the three
-error flags, the start acknowledge and the mark of a core reset in ``clk``
-registers and flips a toggle.
+error flags and the start acknowledge in ``clk`` registers and flips a toggle.
 The toggle crosses through a two-flop synchronizer, ``pclk`` loads the held
 snapshot into its copy and returns the toggle through another synchronizer,
 and only then may the core take the next snapshot. Each ``STATUS`` read
 therefore shows the core's state at one ``clk`` edge, and a change in the core
 reaches ``STATUS`` within ten ``pclk`` periods. After every core reset the
-core sends two snapshots even if its state equals the reset value, once the
+core sends one snapshot even if its state equals the reset value, once the
 returned toggle has passed its synchronizer, so a copy that ``pclk`` kept
-through a core reset during which it was stopped is renewed. A toggle of the
-old handshake left in ``pclk``'s synchronizer can return the first unloaded,
-but not the second. Because the start
+through a core reset during which it was stopped is renewed. Because the start
 acknowledge travels in the snapshot, a start counts as crossing until a
 snapshot taken after the core acted on it or dropped it.
 
@@ -345,9 +338,11 @@ While it stands, the core sends a snapshot every round trip whether or not
 its state changed, and the level falls when two snapshots have been loaded
 since the slave left reset. The core took the second after the reset. Until
 then a ``STATUS`` read or a ``CTRL`` write waits. Neither waits while the
-indicator shows the core in reset, since the copy is then cleared. A ``STATUS`` read takes its value one edge into the access
-phase, so a read that begins after ``rst_n`` falls sees ``CORE_RESET`` unless
-the indicator's first stage resolves late.
+indicator shows the core in reset, since the copy is then cleared, and a
+core reset that the indicator shows ends the renewal. A ``STATUS`` read
+takes its value one edge into the access phase, so a read that begins after
+``rst_n`` falls sees ``CORE_RESET`` unless the indicator's first stage
+resolves late.
 
 The segment-table window uses a four-phase request and acknowledge, with the
 address, data and direction held in ``pclk`` registers during the request and

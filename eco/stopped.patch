@@ -131,33 +131,31 @@
    //
    // The pclk side of the status and the core-reset indicator are not reset by
    // presetn; they follow the core's reset through the indicator.
--  localparam int STATUS_BITS = 7;
-+  localparam int STATUS_BITS = 8;
+-  localparam int STATUS_BITS = 6;
++  localparam int STATUS_BITS = 7;
  
    logic                   start_ack;
-   logic                   core_restarted;
-@@ -87,7 +88,10 @@
+   logic                   window_ack;
+@@ -86,13 +87,16 @@
  
    assign core_down = !core_up;
  
--  assign status_now = {core_restarted, start_ack, range_err, id_err, resp_err, done, busy};
+-  assign status_now = {start_ack, range_err, id_err, resp_err, done, busy};
 +  // stopped changes only while a readout runs, at or before the edge that
 +  // ends it, so the snapshot of that edge carries it without a compare
-+  assign status_now = {stopped, core_restarted, start_ack, range_err, id_err, resp_err, done, busy};
++  assign status_now = {stopped, start_ack, range_err, id_err, resp_err, done, busy};
 +
-   // The first two snapshots after a core reset are sent even if they equal
-   // the reset value, so a copy that pclk missed the reset for is renewed. A
-   // core reset while pclk is stopped can leave a toggle of the old handshake
-@@ -95,7 +99,7 @@
-   // second is loaded. They wait until the returned toggle has passed its
-   // synchronizer. While pclk asks for it after presetn, every round sends a
-   // snapshot.
--  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh[1] || status_stale_sync);
-+  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[6:0] != status_held[6:0]) || !status_fresh[1] || status_stale_sync);
+   // the first snapshot after a core reset is sent even if it equals the
+   // reset value, so a copy that pclk missed the reset for is renewed; it waits
+   // until the returned toggle has passed its synchronizer, whose reset value
+   // may not be the one that pclk holds. While pclk asks for it after presetn,
+   // every round sends a snapshot.
+-  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh || status_stale_sync);
++  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now[5:0] != status_held[5:0]) || !status_fresh || status_stale_sync);
  
    roe_sync u_status_stale_sync (
      .clk   (clk),
-@@ -310,11 +314,13 @@
+@@ -274,11 +278,13 @@
  
    // read multiplexer
    logic [31:0] read_value;
@@ -168,12 +166,12 @@
  
    assign flags = status_copy[4:1] & {4{core_up && !start_crossing}};
 -  assign status = {core_down, flags, status_busy};
-+  assign stopped_flag = status_copy[7] && flags[0];
++  assign stopped_flag = status_copy[6] && flags[0];
 +  assign status = {stopped_flag, core_down, flags, status_busy};
  
    always_comb begin
      read_value = '0;
-@@ -337,7 +343,7 @@
+@@ -301,7 +307,7 @@
        read_value[10:0] = count;
      end
      if (select_status) begin

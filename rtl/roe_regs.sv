@@ -52,10 +52,9 @@ module roe_regs (
   //
   // The pclk side of the status and the core-reset indicator are not reset by
   // presetn; they follow the core's reset through the indicator.
-  localparam int STATUS_BITS = 7;
+  localparam int STATUS_BITS = 6;
 
   logic                   start_ack;
-  logic                   core_restarted;
   logic                   window_ack;
   logic                   window_ack_sync;
 
@@ -63,7 +62,7 @@ module roe_regs (
   logic [STATUS_BITS-1:0] status_held;
   logic [STATUS_BITS-1:0] status_copy;
   logic                   status_toggle;
-  logic [1:0]             status_fresh;
+  logic                   status_fresh;
   logic [2:0]             status_warm;
   logic                   status_toggle_sync;
   logic                   status_seen;
@@ -87,15 +86,13 @@ module roe_regs (
 
   assign core_down = !core_up;
 
-  assign status_now = {core_restarted, start_ack, range_err, id_err, resp_err, done, busy};
-  // The first two snapshots after a core reset are sent even if they equal
-  // the reset value, so a copy that pclk missed the reset for is renewed. A
-  // core reset while pclk is stopped can leave a toggle of the old handshake
-  // in pclk's synchronizer, which may return the first one unloaded; the
-  // second is loaded. They wait until the returned toggle has passed its
-  // synchronizer. While pclk asks for it after presetn, every round sends a
-  // snapshot.
-  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh[1] || status_stale_sync);
+  assign status_now = {start_ack, range_err, id_err, resp_err, done, busy};
+  // the first snapshot after a core reset is sent even if it equals the
+  // reset value, so a copy that pclk missed the reset for is renewed; it waits
+  // until the returned toggle has passed its synchronizer, whose reset value
+  // may not be the one that pclk holds. While pclk asks for it after presetn,
+  // every round sends a snapshot.
+  assign status_send = status_warm[2] && (status_toggle == status_seen_sync) && ((status_now != status_held) || !status_fresh || status_stale_sync);
 
   roe_sync u_status_stale_sync (
     .clk   (clk),
@@ -121,24 +118,20 @@ module roe_regs (
   always_ff @(posedge status_held_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_held <= '0;
+      status_toggle <= 1'b0;
     end else begin
       status_held <= status_now;
+      status_toggle <= !status_toggle;
     end
   end
 
-  // the toggle runs on the free clock, which leaves the held snapshot's gated
-  // leaf one place for a spare flop of a metal-only change
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      status_toggle <= 1'b0;
       status_warm <= '0;
-      status_fresh <= '0;
+      status_fresh <= 1'b0;
     end else begin
-      status_toggle <= status_toggle ^ status_send;
       status_warm <= {status_warm[1:0], 1'b1};
-      if (status_send) begin
-        status_fresh <= {status_fresh[0], 1'b1};
-      end
+      status_fresh <= status_fresh || status_send;
     end
   end
 
@@ -180,28 +173,6 @@ module roe_regs (
   end
 
   assign status_current = !status_stale[1] || core_down;
-
-  // A core reset that the indicator never showed, because pclk was stopped
-  // over it, is learnt from the snapshots that the core marks as sent since
-  // its reset. Such a snapshot clears a start request from before the reset.
-  // A reset that the indicator showed has cleared the request already, so a
-  // START written after it stands.
-  logic reset_noticed;
-  logic status_loaded;
-  logic copy_restarted;
-  logic restart_unseen;
-
-  assign copy_restarted = status_copy[6];
-  assign restart_unseen = copy_restarted && !reset_noticed;
-
-  always_ff @(posedge pclk) begin
-    status_loaded <= status_load;
-    if (core_down) begin
-      reset_noticed <= 1'b1;
-    end else if (status_loaded && !copy_restarted) begin
-      reset_noticed <= 1'b0;
-    end
-  end
 
   roe_sync u_window_ack_sync (
     .clk   (pclk),
@@ -277,19 +248,12 @@ module roe_regs (
   // indicator's two stages
   logic core_access;
   logic core_wait;
-  logic control_write;
   logic status_access;
-  logic control_hold;
 
   assign core_access = select_status && !apb_pwrite;
-  assign control_write = select_ctrl && apb_pwrite;
 
   // a STATUS read or a CTRL write waits after presetn until the copy is current
-  assign status_access = core_access || control_write;
-
-  // a CTRL write waits while a core reset that the indicator never showed is
-  // learnt, because the next snapshot clears the start request
-  assign control_hold = control_write && restart_unseen;
+  assign status_access = core_access || (select_ctrl && apb_pwrite);
 
   // a configuration write waits while a start crosses, so the core never copies a changing field
   logic config_hold;
@@ -301,7 +265,7 @@ module roe_regs (
   logic write_commit;
 
   assign config_hold = apb_pwrite && select_config && start_req;
-  assign register_ready = apb_psel && !select_window && !pready && !config_hold && (!core_access || core_wait) && (!status_access || status_current) && !control_hold;
+  assign register_ready = apb_psel && !select_window && !pready && !config_hold && (!core_access || core_wait) && (!status_access || status_current);
   assign window_error = apb_psel && select_window && !pready && core_down;
   assign window_complete = window_req && window_ack_sync && core_up;
   assign window_raise = apb_psel && select_window && !pready && !window_req && !window_ack_sync && core_up;
@@ -439,7 +403,7 @@ module roe_regs (
         start_req <= 1'b0;
       end else if (start_write) begin
         start_req <= 1'b1;
-      end else if (copy_start_ack || restart_unseen) begin
+      end else if (copy_start_ack) begin
         start_req <= 1'b0;
       end
       stop_req <= status_busy && (stop_req || stop_write);
@@ -474,16 +438,8 @@ module roe_regs (
     .q     (stop_sync)
   );
 
-  // After a core reset the core neither acknowledges nor takes a start until
-  // pclk has loaded a snapshot marked as sent since the reset and cleared a
-  // request from before it, and the clear has had time to cross. With rst_n
-  // at its minimum and the indicator late, the core can leave reset before
-  // pclk clears a START written just before it, and pclk stopped over a core
-  // reset cannot clear one before it restarts.
-  logic [5:0] restart_delay;
-
   // a running readout keeps its copies
-  assign start_take = start_req_sync && !core_restarted && !start_ack && !busy;
+  assign start_take = start_req_sync && !start_ack && !busy;
 
   roe_clock_gate u_copy_gate (
     .clk         (clk),
@@ -514,8 +470,6 @@ module roe_regs (
   // does not undo it
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_restarted <= 1'b1;
-      restart_delay <= '0;
       start_ack <= 1'b0;
       start_taken <= 1'b0;
       start_checked <= 1'b0;
@@ -523,9 +477,7 @@ module roe_regs (
       start <= 1'b0;
       stop_held <= 1'b0;
     end else begin
-      restart_delay <= {restart_delay[4:0], status_fresh[1] && (status_toggle == status_seen_sync)};
-      core_restarted <= core_restarted && !restart_delay[5];
-      start_ack <= start_req_sync && !core_restarted;
+      start_ack <= start_req_sync;
       start_taken <= start_take;
       start_checked <= start_taken && start_req_sync;
       start_confirmed <= start_checked && start_req_sync;

@@ -110,7 +110,7 @@ reason = "window read data held in clk registers while the synchronized acknowle
 scheme = "qualified"
 from = ["u_regs.status_held"]
 to = ["u_regs.status_copy"]
-reason = "status snapshot: BUSY, DONE, the error flags, the start acknowledge and the mark of a core reset are held together in clk registers while the synchronized toggle loads them into pclk, and the next snapshot waits until the toggle has come back, so every STATUS read shows the core's state at one clk edge"
+reason = "status snapshot: BUSY, DONE, the error flags and the start acknowledge are held together in clk registers while the synchronized toggle loads them into pclk, and the next snapshot waits until the toggle has come back, so every STATUS read shows the core's state at one clk edge"
 
 # full-load power, typical corner, workload activity: release 1.1 recovers the clock tree's share
 [[goal]]

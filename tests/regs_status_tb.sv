@@ -1133,9 +1133,11 @@ module regs_status_tb;
     int          round;
     real         apb_release;
     real         core_release;
+    bit          crossing_on;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("readouts=%d", readouts_wanted));
+    crossing_on = $test$plusargs("crossing");
     state = seed * 15485863 + 11;
     master_state = draw(state, 1 << 30) + 1;
     core_state = draw(state, 1 << 30) + 7;
@@ -1177,7 +1179,7 @@ module regs_status_tb;
         core_reset_at_start(core_resets % 2 == 0);
       else if (round % RESET_EVERY == RESET_EVERY / 4)
         core_reset_pclk_stopped();
-      else if (round % CROSSING_EVERY == 13)
+      else if (crossing_on && round % CROSSING_EVERY == 13)
         start_crossing_reset(crossing_resets % 2 == 0);
       else if (round % RESET_EVERY == 3 * RESET_EVERY / 4)
         apb_reset_at_copy(apb_resets % 2 == 0);

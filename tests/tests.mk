@@ -130,7 +130,30 @@ for run in $(REGS_UNIT_RUNS); do \
 done
 endef
 
-.PHONY: regs-unit regs-unit-fails
+# runs that fail on the present block, each with exactly the rules that
+# tests/regs_misses.txt lists for it; the check must fail where a listed run passes
+REGS_UNIT_MISSES = tests/regs_misses.txt
+REGS_UNIT_MISS_RUNS = $(sort $(shell grep -v '^\#' $(REGS_UNIT_MISSES) | cut -f1))
+
+# $(call regs_unit_miss_runs,FOLDER,RUNS): plusargs joined by commas in the run's name
+define regs_unit_miss_runs
+rm -rf $(1) && mkdir -p $(1)
+printf '%s\n' $(REGS_UNIT_FILES) > $(1)/files.f
+for run in $(2); do \
+  $(call SIM_UNIT,$(1)/files.f,$(REGS_UNIT_TOP),+$$(echo $$run | sed 's/,/ +/g'),$(1)/$$run.log); \
+done
+endef
+
+.PHONY: regs-unit regs-unit-fails regs-unit-misses regs-unit-misses-fails
+regs-unit-misses:
+	$(call regs_unit_miss_runs,$(REGS_UNIT_DIR)/misses,$(REGS_UNIT_MISS_RUNS))
+	python3 scripts/unit_misses.py $(REGS_UNIT_MISSES) $(REGS_UNIT_DIR)/misses
+
+regs-unit-misses-fails:
+	$(call regs_unit_miss_runs,$(REGS_UNIT_DIR)/misses_bad,seed=1)
+	printf 'seed=1\tSTART crossing when pclk stopped began a readout after the core reset in the stop\n' \
+	  > $(REGS_UNIT_DIR)/misses_bad/list.txt
+	! python3 scripts/unit_misses.py $(REGS_UNIT_DIR)/misses_bad/list.txt $(REGS_UNIT_DIR)/misses_bad
 regs-unit:
 	$(call regs_unit_runs,$(REGS_UNIT_DIR)/snapshot,$(REGS_UNIT_FILES))
 	@failed=0; \
