@@ -300,7 +300,8 @@ reviewed by working concrete sequences of clock and reset edges through the
 plan, with every synchronizer allowed to resolve one edge late. The review
 read the plan alone. Two faults changed the RTL; the unit bench of the
 register block (``make regs-unit``) covers both, and fails on the block as
-it was before.
+it was before. Two later reviews of the renewal request and of the start
+side after a core reset gave RR-13 to RR-18.
 
 =====  ========  ==========================  ===========================  ==========================
 Item   Severity  Failing case                Change                       Covered by
@@ -316,17 +317,17 @@ RR-2   high      ``presetn`` just before     The core acts three cycles   Unit b
                  late: the core acted two    after it (window request     synchronizer forced late
                  cycles later on a cleared   likewise)
                  or torn copy
-RR-3   high      ``presetn`` after the core  None: listed as a weakness.  None
-                 acted on a START but        The window closes when the
-                 before its snapshot         snapshot arrives, within
-                 reached ``pclk``: the       ten ``pclk`` periods of the
-                 first access after the      START
-                 reset reads ``BUSY`` 0
-RR-4   high      A START dropped by          None: listed as a weakness   None
-                 ``presetn`` after the core
-                 acknowledged it leaves a
-                 stale acknowledge in
-                 flight, which can clear a
+RR-3   high      ``presetn`` after the core  Renewal request: after       Unit bench: ``presetn``
+                 acted on a START but        ``presetn`` a ``STATUS``     in the eight ``clk``
+                 before its snapshot         read or ``CTRL`` write       periods after the start
+                 reached ``pclk``: the       waits until two snapshots    pulse, first access a
+                 first access after the      have been loaded since the   ``STATUS`` read, a STOP
+                 reset reads ``BUSY`` 0      slave left reset             or a ``MODE`` read
+RR-4   high      A START dropped by          Renewal request, as RR-3:    Unit bench: ``presetn``
+                 ``presetn`` after the core  the stale acknowledge is     in the start handshake,
+                 acknowledged it leaves a    replaced before a ``CTRL``   then a START first
+                 stale acknowledge in        write completes              (fails on the block
+                 flight, which can clear a                                without the request)
                  second START written in
                  the first ``pclk`` periods
                  after the reset
@@ -360,4 +361,38 @@ RR-11  low       A late release adds one     Wording: second or third     None
 RR-12  low       A dropped START leaves      Wording: the claim names a   Unit bench (starts that
                  ``BUSY`` 0 with ``DONE``    START that the core takes    the core takes)
                  0
+RR-13  high      A core reset wholly         None: the revisions that     Unit bench under
+                 within a ``pclk`` stop      tried (an arming rule, a     ``+crossing``, a listed
+                 after a START: the          refusal bit, a restart       miss
+                 indicator never shows it,   mark) each failed a later
+                 and the standing request    case, because toggles of
+                 is taken again after the    the old handshake stay in
+                 reset. With an arming       ``pclk``'s synchronizer.
+                 rule it stuck ``BUSY`` at   Listed as a weakness
+                 1 instead
+RR-14  high      A restart mark cleared by   None: the mark was           None
+                 an unmarked snapshot: a     withdrawn with RR-13
+                 START from before a second
+                 unseen reset ran, once
+                 twice
+RR-15  medium    A START written just after  None: withdrawn with RR-13   None
+                 ``pclk`` restarts from an
+                 unseen core reset was
+                 cleared by the marked
+                 snapshot that followed
+RR-16  low       The outcome row for         Wording: the row splits      None
+                 ``presetn`` during a        before the copy and the
+                 crossing start contradicts  three checked cycles after
+                 the definition of           it; the specification names
+                 crossing, and the plan      all three edges
+                 named one of the three
+                 checked edges
+RR-17  low       A core reset during the     Wording: such a reset ends   None
+                 renewal ends it, which the  the renewal
+                 plan did not say
+RR-18  low       ``rst_n`` falling at the    None: listed as a weakness   None
+                 ``pclk`` edge that loads
+                 the copy can tear it,
+                 since the held snapshot is
+                 reset asynchronously
 =====  ========  ==========================  ===========================  ==========================

@@ -311,7 +311,10 @@ until the core's state next changes. With ``rst_n`` at its minimum length and
 the indicator's first stage resolving late, the core can also leave reset
 before ``pclk`` clears a ``START`` written just before ``rst_n`` fell. The
 core then acknowledges the request and drops it, and ``BUSY`` can read 1 for
-up to ten ``pclk`` periods after ``CORE_RESET`` reads 0 again.
+up to ten ``pclk`` periods after ``CORE_RESET`` reads 0 again. The held
+snapshot is reset with the core, so a ``STATUS`` read that takes its value at
+the ``pclk`` edge after ``rst_n`` falls can show a mix of the state before the
+reset and the reset state.
 
 Status crosses as one snapshot. The core holds ``BUSY``, ``DONE``, the three
 error flags and the start acknowledge in ``clk`` registers and flips a toggle.
