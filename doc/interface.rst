@@ -163,7 +163,9 @@ Bit  Name            Meaning
 ===  ==============  ======================================================
 
 Bits 0 to 4 come from the core as one snapshot, so a read never combines flags
-from different moments. After a ``START`` that the core takes, no read shows
+from different moments, except one that takes its value at the ``pclk`` edge
+after ``rst_n`` falls, which can mix the state before the core reset with the
+reset state. After a ``START`` that the core takes, no read shows
 ``BUSY`` 0 with ``DONE`` 0, and none shows both 1; a ``START`` dropped by a
 reset leaves the state it found, or the reset state. A change in the core
 reaches ``STATUS`` within ten ``pclk`` periods. Bits 1 to 4 are cleared when a
