@@ -13,7 +13,7 @@
    "spec": "doc/spec.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -160,20 +160,24 @@
+@@ -160,22 +160,26 @@
  4    ``RANGE_ERR``   ``PRETRIG``, or the pointer of a record that began,
                       was not below ``16 L``
  5    ``CORE_RESET``  the core is in reset
@@ -22,35 +22,38 @@
  ===  ==============  ======================================================
  
 -Bits 0 to 4 come from the core as one snapshot, so a read never combines flags
--from different moments. After a ``START`` that the core takes, no read shows
+-from different moments, except one that takes its value at the ``pclk`` edge
+-after ``rst_n`` falls, which can mix the state before the core reset with the
+-reset state. After a ``START`` that the core takes, no read shows
 -``BUSY`` 0 with ``DONE`` 0, and none shows both 1; a ``START`` dropped by a
 -reset leaves the state it found, or the reset state. A change in the core
 -reaches ``STATUS`` within ten ``pclk`` periods. Bits 1 to 4 are cleared when a
--readout starts, read 0 while a start is crossing and read 0 while
++Bits 0 to 4 and 6 come from the core as one snapshot, so a read never combines
++flags from different moments, except one that takes its value at the ``pclk``
++edge after ``rst_n`` falls, which can mix the state before the core reset with
++the reset state. After a ``START`` that the core takes, no read shows ``BUSY``
++0 with ``DONE`` 0, and none shows both 1; a ``START`` dropped by a reset leaves
++the state it found, or the reset state. A change in the core reaches
++``STATUS`` within ten ``pclk`` periods. Bits 1 to 4 and 6 are cleared when a
+ readout starts, read 0 while a start is crossing and read 0 while
 -``CORE_RESET`` is 1. ``CORE_RESET`` is 1 from the second ``pclk`` edge after
 -``rst_n`` falls (the third if the indicator's first stage resolves late) to the
 -second (or third) after the core leaves reset. The slave takes ``STATUS`` one
 -edge into the access phase, so a read that begins after the fall normally shows
 -it. A beat on an ID with no outstanding beat sets ``ID_ERR`` also while no
 -readout runs.
-+Bits 0 to 4 and 6 come from the core as one snapshot, so a read never combines
-+flags from different moments. After a ``START`` that the core takes, no read
-+shows ``BUSY`` 0 with ``DONE`` 0, and none shows both 1; a ``START`` dropped by
-+a reset leaves the state it found, or the reset state. A change in the core
-+reaches ``STATUS`` within ten ``pclk`` periods. Bits 1 to 4 and 6 are cleared
-+when a readout starts, read 0 while a start is crossing and read 0 while
 +``CORE_RESET`` is 1. ``STOPPED`` reads 1 only together with ``DONE``. A
 +``STOP`` after the last record has begun leaves it 0, so a readout that read
-+every record reads ``DONE`` alone. ``CORE_RESET`` is 1 from the second ``pclk``
-+edge after ``rst_n`` falls (the third if the indicator's first stage resolves
-+late) to the second (or third) after the core leaves reset. The slave takes
-+``STATUS`` one edge into the access phase, so a read that begins after the fall
-+normally shows it. A beat on an ID with no outstanding beat sets ``ID_ERR``
-+also while no readout runs.
++every record reads ``DONE`` alone. ``CORE_RESET`` is 1 from the second
++``pclk`` edge after ``rst_n`` falls (the third if the indicator's first stage
++resolves late) to the second (or third) after the core leaves reset. The
++slave takes ``STATUS`` one edge into the access phase, so a read that begins
++after the fall normally shows it. A beat on an ID with no outstanding beat
++sets ``ID_ERR`` also while no readout runs.
  
  Window accesses
  ~~~~~~~~~~~~~~~
-@@ -206,7 +210,9 @@
+@@ -208,7 +212,9 @@
                                               count
  ``START`` while ``BUSY``                     ignored, with no error
  ``STOP`` during a readout                    records already begun complete;
