@@ -50,9 +50,9 @@ signoff-base:
 	$(MAKE) own-checks spare-reach
 	$(MAKE) model-check sdc-compare
 
-# while the fast grade has a row in signoff/pending it is released open, and the
+# while the fast grade has a row in tb/pending it is released open, and the
 # release bars allow nothing open
-SIGNOFF_160_FLAGS = $(if $(shell grep -s '^$(TOP)_160:' signoff/pending),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
+SIGNOFF_160_FLAGS = $(if $(shell grep -s '^$(TOP)_160:' tb/pending),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 signoff-160:
 	$(SIGNOFF) run signoff/$(TOP)_160.toml $(SIGNOFF_160_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_160
 	$(MAKE) own-checks-160
