@@ -121,50 +121,50 @@ keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outli
 # the list is written by make eco-frozen-update (scripts/frozen_except.py)
 except = [
   "out_*",
-  "hold17655", "hold17664", "hold17671", "hold17675", "hold17679", "hold17681",
-  "hold17682", "hold17685", "hold17686", "hold17688", "hold17690", "hold17691",
-  "hold17692", "hold17693", "hold17694", "hold17695", "hold17696", "hold17697",
-  "hold17698", "hold17699", "hold17700", "hold17701", "hold17702", "hold17703",
-  "hold17704", "hold17707", "hold17709", "hold17710", "hold17711", "hold17712",
-  "hold17713", "hold17714", "hold17715", "hold17716", "hold17717", "hold17718",
-  "hold17719", "hold17720", "hold17721", "hold17722", "hold17724", "hold17726",
-  "hold17727", "hold17728", "hold17729", "hold17730", "hold17732", "hold17733",
-  "hold17734", "hold17735", "hold17736", "hold17737", "hold17739", "hold17740",
-  "hold17741", "hold17742", "hold17743", "hold17744", "hold17745", "hold17792",
-  "hold17793", "hold17794", "hold17796", "hold17797", "hold17799", "hold17800",
-  "hold17801", "hold17802", "hold17803", "hold17806", "hold17808", "hold17809",
-  "hold17810", "hold17811", "hold17817", "hold17818", "hold17820", "hold17821",
-  "hold17824", "hold17825", "hold17826", "hold17827", "hold17828", "hold17829",
-  "hold17831", "hold17832", "hold17833", "hold17836", "hold17838", "hold17841",
-  "hold17844", "hold17845", "hold17846", "hold17847", "hold17849", "hold17850",
-  "hold17851", "hold17852", "hold17855", "hold17857", "hold17858", "hold17860",
-  "hold17862", "hold17863", "hold17865", "hold17866", "hold17867", "hold17869",
-  "hold17870", "hold17871", "hold17872", "hold17873", "hold17874", "hold17876",
-  "hold17877", "hold17879", "hold17881", "hold17882", "hold17883", "hold17884",
-  "hold17885", "hold17886", "hold17887", "hold17888", "hold17889", "hold17890",
-  "hold17891", "hold17892", "hold17893", "hold17894", "hold17895", "hold17896",
-  "hold17897", "hold17898", "hold17899", "hold17900", "hold17902", "hold17903",
-  "hold17904", "hold17905", "hold17906", "hold17907", "hold17908", "hold17909",
-  "hold17911", "hold17912", "hold17913", "hold17915", "hold17916", "hold17917",
-  "hold17918", "hold17920", "hold17921", "hold17922", "hold17923", "hold17924",
-  "hold17926", "hold17927", "hold17928", "hold17929", "hold17930", "hold17931",
-  "hold17932", "hold17934", "hold17937", "hold17939", "hold17940", "hold17941",
-  "hold17944", "hold17945", "hold17946", "hold17947", "hold17949", "hold17950",
-  "hold17951", "hold17954", "hold17956", "hold17958", "hold17959", "hold17960",
-  "hold17962", "hold17963", "hold17964", "hold17965", "hold17966", "hold17968",
-  "hold17970", "hold17971", "hold17972", "hold17973", "hold17974", "hold17975",
-  "hold17976", "hold17977", "hold17978", "hold17979", "hold17980", "hold17981",
-  "hold17982", "hold17983", "hold17984", "hold17985", "hold17986", "hold17987",
-  "hold17988", "hold17989", "hold17990", "hold17991", "hold17992", "hold17993",
-  "hold17994", "hold17995", "hold17996", "hold17997", "hold17998", "hold17999",
-  "hold18000", "hold18001", "hold18002", "hold18003", "hold18004", "hold18005",
-  "hold18006", "hold18007", "hold18008", "hold18009", "hold18010", "hold18011",
-  "hold18012", "hold18013", "hold18014", "hold18015", "hold18016", "hold18017",
-  "hold18018", "hold18019", "hold18020", "hold18021", "hold18022", "hold18023",
-  "hold18024", "hold18025", "hold18026", "hold18027", "hold18028", "hold18029",
-  "hold18030", "hold18031", "hold18032", "input10993", "output11186", "output11189",
-  "output11226", "output11260", "output11270", "output11327", "output11338", "output11360",
-  "output11367", "output11368", "output11369", "output11407"
+  "input11526", "output11680", "output11681", "output11682", "output11683", "output11684",
+  "output11685", "output11686", "output11687", "output11688", "output11689", "output11690",
+  "output11691", "output11692", "output11693", "output11694", "output11695", "output11696",
+  "output11697", "output11698", "output11699", "output11700", "output11701", "output11702",
+  "output11703", "output11704", "output11705", "output11706", "output11707", "output11708",
+  "output11709", "output11710", "output11711", "output11712", "output11713", "output11714",
+  "output11715", "output11716", "output11717", "output11718", "output11719", "output11720",
+  "output11721", "output11722", "output11723", "output11724", "output11725", "output11726",
+  "output11727", "output11728", "output11729", "output11730", "output11731", "output11732",
+  "output11733", "output11734", "output11735", "output11736", "output11737", "output11738",
+  "output11739", "output11740", "output11741", "output11742", "output11743", "output11744",
+  "output11745", "output11746", "output11747", "output11748", "output11749", "output11750",
+  "output11751", "output11752", "output11753", "output11754", "output11755", "output11756",
+  "output11757", "output11758", "output11759", "output11760", "output11761", "output11762",
+  "output11763", "output11764", "output11765", "output11766", "output11767", "output11768",
+  "output11769", "output11770", "output11771", "output11772", "output11773", "output11774",
+  "output11775", "output11776", "output11777", "output11778", "output11779", "output11780",
+  "output11781", "output11782", "output11783", "output11784", "output11785", "output11786",
+  "output11787", "output11788", "output11789", "output11790", "output11791", "output11792",
+  "output11793", "output11794", "output11795", "output11796", "output11797", "output11798",
+  "output11799", "output11800", "output11801", "output11802", "output11803", "output11804",
+  "output11805", "output11806", "output11807", "output11808", "output11809", "output11810",
+  "output11811", "output11812", "output11813", "output11814", "output11815", "output11816",
+  "output11817", "output11818", "output11819", "output11820", "output11821", "output11822",
+  "output11823", "output11824", "output11825", "output11826", "output11827", "output11828",
+  "output11829", "output11830", "output11831", "output11832", "output11833", "output11834",
+  "output11835", "output11836", "output11837", "output11838", "output11839", "output11840",
+  "output11841", "output11842", "output11843", "output11844", "output11845", "output11846",
+  "output11847", "output11848", "output11849", "output11850", "output11851", "output11852",
+  "output11853", "output11854", "output11855", "output11856", "output11857", "output11858",
+  "output11859", "output11860", "output11861", "output11862", "output11863", "output11864",
+  "output11865", "output11866", "output11867", "output11868", "output11869", "output11870",
+  "output11871", "output11872", "output11873", "output11874", "output11875", "output11876",
+  "output11877", "output11878", "output11879", "output11880", "output11881", "output11882",
+  "output11883", "output11884", "output11885", "output11886", "output11887", "output11888",
+  "output11889", "output11890", "output11891", "output11892", "output11893", "output11894",
+  "output11895", "output11896", "output11897", "output11898", "output11899", "output11900",
+  "output11901", "output11902", "output11903", "output11904", "output11905", "output11906",
+  "output11907", "output11908", "output11909", "output11910", "output11911", "output11912",
+  "output11913", "output11914", "output11915", "output11916", "output11917", "output11918",
+  "output11919", "output11920", "output11921", "output11922", "output11923", "output11924",
+  "output11925", "output11926", "output11927", "output11928", "output11929", "output11930",
+  "output11931", "output11932", "output11933", "output11934", "output11935", "output11936",
+  "output11937", "output11938", "output11939", "output11940"
 ]
 reason = "the output stream and out_ready move from the east edge to the north edge, the cell on each of their port nets moves with its pin, and cells resized by the repair round shift in legalization"
 
