@@ -24,6 +24,7 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 # group aimed there may take rows up to 100 um above or below its aim
 set spare_row_band 100.0
 
-# electrical repair before the tree: one buffer's routed load reached 302.4 fF
-# against 300, so the repair keeps 15% in hand
-set repair_cap_margin 15
+# electrical repair before the tree: routed loads came out up to 18% above the
+# estimate (a buffer at 302.4 fF against 300, then a ROB memory's read pin at
+# 64.07 fF against 64 with 15% kept), so the repair keeps 25% in hand
+set repair_cap_margin 25
