@@ -85,12 +85,13 @@ as it must with the fast model against the slow layout. The figures of each
 release are in its record.
 
 The models give the following figures (the committed views of the register
-block repair, run P7). Latencies are the models' clock-tree-path arcs at a
+block repair, the layouts of runs P10 and P11). Latencies are the models' clock-tree-path arcs at a
 sharp clock edge, and clock-to-output is that of ``out_valid`` with no load,
 early to late. The 160 MHz models differ from the 137.5 MHz ones only in the
-constraints they were written with. The metal-only revision's latencies,
-``clk`` minimum periods and clock-to-output equal the base's within 1 ps, but
-its ``pclk`` minimum periods are longer.
+constraints they were written with. The metal-only revision's ``clk``
+latencies and clock-to-output equal the base's within 1 ps, but its ``pclk``
+minimum periods and latencies are longer, and so is its ``clk`` minimum
+period at the fast corner.
 
 ====================  =========  ==============  =========  ==============  ==============
 Corner                ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
@@ -98,22 +99,24 @@ Corner                ``clk``    ``clk``         ``pclk``   ``pclk``        ``cl
                       period                     period                     (ns)
                       (ns)                       (ns)
 ====================  =========  ==============  =========  ==============  ==============
-base, slow            6.248      1.521 to 2.619  4.229      0.675 to 0.742  3.042 to 3.112
-base, typical         3.809      0.952 to 1.602  2.646      0.417 to 0.468  1.855 to 1.903
-base, fast            2.440      0.636 to 1.042  1.758      0.278 to 0.316  1.198 to 1.223
-output-pin, slow      6.249      1.522 to 2.619  4.229      0.675 to 0.742  3.538 to 3.688
-output-pin, typical   3.809      0.952 to 1.602  2.646      0.417 to 0.468  2.125 to 2.235
-output-pin, fast      2.440      0.636 to 1.042  1.758      0.278 to 0.316  1.357 to 1.412
-metal-only, slow      6.248      1.521 to 2.619  4.751      0.675 to 0.742  3.042 to 3.112
-metal-only, typical   3.809      0.952 to 1.602  2.880      0.418 to 0.468  1.855 to 1.903
-metal-only, fast      2.441      0.636 to 1.042  1.866      0.278 to 0.316  1.198 to 1.223
+base, slow            6.441      1.534 to 2.626  4.710      0.664 to 0.759  3.424 to 3.514
+base, typical         3.922      0.952 to 1.627  2.878      0.410 to 0.477  2.076 to 2.141
+base, fast            2.513      0.624 to 1.061  1.904      0.266 to 0.316  1.328 to 1.362
+output-pin, slow      6.441      1.534 to 2.626  4.710      0.664 to 0.759  3.501 to 3.597
+output-pin, typical   3.922      0.952 to 1.627  2.878      0.410 to 0.477  2.120 to 2.190
+output-pin, fast      2.513      0.624 to 1.061  1.904      0.266 to 0.316  1.353 to 1.388
+metal-only, slow      6.441      1.534 to 2.626  5.111      0.664 to 0.764  3.424 to 3.514
+metal-only, typical   3.922      0.952 to 1.627  3.076      0.410 to 0.480  2.076 to 2.141
+metal-only, fast      2.571      0.624 to 1.061  1.976      0.266 to 0.318  1.328 to 1.362
 ====================  =========  ==============  =========  ==============  ==============
 
 Release 1.3 clocks the memories from higher in the tree and closes the layout
 at 160 MHz, and the layouts of the register block repair keep its tree
-settings. At the slow corner the ``clk`` latency now spans 1.521 to 2.619 ns
-(release 1.3: 1.395 to 2.382 ns), its lower end a memory clock pin, and
-``out_valid`` leaves 3.042 to 3.112 ns after the clock (2.909 to 2.972 ns).
+settings. At the slow corner the ``clk`` latency now spans 1.534 to 2.626 ns
+(release 1.3: 1.395 to 2.382 ns), and ``out_valid`` leaves 3.424 to 3.514 ns
+after the clock (2.909 to 2.972 ns). The slow model's ``clk`` minimum period,
+6.441 ns, is above the 160 MHz grade's 6.25 ns, as that grade's sign-off
+found (P11).
 The models are written with the layout tool's joint-input speed-up off, so
 their early figures keep to the Liberty tables (*Tools*, the tools notes). A top
 level balanced to an earlier release's views must be balanced again.
@@ -500,15 +503,15 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-compact, slow       7.259      1.690 to 3.012  4.377      0.669 to 0.864  3.969 to 4.080
-compact, typical    4.398      1.059 to 1.846  2.698      0.410 to 0.536  2.391 to 2.470
-compact, fast       2.793      0.700 to 1.198  1.760      0.264 to 0.355  1.515 to 1.555
+compact, slow       6.268      1.051 to 2.431  4.290      0.676 to 0.839  3.482 to 3.625
+compact, typical    3.819      0.675 to 1.507  2.720      0.421 to 0.526  2.097 to 2.198
+compact, fast       2.480      0.458 to 0.977  1.806      0.283 to 0.350  1.336 to 1.385
 ==================  =========  ==============  =========  ==============  ==============
 
 These are the figures of the committed views of the register block repair
-(run P9), read as for the base. Against the base's (1.521 to 2.619 ns and
-3.042 to 3.112 ns at the slow corner), the ``clk`` latency is up to 0.39 ns
-longer and ``out_valid`` leaves about 0.95 ns later, which the 40% output
+(run P12), read as for the base. Against the base's (1.534 to 2.626 ns and
+3.424 to 3.514 ns at the slow corner), the ``clk`` latency spans 0.48 to
+0.20 ns earlier and ``out_valid`` leaves 0.06 to 0.11 ns later, which the 40% output
 budget still covers because the budgets count from the mean arrival at the
 block's registers. A top level built for the
 base must balance its clock to the derivative's models.
@@ -571,7 +574,7 @@ x = 22.58 um, 2.2 um wide at a pitch of 75.6 um, with short pieces of both
 beside the ROB SRAMs and the column gap. TopMetal2 is left to the top level.
 
 The models give the following figures (the committed views of the register
-block repair, run P7, read as for the base):
+block repair, run P10, read as for the base):
 
 ==================  =========  ==============  =========  ==============  ==============
 Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
@@ -579,14 +582,14 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-two-bank, slow      6.796      1.460 to 2.821  3.775      0.661 to 0.837  3.414 to 3.469
-two-bank, typical   4.138      0.918 to 1.730  2.350      0.408 to 0.525  2.084 to 2.119
-two-bank, fast      2.692      0.604 to 1.115  1.572      0.267 to 0.347  1.343 to 1.358
+two-bank, slow      6.773      1.522 to 2.966  4.763      0.664 to 0.864  3.557 to 3.664
+two-bank, typical   4.122      0.952 to 1.818  2.919      0.415 to 0.540  2.138 to 2.214
+two-bank, fast      2.667      0.631 to 1.174  1.892      0.282 to 0.358  1.356 to 1.394
 ==================  =========  ==============  =========  ==============  ==============
 
-Against the compact derivative's models the ``clk`` latency is up to 0.23 ns
-shorter at the slow corner and ``out_valid`` leaves 0.55 to 0.61 ns before the
-compact's, about 0.4 ns after the base's. Its lower end is a ROB SRAM's clock
-pin. The tree clocks each segment-table bank about 0.7 ns ahead of the bank's
-read registers. A top level built for the base or the compact must balance its
+Against the compact derivative's models the ``clk`` latency is up to 0.54 ns
+longer at the slow corner, and ``out_valid`` leaves 0.04 to 0.08 ns after the
+compact's and 0.13 to 0.15 ns after the base's. The tree step aims each
+segment-table bank's clock 0.8 ns ahead of the bank's read registers (the
+derivative's memory lead). A top level built for the base or the compact must balance its
 clock to these models.
