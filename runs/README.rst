@@ -136,6 +136,11 @@ P8    f1c9619   sign-off  +1.03     0.00      +0.077  0         0    614,084    
 P9    58636c5   sign-off  +0.02     0.00      +0.088  --        0    599,226     65.4%  ``regs-02.rst``
 C14   58636c5+  partial   +0.73     0.00      +0.036  --        --   --          --     ``regs-01.rst``
 C15   58636c5+  partial   +0.83     0.00      +0.074  --        --   --          --     ``regs-01.rst``
+P10   73f2081   sign-off  +0.50     0.00      +0.082  --        0    591,952     64.1%  ``regs-03.rst`` [#]_
+P11   83eaf59   sign-off  +0.83     0.00      +0.103  0         0    605,139     52.7%  ``regs-03.rst``
+C16   4933f71   partial   +1.00     0.00      +0.103  --        --   --          --     ``regs-03.rst``
+C17   4933f71+  tree      --        --        --      --        --   --          --     ``regs-03.rst``
+P12   4933f71   sign-off  +1.00     0.00      +0.103  --        0    593,902     65.2%  ``regs-03.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -234,3 +239,14 @@ C15   58636c5+  partial   +0.83     0.00      +0.074  --        --   --         
    checks after its capacitance margin, C14 and C15 its tree trials (with
    its own clock network check). No configuration passed in P7 to P9:
    the locked bench's ready run with seed 2 failed or stood pending.
+.. [#] P10 is one ``make -k signoff SIGNOFF_FLAGS=--record`` of the six
+   configurations on a clean clone of the register block's final repair; its
+   row gives the two-bank derivative, which failed port skew (0.531 ns), and
+   the compact derivative failed one capacitance item. The memory ran out
+   and the sign-offs of ``roe`` and ``roe_160`` were killed, so P11 ran the
+   base, the 160 MHz grade (setup -0.189 ns, TNS -7.36 ns, which its row does
+   not show) and both revisions again on the same build after their lists
+   were renewed; its row gives ``roe``. C16 is the compact derivative built
+   with a 25% capacitance margin, electrical and slack checks only; C17 the
+   base built with a memory lead on the segment table, which stopped at the
+   tree step; P12 the compact derivative's sign-off on C16's layout.

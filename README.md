@@ -20,10 +20,13 @@ snapshot, keeps a `STOP` in the core until the readout ends, answers with
 the core's state from its first access after `presetn`, and takes each reset
 of the other domain through a synchronizer before any logic uses it
 (*ROE interface*, APB slave and STATUS; *ROE specification*, Registers and
-crossings and Resets). The RTL change reaches every configuration, so each
+crossings and Resets). After `presetn` a renewal request makes the core send
+its state again, and a `STATUS` read or `CTRL` write waits until a snapshot
+taken after the reset has arrived, at most 13 `pclk` cycles. The RTL change
+reaches every configuration, so each
 was laid out again from its synthesis. Against release 1.5's flow, every
 layout now repairs shift-mode hold on the routed database aiming at 0.12 ns,
-and the compact derivative repairs loads with a 15% capacitance margin. The
+and the compact derivative repairs loads with a 25% capacitance margin. The
 output-pin revision is the same script on the new base, and the metal-only
 revision's patch and spare-cell script were renewed, so that `STOPPED`
 travels in the status snapshot with `DONE`.
@@ -37,38 +40,41 @@ one. No configuration reaches SIGNOFF PASS:
   up to 400 cycles while the check allows 200; with the design's present
   timing the draw lands there, and `out_valid` stays high throughout. The
   run, and with it coverage, mutants and the gate-level runs, which need
-  every run to pass, stand in `tb/pending`, so each sign-off ends OPEN.
-- The 160 MHz grade (`roe_160`) fails its power goal: 87.26 mW against
-  85.5 mW.
+  every run to pass, stand in `tb/pending`, so each sign-off ends OPEN at
+  best.
+- The 160 MHz grade (`roe_160`) fails setup by 0.189 ns on the segment
+  table's read, whose memory is clocked 0.17 ns after the capturing
+  register on this layout, and misses its power goal (87.40 mW against
+  85.5 mW; pending with its reason).
+- The two-bank derivative (`roe_seg512`) fails port skew, 0.531 ns against
+  0.5 ns, on the core's reset synchronizer.
 
-Every other check of the sign-off passed on the six layouts (runs P8 and P9
-on clean clones: crossings with the core-reset indicator's synchronizer and
-the status snapshot, equivalence, timing, electrical, DRC, LVS, IR drop,
-power at 137.5 MHz, frozen layers of both revisions). The project's own
-checks passed on each but the compact derivative, whose clock network takes
-6.142 mW against the 6.0 mW bound; the 160 MHz grade's did not run, since
-its sign-off failed. The runs are recorded in *Register block repair: sign-off of
-the final layouts* (`runs/regs-02.rst`), the layout work, the review's faults
-and the power trials in *Register block repair: layouts and sign-off*
-(`runs/regs-01.rst`).
+The base and both revisions end OPEN: every check passed but the pending
+ones (runs P10 and P11 on a clean clone), and so does the compact
+derivative after its repair margin was raised (P12). The runs are recorded
+in *Register block repair: presetn races and the start side after a core
+reset* (`runs/regs-03.rst`); the layouts before this change in
+*Register block repair: sign-off of the final layouts* (`runs/regs-02.rst`)
+and *Register block repair: layouts and sign-off* (`runs/regs-01.rst`).
 
 | Target (specification) | Limit | `roe` | `roe_160` | `roe_eco` | `roe_meco` | `roe_compact` | `roe_seg512` |
 |---|---|---|---|---|---|---|---|
-| Full-load power, typical corner, workload activity | <= 73.5 mW (160 MHz: 85.5) | 68.27 | **87.26, fails** | 69.53 | 68.28 | 68.51 | 68.69 |
-| Setup slack, slow corner with 5% OCV | >= 0 | +1.031 ns | +0.011 ns | +0.175 ns | +1.031 ns | +0.025 ns | +0.474 ns |
-| Hold slack, every corner and mode | >= 0 | +0.077 ns | +0.077 ns | +0.077 ns | +0.075 ns | +0.088 ns | +0.086 ns |
-| Utilization, cells and macros over the core | 52% (derivatives about 65%) | 52.9% | as `roe` | 52.9% | 52.9% | 65.4% | 63.6% |
-| Static IR drop per rail | <= 3% | 0.12% | 0.15% | 0.12% | 0.12% | 0.14% | 0.10% |
-| Own checks (clock network, idle power, gated flops, scan, spares, models) | each its bound | pass; clock network 5.851 mW | not run | pass; 5.882 mW | pass; 5.854 mW | **clock network 6.142 mW, fails** | pass; 5.603 mW |
+| Full-load power, typical corner, workload activity | <= 73.5 mW (160 MHz: 85.5) | 68.44 | **87.40, fails** | 69.57 | 68.44 | 68.61 | 69.24 |
+| Setup slack, slow corner with 5% OCV | >= 0 | +0.831 ns | **-0.189 ns, fails** | +0.082 ns | +0.831 ns | +1.005 ns | +0.497 ns |
+| Hold slack, every corner and mode | >= 0 | +0.103 ns | +0.103 ns | +0.101 ns | +0.103 ns | +0.103 ns | +0.082 ns |
+| Port skew at the clock's ports | <= 0.5 ns | pass | pass | pass | pass | pass | **0.531 ns, fails** |
+| Utilization, cells and macros over the core | 52% (derivatives about 65%) | 52.7% | as `roe` | 52.7% | 52.7% | 65.2% | 64.1% |
+| Static IR drop per rail | <= 3% | 0.11% | 0.14% | 0.11% | 0.11% | 0.10% | 0.12% |
+| Own checks (clock network, idle power, gated flops, scan, spares, models) | each its bound | pass; clock network 5.700 mW | not run | pass; 5.717 mW | pass; 5.702 mW | pass; 5.158 mW | not run |
 | Crossings, equivalence, DRC, LVS | verified, proved, clean | pass | pass | pass | pass | pass | pass |
 | Locked bench, coverage, mutants, gate-level runs | pass | pending | pending | pending | pending | pending | pending |
 
-The 160 MHz grade's power follows the workload that the bench draws. The
-bench draws its record lengths at random, and the draws follow the design's
-cycle timing, which the repair changed: at 160 MHz it drew 256, 256 and 192
-beats. Half of the power is the ROB memories' reads and writes, one each per
-beat, and seven trials of the flow's settings found at most 0.12 mW
-(`runs/regs-01.rst`).
+The power of each configuration follows the workload that the bench draws,
+whose record lengths follow the design's cycle timing. Half of the 160 MHz
+grade's power is the ROB memories' reads and writes, one each per beat; flow
+trials found at most 0.12 mW (`runs/regs-01.rst`), and clock gates for the
+walker's, reader's and ROB's enabled registers were estimated at 1.5 mW of
+the 1.9 mW needed (`runs/regs-03.rst`).
 
 ## Earlier releases
 
@@ -311,30 +317,40 @@ with the rebuilt ones.
   load), so the bench, coverage, mutants and gate-level checks stand pending
   on every configuration and were not judged on the final RTL. On the first
   repair's RTL (run P6), with other draws, all of them passed.
-- The 160 MHz grade fails its power goal on the repaired layout: 87.26 mW
-  against 85.5 mW. The figure follows the bench's random draw of record
+- The 160 MHz grade fails its power goal on the repaired layout: 87.40 mW
+  against 85.5 mW (P11). The figure follows the bench's random draw of record
   lengths, which follows the design's timing; on release 1.5's RTL the same
-  goal passed at 82.06 mW with another draw. A change of the ROB that avoids
-  memory accesses, or a workload that the bench does not draw at random, is
-  outside this repair. Its setup slack is +0.011 ns, on a segment table
-  bank's read.
-- The 137.5 MHz configurations keep 4.0 to 5.2 mW of power margin on the
+  goal passed at 82.06 mW with another draw. It also fails setup by
+  0.189 ns on the segment table's read (P8's layout had
+  +0.011 ns there): the layout gives the memory's clock 0.17 ns after the
+  capturing register's.
+- The 137.5 MHz configurations keep about 4 to 5 mW of power margin on the
   present draw; release 1.5's draw gave 71.89 mW on the base, so the margin
   moves with the draw by several milliwatts.
-- Two races around `presetn` stay open (the design review's RR-3 and RR-4):
-  a `presetn` within about ten `pclk` periods after a START that the core
-  has taken can leave `BUSY` 0 in the first access after the reset, and a
-  second START written in the first `pclk` periods after such a reset can be
-  lost.
+- The start side after a core reset has three listed hazards (*ROE
+  specification*, Registers and crossings; design review RR-13 and RR-18). A
+  core reset wholly within a `pclk` stop after a START is not seen by the
+  core-reset indicator, so the standing request is taken again after the
+  reset, and rarely `STATUS` stays stale until the core's state next
+  changes. With `rst_n` at its minimum length and the indicator late, `BUSY`
+  can read 1 for up to ten `pclk` periods after `CORE_RESET` reads 0 again. A
+  `STATUS` read that takes its value at the `pclk` edge after `rst_n` falls
+  can mix the old state with the reset state. `make regs-unit-misses` keeps
+  the failing unit-bench runs as listed misses; three attempted fixes are in
+  *Register block repair: presetn races and the start side after a core
+  reset* (`runs/regs-03.rst`).
+- The first slot of a readout that a record's wrap splits into 15 beats and 1
+  can cost one idle output cycle in record 0 with the locked bench's memory
+  model, because the two ARs leave two cycles apart and the head slot's last
+  beat then arrives a cycle late. The final block's workload draws do not
+  meet it; a trial build's draw did (99.87%).
 - The compact derivative is signed off at 137.5 MHz only, with neither the
-  160 MHz grade nor the output-pin or metal-only revision. Its setup slack
-  is +0.025 ns after the repair's capacitance margin (it was +0.396 ns
-  without it, with one buffer 2.4 fF over its load limit). Its clock network
-  takes 6.142 mW, over the own check's bound of 6.0 mW (5.814 mW on the first
-  repair's layout); trees with `sg13g2_buf_8` in the list took 6.405 and
-  6.734 mW, so the miss stays open. Its tree of `sg13g2_buf_2` and `_4` clocks the registers later than the
-  base's, and `out_valid` leaves later; the views carry it, and a top level
-  built for the base must balance its clock again.
+  160 MHz grade nor the output-pin or metal-only revision. Its repair before
+  the tree keeps 25% of capacitance in hand, since routed loads came out up
+  to 18% above the estimate (P10: a ROB memory read pin at 64.07 fF against
+  64). Its tree of `sg13g2_buf_2` and `_4` gives it clock latencies and an
+  `out_valid` time of its own (*ROE integration*); the views carry
+  them, and a top level built for the base must balance its clock again.
 - The derivative's crossbar stands in the lower ROB channel, so the upper
   channel's read data turn down the 40 um gap between the ROB columns, the
   most crowded place on its die (congestion map in `doc/`). Three of its
