@@ -895,8 +895,11 @@ module roe_tb;
     ready_pct = 100;
 
     for (int mode = 0; mode < 3; mode++) begin
-      config_t c = make_config(mode, {$urandom()} & ~32'h1f, lengths[$urandom_range(0, 3)], 0,
-                               $urandom_range(0, 1023), 6);
+      config_t c;
+      // the same readouts at every clock period and design timing: draws are seeded afresh here
+      void'($urandom(seed * 3 + mode));
+      c = make_config(mode, {$urandom()} & ~32'h1f, lengths[$urandom_range(0, 3)], 0,
+                      $urandom_range(0, 1023), 6);
       c.pretrig = $urandom_range(0, 16 * length_of(c) - 1);
       fill_segments(c, 2);
       run(c);
@@ -949,13 +952,14 @@ module roe_tb;
       disarm();
     end
 
-    // stall load in every mode
+    // stall load in every mode; a low run drawn at 50% ready ends here
     mem_policy = 2;
     mem_latency_min = 4;
     mem_latency_max = 4;
     mem_idle_pct = 0;
     arready_pct = 100;
     ready_pct = 100;
+    ready_low_run = 0;
     for (int mode = 0; mode < 3; mode++)
       stall_load(mode);
   endtask
