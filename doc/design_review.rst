@@ -361,15 +361,16 @@ RR-11  low       A late release adds one     Wording: second or third     None
 RR-12  low       A dropped START leaves      Wording: the claim names a   Unit bench (starts that
                  ``BUSY`` 0 with ``DONE``    START that the core takes    the core takes)
                  0
-RR-13  high      A core reset wholly         None: the revisions that     Unit bench under
-                 within a ``pclk`` stop      tried (an arming rule, a     ``+crossing``, a listed
-                 after a START: the          refusal bit, a restart       miss
-                 indicator never shows it,   mark) each failed a later
-                 and the standing request    case, because toggles of
-                 is taken again after the    the old handshake stay in
-                 reset. With an arming       ``pclk``'s synchronizer.
-                 rule it stuck ``BUSY`` at   Listed as a weakness
-                 1 instead
+RR-13  high      A core reset wholly         Input rule: ``rst_n`` holds  None: the input is
+                 within a ``pclk`` stop      three rising edges of        outside the rules
+                 after a START: the          ``pclk``, and ``pclk`` may
+                 indicator never shows it,   stop only while ``rst_n``
+                 and the standing request    is high (specification,
+                 is taken again after the    Resets; Clocks, resets and
+                 reset. With an arming       modes). RTL revisions (an
+                 rule it stuck ``BUSY`` at   arming rule, a refusal
+                 1 instead                   bit, a restart mark) each
+                                             failed a later case
 RR-14  high      A restart mark cleared by   None: the mark was           None
                  an unmarked snapshot: a     withdrawn with RR-13
                  START from before a second

@@ -295,8 +295,10 @@ Resets
 ``rst_n`` resets the core and ``presetn`` the APB slave. Each is asserted
 asynchronously and released through a two-flop reset synchronizer, so the
 domain leaves reset at the second edge of its clock after the pin rises. Both
-resets must be held low for at least 60 ns, and both neighbours of the core
-are reset with ``rst_n``.
+resets must be held low for at least 60 ns, ``rst_n`` also for at least three
+rising edges of ``pclk``, and ``pclk`` may stop between APB transfers only
+while ``rst_n`` is high. Both neighbours of the core are reset with
+``rst_n``.
 
 ==================  =========  ===============================================
 Neighbour           Reset      Rule

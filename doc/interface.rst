@@ -24,6 +24,10 @@ Port              Dir   Width  Description
 ``scan_out``      out   8      scan chain outputs
 ================  ====  =====  ============================================
 
+``rst_n`` must be held low for at least 60 ns and for at least three rising
+edges of ``pclk``, and ``presetn`` for at least 60 ns. ``pclk`` may stop
+between APB transfers while ``rst_n`` is high.
+
 AXI4 read master (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -187,6 +191,9 @@ and leaves the other half. The access completes when the core has done it.
 Outcomes where requests meet
 ----------------------------
 
+A record begins as *ROE specification*, Readout control, defines it: when the
+walker hands it to the reorder buffer.
+
 ==========================================  ===================================
 Case                                        Outcome
 ==========================================  ===================================
@@ -220,13 +227,14 @@ Window access or ``START`` while             ends at once with ``apb_pslverr``;
                                              minimum length it can read 1 for
                                              up to ten ``pclk`` periods after
                                              ``CORE_RESET`` reads 0 again)
-Core reset wholly within a stop of           a start request still standing
-``pclk`` after a ``START``                   from the ``START`` is taken again
-                                             after the reset
 Write of ``MODE`` to ``COUNT`` waiting on    completes when ``CORE_RESET`` reads
 a crossing start when ``rst_n`` falls        1, which drops the start
-Window access waiting when ``rst_n``         ends with ``apb_pslverr``; a write
-falls                                        may or may not have been done
+Window access waiting when ``rst_n``         ends with ``apb_pslverr``, or OKAY
+falls                                        if the core had done it before
+                                             ``rst_n`` fell (a read then
+                                             returns the entry); a write that
+                                             ends with ``apb_pslverr`` may or
+                                             may not have been done
 ``presetn`` before the core has copied a     the request is dropped; the core
 start or window request                      acts on none of it
 ``presetn`` in the three ``clk`` cycles      either the request is dropped or

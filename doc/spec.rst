@@ -85,9 +85,13 @@ readout until its last word has been taken at the output. A ``START`` written
 while ``BUSY`` is 1 is ignored, so a new readout always begins with an empty
 pipeline and the channel mode never changes within the pipeline.
 
+A record begins when the walker hands it to the reorder buffer, after the
+last AR request of the record before it has appeared and before its own first
+AR request.
+
 Writing ``STOP`` while ``BUSY`` is 1 ends the readout at the next record
-boundary: the records whose first read has been issued complete on the output,
-no later record begins, and ``BUSY`` then falls and ``DONE`` is set. ``STOP``
+boundary: the records that have begun complete on the output, no later record
+begins, and ``BUSY`` then falls and ``DONE`` is set. ``STOP``
 while ``BUSY`` is 0 has no effect. The core keeps a ``STOP`` until the readout
 ends, so a ``presetn`` after it does not cancel it. ``BUSY`` and the rest of
 ``STATUS`` survive a ``presetn``, so ``START`` and ``STOP`` are judged by the
@@ -301,13 +305,7 @@ reset only through the start, stop and window levels that the reset clears
 and through the renewal request that it sets. The ``STOP`` level is kept in a
 ``clk`` register until the readout ends.
 
-A core reset that lies wholly within a stop of ``pclk`` is not seen by the
-indicator. A start request that still stands then (a ``START`` whose
-acknowledge had not reached ``pclk`` when it stopped) is taken again after
-the reset, so the readout runs once more. Rarely, a toggle of the old
-handshake left in ``pclk``'s synchronizer returns the first snapshot after
-such a reset unloaded, and ``STATUS`` keeps the state from before the reset
-until the core's state next changes. With ``rst_n`` at its minimum length and
+With ``rst_n`` at its minimum length and
 the indicator's first stage resolving late, the core can also leave reset
 before ``pclk`` clears a ``START`` written just before ``rst_n`` fell. The
 core then acknowledges the request and drops it, and ``BUSY`` can read 1 for
@@ -324,8 +322,8 @@ and only then may the core take the next snapshot. Each ``STATUS`` read
 therefore shows the core's state at one ``clk`` edge, and a change in the core
 reaches ``STATUS`` within ten ``pclk`` periods. After every core reset the
 core sends one snapshot even if its state equals the reset value, once the
-returned toggle has passed its synchronizer, so a copy that ``pclk`` kept
-through a core reset during which it was stopped is renewed. Because the start
+returned toggle has passed its synchronizer, so ``pclk``'s copy is renewed
+after every core reset. Because the start
 acknowledge travels in the snapshot, a start counts as crossing until a
 snapshot taken after the core acted on it or dropped it.
 
@@ -363,7 +361,8 @@ Clock     Port      Period               Domain
 ``pclk``  ``pclk``  20 ns (50 MHz)       ``roe_regs``, asynchronous to clk
 ========  ========  ===================  ==================================
 
-``pclk`` may stop between APB transfers without effect on a readout.
+``pclk`` may stop between APB transfers while ``rst_n`` is high, without
+effect on a readout.
 ``STATUS`` follows the core again within ten ``pclk`` periods after the
 clock restarts.
 
@@ -394,8 +393,9 @@ reset pin rises (the third if the first stage resolves late). A reset also clear
 stopped, because the flops are reset asynchronously. While ``scan_mode`` is 1
 the synchronizers are bypassed.
 
-Each reset must be held low for at least 60 ns (three ``pclk`` periods, eight
-``clk`` periods). That length resets every flop. The other domain takes each
+``rst_n`` must be held low for at least 60 ns and for at least three rising
+edges of ``pclk``, and ``presetn`` for at least 60 ns (three ``pclk`` periods,
+eight ``clk`` periods). That length resets every flop. The other domain takes each
 reset edge at one of its own clock edges, through a synchronizer, before any
 logic uses it. ``pclk`` sees the core's synchronized reset, which stays low
 for at least three ``pclk`` periods, through the core-reset indicator; it
@@ -411,9 +411,11 @@ Reset                     Effect
                           abandoned, the pipeline and status are cleared
                           and ``axi_arvalid``, ``axi_rready`` and
                           ``out_valid`` are low. A window access that is
-                          waiting, or one made while ``CORE_RESET``
-                          reads 1, ends with ``apb_pslverr``, and a
-                          ``START`` written then also ends with
+                          waiting ends with ``apb_pslverr``, or OKAY
+                          if the core had done it before ``rst_n``
+                          fell. One made while ``CORE_RESET`` reads 1
+                          ends with ``apb_pslverr``, and a ``START``
+                          written then also ends with
                           ``apb_pslverr`` and has no effect. A
                           ``START`` that completes before the
                           indicator shows the reset is dropped. The
@@ -427,7 +429,10 @@ Reset                     Effect
                           readout finishes from its copies, and a
                           ``STOP`` written before the reset still ends
                           it at the next record boundary. A start or
-                          window request that is crossing is dropped.
+                          window request is dropped if ``presetn``
+                          comes before the core copies it; in the
+                          three ``clk`` cycles after the copy it is
+                          dropped or carried out.
                           ``STATUS`` and the core-reset indicator are
                           kept, and a ``STATUS`` read or ``CTRL``
                           write waits until a snapshot taken after

@@ -13,7 +13,7 @@
    "spec": "doc/spec.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -160,22 +160,26 @@
+@@ -164,22 +164,26 @@
  4    ``RANGE_ERR``   ``PRETRIG``, or the pointer of a record that began,
                       was not below ``16 L``
  5    ``CORE_RESET``  the core is in reset
@@ -53,7 +53,7 @@
  
  Window accesses
  ~~~~~~~~~~~~~~~
-@@ -208,7 +212,9 @@
+@@ -215,7 +219,9 @@
                                               count
  ``START`` while ``BUSY``                     ignored, with no error
  ``STOP`` during a readout                    records already begun complete;
@@ -264,7 +264,7 @@
      foreach (outstanding[i])
        if (outstanding[i] != 0)
          fail($sformatf("%0d beats of id %0d never returned", outstanding[i], i));
-@@ -1709,7 +1725,7 @@
+@@ -1713,7 +1729,7 @@
      rst_n = 0;
      #120;
      reg_read(STATUS, status);
@@ -273,7 +273,7 @@
        fail($sformatf("STATUS %h with the core in reset", status));
      reg_write(WIN_INDEX, 100);
      apb(0, WIN_PTR, 0, value, slverr, waits, aborted);
-@@ -1945,6 +1961,341 @@
+@@ -1949,6 +1965,341 @@
      disarm();
    endtask
  
@@ -615,7 +615,7 @@
    // run selection
  
    initial begin
-@@ -1972,6 +2323,7 @@
+@@ -1976,6 +2327,7 @@
        "control":   test_control();
        "capture":   test_capture();
        "resets":    test_resets();

@@ -3,7 +3,7 @@
 
 usage: unit_misses.py LIST LOG_DIR
 LIST has one line per expected failure: the run's name (its plusargs joined
-by commas, as in seed=1,crossing), a tab, and the text of a rule that the
+by commas, as in seed=1,readouts=40), a tab, and the text of a rule that the
 bench counts. Lines starting with # are comments. Each listed run must end
 with BENCH FAIL and count exactly the rules listed for it; a run that passes,
 fails another rule, or has no log fails the check."""

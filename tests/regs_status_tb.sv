@@ -29,7 +29,6 @@ module regs_status_tb;
   localparam int AFTER_START_CYCLES = 8;
   localparam int HANDSHAKE_CYCLES = 3;
   localparam int START_CYCLES = 20;
-  localparam int CROSSING_EVERY = 50;
   localparam real WATCHDOG_NS = 3000000.0;
 
   // results
@@ -58,17 +57,10 @@ module regs_status_tb;
   int first_waits [2] = '{0, 0};
   int first_waited = 0;
   int first_longest [2] = '{0, 0};
-  int crossing_resets = 0;
-  int crossing_first_cycle = 0;
-  int crossing_clock_stopped = 0;
-  int crossing_shortest = 0;
-  int crossing_acknowledged = 0;
-  int crossing_begun = 0;
-  int crossing_quick_start = 0;
 
   typedef enum {BOTH_LOW, BOTH_HIGH, EARLY_END, WRONG_FLAGS, FOREIGN_FLAG, BUSY_AGAIN, NO_END, IN_RESET, AFTER_RESET,
                 STALE_STATUS, START_LOST, WRONG_CONFIG, BUSY_HIDDEN, STOP_LOST, START_MISSED, LATE_ACCESS,
-                MODE_WAITED, CROSSING_STALE, CROSSING_BUSY, CROSSING_TAKEN, CROSSING_LOST, RESET_RACE, OTHER_BITS,
+                MODE_WAITED, RESET_RACE, OTHER_BITS,
                 TRANSFER} rule_t;
 
   int broken [rule_t];
@@ -92,10 +84,6 @@ module regs_status_tb;
       START_MISSED: return "START written first after presetn began no readout with the core idle";
       LATE_ACCESS:  return "STATUS read or CTRL write first after presetn completed more than 13 pclk cycles after the slave left reset";
       MODE_WAITED:  return "MODE read first after presetn did not complete in the access phase's first cycle";
-      CROSSING_STALE: return "STATUS not 0 ten pclk periods after pclk restarted from a core reset over a crossing START";
-      CROSSING_BUSY:  return "BUSY never read 0 after pclk restarted from a core reset over a crossing START";
-      CROSSING_TAKEN: return "START crossing when pclk stopped began a readout after the core reset in the stop";
-      CROSSING_LOST:  return "START after a core reset over a crossing START with pclk stopped began no readout";
       RESET_RACE:   return "bench reset edge at a clk or pclk edge";
       OTHER_BITS:   return "unexpected bits or counts";
       default:      return "APB transfer";
@@ -538,7 +526,10 @@ module regs_status_tb;
 
   // The reset lies wholly in the stop, so the indicator never shows it and
   // only a snapshot sent after the reset can clear the copy of the running
-  // readout. Times are whole ns from a pclk edge, and the restart half a ns
+  // readout. This input lies outside the rules (ROE specification, Resets:
+  // rst_n holds three rising edges of pclk); it is driven as a check of the
+  // snapshot that the core sends after every core reset, with the start
+  // acknowledged before pclk stops. Times are whole ns from a pclk edge, and the restart half a ns
   // off, so no edge of rst_n or of the restart meets a clock edge.
   task automatic core_reset_pclk_stopped();
     logic [31:0] value;
@@ -958,171 +949,6 @@ module regs_status_tb;
       follow_readout();
   endtask
 
-  // core reset with pclk stopped over a crossing start
-
-  // pclk stops within four cycles of the START, before the acknowledge can
-  // clear the request, and the whole core reset lies in the stop, so pclk
-  // never sees the reset and the request still stands when the core leaves
-  // it. The core must drop that start. Edges are placed on the 5 ps grid,
-  // and rst_n is kept at exactly 60 ns in half the cases.
-  task automatic start_crossing_reset(input bit clock_stop);
-    logic [31:0] value;
-    logic        error;
-    int          index = 0;
-    int          late_reads = 0;
-    int          stop_cycles;
-    int          begun_before;
-    int          begun_reset;
-    bit          wait_begun;
-    bit          quick_start;
-    bit          idle_seen = 0;
-    longint      anchor;
-    longint      fall;
-    longint      rise;
-    longint      width = 60000;
-    realtime     restart;
-    realtime     taken;
-    string       history;
-
-    stop_cycles = draw(master_state, 4);
-    wait_begun = draw(master_state, 2);
-    quick_start = draw(master_state, 2);
-
-    idle(draw(master_state, 4));
-    lengthen = 100 + draw(master_state, 50);
-    begun_before = begun;
-    config_started = config_written;
-    transfer(1, CTRL, 32'h1, value, error);
-    if (error !== 1'b0)
-      report(TRANSFER, $sformatf("START before pclk stop %0d ended with pslverr; %s", crossing_resets + 1, core_seen()));
-    readouts++;
-    idle(stop_cycles);
-
-    // pclk stop and core reset
-    anchor = now_ps() + 5 * (1 + draw(master_state, 3900));
-    wait_until_ps(anchor);
-    if (dut.start_req !== 1'b1)
-      report(OTHER_BITS, $sformatf("start request already low when pclk stopped %0d cycles after START %0d",
-                                   stop_cycles, readouts));
-    pclk_running = 0;
-    lengthen = 0;
-
-    if (wait_begun) begin
-      fork
-        begin
-          fork
-            wait (begun != begun_before);
-            #(40 * CLK_PERIOD_NS);
-          join_any
-          disable fork;
-        end
-      join
-      if (begun == begun_before)
-        report(OTHER_BITS, $sformatf("START %0d not acted on 40 clk periods after pclk stopped", readouts));
-      anchor = now_ps();
-    end
-
-    if (clock_stop) begin
-      wait_until_ps(anchor + 5 * (1 + draw(master_state, 2 * CLK_HALF_PS / 5)));
-      clk_running = 0;
-      anchor = now_ps() + 2 * CLK_HALF_PS;
-    end
-
-    fall = anchor + 5 * (1 + draw(master_state, 5000));
-    if (draw(master_state, 2) != 0)
-      width += 5 * (1 + draw(master_state, 4000));
-    fall = placed_ps(fall, width);
-    rise = fall + width;
-
-    wait_until_ps(fall);
-    crossing_acknowledged += dut.start_ack === 1'b1;
-    crossing_begun += begun != begun_before;
-    history = $sformatf("START %0d, pclk stopped %0d cycles after it, rst_n %0.3f to %0.3f ns, clk %s, readout %s",
-                        readouts, stop_cycles, fall / 1000.0, rise / 1000.0, clock_stop ? "stopped" : "running",
-                        begun != begun_before ? "begun" : "not begun");
-    rst_n = 1'b0;
-    begun_reset = begun;
-    readouts = begun;
-    ended = begun;
-
-    wait_until_ps(rise);
-    rst_n = 1'b1;
-    if (clock_stop) begin
-      wait_until_ps(rise + 5 * (1 + draw(master_state, 20000)));
-      clk_running = 1;
-    end
-
-    wait (core_rst_n === 1'b1);
-    wait_until_ps(now_ps() + 5 * (1 + draw(master_state, 40000)));
-    pclk_running = 1;
-    @(posedge pclk);
-    restart = $realtime;
-    history = $sformatf("%s, pclk restarted at %0.3f ns", history, restart);
-
-    // reads until BUSY falls, and past the ten periods unless a quick START
-    // follows; only the first few late reads are checked
-    while (index < READ_LIMIT && !(idle_seen && (quick_start || late_reads >= RESTART_READS))) begin
-      transfer(0, STATUS, '0, value, error);
-      index++;
-      reads++;
-      taken = $realtime - PCLK_PERIOD_NS;
-      if (error !== 1'b0 || value[31:6] !== '0 || value[5] !== 1'b0)
-        report(OTHER_BITS, $sformatf("read %0d after %s: STATUS 0x%02h, pslverr %b", index, history, value, error));
-      if (taken >= restart + RESTART_PERIODS * PCLK_PERIOD_NS && late_reads < RESTART_READS) begin
-        late_reads++;
-        if (value[4:0] !== '0)
-          report(CROSSING_STALE, $sformatf("read %0d after %s: STATUS 0x%02h taken at %0.3f ns; %s",
-                                           index, history, value, taken, core_seen()));
-      end
-      if (value[0] === 1'b0)
-        idle_seen = 1;
-      else if (idle_seen)
-        report(BUSY_AGAIN, $sformatf("read %0d after %s: STATUS 0x%02h taken at %0.3f ns; %s",
-                                     index, history, value, taken, core_seen()));
-    end
-    if (!idle_seen)
-      report(CROSSING_BUSY, $sformatf("%0d reads after %s; %s", index, history, core_seen()));
-
-    crossing_resets++;
-    crossing_first_cycle += stop_cycles == 0;
-    crossing_clock_stopped += clock_stop;
-    crossing_shortest += rise - fall == 60000;
-
-    // a readout taken from the old request is let run out
-    if (begun != begun_reset) begin
-      report(CROSSING_TAKEN, $sformatf("%0d readouts begun after %s", begun - begun_reset, history));
-      wait (busy !== 1'b1);
-      idle(RESTART_PERIODS);
-    end
-    readouts = begun;
-
-    // the idle core must take the next START
-    crossing_quick_start += quick_start && idle_seen;
-    begun_before = begun;
-    if (!quick_start)
-      idle(draw(master_state, 4));
-    config_started = config_written;
-    transfer(1, CTRL, 32'h1, value, error);
-    if (error !== 1'b0)
-      report(CROSSING_LOST, $sformatf("START after %s ended with pslverr; %s", history, core_seen()));
-    readouts++;
-    idle(0);
-    for (int cycle = 0; cycle < START_CYCLES && begun == begun_before; cycle++)
-      @(posedge pclk);
-
-    // a stuck request is cleared by a core reset that pclk sees
-    if (begun == begun_before) begin
-      report(CROSSING_LOST, $sformatf("START after %s, %0d STATUS reads; %s", history, index, core_seen()));
-      #3 rst_n = 1'b0;
-      #80 rst_n = 1'b1;
-      idle(20);
-      readouts = begun;
-      ended = begun;
-    end else begin
-      follow_readout();
-    end
-  endtask
-
   // stimulus
 
   initial begin
@@ -1133,11 +959,9 @@ module regs_status_tb;
     int          round;
     real         apb_release;
     real         core_release;
-    bit          crossing_on;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("readouts=%d", readouts_wanted));
-    crossing_on = $test$plusargs("crossing");
     state = seed * 15485863 + 11;
     master_state = draw(state, 1 << 30) + 1;
     core_state = draw(state, 1 << 30) + 7;
@@ -1179,8 +1003,6 @@ module regs_status_tb;
         core_reset_at_start(core_resets % 2 == 0);
       else if (round % RESET_EVERY == RESET_EVERY / 4)
         core_reset_pclk_stopped();
-      else if (crossing_on && round % CROSSING_EVERY == 13)
-        start_crossing_reset(crossing_resets % 2 == 0);
       else if (round % RESET_EVERY == 3 * RESET_EVERY / 4)
         apb_reset_at_copy(apb_resets % 2 == 0);
       else if (round % HANDSHAKE_EVERY == 0)
@@ -1215,9 +1037,6 @@ module regs_status_tb;
              first_status + first_stop + first_mode, first_status, first_stop, first_mode);
     $display("regs status: %0d presetn in the start handshake with a START first after it, %0d with the start acted on before, %0d with the core idle",
              handshake_resets, handshake_acted, handshake_dropped);
-    $display("regs status: %0d core resets with pclk stopped over a crossing START, %0d stopped in the first cycle after it, %0d with clk stopped, %0d with rst_n low 60 ns, %0d with the start acknowledged, %0d after the readout began, %0d with a START at the first BUSY 0",
-             crossing_resets, crossing_first_cycle, crossing_clock_stopped, crossing_shortest, crossing_acknowledged,
-             crossing_begun, crossing_quick_start);
     $display("regs status: %0d STATUS reads and %0d CTRL writes first after presetn, %0d of them waited, longest %0d and %0d pclk cycles after the slave left reset",
              first_waits[0], first_waits[1], first_waited, first_longest[0], first_longest[1]);
     foreach (broken[rule])

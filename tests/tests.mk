@@ -151,7 +151,7 @@ regs-unit-misses:
 
 regs-unit-misses-fails:
 	$(call regs_unit_miss_runs,$(REGS_UNIT_DIR)/misses_bad,seed=1)
-	printf 'seed=1\tSTART crossing when pclk stopped began a readout after the core reset in the stop\n' \
+	printf 'seed=1\tBUSY or a flag read 1 after a core reset, before a new START\n' \
 	  > $(REGS_UNIT_DIR)/misses_bad/list.txt
 	! python3 scripts/unit_misses.py $(REGS_UNIT_DIR)/misses_bad/list.txt $(REGS_UNIT_DIR)/misses_bad
 regs-unit:

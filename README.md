@@ -34,14 +34,14 @@ travels in the status snapshot with `DONE`.
 This state is not a release; release 1.5 (commit `3218c6a`) remains the last
 one. No configuration reaches SIGNOFF PASS:
 
-- The locked testbench's ready run with seed 2 fails its own stall-load
-  check on every configuration. Its random `out_ready` low runs, drawn in the
-  run's first half, survive into the stall load and hold `out_ready` low for
-  up to 400 cycles while the check allows 200; with the design's present
-  timing the draw lands there, and `out_valid` stays high throughout. The
-  run, and with it coverage, mutants and the gate-level runs, which need
-  every run to pass, stand in `tb/pending`, so each sign-off ends OPEN at
-  best.
+- The figures below are from runs P10 to P12, which ran the locked
+  testbench before its renewal. With the previous copy its ready run with
+  seed 2 failed its own stall-load check (a random `out_ready` low run
+  survived into the stall load), so the bench, coverage, mutants and
+  gate-level runs stood pending. The renewed copy clears that low run and
+  draws the workload's readouts from seeds of their own; its runs pass on the
+  base and the metal-only revision (`signoff run --only bench`), and no full
+  sign-off has run with it yet.
 - The 160 MHz grade (`roe_160`) fails setup by 0.189 ns on the segment
   table's read, whose memory is clocked 0.17 ns after the capturing
   register on this layout, and misses its power goal (87.40 mW against
@@ -69,8 +69,9 @@ and *Register block repair: layouts and sign-off* (`runs/regs-01.rst`).
 | Crossings, equivalence, DRC, LVS | verified, proved, clean | pass | pass | pass | pass | pass | pass |
 | Locked bench, coverage, mutants, gate-level runs | pass | pending | pending | pending | pending | pending | pending |
 
-The power of each configuration follows the workload that the bench draws,
-whose record lengths follow the design's cycle timing. Half of the 160 MHz
+The power figures of P10 to P12 follow a workload whose record lengths the
+previous bench drew after a number of cycles that followed the design's
+timing; the renewed bench draws the same readouts at every period. Half of the 160 MHz
 grade's power is the ROB memories' reads and writes, one each per beat; flow
 trials found at most 0.12 mW (`runs/regs-01.rst`), and clock gates for the
 walker's, reader's and ROB's enabled registers were estimated at 1.5 mW of
@@ -246,7 +247,7 @@ Release 1.4's and 1.5's runs repeated every figure below on the same layouts
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `roe`; `rtl/seg512/` holds the two-bank derivative's segment table and SRAM wrapper, listed with the rest in `design_seg512.json` |
-| `tb/`, `model/` | self-checking testbench and reference model (both locked); `tb/pending` lists the sign-off items that wait on the bench's own fault, with the reason; `model/murphi/` protocol models |
+| `tb/`, `model/` | self-checking testbench and reference model (both locked); `tb/pending` lists the sign-off items left open, each with its reason; `model/murphi/` protocol models |
 | `tests/` | unit benches of the register block (with a synchronizer model that takes a change one edge late at random, and the previous register block as the input on which it must fail) and of the two-bank segment table, their make targets, and the survivors of the table's mutants with their reasons |
 | `constraints/` | SDC for the modes `func` and `shift`; the functional SDC of each grade and of the output-pin revision is written from `roe_func.sdc.in` by `scripts/grade_sdc.py` |
 | `flow/`, `eco/` | floorplan, power grid, scan, placement with spare cells, clock tree, routing, hold repair in a second mode, finishing and view scripts, and the two derivatives' settings (`flow/compact.tcl`, `flow/seg512.tcl`) and make targets; the output-pin revision; the metal-only revision's patch and script, and in `eco/release-1.5/` the script, patch and configuration updater that made that revision on release 1.5's base (they run only at commit `3218c6a`, outside the build and CI) |
@@ -312,11 +313,6 @@ own; that check is run on the previous, sourcing form of the file too, and
 must fail there. The sign-off's `rebuilt` check compares the committed views
 with the rebuilt ones.
 
-- The locked testbench's ready run with seed 2 fails its own stall-load check
-  (an `out_ready` low run from the run's first half survives into the stall
-  load), so the bench, coverage, mutants and gate-level checks stand pending
-  on every configuration and were not judged on the final RTL. On the first
-  repair's RTL (run P6), with other draws, all of them passed.
 - The 160 MHz grade fails its power goal on the repaired layout: 87.40 mW
   against 85.5 mW (P11). The figure follows the bench's random draw of record
   lengths, which follows the design's timing; on release 1.5's RTL the same
@@ -327,18 +323,15 @@ with the rebuilt ones.
 - The 137.5 MHz configurations keep about 4 to 5 mW of power margin on the
   present draw; release 1.5's draw gave 71.89 mW on the base, so the margin
   moves with the draw by several milliwatts.
-- The start side after a core reset has three listed hazards (*ROE
-  specification*, Registers and crossings; design review RR-13 and RR-18). A
-  core reset wholly within a `pclk` stop after a START is not seen by the
-  core-reset indicator, so the standing request is taken again after the
-  reset, and rarely `STATUS` stays stale until the core's state next
-  changes. With `rst_n` at its minimum length and the indicator late, `BUSY`
-  can read 1 for up to ten `pclk` periods after `CORE_RESET` reads 0 again. A
-  `STATUS` read that takes its value at the `pclk` edge after `rst_n` falls
-  can mix the old state with the reset state. `make regs-unit-misses` keeps
-  the failing unit-bench runs as listed misses; three attempted fixes are in
-  *Register block repair: presetn races and the start side after a core
-  reset* (`runs/regs-03.rst`).
+- The start side after a core reset has two listed hazards (*ROE
+  specification*, Registers and crossings; design review RR-18). With `rst_n`
+  at its minimum length and the indicator late, `BUSY` can read 1 for up to
+  ten `pclk` periods after `CORE_RESET` reads 0 again. A `STATUS` read that
+  takes its value at the `pclk` edge after `rst_n` falls can mix the old state
+  with the reset state. `make regs-unit-misses` keeps the failing unit-bench
+  run as a listed miss. A core reset must hold three rising edges of `pclk`,
+  and `pclk` may stop only while `rst_n` is high (*ROE specification*,
+  Resets; Clocks, resets and modes).
 - The first slot of a readout that a record's wrap splits into 15 beats and 1
   can cost one idle output cycle in record 0 with the locked bench's memory
   model, because the two ARs leave two cycles apart and the head slot's last
