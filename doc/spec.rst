@@ -463,7 +463,11 @@ Each readout unit (walker, reader, ROB, crossbar, aligners, output select) has
 a gate at the top of its branch of the clock tree that is enabled only while a
 readout runs, so the idle block clocks only the segment table, the registers, the synchronizers and
 a few control flops. Within the datapath, each stage register is gated by its
-load enable. The capture register is gated by ``seg_valid``, the segment-table
+load enable. The walker's and the reader's register groups that load once a
+record or once a burst have gates of their own: record preparation, record
+start, next record, burst cut, burst address and count, the AR payload and
+each ID's outstanding count. Each ID's ROB write count is clocked with its
+slot's table row. The capture register is gated by ``seg_valid``, the segment-table
 SRAM clock by an access and ``roe_regs`` by ``apb_psel``.
 
 Clock tree

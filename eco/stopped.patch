@@ -193,7 +193,7 @@
    output logic         resp_err,
    output logic         id_err,
    output logic         range_err
-@@ -441,6 +442,17 @@
+@@ -483,6 +484,17 @@
      end
    end
  

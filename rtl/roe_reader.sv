@@ -51,25 +51,39 @@ module roe_reader #(
   assign burst_ready = !axi_arvalid && credit_ok;
   assign burst_take = burst_valid && burst_ready;
 
-  // ar register
+  // ar register, its payload clocked only when it takes a burst
   logic [31:5] ar_address;
   logic [3:0]  ar_id;
   logic [3:0]  ar_length;
   logic        ar_handshake;
+  logic        ar_clk;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
+    end else if (burst_take) begin
+      axi_arvalid <= 1'b1;
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  roe_clock_gate u_ar_gate (
+    .clk         (gated_clk),
+    .enable      (burst_take),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ar_address <= '0;
       ar_id <= '0;
       ar_length <= '0;
-    end else if (burst_take) begin
-      axi_arvalid <= 1'b1;
+    end else begin
       ar_address <= burst_address;
       ar_id <= burst_id;
       ar_length <= burst_length;
-    end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
     end
   end
 
@@ -88,11 +102,19 @@ module roe_reader #(
   for (genvar i = 0; i < IDS; i++) begin : g_id
     logic add;
     logic remove;
+    logic count_clk;
 
     assign add = ar_handshake && (ar_id == 4'(i));
     assign remove = beat_taken && (beat_id == 4'(i));
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    roe_clock_gate u_count_gate (
+      .clk         (gated_clk),
+      .enable      (add || remove),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         outstanding[i] <= '0;
       end else if (add && remove) begin

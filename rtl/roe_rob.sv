@@ -94,21 +94,9 @@ module roe_rob #(
   assign beat_resp_err = rin_open & rin_error;
   assign beat_id_err = rin_valid & ~id_open[rin_id];
 
-  // write position per id
+  // write position per id, clocked with its slot's table row
   logic [3:0] write_count [IDS];
   logic [3:0] write_position;
-
-  for (genvar i = 0; i < IDS; i++) begin : g_count
-    always_ff @(posedge rob_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_count[i] <= 4'd0;
-      end else if (start) begin
-        write_count[i] <= 4'd0;
-      end else if (rin_open && rin_id == 4'(i)) begin
-        write_count[i] <= write_count[i] + 4'd1;
-      end
-    end
-  end
 
   assign write_position = write_count[rin_id];
 
@@ -260,6 +248,16 @@ module roe_rob #(
         if (write_position == 4'd15) begin
           write_lap[i] <= !write_lap[i];
         end
+      end
+    end
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_count[i] <= 4'd0;
+      end else if (start) begin
+        write_count[i] <= 4'd0;
+      end else begin
+        write_count[i] <= write_count[i] + 4'd1;
       end
     end
 

@@ -204,7 +204,35 @@ module roe_walker #(
 
   assign prep_sum = prep_augend + prep_addend;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // register groups that load in few cycles of a record get gates of their own
+  logic prep_clk;
+  logic start_clk;
+  logic next_clk;
+  logic cut_clk;
+  logic burst_clk;
+
+  roe_clock_gate u_prep_gate (
+    .clk         (gated_clk),
+    .enable      (start || (prep_state == PREP_MULTIPLY) || (prep_state == PREP_BASE) || prep_store),
+    .test_enable (scan_en),
+    .gated_clk   (prep_clk)
+  );
+
+  roe_clock_gate u_start_gate (
+    .clk         (gated_clk),
+    .enable      (((prep_state == PREP_ENTRY) && entry_ack) || (prep_state == PREP_START)),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  roe_clock_gate u_next_gate (
+    .clk         (gated_clk),
+    .enable      (prep_store),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge prep_clk or negedge rst_n) begin
     if (!rst_n) begin
       prep_address <= '0;
       multiply_bit <= '0;
@@ -228,7 +256,7 @@ module roe_walker #(
   end
 
   // record start from the trigger pointer
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_sample <= '0;
       start_borrow <= 1'b0;
@@ -242,7 +270,7 @@ module roe_walker #(
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_address <= '0;
       next_to_end <= '0;
@@ -308,7 +336,21 @@ module roe_walker #(
   assign beats = {1'b0, cut_length} + 5'd1;
   assign burst_take = (issue_state == ISSUE_BURST) && burst_ready;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  roe_clock_gate u_cut_gate (
+    .clk         (gated_clk),
+    .enable      (issue_state == ISSUE_CUT),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clk)
+  );
+
+  roe_clock_gate u_burst_gate (
+    .clk         (gated_clk),
+    .enable      (start || record_begin || burst_take),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge rst_n) begin
     if (!rst_n) begin
       cut_length <= '0;
       cut_end <= '0;
@@ -323,7 +365,7 @@ module roe_walker #(
   end
 
   // a wrapping burst steps back by one buffer length, whose low six bits are zero
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge burst_clk or negedge rst_n) begin
     if (!rst_n) begin
       address <= '0;
       to_end <= '0;
@@ -340,7 +382,7 @@ module roe_walker #(
   end
 
   // global beat index and slot
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge burst_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_index <= '0;
       slot <= '0;
