@@ -20,6 +20,9 @@ set pins_after_placement 1
 # gates are not needed
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 
+# the table read meets 137.5 MHz without a memory clock lead
+set memory_lead {}
+
 # spare groups: west of the ROB rows stand only at the channels' heights, so a
 # group aimed there may take rows up to 100 um above or below its aim
 set spare_row_band 100.0

@@ -89,6 +89,7 @@ foreach inst $unit_gates {
 # settings file may narrow the buffer list.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set memory_hoist {RM_IHPSG13_2P_256x32_c2_bm_bist 8 RM_IHPSG13_1P_256x64_c2_bm_bist 2}
+set memory_lead {RM_IHPSG13_1P_256x64_c2_bm_bist 0.5}
 if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
   source $::env(FLOORPLAN_SETTINGS)
 }
@@ -211,13 +212,14 @@ if {[info exists memory_lead] && [llength $memory_lead]} {
     if {$inst eq ""} continue
     set lead [dict get $memory_lead [[$inst getMaster] getName]]
 
-    # registers fed by the read data, through buffers and inverters
+    # registers fed by the read data, through buffers and logic such as a
+    # half select
     set registers {}
     set frontier {}
     foreach iterm [$inst getITerms] {
       if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
     }
-    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
       set next {}
       foreach net $frontier {
         foreach load [net_loads $net] {
@@ -225,7 +227,7 @@ if {[info exists memory_lead] && [llength $memory_lead]} {
           set clock_pin [$cell findITerm CLK]
           if {$clock_pin ne "NULL" && ![[$cell getMaster] isBlock]} {
             dict set registers [$cell getName] $clock_pin
-          } elseif {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+          } elseif {![[$cell getMaster] isBlock] && ![string match sg13g2_slgcp_* [[$cell getMaster] getName]]} {
             foreach out [$cell getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] } }
           }
         }
