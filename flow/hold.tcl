@@ -27,6 +27,7 @@ proc extracted_slacks {stage} {
 # derivative's settings file may set its own
 set hold_margin 0.12
 set hold_repair_below 0.12
+set late_clock_registers {}
 if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
   source $::env(FLOORPLAN_SETTINGS)
 }
@@ -50,10 +51,29 @@ proc net_states {} {
   }
   return $states
 }
+if {[llength $late_clock_registers]} { set missed 1 }
 if {$missed} {
   set before [net_states]
   remove_fillers
   global_route -start_incremental
+
+  # registers that a settings file names (late_clock_registers, name
+  # patterns) take their clock through one more buffer, where the tree clocks
+  # them far ahead of the other port registers
+  foreach pattern $late_clock_registers {
+    set leaves {}
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set pin [$inst findITerm CLK]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+      dict lappend leaves [[$pin getNet] getName] "[$inst getName]/CLK"
+    }
+    if {![dict size $leaves]} { error "late clock: no register matches $pattern" }
+    dict for {net pins} $leaves {
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name clkbuf_late -net_name clknet_late]
+      puts "late clock: [llength $pins] registers of $pattern behind [$buffer getName] on $net"
+    }
+  }
   set hold_options {}
   if {[info exists ::env(HOLD_EXTRA_ARGS)]} { set hold_options $::env(HOLD_EXTRA_ARGS) }
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options

@@ -34,3 +34,8 @@ set memory_lead {RM_IHPSG13_1P_512x64_c2_bm_bist 0.8}
 # spare groups: west of the ROB rows stand only at the channels' heights, so
 # a group aimed there may take rows up to 100 um above or below its aim
 set spare_row_band 100.0
+
+# the core's reset synchronizer sits on a near leaf of the tree, 0.53 ns ahead
+# of the mean of the clock's port registers against a 0.5 ns bound, so its
+# flops take their clock through one more buffer on the routed layout
+set late_clock_registers {u_core_reset_sync.*}
