@@ -316,10 +316,12 @@ Scan
 ----
 
 Full scan uses 8 chains of ``sg13g2_sdfrbpq_1`` flops. Chain *k* runs from
-``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds 619 flops, and chains 1 to 7
-hold 620 each. Chain 7 starts with the ``pclk`` flops and continues into
-``clk`` flops through a lockup latch (4,959 flops in all, traced in the final
-netlist). Both clocks shift at 25 MHz, so a full load takes 620 cycles.
+``scan_in[k]`` to ``scan_out[k]``. Chains 2, 5 and 7 hold 621 flops, and the
+others 620 each. Chain 7 starts with the ``pclk`` flops and continues into
+``clk`` flops through a lockup latch (4,963 flops in all, traced in the final
+netlist). Both clocks shift at 25 MHz, so a full load takes 621 cycles.
+Links that leave the datapath registers pass an AND gate with ``scan_en``,
+so a chain shifts only while ``scan_en`` is 1.
 
 ==============  ======================================  ==================
 Port            Function                                Functional mode

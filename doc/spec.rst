@@ -456,6 +456,14 @@ through a lockup latch. No chain ends on a synchronizer's first stage. Every
 clock gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. SRAM BIST
 pins are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1.
 
+A chain link that leaves a datapath register whose value changes with most
+beats (the ROB's input and read registers, the crossbar's chunk register, the
+aligners' assembly and word registers and the output register) passes an
+``sg13g2_and2_1`` whose other input is ``scan_en``. The next flop's scan input
+then holds still outside the shift mode. Without the gate every toggle of the
+register costs the next flop about 24 fJ of internal energy (typical Liberty,
+clock low), about 2 mW on the workload.
+
 Clock gating
 ------------
 

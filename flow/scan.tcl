@@ -2,6 +2,17 @@ set scan_flop sg13g2_sdfrbpq_1
 set scan_lockup sg13g2_dllrq_1
 set scan_tie sg13g2_tiehi
 set scan_chains 8
+set scan_gate sg13g2_and2_1
+
+# datapath registers whose outputs change with most beats; their chain links
+# pass an AND gate with scan_en, so that the next flop's scan input holds
+# still outside the shift mode (a toggle there costs that flop about 24 fJ)
+if {![info exists ::scan_quiet_sources]} {
+  set scan_quiet_sources {
+    u_rob.rin_data* u_rob.read_data* u_xbar.chunk_data* u_aligner*.assembly*
+    u_aligner*.word_data* u_outsel.out_data*
+  }
+}
 
 proc scan_net {block iterm name} {
   set net [$iterm getNet]
@@ -109,6 +120,9 @@ proc scan_stitch_chains {} {
   [$lockup findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
   [$lockup findITerm Q] connect [odb::dbNet_create $block scan_lockup_q]
 
+  set enable [[$block findBTerm scan_en] getNet]
+  set gate_master [[ord::get_db] findMaster $::scan_gate]
+  set gates 0
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set flops [scan_tail $members($chain)]
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -116,6 +130,20 @@ proc scan_stitch_chains {} {
       [$flop findITerm SCD] connect $source
       set source [scan_net $block [$flop findITerm Q] [$flop getName]_scan]
       if {$flop eq $crossing} { set source [[$lockup findITerm Q] getNet] }
+      set quiet 0
+      foreach pattern $::scan_quiet_sources {
+        if {[string match $pattern [string map {\\ ""} [$flop getName]]]} { set quiet 1 }
+      }
+      if {$quiet && $flop ne [lindex $flops end]} {
+        set gate [odb::dbInst_create $block $gate_master scan_gate_$gates]
+        $gate setLocation {*}[$flop getLocation]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $source
+        [$gate findITerm B] connect $enable
+        set source [odb::dbNet_create $block scan_gate_net_$gates]
+        [$gate findITerm X] connect $source
+        incr gates
+      }
     }
 
     # scan_out to the last flop
@@ -131,4 +159,5 @@ proc scan_stitch_chains {} {
     }
     puts "scan: chain $chain [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
   }
+  puts "scan: $gates links through $::scan_gate"
 }

@@ -39,3 +39,8 @@ set spare_row_band 100.0
 # of the mean of the clock's port registers against a 0.5 ns bound, so its
 # flops take their clock through one more buffer on the routed layout
 set late_clock_registers {u_core_reset_sync.*}
+
+# scan links: those from the ROB's input and read registers stay plain, since
+# with their AND gates global routing overflowed between the ROB columns after
+# repair (53 edges)
+set scan_quiet_sources {u_xbar.chunk_data* u_aligner*.assembly* u_aligner*.word_data* u_outsel.out_data*}

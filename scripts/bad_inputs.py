@@ -18,6 +18,14 @@ broken = re.sub(r"\.SCE\([^)]*\)", ".SCE(1'b0)", flop.group(0), count=1)
 (out / "scan_enable_cut.v").write_text(netlist.replace(flop.group(0), broken, 1))
 print(f"bad_inputs: {flop.group(1)} shifts no more")
 
+# one chain link's AND gate held open by a tie instead of scan_en
+gate = re.search(r"sg13g2_and2_1\s+scan_gate_\d+\s*\((.*?)\);", netlist, flags=re.S)
+if not gate:
+    sys.exit(f"bad_inputs: no scan link gate in {netlist_file}")
+opened = re.sub(r"\.B\([^)]*\)", ".B(1'b1)", gate.group(0), count=1)
+(out / "scan_gate_tied.v").write_text(netlist.replace(gate.group(0), opened, 1))
+print("bad_inputs: one scan link gate tied open")
+
 # out_valid left undriven
 if netlist.count(".X(out_valid)") != 1:
     sys.exit(f"bad_inputs: out_valid has no single buffer in {netlist_file}")

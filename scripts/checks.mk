@@ -151,6 +151,8 @@ own-checks-fail: check-inputs-present idle-power-fails clock-power-fails model-c
 	! $(MAKE) -f scripts/checks.mk --no-print-directory scan-shift CHECK_NETLIST=$(CHECK_BAD)/scan_enable_cut.v \
 	  CHECK_DIR=$(CHECK_BAD) > $(CHECK_BAD)/scan_shift.log 2>&1
 	grep "SCAN SHIFT FAIL" $(CHECK_BAD)/scan_shift.log
+	! python3 scripts/scan_chains.py $(CHECK_BAD)/scan_gate_tied.v > $(CHECK_BAD)/scan_chains.log
+	grep "scan_chains: FAIL" $(CHECK_BAD)/scan_chains.log
 	! $(MAKE) -f scripts/checks.mk --no-print-directory x-after-reset CHECK_NETLIST=$(CHECK_BAD)/out_valid_cut.v \
 	  CHECK_DIR=$(CHECK_BAD) > $(CHECK_BAD)/x_after_reset.log 2>&1
 	grep "X AFTER RESET FAIL" $(CHECK_BAD)/x_after_reset.log

@@ -7,6 +7,7 @@ CHAINS = 8
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 LOCKUP = re.compile(r"sg13g2_dll\w+")
 SPARE = re.compile(r"spare_\d+_flop\d")
+SCAN_GATE = re.compile(r"sg13g2_and2_\w+")
 
 
 def fail(message):
@@ -14,8 +15,24 @@ def fail(message):
     sys.exit(1)
 
 
-# next chain stage
-def next_stage(netlist, net):
+# a net that scan_en drives through buffers alone
+def from_scan_en(netlist, net, drivers):
+    for _ in range(64):
+        net = netlist.resolve(net)
+        if net == "scan_en":
+            return True
+        driver = drivers.get(net)
+        if driver is None:
+            return False
+        cell, pins = netlist.instances[driver]
+        if not PASS_THROUGH.fullmatch(cell):
+            return False
+        net = pins.get("A", "")
+    return False
+
+
+# next chain stage; an AND gate passes the chain where its other input is scan_en
+def next_stage(netlist, net, drivers):
     found = []
     pending = [(netlist.resolve(net), False)]
     seen = set()
@@ -36,10 +53,14 @@ def next_stage(netlist, net):
                 pending.append((netlist.resolve(pins.get("X", "")), inverted))
             elif INVERTER.fullmatch(cell) and pin == "A":
                 pending.append((netlist.resolve(pins.get("Y", "")), not inverted))
+            elif SCAN_GATE.fullmatch(cell) and pin in ("A", "B"):
+                other = pins.get("B" if pin == "A" else "A", "")
+                if from_scan_en(netlist, other, drivers):
+                    pending.append((netlist.resolve(pins.get("X", "")), inverted))
     return found
 
 
-def trace(netlist, chain):
+def trace(netlist, chain, drivers):
     net = f"scan_in[{chain}]"
     if net not in netlist.ports["input"]:
         fail(f"no port {net}")
@@ -47,7 +68,7 @@ def trace(netlist, chain):
     lockups = []
     inverted = False
     while True:
-        found = next_stage(netlist, net)
+        found = next_stage(netlist, net, drivers)
         if len(found) != 1:
             where = flops[-1] if flops else net
             fail(f"chain {chain} forks or stops after {where}: {found[:4]}")
@@ -74,8 +95,13 @@ output = sys.argv[2] if len(sys.argv) > 2 else None
 
 plusargs = []
 members = set()
+drivers = {}
+for name, (cell, pins) in netlist.instances.items():
+    for pin in ("X", "Y", "Q"):
+        if pin in pins:
+            drivers[netlist.resolve(pins[pin])] = name
 for chain in range(CHAINS):
-    flops, lockups, inverted = trace(netlist, chain)
+    flops, lockups, inverted = trace(netlist, chain, drivers)
     members.update(flops)
     print(f"chain {chain}: {len(flops)} flops, {len(lockups)} lockup latches, "
           f"{'inverted' if inverted else 'true'}, {flops[0]} to {flops[-1]}")
