@@ -121,50 +121,50 @@ keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outli
 # the list is written by make eco-frozen-update (scripts/frozen_except.py)
 except = [
   "out_*",
-  "input11526", "output11680", "output11681", "output11682", "output11683", "output11684",
-  "output11685", "output11686", "output11687", "output11688", "output11689", "output11690",
-  "output11691", "output11692", "output11693", "output11694", "output11695", "output11696",
-  "output11697", "output11698", "output11699", "output11700", "output11701", "output11702",
-  "output11703", "output11704", "output11705", "output11706", "output11707", "output11708",
-  "output11709", "output11710", "output11711", "output11712", "output11713", "output11714",
-  "output11715", "output11716", "output11717", "output11718", "output11719", "output11720",
+  "hold16298", "hold16300", "hold16301", "hold16302", "hold17075", "hold17080",
+  "hold17086", "hold17087", "hold17089", "hold17091", "hold17093", "hold17096",
+  "hold17097", "hold17100", "hold17101", "hold17106", "hold17110", "hold17113",
+  "hold17114", "hold17117", "hold17119", "hold17120", "hold17122", "hold17127",
+  "hold17128", "hold17129", "hold17130", "hold17131", "hold17132", "hold17133",
+  "hold17134", "hold17138", "hold17139", "hold17140", "hold17142", "hold17143",
+  "hold17217", "hold17218", "hold17219", "hold17221", "hold17222", "hold17223",
+  "hold17335", "hold17336", "hold17337", "hold17338", "hold17339", "hold17340",
+  "hold17341", "hold17342", "hold17344", "hold17346", "hold17347", "hold17348",
+  "hold17349", "hold17350", "hold17351", "hold17353", "hold17354", "hold17355",
+  "hold17356", "hold17357", "hold17358", "hold17360", "hold17361", "hold17362",
+  "hold17363", "hold17364", "hold17365", "hold17367", "hold17368", "hold17369",
+  "hold17370", "hold17371", "hold17372", "hold17373", "hold17374", "hold17375",
+  "hold17377", "hold17378", "hold17381", "hold17382", "hold17383", "hold17384",
+  "hold17385", "hold17386", "hold17387", "hold17388", "hold17389", "hold17390",
+  "hold17391", "hold17392", "hold17396", "input11498", "output11653", "output11654",
+  "output11655", "output11656", "output11666", "output11669", "output11670", "output11671",
+  "output11672", "output11673", "output11674", "output11675", "output11676", "output11677",
+  "output11678", "output11679", "output11680", "output11681", "output11682", "output11683",
+  "output11684", "output11685", "output11686", "output11687", "output11688", "output11689",
+  "output11690", "output11691", "output11692", "output11693", "output11694", "output11695",
+  "output11696", "output11697", "output11698", "output11699", "output11700", "output11701",
+  "output11702", "output11703", "output11704", "output11706", "output11710", "output11713",
   "output11721", "output11722", "output11723", "output11724", "output11725", "output11726",
-  "output11727", "output11728", "output11729", "output11730", "output11731", "output11732",
-  "output11733", "output11734", "output11735", "output11736", "output11737", "output11738",
-  "output11739", "output11740", "output11741", "output11742", "output11743", "output11744",
-  "output11745", "output11746", "output11747", "output11748", "output11749", "output11750",
-  "output11751", "output11752", "output11753", "output11754", "output11755", "output11756",
-  "output11757", "output11758", "output11759", "output11760", "output11761", "output11762",
-  "output11763", "output11764", "output11765", "output11766", "output11767", "output11768",
-  "output11769", "output11770", "output11771", "output11772", "output11773", "output11774",
-  "output11775", "output11776", "output11777", "output11778", "output11779", "output11780",
-  "output11781", "output11782", "output11783", "output11784", "output11785", "output11786",
-  "output11787", "output11788", "output11789", "output11790", "output11791", "output11792",
-  "output11793", "output11794", "output11795", "output11796", "output11797", "output11798",
-  "output11799", "output11800", "output11801", "output11802", "output11803", "output11804",
-  "output11805", "output11806", "output11807", "output11808", "output11809", "output11810",
-  "output11811", "output11812", "output11813", "output11814", "output11815", "output11816",
-  "output11817", "output11818", "output11819", "output11820", "output11821", "output11822",
-  "output11823", "output11824", "output11825", "output11826", "output11827", "output11828",
-  "output11829", "output11830", "output11831", "output11832", "output11833", "output11834",
-  "output11835", "output11836", "output11837", "output11838", "output11839", "output11840",
-  "output11841", "output11842", "output11843", "output11844", "output11845", "output11846",
-  "output11847", "output11848", "output11849", "output11850", "output11851", "output11852",
+  "output11727", "output11728", "output11729", "output11730", "output11731", "output11734",
+  "output11735", "output11736", "output11737", "output11738", "output11739", "output11740",
+  "output11741", "output11742", "output11744", "output11745", "output11746", "output11747",
+  "output11748", "output11749", "output11750", "output11751", "output11752", "output11753",
+  "output11754", "output11755", "output11756", "output11757", "output11758", "output11759",
+  "output11760", "output11761", "output11762", "output11763", "output11764", "output11766",
+  "output11767", "output11768", "output11769", "output11770", "output11771", "output11772",
+  "output11773", "output11774", "output11780", "output11781", "output11782", "output11788",
+  "output11789", "output11810", "output11811", "output11812", "output11813", "output11814",
+  "output11815", "output11816", "output11817", "output11818", "output11819", "output11820",
+  "output11822", "output11823", "output11824", "output11825", "output11826", "output11827",
+  "output11833", "output11839", "output11844", "output11846", "output11850", "output11852",
   "output11853", "output11854", "output11855", "output11856", "output11857", "output11858",
   "output11859", "output11860", "output11861", "output11862", "output11863", "output11864",
   "output11865", "output11866", "output11867", "output11868", "output11869", "output11870",
   "output11871", "output11872", "output11873", "output11874", "output11875", "output11876",
   "output11877", "output11878", "output11879", "output11880", "output11881", "output11882",
   "output11883", "output11884", "output11885", "output11886", "output11887", "output11888",
-  "output11889", "output11890", "output11891", "output11892", "output11893", "output11894",
-  "output11895", "output11896", "output11897", "output11898", "output11899", "output11900",
-  "output11901", "output11902", "output11903", "output11904", "output11905", "output11906",
-  "output11907", "output11908", "output11909", "output11910", "output11911", "output11912",
-  "output11913", "output11914", "output11915", "output11916", "output11917", "output11918",
-  "output11919", "output11920", "output11921", "output11922", "output11923", "output11924",
-  "output11925", "output11926", "output11927", "output11928", "output11929", "output11930",
-  "output11931", "output11932", "output11933", "output11934", "output11935", "output11936",
-  "output11937", "output11938", "output11939", "output11940"
+  "output11890", "output11893", "output11895", "output11899", "output11900", "output11904",
+  "output11910", "output11911", "output11912", "output11913"
 ]
 reason = "the output stream and out_ready move from the east edge to the north edge, the cell on each of their port nets moves with its pin, and cells resized by the repair round shift in legalization"
 

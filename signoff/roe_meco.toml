@@ -108,8 +108,8 @@ reason = "window read data held in clk registers while the synchronized acknowle
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.status_held", "spare_21_flop0"]
-to = ["u_regs.status_copy", "spare_21_flop1"]
+from = ["u_regs.status_held", "spare_25_flop0"]
+to = ["u_regs.status_copy", "spare_25_flop1"]
 reason = "status snapshot: BUSY, DONE, STOPPED, the error flags and the start acknowledge are held together in clk registers while the synchronized toggle loads them into pclk, and the next snapshot waits until the toggle has come back, so every STATUS read shows the core's state at one clk edge"
 
 # full-load power, typical corner, workload activity, as the base
@@ -126,6 +126,6 @@ layers = ["TopMetal1"]
 # snapshot's gated clk and pclk;
 # the list is written by make meco-config-update (scripts/frozen_except.py)
 except = [
-  "spare_74_flop0", "spare_21_flop0", "spare_21_flop1"
+  "spare_13_flop0", "spare_25_flop0", "spare_25_flop1"
 ]
 reason = "the STOPPED register and its bits in the status snapshot and copy are spare flip-flops whose clock pins move from their tie cells to existing clock leaves"
