@@ -28,31 +28,31 @@ set_load 0.010 [all_outputs]
 # axi read address and read data, west edge
 set axi_in [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast axi_rvalid}]
 set axi_out [get_ports {axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -max 2.91 $axi_in
-set_input_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -min 0.0 $axi_in
-set_output_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -max 2.91 $axi_out
-set_output_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -min 0.0 $axi_out
+set_input_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -max 2.91 $axi_in
+set_input_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -min 0.0 $axi_in
+set_output_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -max 2.91 $axi_out
+set_output_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -min 0.0 $axi_out
 
 # segment capture, south edge
 set seg_in [get_ports {seg_valid seg_index[*] seg_pointer[*] seg_timestamp[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -max 3.28 $seg_in
-set_input_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -min 0.0 $seg_in
+set_input_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -max 3.28 $seg_in
+set_input_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -min 0.0 $seg_in
 
 # output stream, north edge
 set stream_in [get_ports out_ready]
 set stream_out [get_ports {out_valid out_data[*] out_channel[*] out_first out_last}]
-set_input_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -max 4.00 $stream_in
-set_input_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -min 0.0 $stream_in
-set_output_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -max 4.00 $stream_out
-set_output_delay -clock clk -reference_pin [get_pins {u_aligner0.word_data[97]$_DFF_PN0_/CLK}] -min 0.0 $stream_out
+set_input_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -max 4.00 $stream_in
+set_input_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -min 0.0 $stream_in
+set_output_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -max 4.00 $stream_out
+set_output_delay -clock clk -reference_pin [get_pins {u_segtab.capture_index[5]$_DFF_PN0_/CLK}] -min 0.0 $stream_out
 
 # apb, south edge
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay -clock pclk -reference_pin [get_pins {u_regs.length[13]$_DFFE_PN0P_/CLK}] -max 10.0 $apb_in
-set_input_delay -clock pclk -reference_pin [get_pins {u_regs.length[13]$_DFFE_PN0P_/CLK}] -min 0.0 $apb_in
-set_output_delay -clock pclk -reference_pin [get_pins {u_regs.length[13]$_DFFE_PN0P_/CLK}] -max 10.0 $apb_out
-set_output_delay -clock pclk -reference_pin [get_pins {u_regs.length[13]$_DFFE_PN0P_/CLK}] -min 0.0 $apb_out
+set_input_delay -clock pclk -reference_pin [get_pins {u_regs.pretrig[22]$_DFFE_PN0P_/CLK}] -max 10.0 $apb_in
+set_input_delay -clock pclk -reference_pin [get_pins {u_regs.pretrig[22]$_DFFE_PN0P_/CLK}] -min 0.0 $apb_in
+set_output_delay -clock pclk -reference_pin [get_pins {u_regs.pretrig[22]$_DFFE_PN0P_/CLK}] -max 10.0 $apb_out
+set_output_delay -clock pclk -reference_pin [get_pins {u_regs.pretrig[22]$_DFFE_PN0P_/CLK}] -min 0.0 $apb_out
 
 # resets
 # the asynchronous ports are timed from the ideal edge, since their bounds
