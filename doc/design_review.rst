@@ -397,3 +397,41 @@ RR-18  low       ``rst_n`` falling at the    None: listed as a weakness   None
                  since the held snapshot is
                  reset asynchronously
 =====  ========  ==========================  ===========================  ==========================
+
+Review of the finer clock gates and quiet scan links
+----------------------------------------------------
+
+The walker's and reader's group gates, the ROB's write counters on their row
+gates and the AND gates on the datapath's scan links (*Clock gating* and
+*Scan* in the specification) were reviewed from the requirements and the
+plan alone, by working cases through them.
+
+=====  ========  ==========================  ===========================  ==========================
+Item   Severity  Failing case                Change                       Covered by
+=====  ========  ==========================  ===========================  ==========================
+CG-1   high      The plan said a beat taken  Wording: every accepted      Locked bench runs on the
+                 by the bypass is not        beat marks its position for  RTL with the counters on
+                 marked, so a write counter  its lap, and the row and     the row gates
+                 on the row gate would skip  counter of ID *i* are
+                 it and two beats would      clocked at its accepted
+                 share one address           beats; the RTL did so
+CG-2   high      With bypassed beats left    Same wording; the RTL marks  None: shown by reading the
+                 unmarked, a lap bit keeps   every accepted beat          RTL, not simulated
+                 its cleared value, which
+                 reads valid one lap later
+                 after a long stall
+CG-3   medium    The metal-only revision's   Wording: the flop takes a    Metal-only revision's
+                 ``stopped`` flop on a leaf  leaf of the tree below the   sign-off (bench and
+                 below a group gate would    unit gate alone (the net of  gate-level runs)
+                 miss the STOP edge          ``done``), as the script
+                                             does
+CG-4   low       The scan input's energy is  Wording: about 20 fJ, from   None
+                 about 20 fJ in the          the table for that pin; the
+                 Liberty's table, not 24,    Liberty has no entry for a
+                 and no table covers a scan  scan enable of 0
+                 enable of 0
+CG-5   medium    The AND gates' area         Wording: gate counts and     Sign-off placement and
+                 (about 27,800 um2) and      area per layout; the         routing of each layout
+                 which layouts carry them    two-bank derivative leaves
+                 were not stated             the ROB's links plain
+=====  ========  ==========================  ===========================  ==========================

@@ -103,9 +103,10 @@ database. The script finds every net by query and maps the change by hand:
 =================  ===============================================================
 Item               Netlist
 =================  ===============================================================
-``stopped``        spare flop near the walker; clock from a leaf of the walker's
-                   gated tree with room for a sink, reset from a leaf of the
-                   walker's reset tree
+``stopped``        spare flop near the walker; clock from a leaf of the tree
+                   below the walker's unit gate (the net of ``done``, whose
+                   clock passes that gate alone) with room for a sink, reset
+                   from a leaf of the walker's reset tree
 Next state         ``NOR2(start, AOI21(NEXT AND stop, record left, stopped))``
 ``NEXT``           ``NOR2(d, issue_state[2])``, where ``d`` is a net of the base
                    that reads ``!(s0 & !s1)`` while ``issue_state[2]`` is 0; it

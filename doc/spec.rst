@@ -210,9 +210,11 @@ pauses. Both beats pass in order and without an idle cycle, and a beat that
 goes through the hold register takes one edge more.
 
 The beat-valid table keeps one lap bit per position instead of a bit that the
-drain clears, so ``out_ready`` stays out of the table's logic. A beat taken by
-the bypass or the hold register is still written to the SRAM, but its
-position is not marked valid for the current lap. ``start`` clears the per-ID
+drain clears, so ``out_ready`` stays out of the table's logic. Every accepted
+beat is written to the SRAM and marks its position valid for its lap, also a
+beat that the bypass or the hold register takes, and the row of ID *i* and that
+ID's write counter are clocked only at its accepted beats and at ``start``.
+``start`` clears the per-ID
 write counters, the head, the lap bits and the descriptor queue, because a
 readout whose length is not a multiple of 16 beats leaves its last slot part
 filled. A record's first beat waits until its descriptor is in the queue.
@@ -461,8 +463,12 @@ beats (the ROB's input and read registers, the crossbar's chunk register, the
 aligners' assembly and word registers and the output register) passes an
 ``sg13g2_and2_1`` whose other input is ``scan_en``. The next flop's scan input
 then holds still outside the shift mode. Without the gate every toggle of the
-register costs the next flop about 24 fJ of internal energy (typical Liberty,
-clock low), about 2 mW on the workload.
+register costs the next flop about 20 fJ of internal energy at its scan input
+(the typical Liberty's table for that pin, which has no entry for a scan
+enable of 0). The base and the compact derivative carry 3,067 such gates
+(about 27,800 um\ :sup:`2`). The two-bank derivative leaves the ROB's links
+plain (2,556 gates), since with them global routing overflowed between its
+ROB columns.
 
 Clock gating
 ------------
@@ -488,7 +494,9 @@ sign-off (F), and the whole sign-off of the release (L3 for this revision).
 
 Sinks. ``clk`` reaches 4,770 clock pins (4,750 flops and 20 SRAM clock pins)
 through 114 clock gates; ``pclk`` reaches 195 flops and the lockup latch
-through one gate.
+through one gate. The present layout has 139 clock gates, 137 of them on
+``clk``, after the register block's status snapshot and the walker's and
+reader's finer gates (*Clock gating*).
 
 Unit gates. Each of the nine unit gates stands at the median position of the
 sinks that it gates, so the tree below it stays inside its unit, and only the
