@@ -15,17 +15,20 @@ def fail(message):
     sys.exit(1)
 
 
-# a net that scan_en drives through buffers alone
+# a net that scan_en drives, true, through buffers and inverters alone
 def from_scan_en(netlist, net, drivers):
+    inverted = False
     for _ in range(64):
         net = netlist.resolve(net)
         if net == "scan_en":
-            return True
+            return not inverted
         driver = drivers.get(net)
         if driver is None:
             return False
         cell, pins = netlist.instances[driver]
-        if not PASS_THROUGH.fullmatch(cell):
+        if INVERTER.fullmatch(cell):
+            inverted = not inverted
+        elif not PASS_THROUGH.fullmatch(cell):
             return False
         net = pins.get("A", "")
     return False
