@@ -84,14 +84,14 @@ therefore -7.5 to +16.0 ps, and the check fails any row over 20 ps. It fails
 as it must with the fast model against the slow layout. The figures of each
 release are in its record.
 
-The models give the following figures (the committed views of the register
-block repair, the layouts of runs P10 and P11). Latencies are the models' clock-tree-path arcs at a
+The models give the following figures (the committed views of run P13's
+layouts). Latencies are the models' clock-tree-path arcs at a
 sharp clock edge, and clock-to-output is that of ``out_valid`` with no load,
 early to late. The 160 MHz models differ from the 137.5 MHz ones only in the
 constraints they were written with. The metal-only revision's ``clk``
 latencies and clock-to-output equal the base's within 1 ps, but its ``pclk``
-minimum periods and latencies are longer, and so is its ``clk`` minimum
-period at the fast corner.
+minimum periods are longer, and so is its ``clk`` minimum period at the slow
+corner.
 
 ====================  =========  ==============  =========  ==============  ==============
 Corner                ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
@@ -99,24 +99,24 @@ Corner                ``clk``    ``clk``         ``pclk``   ``pclk``        ``cl
                       period                     period                     (ns)
                       (ns)                       (ns)
 ====================  =========  ==============  =========  ==============  ==============
-base, slow            6.441      1.534 to 2.626  4.710      0.664 to 0.759  3.424 to 3.514
-base, typical         3.922      0.952 to 1.627  2.878      0.410 to 0.477  2.076 to 2.141
-base, fast            2.513      0.624 to 1.061  1.904      0.266 to 0.316  1.328 to 1.362
-output-pin, slow      6.441      1.534 to 2.626  4.710      0.664 to 0.759  3.501 to 3.597
-output-pin, typical   3.922      0.952 to 1.627  2.878      0.410 to 0.477  2.120 to 2.190
-output-pin, fast      2.513      0.624 to 1.061  1.904      0.266 to 0.316  1.353 to 1.388
-metal-only, slow      6.441      1.534 to 2.626  5.111      0.664 to 0.764  3.424 to 3.514
-metal-only, typical   3.922      0.952 to 1.627  3.076      0.410 to 0.480  2.076 to 2.141
-metal-only, fast      2.571      0.624 to 1.061  1.976      0.266 to 0.318  1.328 to 1.362
+base, slow            6.205      1.269 to 2.393  4.413      0.781 to 0.829  2.845 to 2.898
+base, typical         3.743      0.788 to 1.477  2.710      0.484 to 0.523  1.778 to 1.815
+base, fast            2.427      0.519 to 0.957  1.771      0.325 to 0.354  1.172 to 1.192
+output-pin, slow      6.205      1.270 to 2.394  4.413      0.781 to 0.829  3.276 to 3.394
+output-pin, typical   3.743      0.788 to 1.477  2.710      0.484 to 0.523  2.010 to 2.096
+output-pin, fast      2.427      0.519 to 0.958  1.771      0.325 to 0.354  1.311 to 1.355
+metal-only, slow      6.232      1.269 to 2.393  4.897      0.782 to 0.832  2.845 to 2.898
+metal-only, typical   3.743      0.788 to 1.477  2.999      0.485 to 0.523  1.778 to 1.815
+metal-only, fast      2.427      0.519 to 0.957  1.952      0.325 to 0.354  1.172 to 1.192
 ====================  =========  ==============  =========  ==============  ==============
 
 Release 1.3 clocks the memories from higher in the tree and closes the layout
-at 160 MHz, and the layouts of the register block repair keep its tree
-settings. At the slow corner the ``clk`` latency now spans 1.534 to 2.626 ns
-(release 1.3: 1.395 to 2.382 ns), and ``out_valid`` leaves 3.424 to 3.514 ns
-after the clock (2.909 to 2.972 ns). The slow model's ``clk`` minimum period,
-6.441 ns, is above the 160 MHz grade's 6.25 ns, as that grade's sign-off
-found (P11).
+at 160 MHz, and the present layouts keep its tree settings, with the
+segment-table banks clocked 0.5 ns ahead of their read registers. At the
+slow corner the ``clk`` latency spans 1.269 to 2.393 ns (release 1.3: 1.395
+to 2.382 ns), and ``out_valid`` leaves 2.845 to 2.898 ns after the clock
+(2.909 to 2.972 ns). The slow model's ``clk`` minimum period, 6.205 ns, is
+under the 160 MHz grade's 6.25 ns.
 The models are written with the layout tool's joint-input speed-up off, so
 their early figures keep to the Liberty tables (*Tools*, the tools notes). A top
 level balanced to an earlier release's views must be balanced again.
@@ -151,8 +151,8 @@ once more on the previous form of the file, which must fail (it reports the
 Spare cells and metal fixes
 ---------------------------
 
-From release 1.2 the base revision carries groups of spare cells, 151 on the
-layout of the register block repair, each with two scan flops with reset and
+From release 1.2 the base revision carries groups of spare cells, 152 on the
+present layout (run P13), each with two scan flops with reset and
 one each of an inverter, a buffer, NAND2, NOR2, AND2, OR2, MUX2, XOR2, AOI21
 and OAI21, placed so that every standard cell lies within 100 um of a group
 (the specification's Spare cells section). Their inputs sit on their own tie
@@ -507,17 +507,17 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-compact, slow       6.268      1.051 to 2.431  4.290      0.676 to 0.839  3.482 to 3.625
-compact, typical    3.819      0.675 to 1.507  2.720      0.421 to 0.526  2.097 to 2.198
-compact, fast       2.480      0.458 to 0.977  1.806      0.283 to 0.350  1.336 to 1.385
+compact, slow       6.419      1.872 to 3.402  4.474      0.712 to 0.868  4.117 to 4.230
+compact, typical    3.814      1.193 to 2.102  2.758      0.439 to 0.544  2.493 to 2.572
+compact, fast       2.482      0.807 to 1.374  1.806      0.290 to 0.356  1.604 to 1.642
 ==================  =========  ==============  =========  ==============  ==============
 
-These are the figures of the committed views of the register block repair
-(run P12), read as for the base. Against the base's (1.534 to 2.626 ns and
-3.424 to 3.514 ns at the slow corner), the ``clk`` latency spans 0.48 to
-0.20 ns earlier and ``out_valid`` leaves 0.06 to 0.11 ns later, which the 40% output
-budget still covers because the budgets count from the mean arrival at the
-block's registers. A top level built for the
+These are the figures of the committed views of run P13, read as for the
+base. Against the base's (1.269 to 2.393 ns and 2.845 to 2.898 ns at the
+slow corner), the ``clk`` latency spans 0.60 to 1.01 ns later and
+``out_valid`` leaves 1.27 to 1.33 ns later, which the 40% output budget
+still covers because the budgets count from the mean arrival at the block's
+registers. A top level built for the
 base must balance its clock to the derivative's models.
 
 Two-bank derivative
@@ -577,8 +577,8 @@ has 24 full-height TopMetal1 straps from x = 60.38 um and ``VSS`` 25 from
 x = 22.58 um, 2.2 um wide at a pitch of 75.6 um, with short pieces of both
 beside the ROB SRAMs and the column gap. TopMetal2 is left to the top level.
 
-The models give the following figures (the committed views of the register
-block repair, run P10, read as for the base):
+The models give the following figures (the committed views of run P13, read
+as for the base):
 
 ==================  =========  ==============  =========  ==============  ==============
 Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`` to
@@ -586,14 +586,14 @@ Corner              ``clk``    ``clk``         ``pclk``   ``pclk``        ``clk`
                     period                     period                     (ns)
                     (ns)                       (ns)
 ==================  =========  ==============  =========  ==============  ==============
-two-bank, slow      6.773      1.522 to 2.966  4.763      0.664 to 0.864  3.557 to 3.664
-two-bank, typical   4.122      0.952 to 1.818  2.919      0.415 to 0.540  2.138 to 2.214
-two-bank, fast      2.667      0.631 to 1.174  1.892      0.282 to 0.358  1.356 to 1.394
+two-bank, slow      6.663      1.537 to 2.957  4.833      0.794 to 0.968  4.158 to 4.262
+two-bank, typical   4.070      0.987 to 1.843  3.038      0.495 to 0.606  2.536 to 2.606
+two-bank, fast      2.694      0.679 to 1.214  2.015      0.336 to 0.405  1.642 to 1.675
 ==================  =========  ==============  =========  ==============  ==============
 
-Against the compact derivative's models the ``clk`` latency is up to 0.54 ns
-longer at the slow corner, and ``out_valid`` leaves 0.04 to 0.08 ns after the
-compact's and 0.13 to 0.15 ns after the base's. The tree step aims each
+Against the compact derivative's models the ``clk`` latency is up to 0.45 ns
+shorter at the slow corner, and ``out_valid`` leaves 0.03 to 0.04 ns after the
+compact's and 1.31 to 1.36 ns after the base's. The tree step aims each
 segment-table bank's clock 0.8 ns ahead of the bank's read registers (the
 derivative's memory lead). A top level built for the base or the compact must balance its
 clock to these models.

@@ -141,6 +141,18 @@ P11   83eaf59   sign-off  +0.83     0.00      +0.103  0         0    605,139    
 C16   4933f71   partial   +1.00     0.00      +0.103  --        --   --          --     ``regs-03.rst``
 C17   4933f71+  tree      --        --        --      --        --   --          --     ``regs-03.rst``
 P12   4933f71   sign-off  +1.00     0.00      +0.103  --        0    593,902     65.2%  ``regs-03.rst``
+Q1    05986ec+  partial   --        --        --      --        --   --          --     ``power-01.rst`` [#]_
+Q2    3dd91dd+  partial   +0.26     0.00      +0.103  --        --   --          --     ``power-01.rst``
+Q3    3dd91dd+  partial   --        --        --      --        --   --          --     ``power-01.rst``
+Q4    3dd91dd+  partial   --        --        --      --        --   --          --     ``power-01.rst``
+Q5    3dd91dd+  partial   +0.24     0.00      +0.098  --        --   --          --     ``power-01.rst``
+Q6    3dd91dd+  partial   --        --        --      --        --   --          --     ``power-01.rst``
+Q7    3dd91dd+  partial   +0.15     0.00      +0.104  --        --   --          --     ``power-01.rst``
+Q8    3dd91dd+  partial   +0.77     0.00      +0.085  --        --   --          --     ``power-01.rst``
+Q9    3dd91dd+  partial   +0.54     0.00      +0.075  --        --   --          --     ``power-01.rst``
+Q10   3dd91dd+  partial   +0.04     0.00      +0.105  --        --   --          --     ``power-01.rst``
+Q11   3dd91dd+  partial   +0.50     0.00      +0.082  --        --   --          --     ``power-01.rst``
+P13   d01138d   sign-off  +1.06     0.00      +0.105  0         0    628,993     53.4%  ``power-01.rst`` [#]_
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -250,3 +262,14 @@ P12   4933f71   sign-off  +1.00     0.00      +0.103  --        0    593,902    
    with a 25% capacitance margin, electrical and slack checks only; C17 the
    base built with a memory lead on the segment table, which stopped at the
    tree step; P12 the compact derivative's sign-off on C16's layout.
+.. [#] Q runs built one layout each from the working tree on top of the named
+   commit in a scratch folder and ran the sign-off's power check, and the
+   slack and electrical checks where a slack is given: at 160 MHz for the
+   base (Q2, Q5, Q7, Q10), at 137.5 MHz for the compact (Q8) and two-bank
+   (Q9, Q11) derivatives. Q1 measured the layouts of P11 and P12 with the
+   renewed testbench. The power figures are in the record.
+.. [#] P13 is one ``make -k signoff SIGNOFF_FLAGS=--record`` of the six
+   configurations on a clean clone; each gave SIGNOFF PASS. The row gives
+   ``roe``; the others are in the record. Its own checks of the compact and
+   two-bank derivatives stopped at the scan chain trace, which was then
+   mended (``c6456f1``) and run again on the same build.

@@ -13,69 +13,60 @@ two 512x64 SRAMs in a slot smaller again.
 
 ![routed layout](doc/layout.png)
 
-## Results: register block repair
+## Results: register block repair and full-load power
 
-The register block now carries STATUS across the clock boundary as one
-snapshot, keeps a `STOP` in the core until the readout ends, answers with
-the core's state from its first access after `presetn`, and takes each reset
-of the other domain through a synchronizer before any logic uses it
-(*ROE interface*, APB slave and STATUS; *ROE specification*, Registers and
+The register block carries STATUS across the clock boundary as one snapshot,
+keeps a `STOP` in the core until the readout ends, answers with the core's
+state from its first access after `presetn`, and takes each reset of the
+other domain through a synchronizer before any logic uses it (*ROE
+interface*, APB slave and STATUS; *ROE specification*, Registers and
 crossings and Resets). After `presetn` a renewal request makes the core send
 its state again, and a `STATUS` read or `CTRL` write waits until a snapshot
-taken after the reset has arrived, at most 13 `pclk` cycles. The RTL change
-reaches every configuration, so each
-was laid out again from its synthesis. Against release 1.5's flow, every
-layout now repairs shift-mode hold on the routed database aiming at 0.12 ns,
-and the compact derivative repairs loads with a 25% capacitance margin. The
-output-pin revision is the same script on the new base, and the metal-only
-revision's patch and spare-cell script were renewed, so that `STOPPED`
-travels in the status snapshot with `DONE`.
+taken after the reset has arrived, at most 13 `pclk` cycles.
 
-This state is not a release; release 1.5 (commit `3218c6a`) remains the last
-one. No configuration reaches SIGNOFF PASS:
+The locked testbench was renewed: its ready run clears a random `out_ready`
+low run when the stall load starts, and its workload draws each readout from
+a seed of its own, so every grade and layout is measured on the same records.
+That workload drew 75.2 mW at 137.5 MHz and 85.8 mW at 160 MHz on the
+previous layouts (run Q1), over the 73.5 and 85.5 mW goals. Three changes
+bring it under them (*Full-load power on the renewed workload*,
+`runs/power-01.rst`):
 
-- The figures below are from runs P10 to P12, which ran the locked
-  testbench before its renewal. With the previous copy its ready run with
-  seed 2 failed its own stall-load check (a random `out_ready` low run
-  survived into the stall load), so the bench, coverage, mutants and
-  gate-level runs stood pending. The renewed copy clears that low run and
-  draws the workload's readouts from seeds of their own; its runs pass on the
-  base and the metal-only revision (`signoff run --only bench`), and no full
-  sign-off has run with it yet.
-- The 160 MHz grade (`roe_160`) fails setup by 0.189 ns on the segment
-  table's read, whose memory is clocked 0.17 ns after the capturing
-  register on this layout, and misses its power goal (87.40 mW against
-  85.5 mW; pending with its reason).
-- The two-bank derivative (`roe_seg512`) fails port skew, 0.531 ns against
-  0.5 ns, on the core's reset synchronizer.
+- the walker's and reader's register groups that load once a record or once
+  a burst have clock gates of their own (2.0 mW at 137.5 MHz);
+- chain links from the datapath registers pass an AND gate with `scan_en`,
+  so the next flop's scan input holds still outside shift (2.2 mW; the
+  two-bank derivative leaves the ROB's links plain, since with them its
+  global routing overflowed);
+- the tree step clocks the base's segment-table banks 0.5 ns ahead of their
+  read registers, which closes the 160 MHz table read (it missed by 0.189 ns).
 
-The base and both revisions end OPEN: every check passed but the pending
-ones (runs P10 and P11 on a clean clone), and so does the compact
-derivative after its repair margin was raised (P12). The runs are recorded
-in *Register block repair: presetn races and the start side after a core
-reset* (`runs/regs-03.rst`); the layouts before this change in
-*Register block repair: sign-off of the final layouts* (`runs/regs-02.rst`)
-and *Register block repair: layouts and sign-off* (`runs/regs-01.rst`).
+The two-bank derivative's reset synchronizer now takes its clock through one
+more buffer on the routed layout, which closes its port skew (0.531 ns
+before). The output-pin revision is the same script on the new base, and the
+metal-only revision's patch applies to the new RTL unchanged.
+
+Run P13, `make -k signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+`d01138d` beside the locked limits, gave SIGNOFF PASS for all six
+configurations. This state is not a release; release 1.5 (commit `3218c6a`)
+remains the last one.
 
 | Target (specification) | Limit | `roe` | `roe_160` | `roe_eco` | `roe_meco` | `roe_compact` | `roe_seg512` |
 |---|---|---|---|---|---|---|---|
-| Full-load power, typical corner, workload activity | <= 73.5 mW (160 MHz: 85.5) | 68.44 | **87.40, fails** | 69.57 | 68.44 | 68.61 | 69.24 |
-| Setup slack, slow corner with 5% OCV | >= 0 | +0.831 ns | **-0.189 ns, fails** | +0.082 ns | +0.831 ns | +1.005 ns | +0.497 ns |
-| Hold slack, every corner and mode | >= 0 | +0.103 ns | +0.103 ns | +0.101 ns | +0.103 ns | +0.103 ns | +0.082 ns |
-| Port skew at the clock's ports | <= 0.5 ns | pass | pass | pass | pass | pass | **0.531 ns, fails** |
-| Utilization, cells and macros over the core | 52% (derivatives about 65%) | 52.7% | as `roe` | 52.7% | 52.7% | 65.2% | 64.1% |
-| Static IR drop per rail | <= 3% | 0.11% | 0.14% | 0.11% | 0.11% | 0.10% | 0.12% |
-| Own checks (clock network, idle power, gated flops, scan, spares, models) | each its bound | pass; clock network 5.700 mW | not run | pass; 5.717 mW | pass; 5.702 mW | pass; 5.158 mW | not run |
-| Crossings, equivalence, DRC, LVS | verified, proved, clean | pass | pass | pass | pass | pass | pass |
-| Locked bench, coverage, mutants, gate-level runs | pass | pending | pending | pending | pending | pending | pending |
+| Sign-off (P13) | SIGNOFF PASS | PASS | PASS | PASS | MPASS | PASS | PASS |
+| Full-load power, typical corner, workload activity | <= 73.5 mW (160 MHz: 85.5) | 70.75 | 80.65 | 71.76 | M71.76 | 72.75 | 73.19 |
+| Setup slack, slow corner with 5% OCV | >= 0 | +1.065 ns | +0.044 ns | +0.231 ns | M+0.231 ns | +0.851 ns | +0.417 ns |
+| Hold slack, every corner and mode | >= 0 | +0.105 ns | +0.105 ns | +0.105 ns | M+0.105 ns | +0.066 ns | +0.111 ns |
+| Port skew at the clock's ports | <= 0.5 ns | 0.344 ns | 0.344 ns | 0.351 ns | M0.351 ns | 0.350 ns | 0.360 ns |
+| Utilization, cells and macros over the core | 52% (derivatives about 65%) | 53.4% | as `roe` | 53.4% | M53.4% | 66.6% | 65.0% |
+| Static IR drop per rail | <= 3% | 0.17% | 0.20% | 0.17% | M0.17% | 0.15% | 0.11% |
+| Locked bench (throughput), coverage, mutants, gate-level runs | pass | pass (100%) | pass | pass | Mpass | pass | pass |
+| Own checks (clock network, idle power, gated flops, scan, spares, models) | each its bound | pass; clock network 5.273 mW, idle 2.7% | pass; 6.053 mW (bound 7.0), idle 2.6% | pass; 5.286 mW, idle 2.6% | pass; 5.275 mW, idle 2.7%, masks metal and via only | pass; 5.736 mW, idle 2.1% | pass; 5.354 mW, idle 2.5% |
 
-The power figures of P10 to P12 follow a workload whose record lengths the
-previous bench drew after a number of cycles that followed the design's
-timing; the renewed bench draws the same readouts at every period. Half of the 160 MHz
-grade's power is the ROB memories' reads and writes, one each per beat; flow
-trials found at most 0.12 mW (`runs/regs-01.rst`), and clock gates for the
-walker's, reader's and ROB's enabled registers were estimated at 1.5 mW of
-the 1.9 mW needed (`runs/regs-03.rst`).
+The base's 137.5 MHz power figure is the project's own goal (the locked
+limits set none for it); the 160 MHz grade, the compact and the two-bank
+derivative are held to theirs by the locked limits. The two-bank
+derivative's margin is 0.31 mW.
 
 ## Earlier releases
 
@@ -313,16 +304,21 @@ own; that check is run on the previous, sourcing form of the file too, and
 must fail there. The sign-off's `rebuilt` check compares the committed views
 with the rebuilt ones.
 
-- The 160 MHz grade fails its power goal on the repaired layout: 87.40 mW
-  against 85.5 mW (P11). The figure follows the bench's random draw of record
-  lengths, which follows the design's timing; on release 1.5's RTL the same
-  goal passed at 82.06 mW with another draw. It also fails setup by
-  0.189 ns on the segment table's read (P8's layout had
-  +0.011 ns there): the layout gives the memory's clock 0.17 ns after the
-  capturing register's.
-- The 137.5 MHz configurations keep about 4 to 5 mW of power margin on the
-  present draw; release 1.5's draw gave 71.89 mW on the base, so the margin
-  moves with the draw by several milliwatts.
+- Thin margins of P13: the 160 MHz grade's setup is +0.044 ns, from the
+  capture register into a segment-table bank's address, which the bank's
+  0.5 ns clock lead shortens; the metal-only revision's hold is +0.033 ns in
+  the shift mode at its new flop's chain link; the two-bank derivative's
+  power is 0.31 mW under its goal and the compact's 0.75 mW.
+- The power goals hold on the renewed workload only with the finer clock
+  gates and the quiet scan links. The ROB memories draw 38.9 mW of the
+  base's 70.75 mW (one write and one read per beat). The ROB's hold register
+  still draws about 0.7 mW from its data inputs without ever loading on the
+  workload; not changed.
+- The scan link gates add 3,067 cells (about 27,800 um2) to the base and the
+  compact and 2,556 to the two-bank derivative, whose ROB links stay plain
+  because with them global routing overflowed between its ROB columns.
+  Utilization is 53.4% on the base (planned 52%) and 66.6% on the compact
+  (planned 65%).
 - The start side after a core reset has two listed hazards (*ROE
   specification*, Registers and crossings; design review RR-18). With `rst_n`
   at its minimum length and the indicator late, `BUSY` can read 1 for up to
@@ -370,12 +366,18 @@ with the rebuilt ones.
   only; 42 of their 230 mutants survive and are listed with their reasons
   (capture registers read only when loaded, clock enables forced on, SRAM
   pins that the kit's model ignores).
-- On the first repair's RTL (run P6) the command's mutant draw left one
-  survivor on the base and the metal-only revision: `start_ack` without its
-  reset. It shows only after a core reset with `clk` stopped while a start is
+- The command's mutant draws in P13 left one survivor on the base, the
+  160 MHz grade and the output-pin revision: `start_ack` without its reset.
+  It shows only after a core reset with `clk` stopped while a start is
   acknowledged; the register block's unit bench kills it on every seed. The
-  bars (85% and 70%) were met at 29 of 30 and 20 of 20. On the final RTL the
-  mutants did not run (pending).
+  metal-only revision's draw left another: the out_ready term of aligner 3's
+  lane 7 clock-gate enable stuck at 0. That term can matter only when a chunk
+  that completes a word covers lane 7 while aligner 3 is in use, and in
+  four-channel mode, the only one that uses aligner 3, no completing chunk
+  covers lane 7 (an enumeration of the crossbar's windows and completions over
+  every mode, phase and offset, run outside the repository), so no legal input
+  shows it. The bars (85% and 70%) were met at 29 of 30 and 20 of 20; the
+  two-bank derivative's at 30 of 30 and 20 of 20.
 - The spares are about 5% of the other standard cells, not the plan's guide
   of about 2%: the 100 um rule needs 158 groups on the repaired base (149 in
   release 1.3), and 2% would leave fewer cells a group than two flops and one
