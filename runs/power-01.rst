@@ -131,7 +131,26 @@ followed buffers alone while their ``scan_en`` trees hold inverter pairs
 from repair. The trace was mended (``c6456f1``), and the two derivatives'
 own checks and model checks ran again on P13's build:
 
-OWN_CHECKS_TABLE
+==================  ===========  =====  =======  ==============================
+Configuration       Gated flops  Idle   Clock    Other
+                                        network
+                                        (mW)
+==================  ===========  =====  =======  ==============================
+``roe``             99.17%       2.7%   5.273    spares 152 groups, worst
+                                                 94.2 um; models within 15.4 ps
+``roe_160``         99.17%       2.6%   6.053    bound 7.0 mW; models within
+                                                 15.4 ps
+``roe_eco``         99.17%       2.6%   5.286    models within 15.4 ps
+``roe_meco``        99.17%       2.7%   5.275    masks: metal and via layers
+                                                 only; models within 15.4 ps
+``roe_compact``     99.17%       2.1%   5.736    spares 137 groups, worst
+                                                 82.3 um; models within 12.7 ps
+``roe_seg512``      99.17%       2.5%   5.354    spares 125 groups, worst
+                                                 81.5 um; models within 5.7 ps
+==================  ===========  =====  =======  ==============================
+
+Scan shift through every chain and the four-state check after reset passed
+on each.
 
 Not run on these layouts: the kit's extra DRC rules and its density rules
 (the configurations leave them off), and no run carried the release bars.
