@@ -273,7 +273,31 @@ proc clock_source {iterm} {
   return none
 }
 
-# next chain link, through buffers
+# a net that scan_en drives, true, through buffers and inverters
+proc from_scan_en {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return [expr {!$inverted}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match "sg13g2_inv_*" $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_dlygate*" $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# next chain link, through buffers and AND gates opened by scan_en
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -297,6 +321,11 @@ proc chain_loads {net} {
           lappend found $iterm
         } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
           lappend further [[[$iterm getInst] findITerm X] getNet]
+        } elseif {[string match "sg13g2_and2_*" $master] && $pin in {A B}} {
+          set other [[$iterm getInst] findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+          if {[from_scan_en [$other getNet]]} {
+            lappend further [[[$iterm getInst] findITerm X] getNet]
+          }
         }
       }
     }
