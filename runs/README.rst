@@ -153,6 +153,12 @@ Q9    3dd91dd+  partial   +0.54     0.00      +0.075  --        --   --         
 Q10   3dd91dd+  partial   +0.04     0.00      +0.105  --        --   --          --     ``power-01.rst``
 Q11   3dd91dd+  partial   +0.50     0.00      +0.082  --        --   --          --     ``power-01.rst``
 P13   d01138d   sign-off  +1.06     0.00      +0.105  0         0    628,993     53.4%  ``power-01.rst`` [#]_
+L23   aec4b4e   release   +1.06     0.00      +0.105  0         0    628,993     53.4%  ``release-1.6.rst`` [#]_
+L24   aec4b4e   release   +0.04     0.00      +0.105  0         0    628,993     53.4%  ``release-1.6.rst``
+L25   aec4b4e   release   +0.23     0.00      +0.105  0         0    628,993     53.4%  ``release-1.6.rst``
+L26   aec4b4e   release   +1.04     0.00      +0.033  0         0    628,993     53.4%  ``release-1.6.rst``
+L27   aec4b4e   release   +0.85     0.00      +0.066  --        0    630,219     66.6%  ``release-1.6.rst``
+L28   aec4b4e   release   +0.42     0.00      +0.111  --        0    615,532     65.0%  ``release-1.6.rst``
 ====  ========  ========  ========  ========  ======  ========  ===  ==========  =====  ========================
 
 .. [#] A trial global route of the placed design, for the congestion map only.
@@ -273,3 +279,7 @@ P13   d01138d   sign-off  +1.06     0.00      +0.105  0         0    628,993    
    ``roe``; the others are in the record. Its own checks of the compact and
    two-bank derivatives stopped at the scan chain trace, which was then
    mended (``c6456f1``) and run again on the same build.
+.. [#] L23 to L28 are the six configurations of one ``make signoff
+   SIGNOFF_FLAGS=--release`` on a clean clone of ``aec4b4e``: base, 160 MHz
+   grade, output-pin and metal-only revisions, compact and two-bank
+   derivatives. Their layouts equal P13's.

@@ -13,7 +13,7 @@ two 512x64 SRAMs in a slot smaller again.
 
 ![routed layout](doc/layout.png)
 
-## Results: register block repair and full-load power
+## Release 1.6: register block repair and full-load power
 
 The register block carries STATUS across the clock boundary as one snapshot,
 keeps a `STOP` in the core until the readout ends, answers with the core's
@@ -46,21 +46,23 @@ more buffer on the routed layout, which closes its port skew (0.531 ns
 before). The output-pin revision is the same script on the new base, and the
 metal-only revision's patch applies to the new RTL unchanged.
 
-Run P13, `make -k signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-`d01138d` beside the locked limits, gave SIGNOFF PASS for all six
-configurations. This state is not a release; release 1.5 (commit `3218c6a`)
-remains the last one.
+Release 1.6 is commit `aec4b4e`. From a clean clone of it beside the locked
+limits, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the
+release bars on for all six configurations (runs L23 to L28), on the same
+layouts as the pre-release run P13 (`make -k signoff SIGNOFF_FLAGS=--record`
+on `d01138d`), and the project's own checks passed on each layout (*Release
+1.6*, `runs/release-1.6.rst`).
 
 | Target (specification) | Limit | `roe` | `roe_160` | `roe_eco` | `roe_meco` | `roe_compact` | `roe_seg512` |
 |---|---|---|---|---|---|---|---|
-| Sign-off (P13) | SIGNOFF PASS | PASS | PASS | PASS | MPASS | PASS | PASS |
-| Full-load power, typical corner, workload activity | <= 73.5 mW (160 MHz: 85.5) | 70.75 | 80.65 | 71.76 | M71.76 | 72.75 | 73.19 |
-| Setup slack, slow corner with 5% OCV | >= 0 | +1.065 ns | +0.044 ns | +0.231 ns | M+0.231 ns | +0.851 ns | +0.417 ns |
-| Hold slack, every corner and mode | >= 0 | +0.105 ns | +0.105 ns | +0.105 ns | M+0.105 ns | +0.066 ns | +0.111 ns |
-| Port skew at the clock's ports | <= 0.5 ns | 0.344 ns | 0.344 ns | 0.351 ns | M0.351 ns | 0.350 ns | 0.360 ns |
-| Utilization, cells and macros over the core | 52% (derivatives about 65%) | 53.4% | as `roe` | 53.4% | M53.4% | 66.6% | 65.0% |
-| Static IR drop per rail | <= 3% | 0.17% | 0.20% | 0.17% | M0.17% | 0.15% | 0.11% |
-| Locked bench (throughput), coverage, mutants, gate-level runs | pass | pass (100%) | pass | pass | Mpass | pass | pass |
+| Sign-off (L23 to L28, release bars) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| Full-load power, typical corner, workload activity | <= 73.5 mW (160 MHz: 85.5) | 70.75 | 80.65 | 71.76 | 70.76 | 72.75 | 73.19 |
+| Setup slack, slow corner with 5% OCV | >= 0 | +1.065 ns | +0.044 ns | +0.231 ns | +1.039 ns | +0.851 ns | +0.417 ns |
+| Hold slack, every corner and mode | >= 0 | +0.105 ns | +0.105 ns | +0.105 ns | +0.033 ns | +0.066 ns | +0.111 ns |
+| Port skew at the clock's ports | <= 0.5 ns | 0.344 ns | 0.344 ns | 0.351 ns | 0.346 ns | 0.350 ns | 0.360 ns |
+| Utilization, cells and macros over the core | 52% (derivatives about 65%) | 53.4% | as `roe` | 53.4% | 53.4% | 66.6% | 65.0% |
+| Static IR drop per rail | <= 3% | 0.17% | 0.20% | 0.17% | 0.17% | 0.15% | 0.11% |
+| Locked bench (throughput), coverage, mutants, gate-level runs | pass | pass (100%) | pass | pass | pass | pass | pass |
 | Own checks (clock network, idle power, gated flops, scan, spares, models) | each its bound | pass; clock network 5.273 mW, idle 2.7% | pass; 6.053 mW (bound 7.0), idle 2.6% | pass; 5.286 mW, idle 2.6% | pass; 5.275 mW, idle 2.7%, masks metal and via only | pass; 5.736 mW, idle 2.1% | pass; 5.354 mW, idle 2.5% |
 
 The base's 137.5 MHz power figure is the project's own goal (the locked
