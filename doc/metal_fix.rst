@@ -15,10 +15,9 @@ starts, and reads 0 while a start is crossing and while the core is in reset,
 as bits 1 to 4 do. ``DONE`` keeps its meaning. Without the bit, software cannot
 tell a stopped readout from a complete one.
 
-A record has begun once the walker has handed its descriptor to the reorder
-buffer, which is the point after which the specification's Readout control
-section lets it complete ("the records whose first read has been issued
-complete on the output"). ``STOPPED`` is therefore 1 exactly when the output
+A record has begun when the walker has handed its descriptor to the reorder
+buffer (*ROE specification*, Readout control), and a ``STOP`` lets every record
+that has begun complete. ``STOPPED`` is therefore 1 exactly when the output
 carried fewer than ``COUNT`` records because of ``STOP``.
 
 Design
